@@ -1,0 +1,46 @@
+{
+  "top": "otaru_rse",
+  "files": [
+    "rtl/rse_icg.sv",
+    "rtl/rse_sync.sv",
+    "rtl/rse_reset_sync.sv",
+    "rtl/rse_sram.sv",
+    "rtl/rse_fp32_add.sv",
+    "rtl/rse_add_tree.sv",
+    "rtl/rse_prng.sv",
+    "rtl/rse_round.sv",
+    "rtl/rse_lane_write.sv",
+    "rtl/rse_slice_ctrl.sv",
+    "rtl/rse_slice.sv",
+    "rtl/rse_ingress.sv",
+    "rtl/rse_tracker.sv",
+    "rtl/rse_egress.sv",
+    "rtl/rse_regs.sv",
+    "rtl/otaru_rse.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943},
+    {"port": "reg_clk", "period_ns": 8.0, "target_ns": 8.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "reg_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "otaru_rse_tb",
+    "files": ["tb/fakeram_256x64.v", "tb/otaru_rse_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rse_model.py",
+  "macros": ["fakeram_256x64", "rse_slice"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.mk", "sdc": ["flow/otaru_rse.sdc"]},
+  "goal": {"figure": "bench_elements_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

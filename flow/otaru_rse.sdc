@@ -1,0 +1,96 @@
+source /opt/signoff/sdc.tcl
+
+set mode func
+if {[info exists ::env(MODE)]} {
+    set mode $::env(MODE)
+}
+
+# clocks
+if {$mode eq "func"} {
+    set core_period 943
+    set reg_period 8000
+} else {
+    set core_period 10000
+    set reg_period 10000
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# test mode
+# scan_en selects the scan path of every SDFH flip-flop, so each mode holds it at its own value
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# drivers and loads
+set data_inputs [remove_from_collection [all_inputs] [get_ports {core_clk reg_clk}]]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_load 4.0 [get_ports {ig_credit* rp_ack rp_rdata* scan_out*}]
+set_load 10.0 [get_ports {eg_valid eg_data* eg_index* eg_last}]
+
+# port budgets
+if {$mode eq "func"} {
+    set ingress_budget 377
+    set egress_budget 613
+    set register_budget 4000
+    set scan_budget 470
+} else {
+    set ingress_budget 3000
+    set egress_budget 3000
+    set register_budget 3000
+    set scan_budget 3000
+}
+set core_outside [at_mean_arrival core_clk]
+set reg_outside [at_mean_arrival reg_clk]
+
+# ingress
+set_input_delay {*}$core_outside -max $ingress_budget [get_ports {ig_valid* ig_index* ig_data*}]
+set_input_delay {*}$core_outside -min 0 [get_ports {ig_valid* ig_index* ig_data*}]
+set_output_delay {*}$core_outside -max $ingress_budget [get_ports ig_credit*]
+set_output_delay {*}$core_outside -min 0 [get_ports ig_credit*]
+
+# egress
+set_input_delay {*}$core_outside -max $egress_budget [get_ports eg_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports eg_ready]
+set_output_delay {*}$core_outside -max $egress_budget [get_ports {eg_valid eg_data* eg_index* eg_last}]
+set_output_delay {*}$core_outside -min 0 [get_ports {eg_valid eg_data* eg_index* eg_last}]
+
+# register port
+set_input_delay {*}$reg_outside -max $register_budget [get_ports {rp_req rp_write rp_addr* rp_wdata*}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {rp_req rp_write rp_addr* rp_wdata*}]
+set_output_delay {*}$reg_outside -max $register_budget [get_ports {rp_ack rp_rdata*}]
+set_output_delay {*}$reg_outside -min 0 [get_ports {rp_ack rp_rdata*}]
+
+# scan
+# scan pins are timed against core_clk in both modes, since the tester shifts every chain from one clock
+set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+if {$mode eq "shift"} {
+    set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+}
+
+# resets
+# the reset pins are asynchronous and reach only the two-stage synchronizers, so they get a bound and no hold check
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay $reg_period -ignore_clock_latency -from [get_ports reg_rst_n]
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# clock crossings
+# reg_clk and core_clk are asynchronous; the request, acknowledge and status bits pass through synchronizers and the
+# shadow registers are held stable for more than two core cycles around the copy, so one core period bounds every path
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

@@ -1,0 +1,44 @@
+include = "signoff/otaru_rse.limits.toml"
+design = "design.json"
+patience = 8
+
+[vars]
+revision = "A"
+
+[files]
+synth = "build/otaru_rse/1_synth.v"
+odb = "build/otaru_rse/6_final.odb"
+gds = "build/otaru_rse/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.v"]
+
+[[macro]]
+name = "rse_slice"
+lef = "build/rse_slice/views/rse_slice.lef"
+gds = "build/rse_slice/6_final.gds"
+lib = { slow = "build/rse_slice/views/rse_slice_slow.lib", typical = "build/rse_slice/views/rse_slice_typical.lib", fast = "build/rse_slice/views/rse_slice_fast.lib" }
+report = "build/signoff/rse_slice/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["flow/otaru_rse.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/otaru_rse.sdc"]
+vars = { MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched into chains after placement; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized by two flip-flops in its own domain"
