@@ -33,16 +33,16 @@ given under `Resets`_.
 Ingress (``core_clk``, west edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-================== ====== ==================================================
-port               dir    function
-================== ====== ==================================================
-``ig_valid[7:0]``  in     bit p: port p presents a flit in this cycle
-``ig_index[255:0]`` in    port p at bits 32p+31:32p, element index of the
-                          flit's first partial
-``ig_data[2047:0]`` in    port p at bits 256p+255:256p; partial k of the
-                          flit at 256p+32k+31:256p+32k
-``ig_credit[7:0]`` out    bit p: one credit returned to port p in this cycle
-================== ====== ==================================================
+=================== ==== =================================================
+port                dir  function
+=================== ==== =================================================
+``ig_valid[7:0]``   in   bit p: port p presents a flit in this cycle
+``ig_index[255:0]`` in   port p at bits 32p+31:32p, element index of the
+                         flit's first partial
+``ig_data[2047:0]`` in   port p at bits 256p+255:256p, partial k of the
+                         flit at 256p+32k+31:256p+32k
+``ig_credit[7:0]``  out  bit p: one credit returned to port p in this cycle
+=================== ==== =================================================
 
 Input delay 377 ps and credit output delay 377 ps, both against the mean
 clock arrival at the port registers.
@@ -171,7 +171,7 @@ A beat is transferred at each rising edge at which ``eg_valid`` and
 ``eg_ready`` are both high. While ``eg_valid`` is high and ``eg_ready`` is
 low, the beat is held unchanged. ``eg_valid`` never falls without a transfer.
 
-Lane m of a beat is element ``eg_index``+m. The beats of a job leave in
+Lane m of a beat is element ``eg_index`` + m. The beats of a job leave in
 element order from element 0.
 
 ====== ======= ============================== ============================
@@ -240,7 +240,10 @@ address name       access reset   bits
 ======= ========== ====== ======= ==========================================
 
 Unused bits read 0 and ignore writes. A write to ``APPLY`` with bit 0 at 0,
-and any write to ``STATUS``, is acknowledged and has no effect. Registers 0
+and any write to ``STATUS``, is acknowledged and has no effect, but a write to
+``APPLY`` waits for an open handshake whatever its data. ``rp_rdata`` is 0
+while a write is acknowledged. The reset column gives the value during a
+reset: ``STATUS`` bit 1 reads 1 whenever the core is out of reset and idle. Registers 0
 to 3 are shadow registers in the ``reg_clk`` domain and read back what was
 written, not the applied job.
 
@@ -284,20 +287,21 @@ Each reset is synchronized in its own domain by two flip-flops, and the
 logic behind it is reset synchronously. Assertion may be asynchronous to the
 clock. Release is taken two to three cycles later inside.
 
-============== ============= ==============================================
-reset          minimum       effect when asserted alone
-============== ============= ==============================================
-``core_rst_n`` 8 ``core_clk`` every flit, chunk, credit, staged job and
-               cycles        result in flight is discarded; ``eg_valid`` and
-                             ``ig_credit`` are 0; the applied job returns to
-                             BF16, mask 0xFF, key 0; error bits clear; 512
-                             credits per port are issued after release. The
-                             shadow registers are kept.
-``reg_rst_n``  4 ``reg_clk`` the shadow registers return to their reset
-               cycles        values and an open apply handshake is dropped;
-                             ``rp_ack`` is 0. The core's applied and staged
-                             jobs are kept.
-============== ============= ==============================================
+============== ================= ==========================================
+reset          minimum           effect when asserted alone
+============== ================= ==========================================
+``core_rst_n`` 8 ``core_clk``    every flit, chunk, credit, staged job and
+               cycles            result in flight is discarded;
+                                 ``eg_valid`` and ``ig_credit`` are 0; the
+                                 applied job returns to BF16, mask 0xFF,
+                                 key 0; error bits clear; 512 credits per
+                                 port are issued after release. The shadow
+                                 registers are kept.
+``reg_rst_n``  4 ``reg_clk``     the shadow registers return to their reset
+               cycles            values and an open apply handshake is
+                                 dropped; ``rp_ack`` is 0. The core's
+                                 applied and staged jobs are kept.
+============== ================= ==========================================
 
 No port accepts a transfer while the logic behind it is in reset: flits are
 ignored and no credit is issued during a core reset, and requests on the
@@ -306,7 +310,10 @@ on ``rp_req`` through the end of a register reset is served after it.
 
 The register reset first clears the apply request and clears the shadow
 registers two ``reg_clk`` cycles later, so a copy that the core started just
-before the reset reads stable values. Its minimum length of 4 cycles covers
+before the reset reads stable values. The register reset is also synchronized
+into ``core_clk``, where it holds the core's acknowledge in reset, so a request
+flip-flop that the register reset has not yet cleared cannot stage a random
+shadow when both resets start together. Its minimum length of 4 cycles covers
 the synchronizer and this delay. The core reset's 8 cycles cover the
 synchronizer, the register stage in front of each slice and the slice's own
 input stage.
@@ -341,7 +348,7 @@ An exact zero sum of two nonzero values is +0. The sum of two zeros is -0
 only if both are -0.
 
 Random word
-~~~~~~~~~~
+~~~~~~~~~~~
 
 Each element's rounding uses a 32-bit random word r computed from its element
 index i and the job key K::
