@@ -65,7 +65,7 @@ module rse_fp32_add (
   assign subtract = sign_a ^ sign_b;
   assign flip = (exponent_a == exponent_b) & (fraction_b > fraction_a);
 
-  // alignment, bits 1:0 being guard and round
+  // alignment with guard, round and sticky
   logic [25:0] shifted;
   logic [23:0] sticky_mask;
   logic        sticky;
@@ -80,7 +80,7 @@ module rse_fp32_add (
 
   assign sticky = |(small_significand & sticky_mask);
 
-  // operands of the magnitude add, inverted for a subtraction
+  // magnitude operands, inverted to subtract
   logic [27:0] large_operand;
   logic [27:0] small_operand;
 
@@ -119,12 +119,12 @@ module rse_fp32_add (
     infinite_q <= infinite;
   end
 
-  // add magnitudes, never negative
+  // magnitude sum, never negative
   logic [27:0] total;
 
   assign total = large_q + small_q + {27'd0, subtract_q};
 
-  // leading zeros, as a tree over the total padded to 32 bits
+  // leading zeros
   logic [4:0]  leading;
 
   always_comb begin
@@ -163,7 +163,7 @@ module rse_fp32_add (
     assign rounded[k] = {1'b0, mantissa} + {24'd0, round_up};
   end
 
-  // near exponent, one more when rounding carries out
+  // near exponent
   logic [24:0] near;
   logic [9:0]  near_exponent;
 

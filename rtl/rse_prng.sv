@@ -12,8 +12,9 @@ module rse_prng (
     multiplicand_q <= in_index ^ key[31:0];
   end
 
-  // carry-less product, multiplier forced odd, from three 16-bit products
-  // (Karatsuba) to save about a fifth of the gates
+  // Carry-less product from three 16-bit products (Karatsuba), which saves
+  // about a fifth of the gates. The key is static during a job, so the
+  // multiplier comes straight from it and is not staged with the multiplicand.
   function automatic logic [30:0] clmul16(input logic [15:0] x, input logic [15:0] y);
     logic [30:0] partial;
     partial = 31'd0;
@@ -24,17 +25,22 @@ module rse_prng (
   endfunction
 
   logic [31:0] multiplier;
+  logic [15:0] multiplicand_folded;
+  logic [15:0] multiplier_folded;
   logic [30:0] product_low;
   logic [30:0] product_high;
   logic [30:0] product_middle;
   logic [62:0] product;
 
   assign multiplier = key[63:32] | 32'd1;
+  assign multiplicand_folded = multiplicand_q[15:0] ^ multiplicand_q[31:16];
+  assign multiplier_folded = multiplier[15:0] ^ multiplier[31:16];
   assign product_low = clmul16(multiplicand_q[15:0], multiplier[15:0]);
   assign product_high = clmul16(multiplicand_q[31:16], multiplier[31:16]);
-  assign product_middle = clmul16(multiplicand_q[15:0] ^ multiplicand_q[31:16], multiplier[15:0] ^ multiplier[31:16]) ^ product_low ^ product_high;
+  assign product_middle = clmul16(multiplicand_folded, multiplier_folded) ^ product_low ^ product_high;
   assign product = (63'(product_high) << 32) ^ (63'(product_middle) << 16) ^ 63'(product_low);
 
+  // product register
   logic [62:0] product_q;
 
   always_ff @(posedge clk) begin
@@ -44,16 +50,17 @@ module rse_prng (
   // reduce modulo P, folding bits 62:32 twice since x^32 = x^7 + x^3 + x^2 + 1
   logic [37:0] high;
   logic [37:0] fold_high;
-  logic [12:0] carry;
-  logic [12:0] fold_carry;
+  logic [12:0] spill;
+  logic [12:0] fold_spill;
   logic [31:0] remainder;
 
   assign high = 38'(product_q[62:32]);
   assign fold_high = high ^ (high << 2) ^ (high << 3) ^ (high << 7);
-  assign carry = 13'(fold_high[37:32]);
-  assign fold_carry = carry ^ (carry << 2) ^ (carry << 3) ^ (carry << 7);
-  assign remainder = product_q[31:0] ^ fold_high[31:0] ^ 32'(fold_carry);
+  assign spill = 13'(fold_high[37:32]);
+  assign fold_spill = spill ^ (spill << 2) ^ (spill << 3) ^ (spill << 7);
+  assign remainder = product_q[31:0] ^ fold_high[31:0] ^ 32'(fold_spill);
 
+  // remainder register
   logic [31:0] remainder_q;
 
   always_ff @(posedge clk) begin
@@ -69,6 +76,7 @@ module rse_prng (
   assign shift17 = shift13 ^ (shift13 >> 17);
   assign shift5 = shift17 ^ (shift17 << 5);
 
+  // mixed register
   logic [31:0] mixed_q;
 
   always_ff @(posedge clk) begin

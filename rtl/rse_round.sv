@@ -35,7 +35,7 @@ module rse_round (
   assign e4m3_zero = exponent == 8'd0;
   assign e4m3_saturate = exponent > 8'd135;
 
-  // e4m3 significand aligned to 2^-9 at bit 32, exponent 121 being 2^-6
+  // e4m3 significand with its last place at bit 32, exponent 121 being 2^-6
   logic [7:0]  below_normal;
   logic [3:0]  exponent_field;
   logic [35:0] aligned;
@@ -45,9 +45,11 @@ module rse_round (
   assign aligned = (below_normal >= 8'd36) ? 36'd0 : {1'b1, fraction, 12'd0} >> below_normal[5:0];
 
   // random carry into the code
+  logic [32:0] random_total;
   logic        random_carry;
 
-  assign random_carry = ({1'b0, aligned[31:0]} + {1'b0, in_random}) >= 33'h1_0000_0000;
+  assign random_total = {1'b0, aligned[31:0]} + {1'b0, in_random};
+  assign random_carry = random_total[32];
 
   // stage 1 register
   logic        valid_q;

@@ -192,6 +192,8 @@ module arith_tb;
   endtask
 
   // The valid has gaps so that the clock gates close with data in flight.
+  int tree_sent_cycle [$];
+
   task automatic run_tree;
     int n = tree_data.size();
     int sent = 0;
@@ -203,12 +205,14 @@ module arith_tb;
       if (tree_out_valid) begin
         check("tree", seen, 64'(tree_out_sum), 64'(tree_expected[seen]),
               $sformatf("mask %h", tree_mask[seen]));
+        check("tree latency", seen, 64'(cycles - tree_sent_cycle[seen]), 64'd6, "");
         seen++;
       end
       tree_in_data = {8{$urandom}};
       tree_in_valid = sent < n && ($urandom % 4 != 0);
       if (tree_in_valid) begin
         tree_in_data = tree_data[sent];
+        tree_sent_cycle.push_back(cycles);
         sent++;
       end
     end
@@ -226,31 +230,31 @@ module arith_tb;
 
   // The key is static during a job, so each change is preceded by one
   // cycle with the old key still held and nothing checked.
-  logic [63:0] key [$];
-  logic [31:0] index [$];
-  int number [$];
+  logic [63:0] prng_schedule_key [$];
+  logic [31:0] prng_schedule_index [$];
+  int prng_schedule_vector [$];
 
   task automatic run_prng;
     for (int v = 0; v < prng_key.size(); v++) begin
       if (v > 0 && prng_key[v] !== prng_key[v-1]) begin
-        key.push_back(prng_key[v-1]);
-        index.push_back($urandom);
-        number.push_back(-1);
+        prng_schedule_key.push_back(prng_key[v-1]);
+        prng_schedule_index.push_back($urandom);
+        prng_schedule_vector.push_back(-1);
       end
-      key.push_back(prng_key[v]);
-      index.push_back(prng_index[v]);
-      number.push_back(v);
+      prng_schedule_key.push_back(prng_key[v]);
+      prng_schedule_index.push_back(prng_index[v]);
+      prng_schedule_vector.push_back(v);
     end
 
-    for (int t = 0; t < key.size() + 6; t++) begin
+    for (int t = 0; t < prng_schedule_key.size() + 6; t++) begin
       @(negedge clk);
-      if (t >= 6 && number[t-6] >= 0) begin
-        check("prng", number[t-6], 64'(prng_out), 64'(prng_expected[number[t-6]]),
-              $sformatf("key %h index %h", key[t-6], index[t-6]));
+      if (t >= 6 && prng_schedule_vector[t-6] >= 0) begin
+        check("prng", prng_schedule_vector[t-6], 64'(prng_out), 64'(prng_expected[prng_schedule_vector[t-6]]),
+              $sformatf("key %h index %h", prng_schedule_key[t-6], prng_schedule_index[t-6]));
       end
-      if (t < key.size()) begin
-        prng_in_key = key[t];
-        prng_in_index = index[t];
+      if (t < prng_schedule_key.size()) begin
+        prng_in_key = prng_schedule_key[t];
+        prng_in_index = prng_schedule_index[t];
       end
     end
   endtask
