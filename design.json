@@ -20,27 +20,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "reg_clk", "period_ns": 8.0, "target_ns": 8.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "otaru_rse_tb",
-    "files": ["tb/fakeram_256x64.v", "tb/otaru_rse_tb.sv"],
+    "files": [
+      "tb/fakeram_256x64.v",
+      "tb/icg_model/ICGx1_ASAP7_75t_R.v",
+      "tb/otaru_rse_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=e4m3",
+      "+test=masks",
+      "+test=special",
+      "+test=apply_tail",
+      "+test=registers",
+      "+test=resets",
+      "+test=index_errors",
+      "+test=padding",
+      "+test=latency",
+      "+test=random"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rse_model.py",
-  "macros": ["fakeram_256x64", "rse_slice"],
+  "macros": [
+    "fakeram_256x64",
+    "rse_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.mk", "sdc": ["flow/otaru_rse.sdc"]},
-  "goal": {"figure": "bench_elements_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "flow/otaru_rse.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_elements_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

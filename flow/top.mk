@@ -1,0 +1,46 @@
+# slice views for the top, from the placed slice
+views := $(slice)/views
+views_run := env LEVEL=rse_slice BUILD_DIR=$(slice) MODE=func
+views_inputs := flow/top/views.tcl flow/top/settings.tcl flow/rse_slice.sdc $(tcl_inputs) $(slice)/5_place.sha256
+
+slice-views: slice-place
+	@$(pinned) $(stage) $(views) rse_slice_lef "" $(views)/rse_slice.lef "$(views_inputs)" \
+	  $(views_run) VIEW=lef $(openroad) flow/top/views.tcl
+	@for corner in slow typical fast; do \
+	  $(pinned) $(stage) $(views) rse_slice_$$corner "" $(views)/rse_slice_$$corner.lib "$(views_inputs)" \
+	    $(views_run) VIEW=$$corner $(openroad) flow/top/views.tcl; \
+	done
+
+# otaru_rse
+# Revision B uses the same netlist and lays it out in a folder of its own.
+REVISION ?= A
+top := build/otaru_rse
+top_layout := $(top)$(if $(filter B,$(REVISION)),/revision_b)
+top_run := env LEVEL=otaru_rse BUILD_DIR=$(top_layout) MODE=func REVISION=$(REVISION)
+top_inputs := flow/top/settings.tcl $(tcl_inputs)
+TOP_CPUS ?= 0-5
+pinned := taskset -c $(TOP_CPUS)
+
+top-synth:
+	@$(pinned) $(stage) $(top) 1_synth "" $(top)/1_synth.v "flow/top/synth.tcl flow/top/settings.tcl flow/settings.tcl" \
+	  env LEVEL=otaru_rse BUILD_DIR=$(top) $(yosys) -c flow/top/synth.tcl
+
+top-floorplan: top-synth slice-views
+	@$(pinned) $(stage) $(top_layout) 2_floorplan "" $(top_layout)/2_floorplan.odb \
+	  "flow/top/floorplan.tcl flow/otaru_rse.sdc $(top_inputs) $(top)/1_synth.sha256 $(views)/rse_slice_lef.sha256 $(views)/rse_slice_slow.sha256 $(slice)/5_place.sha256" \
+	  $(top_run) SYNTH_DIR=$(top) SLICE_DIR=$(slice) $(openroad) flow/top/floorplan.tcl
+
+top-scan: top-floorplan
+	@$(pinned) $(stage) $(top_layout) 3_scan 2_floorplan $(top_layout)/3_scan.odb \
+	  "flow/scan_swap.tcl $(tcl_inputs)" $(top_run) $(openroad) flow/scan_swap.tcl
+
+top-pdn: top-scan
+	@$(pinned) $(stage) $(top_layout) 4_pdn 3_scan $(top_layout)/4_pdn.odb \
+	  "flow/top/pdn.tcl $(top_inputs)" $(top_run) $(openroad) flow/top/pdn.tcl
+
+top-place: top-pdn
+	@$(pinned) $(stage) $(top_layout) 5_place 4_pdn $(top_layout)/5_place.odb \
+	  "flow/top/place.tcl flow/otaru_rse.sdc $(top_inputs) $(views)/rse_slice_slow.sha256" \
+	  $(top_run) $(openroad) flow/top/place.tcl
+
+.PHONY: slice-views top-synth top-floorplan top-scan top-pdn top-place
