@@ -38,5 +38,39 @@ slice-place: slice-pdn
 ci-slice-place: slice-place
 	@$(slice_run) $(openroad) flow/check_place.tcl 2>&1 | tee $(slice)/check_place.log
 
+# Stages after placement run on their own cores, clear of the top's.
+SLICE_CPUS ?= 6-11
+slice_pinned := taskset -c $(SLICE_CPUS)
+
+slice-stitch: slice-place
+	@$(slice_pinned) $(stage) $(slice) 5_1_stitch 5_place $(slice)/5_1_stitch.odb \
+	  "flow/scan_stitch.tcl flow/rse_slice.sdc $(tcl_inputs)" $(slice_run) $(openroad) flow/scan_stitch.tcl
+
+slice-cts: slice-stitch
+	@$(slice_pinned) $(stage) $(slice) 5_2_cts 5_1_stitch $(slice)/5_2_cts.odb \
+	  "flow/cts.tcl flow/rse_slice.sdc $(tcl_inputs)" $(slice_run) $(openroad) flow/cts.tcl
+
+slice-route: slice-cts
+	@$(slice_pinned) $(stage) $(slice) 5_3_route 5_2_cts $(slice)/5_3_route.odb \
+	  "flow/route.tcl flow/rse_slice.sdc $(tcl_inputs)" $(slice_run) $(openroad) flow/route.tcl
+
+slice-finish: slice-route
+	@$(slice_pinned) $(stage) $(slice) 6_final 5_3_route $(slice)/6_final.gds \
+	  "flow/finish.tcl flow/rse_slice.sdc $(tcl_inputs)" $(slice_run) $(openroad) flow/finish.tcl
+
+# hand-off views of revision A, each corner in a session of its own
+final_views := $(slice)/final_views
+final_views_inputs := flow/final_views.tcl flow/rse_slice.sdc $(tcl_inputs)
+
+slice-views-final: slice-finish
+	@$(slice_pinned) $(stage) $(final_views) rse_slice_lef "" $(final_views)/rse_slice.lef \
+	  "$(final_views_inputs) $(slice)/6_final.sha256" $(slice_run) VIEW=lef $(openroad) flow/final_views.tcl
+	@for corner in slow typical fast; do \
+	  $(slice_pinned) $(stage) $(final_views) rse_slice_$$corner "" $(final_views)/rse_slice_$$corner.lib \
+	    "$(final_views_inputs) $(slice)/6_final.sha256" $(slice_run) VIEW=$$corner $(openroad) flow/final_views.tcl; \
+	done
+
 .PHONY: slice-synth slice-floorplan slice-scan slice-pdn slice-place ci-slice-place
+.PHONY: slice-stitch slice-cts slice-route slice-finish slice-views-final
 include flow/top.mk
+include flow/ci.mk

@@ -42,3 +42,22 @@ scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized by two flip-flops in its own domain"
+
+# Scan pins, and every port in the shift mode, where the functional budgets do not apply: the tester
+# drives and samples them with a 30% share of the 10 ns shift period, and the scan pins keep half a
+# core period in func.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

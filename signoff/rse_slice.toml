@@ -26,3 +26,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched into chains after placement; the RTL ties scan_out low"
+
+# The slice's own budgets, derived in the specification (Floorplan, slice port budgets) from the top's
+# wire lengths: inputs come from top registers and results go to the east strip.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_key[32]"]
+reason = "the random word's multiplier is key bits 63:32 with bit 0 forced to 1, so key bit 32 is never read"
