@@ -412,49 +412,51 @@ Utilization counts each SRAM at its LEF outline (702.24 um2, not the Liberty
 area of 688 um2) and counts taps as cells. One project script measures it on
 this basis in both revisions and states the basis with the figure.
 
-========================================================= ================
-item                                                      area
-========================================================= ================
-SRAMs, 8 x 16.72 x 42 um                                  5,618 um2
-cells and taps, 27,000 cells at 0.118 um2 on average      3,200 um2
-                                                          (estimate)
-core area, (3,200 + 5,618) / 0.52                         16,960 um2
-                                                          (estimate)
-outline, 150 x 113 um                                     16,950 um2
-                                                          (estimate)
-========================================================= ================
+============================================== ==========================
+item                                           area
+============================================== ==========================
+SRAMs, 8 x 16.72 x 42 um                       5,618 um2
+cells, each flip-flop at its SDFH size         3,028 um2 (first synthesis,
+                                               run slice-place-02)
+core area, (3,028 + 5,618) / 0.52              16,631 um2
+core, aspect 113/150 on the site grid          148.068 x 112.320 um
+die, with margins of 1.08 um in x and 2.16 um  150.228 x 116.640 um
+in y
+============================================== ==========================
 
-The cell area is replaced by the first synthesis's figure, and the outline is
-then recomputed. The SRAMs form four mirrored pairs (c0 with c1, c2 with c3,
-c4 with c5, c6 with c7) whose pin edges face a shared channel. The channel
-holds the pair's lane writes, read capture and first-level adder, about 400
-um2 of cells at 65% (estimate), which over the macros' 42 um height gives a
-channel of 15 um. A pair is then 2 x 16.72 + 15 = 48.4 um wide.
+The margins keep the edge rails' vias inside the die and the SRAMs' M4 pins
+on their tracks. Taps add 74 um2, and placement with its repair buffers gives
+52.34% on this basis (run slice-place-02).
 
-The pairs sit in the slice's four corners, flush with its edges. Within a pair
-the western macro has its pins on its east side and the eastern one on its
-west side, and the southern pairs are mirrored about the horizontal axis, so
-the read data pins of all four pairs face the central cross.
+The SRAMs form four mirrored pairs (c0 with c1, c2 with c3, c4 with c5, c6
+with c7) whose pin edges face a shared channel of 16 um. The channel holds the
+pair's lane writes, read capture and first-level adder. Each SRAM has a halo
+of 2 um.
 
-====== ============== ============== =========== ==============
-pair   corner         x (um)         y (um)      orientation
-====== ============== ============== =========== ==============
-c0, c1 north-west     0, 31.72       71          MY, R0
-c2, c3 north-east     101.56, 133.28 71          MY, R0
-c4, c5 south-west     0, 31.72       0           R180, MX
-c6, c7 south-east     101.56, 133.28 0           R180, MX
-====== ============== ============== =========== ==============
+The pairs sit in the slice's four corners, flush with the core's edges. In
+each pair the western macro is mirrored (MY) so that its pins face east, and
+the eastern one is placed R0 with its pins facing west.
 
-The central cross is 53.1 um wide between the pairs and 29 um tall between
+====== ============== ================ =========== ==============
+pair   corner         x (um)           y (um)      orientation
+====== ============== ================ =========== ==============
+c0, c1 north-west     1.080, 33.804    72.480      MY, R0
+c2, c3 south-west     1.080, 33.804    2.160       MY, R0
+c4, c5 north-east     99.738, 132.428  72.480      MY, R0
+c6, c7 south-east     99.738, 132.428  2.160       MY, R0
+====== ============== ================ =========== ==============
+
+The central cross is 49.2 um wide between the pairs and 28.3 um tall between
 the rows of macros. It holds the second and third adder levels (the second
 level in its northern and southern parts, next to the pairs it adds), the
 rounding, the random word and the control.
 
-The lane, read and configuration pins are on the slice's west edge, in its
-northern half, so the lanes of an east slice enter straight from the channel
-above its row. ``rst_n``, ``slice_id`` and the scan pins are in the southern
-half of the west edge. The result pins are at the northern end of the east
-edge, and ``core_clk`` is at the middle of the north edge. All slices are
+The lane, read, configuration and reset pins are on the slice's west edge on
+M4 and M6, running from north to south as the north pairs' lanes, the read
+and job controls in the middle, then the south pairs' lanes. The result pins
+are on the east edge on M4 and M6 between the east pairs, near the rounding.
+``core_clk`` is in the middle of the south edge on M5, flanked by
+``slice_id`` and the scan pins. The north edge has no pins. All slices are
 placed R0.
 
 Top

@@ -26,7 +26,10 @@ module otaru_rse_tb;
   localparam int DATA_SPECIAL = 2;
   localparam int DATA_PADDED = 3;
   localparam int DATA_SENSITIVE = 4;
+  localparam int DATA_CORNER = 5;
+  localparam int DATA_UPPER_ZERO = 6;
   localparam int SOLVED_ELEMENTS = 4096;
+  localparam int CORNER_ELEMENTS = 4096;
 
   // pins
 
@@ -471,6 +474,10 @@ module otaru_rse_tb;
       DATA_PADDED:
         if (element >= pad)
           return h;
+      // masks 0x0F and 0xFF give the same sums
+      DATA_UPPER_ZERO:
+        if (port >= 4)
+          return 32'h80000000;
       DATA_SENSITIVE: begin
         if (!e[0] && (port == 4 || port == 5))
           return {1'b1, 8'd117 + {6'b0, h[24:23]}, h[22:0]};
@@ -548,18 +555,56 @@ module otaru_rse_tb;
     return 32'h0;
   endfunction
 
+  // adder corners, one element per case
+
+  logic [255:0] corner_lanes [CORNER_ELEMENTS];
+  int           corner_job = -1;
+  int           corner_adder = 0;
+  int           corner_chunks = 1;
+
+  function automatic logic [255:0] corner_for(int job, int element);
+    if (job == corner_job && element < CORNER_ELEMENTS)
+      return corner_lanes[element];
+    return {8{32'h80000000}};
+  endfunction
+
   function automatic logic [31:0] partial(int job, int port, int element);
+    logic [255:0] lanes;
+    if (job_mode[job] == DATA_CORNER) begin
+      lanes = corner_for(job, element);
+      return lanes[32*port +: 32];
+    end
     if (job_mode[job] == DATA_SENSITIVE && port == 7)
       return solved_for(job, element);
     return partial_value(job_seed[job], job_mode[job], job_pad[job], port, element);
   endfunction
 
   function automatic logic [31:0] element_sum(int job, int element, logic [7:0] mask);
+    if (job_mode[job] == DATA_CORNER)
+      return tree_sum(corner_for(job, element), mask);
     return sum_value(job_seed[job], job_mode[job], job_pad[job], mask, element, solved_for(job, element));
+  endfunction
+
+  function automatic logic [127:0] corner_beat(int job, int beat, logic format, logic [63:0] key);
+    logic [127:0] beat_data;
+    logic [31:0] sum;
+    int element;
+    beat_data = '0;
+    for (int m = 0; m < (format == E4M3 ? 16 : 8); m++) begin
+      element = beat * (format == E4M3 ? 16 : 8) + m;
+      sum = tree_sum(corner_for(job, element), job_mask[job]);
+      if (format == BF16)
+        beat_data[16*m +: 16] = round_bf16(sum, random_word(element, key));
+      else
+        beat_data[8*m +: 8] = round_e4m3(sum, random_word(element, key));
+    end
+    return beat_data;
   endfunction
 
   function automatic logic [127:0] expected_beat(int job, int beat, logic format, logic [63:0] key);
     logic [511:0] lanes;
+    if (job_mode[job] == DATA_CORNER)
+      return corner_beat(job, beat, format, key);
     for (int m = 0; m < 16; m++)
       lanes[32*m +: 32] = solved_for(job, beat * (format == E4M3 ? 16 : 8) + m);
     return beat_value(job_seed[job], job_mode[job], job_pad[job], job_mask[job], beat, format, key, lanes);
@@ -568,6 +613,160 @@ module otaru_rse_tb;
   function automatic int beats_per_chunk(int job);
     return job_format[job] == E4M3 ? 128 : 256;
   endfunction
+
+  // adders 0 to 3 are the first level, 4 and 5 the second and 6 the third
+  function automatic int corner_port(int adder, int operand);
+    if (adder < 4)
+      return 2 * adder + operand;
+    if (adder == 4)
+      return 2 * operand;
+    if (adder == 5)
+      return 4 + 2 * operand;
+    return 4 * operand;
+  endfunction
+
+  function automatic logic [7:0] corner_mask(int adder);
+    return 8'((1 << corner_port(adder, 0)) | (1 << corner_port(adder, 1)));
+  endfunction
+
+  // Operand b lies d places below a, with its guard bit set, its round bit clear and bit k of its
+  // significand as the only bit below them (none for k < 0, a tie). The low bits of a put the
+  // lower of the two FP32 candidates one step below a BF16 rounding boundary for random word r,
+  // so that the sticky bit decides the BF16 result. That holds for d up to 24 when r[0] is 1 for
+  // an add and 0 for a subtract.
+  function automatic logic [63:0] sticky_case(int d, int k, logic subtract, logic ones, logic [31:0] r,
+                                              logic [31:0] h); /*verilator no_inline_task*/
+    logic [23:0] smaller;
+    logic [23:0] larger;
+    logic [23:0] whole;
+    logic [23:0] lower;
+    logic [15:0] step;
+    logic [7:0] exponent;
+    smaller = 24'h800000;
+    for (int j = d; j < 23; j++)
+      smaller[j] = ones | h[j];
+    if (d <= 24) begin
+      smaller[d - 1] = 1'b1;
+      smaller[d - 2] = 1'b0;
+    end
+    if (k >= 0)
+      smaller[k] = 1'b1;
+    whole = d < 24 ? smaller >> d : 24'd0;
+    larger = subtract ? 24'hC00000 : 24'h800000;
+    larger[21:17] = h[29:25];
+    lower = subtract ? larger - whole - 24'd1 : larger + whole;
+    step = 16'hFFFF - r[15:0] - lower[15:0];
+    larger = larger + {8'd0, step};
+    if (d > 24 && subtract && h[30])
+      larger = 24'h800000;
+    exponent = 8'd64 + {1'b0, h[6:0]};
+    return {h[31], exponent, larger[22:0], h[31] ^ subtract, exponent - 8'(d), smaller[22:0]};
+  endfunction
+
+  function automatic logic sticky_visible(logic [63:0] pair, int k, logic [31:0] r); /*verilator no_inline_task*/
+    logic [31:0] other;
+    other = k >= 0 ? pair[31:0] & ~(32'd1 << k) : pair[31:0] | 32'd1;
+    return round_bf16(fp32_add(pair[63:32], pair[31:0]), r) != round_bf16(fp32_add(pair[63:32], other), r);
+  endfunction
+
+  function automatic logic [31:0] corner_special(int pick); /*verilator no_inline_task*/
+    case (pick)
+      0:  return 32'h7F800000;
+      1:  return 32'hFF800000;
+      2:  return 32'h7FC00000;
+      3:  return 32'hFFC00001;
+      4:  return 32'h7F800001;
+      5:  return 32'hFFFFFFFF;
+      6:  return 32'h3F800000;
+      7:  return 32'hBF800000;
+      8:  return 32'h7F7FFFFF;
+      9:  return 32'hFF7FFFFF;
+      10: return 32'h7F000000;
+      11: return 32'hFF000000;
+      12: return 32'h00800000;
+      13: return 32'h80800000;
+      14: return 32'h00000000;
+      15: return 32'h80000000;
+      16: return 32'h00000001;
+      default: return 32'h807FFFFF;
+    endcase
+  endfunction
+
+  // Sticky cases go to elements whose random word makes them visible, the rest anywhere.
+  task automatic build_corners(input int job);
+    int add_cases [$];
+    int sub_cases [$];
+    logic [63:0] other_cases [$];
+    logic [63:0] pair;
+    logic [255:0] lanes;
+    logic [31:0] r;
+    logic [31:0] h;
+    logic subtract;
+    int code;
+    int order;
+    int d;
+    int k;
+    int last;
+
+    // sticky sweep: k = -2 is a tie with ones above the guard bit, k = -1 a tie with random bits
+    for (int o = 0; o < 2; o++)
+      for (int shift = 2; shift <= 24; shift++)
+        for (int bit_index = -2; bit_index <= shift - 3; bit_index++) begin
+          add_cases.push_back(o + 2 * (shift + 32 * (bit_index + 2)));
+          sub_cases.push_back(o + 2 * (shift + 32 * (bit_index + 2)));
+        end
+
+    // far operands, where no sticky bit can change the result
+    for (int shift = 25; shift <= 26; shift++)
+      for (int bit_index = -1; bit_index <= 22; bit_index++)
+        for (int s = 0; s < 2; s++) begin
+          pair = sticky_case(shift, bit_index, s[0], 1'b0, 32'h0, test_random());
+          other_cases.push_back(pair);
+          other_cases.push_back({pair[31:0], pair[63:32]});
+        end
+
+    // infinities and nans against everything
+    for (int i = 0; i < 18; i++)
+      for (int j = 0; j < 18; j++)
+        if (i < 6 || j < 6)
+          other_cases.push_back({corner_special(i), corner_special(j)});
+
+    $display("adder corners: adder %0d (mask %h), %0d sticky adds, %0d sticky subtracts, %0d other cases",
+             corner_adder, corner_mask(corner_adder), add_cases.size(), sub_cases.size(), other_cases.size());
+    last = 0;
+    for (int e = 0; e < CORNER_ELEMENTS; e++) begin
+      r = random_word(32'(e), job_key[job]);
+      h = test_random();
+      order = 0;
+      if ((r[0] && add_cases.size() > 0) || (!r[0] && sub_cases.size() > 0)) begin
+        subtract = !r[0];
+        code = subtract ? sub_cases.pop_front() : add_cases.pop_front();
+        order = code % 2;
+        d = (code / 2) % 32;
+        k = code / 64 - 2;
+        pair = sticky_case(d, k < 0 ? -1 : k, subtract, k == -2, r, h);
+        if (!sticky_visible(pair, k < 0 ? -1 : k, r))
+          fail($sformatf("bench: sticky case %h + %h (d %0d, k %0d) does not reach the BF16 result", pair[63:32], pair[31:0], d, k));
+        last = e;
+      end
+      else if (other_cases.size() > 0) begin
+        pair = other_cases.pop_front();
+        last = e;
+      end
+      else begin
+        r = mix32(h);
+        pair = {h[31], 8'd100 + {4'b0, h[27:24]}, h[22:0], r[31], 8'd100 + {4'b0, r[26:23]}, r[22:0]};
+      end
+      lanes = {8{32'h80000000}};
+      lanes[32*corner_port(corner_adder, order) +: 32] = pair[63:32];
+      lanes[32*corner_port(corner_adder, 1 - order) +: 32] = pair[31:0];
+      corner_lanes[e] = lanes;
+    end
+    if (add_cases.size() > 0 || sub_cases.size() > 0 || other_cases.size() > 0)
+      fail("bench: adder corner cases do not fit in two chunks");
+    corner_chunks = last / 2048 + 1;
+    corner_job = job;
+  endtask
 
   // contributors and receiver
 
@@ -1283,6 +1482,8 @@ module otaru_rse_tb;
         solved[i] = solve_sensitive(job_seed[tx_job], mask, i, random_word(i, key), mix32(job_seed[tx_job] ^ i) % 2 == 1);
       solved_job = tx_job;
     end
+    if (mode == DATA_CORNER)
+      build_corners(tx_job);
     err_model = '0;
     bad_count = 0;
     for (int p = 0; p < 8; p++) begin
@@ -1563,6 +1764,14 @@ module otaru_rse_tb;
     run_job(BF16, 8'hFF, DATA_SPECIAL, 3, 100);
     run_job(E4M3, 8'hFF, DATA_SPECIAL, 2, 100);
     run_job(E4M3, 8'h3C, DATA_SPECIAL, 1, 100);
+
+    // each adder of the tree alone, through a mask of its two inputs
+    for (int adder = 0; adder < 7; adder++) begin
+      corner_adder = adder;
+      apply_job(test_key(), BF16, corner_mask(adder), DATA_CORNER, 0);
+      send_chunks(corner_chunks, 100);
+      quiesce();
+    end
     check_status(0, 1, 0);
     check_classes("BF16", 6'b111011);
     check_classes("E4M3", 6'b111111);
@@ -1578,6 +1787,148 @@ module otaru_rse_tb;
     if (!value[0])
       fail("APPLY reads 0 right after an APPLY written during the last chunk's read");
     wait_pending_clear();
+    activate_job(key, format, mask, DATA_RANDOM, 0);
+  endtask
+
+  // A transfer that drives the pins itself, from a falling edge at which the port is free, and
+  // returns at the falling edge that first sees rp_ack low. The next request may rise right there,
+  // which the register host never does.
+  task automatic direct_transfer(input logic write, input logic [3:0] address, input logic [31:0] wdata,
+                                 output logic [31:0] rdata, output int waited);
+    int release_wait;
+    rp_req = 1'b1;
+    rp_write = write;
+    rp_addr = address;
+    rp_wdata = write ? wdata : test_random();
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (!rp_ack && waited < 400);
+    if (!rp_ack)
+      fatal($sformatf("register %s of address %0d not acknowledged in 400 cycles", write ? "write" : "read", address));
+    rdata = rp_rdata;
+    rp_req = 1'b0;
+    release_wait = 0;
+    do begin
+      @(negedge reg_clk);
+      release_wait++;
+    end while (rp_ack && release_wait < 400);
+    if (release_wait != 1)
+      fail($sformatf("rp_ack fell %0d cycles after rp_req was sampled low (address %0d)", release_wait, address));
+  endtask
+
+  // Write APPLY, then read APPLY and STATUS in turn from the first possible read on, until the
+  // pending bit reads 0 twice. The core reset is released at read number release_read, and reads
+  // before it must show pending.
+  task automatic apply_and_poll(input logic status_first, input int release_read, output int reads);
+    logic [31:0] value;
+    logic [3:0] address;
+    logic applied;
+    int waited;
+    int zeros;
+    @(negedge reg_clk);
+    direct_transfer(1'b1, REG_APPLY, 32'h1, value, waited);
+    last_apply_reg_cycle = reg_cycle;
+    if (waited != 1)
+      fail($sformatf("APPLY write acknowledged %0d cycles after the request, expected 1", waited));
+    applied = 1'b0;
+    zeros = 0;
+    reads = 0;
+    for (int n = 0; n < 3000 && zeros < 2; n++) begin
+      if (n == release_read)
+        core_rst_n = 1'b1;
+      address = (n % 2 == 0) != status_first ? REG_APPLY : REG_STATUS;
+      direct_transfer(1'b0, address, 32'h0, value, waited);
+      reads++;
+      if (waited != 1)
+        fail($sformatf("read %0d after an APPLY write acknowledged %0d cycles after the request, expected 1", n, waited));
+      if (address == REG_APPLY ? value[31:1] != 0 : value[31:16] != 0 || value[7:2] != 0)
+        fail($sformatf("register %0d reads %h, unused bits are set", address, value));
+      if (value[0] && applied)
+        fail($sformatf("pending bit reads 1 in read %0d after an APPLY write, after it had read 0", n));
+      else if (!value[0] && !applied) begin
+        if (n == 0)
+          fail($sformatf("%s pending bit reads 0 in the first possible read after the APPLY write", address == REG_APPLY ? "APPLY" : "STATUS"));
+        else if (n < release_read)
+          fail($sformatf("%s pending bit reads 0 in read %0d after the APPLY write, with the core held in reset",
+                         address == REG_APPLY ? "APPLY" : "STATUS", n));
+        else if (!egress_done())
+          fail($sformatf("%s pending bit reads 0 in read %0d after the APPLY write, with %0d of %0d beats of job %0d taken",
+                         address == REG_APPLY ? "APPLY" : "STATUS", n, eg_beat, total_beats(eg_job), eg_job));
+        applied = 1'b1;
+      end
+      if (applied)
+        zeros++;
+    end
+    if (!applied)
+      fatal("apply pending never cleared");
+  endtask
+
+  // The last flit of port 0 completes the chunk at about offset core cycles from the edge that
+  // acknowledges the APPLY write, which is 20 ns after the first falling edge below.
+  task automatic timed_apply(input int offset, output int measured);
+    realtime ack_time;
+    realtime flit_time;
+    int flits;
+    flits = seq[0] + 1;
+    @(negedge reg_clk);
+    fork
+      begin
+        @(negedge reg_clk);
+        fork
+          reg_write(REG_APPLY, 32'h1);
+          begin
+            @(posedge rp_ack);
+            ack_time = $realtime;
+          end
+        join
+      end
+      begin
+        #(2.5 * REG_PERIOD + real'(offset - 2) * core_period);
+        send(8'h01, 1, 100);
+        wait (seq[0] == flits);
+        @(posedge core_clk);
+        flit_time = $realtime;
+      end
+    join
+    measured = int'((flit_time - ack_time) / core_period);
+  endtask
+
+  // Job A's last chunk meets the APPLY of job B, which runs next as the following step's job A.
+  task automatic apply_meets_last_chunk(input int offset, input logic pause, input logic [63:0] key,
+                                        input logic format, input logic [7:0] mask);
+    logic [7:0] ports;
+    string note;
+    int measured;
+    int job;
+    job = tx_job;
+    ports = job_mask[job];
+    write_job_registers(key, format, mask);
+    if (pause) begin
+      send_chunks(1, 100);
+      wait_sent();
+      core_wait(test_range(0, 300));
+      check_status(0, -1, 0);
+      wait_results();
+      core_wait(test_range(0, 30));
+      send(ports & 8'hFE, CHUNK_FLITS, 100);
+      send(8'h01, CHUNK_FLITS - 1, 100);
+    end
+    else begin
+      send(ports & 8'hFE, 2 * CHUNK_FLITS, 100);
+      send(8'h01, 2 * CHUNK_FLITS - 1, 100);
+    end
+    wait_sent();
+    check_status(0, 0, 0);
+    timed_apply(offset, measured);
+    note = pause ? ", after a pause" : "";
+    $display("last flit of job %0d accepted %0d cycles after the APPLY acknowledge (aimed at %0d)%s",
+             job, measured, offset, note);
+    wait_pending_clear();
+    if (job_complete[job] != 2 || !egress_done())
+      fail($sformatf("apply pending cleared with %0d of 2 chunks of job %0d complete and %0d of %0d beats taken",
+                     job_complete[job], job, eg_job == job ? eg_beat : 0, total_beats(job)));
     activate_job(key, format, mask, DATA_RANDOM, 0);
   endtask
 
@@ -1600,6 +1951,57 @@ module otaru_rse_tb;
     quiesce();
     ready_rate = 100;
     check_status(0, 1, 0);
+
+    // Sweep the last flit of a job across the staging of the next job's APPLY, with the first
+    // chunk still draining or, after a pause, drained.
+    apply_job(test_key(), BF16, 8'hFF, DATA_RANDOM, 0);
+    for (int pause = 0; pause < 2; pause++)
+      for (int offset = -12; offset <= 12; offset++) begin
+        ready_rate = test_range(40, 100);
+        apply_meets_last_chunk(offset, pause[0], test_key(), offset % 2 != 0 ? E4M3 : BF16,
+                               8'h01 | 8'(test_random()));
+      end
+    ready_rate = 100;
+    send_chunks(1, 100);
+    quiesce();
+    check_status(0, 1, 0);
+
+    // apply pending read back to back after the APPLY write, while the old job drains slowly
+    for (int status_first = 0; status_first < 2; status_first++) begin
+      int reads;
+      apply_job(test_key(), status_first == 1 ? E4M3 : BF16, 8'hFF, DATA_RANDOM, 0);
+      send_chunks(2, 100);
+      wait_sent();
+      ready_rate = 15;
+      key = test_key();
+      write_job_registers(key, E4M3, 8'hB7);
+      apply_and_poll(status_first[0], -1, reads);
+      $display("apply pending read %0d times while the old job drained", reads);
+      activate_job(key, E4M3, 8'hB7, DATA_RANDOM, 0);
+      ready_rate = 100;
+      send_chunks(1, 100);
+      quiesce();
+      check_status(0, 1, 0);
+    end
+
+    // and while the core is held in reset with the request open
+    for (int status_first = 0; status_first < 2; status_first++) begin
+      int reads;
+      int flushes;
+      key = test_key();
+      write_job_registers(key, status_first == 1 ? BF16 : E4M3, 8'h7E);
+      flushes = core_flushes + 1;
+      core_phase_delay();
+      core_rst_n = 1'b0;
+      wait_flush(flushes);
+      core_wait(6);
+      apply_and_poll(status_first[0], 24, reads);
+      $display("apply pending read %0d times from a core reset, released at read 24", reads);
+      activate_job(key, status_first == 1 ? BF16 : E4M3, 8'h7E, DATA_RANDOM, 0);
+      send_chunks(1, 100);
+      quiesce();
+      check_status(0, 1, 0);
+    end
   endtask
 
   // every port but port 0 sends the rest of a chunk, port 0 stops short
@@ -1608,6 +2010,123 @@ module otaru_rse_tb;
     send(8'h01, CHUNK_FLITS - delivered[0] % CHUNK_FLITS - short, 100);
     wait_sent();
     core_wait(40);
+  endtask
+
+  // Register reset at half_cycles from the release of a core reset, during which the APPLY of a
+  // mask 0x0F job was written. Ports 4 to 7 send negative zero, so the error bits tell mask 0x0F
+  // from 0xFF, and the first beat tells the key and format.
+  task automatic reset_at_copy(input int half_cycles, input logic slow);
+    logic [63:0] key;
+    logic [31:0] value;
+    logic staged;
+    string note;
+    string outcome;
+    int flushes;
+    int job;
+    key = test_key();
+    write_job_registers(key, E4M3, 8'h0F);
+    flushes = core_flushes + 1;
+    core_phase_delay();
+    core_rst_n = 1'b0;
+    wait_flush(flushes);
+    core_wait(6);
+    reg_write(REG_APPLY, 32'h1);
+    check_register(REG_APPLY, 32'h1);
+    if (slow) begin
+      core_wait(test_range(1, 13));
+      core_half = 6.0;
+      core_wait(2);
+    end
+    @(posedge reg_clk);
+    fork
+      begin
+        #(48.0 + REG_PERIOD / 2.0 * (0.2 + 0.6 * real'(test_random() % 100) / 100.0));
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(48.0 + REG_PERIOD / 2.0 * (real'(half_cycles) + 0.2 + 0.6 * real'(test_random() % 100) / 100.0));
+        pulse_reg_reset(4);
+      end
+    join
+    if (!reg_rst_n)
+      @(posedge reg_rst_n);
+    core_wait(8);
+    @(negedge core_clk);
+    core_half = core_period / 2.0;
+    check_shadow();
+    wait_pending_clear();
+
+    job = tx_job;
+    job_mode[job] = DATA_UPPER_ZERO;
+    job_alt[job] = 1'b1;
+    job_alt_key[job] = key;
+    job_alt_format[job] = E4M3;
+    send(8'hFF, CHUNK_FLITS, 100);
+    quiesce();
+    reg_read(REG_STATUS, value);
+    staged = job_format[job] == E4M3;
+    if (staged ? job_key[job] != key || value[15:8] != 8'hF0 : job_key[job] != 0 || value[15:8] != 8'h00)
+      fail($sformatf("after a register reset %0d half cycles from the core reset release, the job has key %h, format %0d and error bits %b, expected key %h, E4M3 and mask 0x0F, or key 0, BF16 and mask 0xFF",
+                     half_cycles, job_key[job], job_format[job], value[15:8], key));
+    note = slow ? " (core_clk 12 ns)" : "";
+    outcome = staged ? "staged" : "dropped";
+    $display("register reset %0d half cycles from the core reset release%s: %s", half_cycles, note, outcome);
+  endtask
+
+  // Register reset at half_cycles after an APPLY with core_clk at 12 ns, while the job before waits
+  // mid-chunk. The staging copy then falls after the reset has started. A staged job must be the
+  // shadow as written, and the reset values are kept as the other candidate to catch them.
+  task automatic reset_after_slow_apply(input int half_cycles);
+    logic [63:0] key;
+    logic [31:0] value;
+    logic applied;
+    string outcome;
+    int job;
+    stop_mid_chunk(100);
+    key = test_key();
+    write_job_registers(key, E4M3, 8'h0F);
+    core_wait(test_range(1, 13));
+    core_half = 6.0;
+    fork
+      reg_write(REG_APPLY, 32'h1);
+      begin
+        @(posedge rp_ack);
+        #(REG_PERIOD / 2.0 * half_cycles + REG_PERIOD * 0.1 + REG_PERIOD * 0.3 * real'(test_random() % 100) / 100.0);
+        pulse_reg_reset(4);
+      end
+    join
+    if (!reg_rst_n)
+      @(posedge reg_rst_n);
+    core_wait(6);
+    @(negedge core_clk);
+    core_half = core_period / 2.0;
+    reg_read(REG_APPLY, value);
+    applied = value[0];
+    check_shadow();
+    check_status(int'(applied), 0, 0);
+    outcome = applied ? "staged" : "dropped";
+    $display("register reset %0d half cycles after an APPLY (core_clk 12 ns): %s", half_cycles, outcome);
+    send(8'h01, 100, 100);
+    if (applied) begin
+      wait_pending_clear();
+      activate_job(key, E4M3, 8'hFF, DATA_UPPER_ZERO, 0);
+      job = tx_job;
+      job_alt[job] = 1'b1;
+      job_alt_key[job] = 64'h0;
+      job_alt_format[job] = BF16;
+      send_chunks(1, 100);
+      quiesce();
+      reg_read(REG_STATUS, value);
+      if (job_format[job] != E4M3 || job_key[job] != key || value[15:8] != 8'hF0)
+        fail($sformatf("job staged across a register reset %0d half cycles after an APPLY has key %h, format %0d and error bits %b, expected key %h, E4M3 and mask 0x0F",
+                       half_cycles, job_key[job], job_format[job], value[15:8], key));
+      apply_job(test_key(), BF16, 8'hFF, DATA_RANDOM, 0);
+    end
+    else begin
+      wait_sent();
+      wait_results();
+      check_register(REG_APPLY, 32'h0);
+    end
   endtask
 
   task automatic test_registers();
@@ -1721,6 +2240,20 @@ module otaru_rse_tb;
         check_register(REG_APPLY, 32'h0);
       end
     end
+    send_chunks(1, 100);
+    quiesce();
+    check_status(0, 1, 0);
+
+    // register reset across the staging copy that follows a core reset
+    for (int step = -4; step <= 3; step++)
+      reset_at_copy(step, 1'b0);
+    for (int step = -10; step <= 10; step++)
+      reset_at_copy(step, 1'b1);
+
+    // register reset across a slow staging copy with a job waiting
+    apply_job(test_key(), BF16, 8'hFF, DATA_RANDOM, 0);
+    for (int step = 0; step < 14; step++)
+      reset_after_slow_apply(step);
     send_chunks(1, 100);
     quiesce();
     check_status(0, 1, 0);
