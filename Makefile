@@ -74,3 +74,7 @@ slice-views-final: slice-finish
 .PHONY: slice-stitch slice-cts slice-route slice-finish slice-views-final
 include flow/top.mk
 include flow/ci.mk
+
+slice-picture: slice-finish
+	$(slice_run) $(openroad) flow/picture.tcl
+.PHONY: slice-picture

@@ -46,7 +46,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=e4m3",
+      "+test=masks",
+      "+test=special",
+      "+test=apply_tail",
+      "+test=registers",
+      "+test=resets",
+      "+test=index_errors",
+      "+test=padding",
+      "+test=latency",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",
