@@ -29,7 +29,7 @@ module otaru_rse_tb;
   localparam int DATA_CORNER = 5;
   localparam int DATA_UPPER_ZERO = 6;
   localparam int SOLVED_ELEMENTS = 4096;
-  localparam int CORNER_ELEMENTS = 4096;
+  localparam int CORNER_ELEMENTS = 16384;
 
   // pins
 
@@ -555,7 +555,7 @@ module otaru_rse_tb;
     return 32'h0;
   endfunction
 
-  // adder corners, one element per case
+  // adder corners, one element per case and slice
 
   logic [255:0] corner_lanes [CORNER_ELEMENTS];
   int           corner_job = -1;
@@ -692,16 +692,21 @@ module otaru_rse_tb;
     endcase
   endfunction
 
-  // Sticky cases go to elements whose random word makes them visible, the rest anywhere.
+  // A fault can sit in the adder of one slice alone, so every slice takes the whole case list at
+  // its own elements (i mod 8). A sticky case goes to the slice's next element whose random word
+  // makes it visible, which r[0] decides, and the other cases fill the elements in between.
   task automatic build_corners(input int job);
-    int add_cases [$];
-    int sub_cases [$];
+    int sticky_cases [$];
     logic [63:0] other_cases [$];
+    int add_next [8];
+    int sub_next [8];
+    int other_next [8];
     logic [63:0] pair;
     logic [255:0] lanes;
     logic [31:0] r;
     logic [31:0] h;
     logic subtract;
+    int slice;
     int code;
     int order;
     int d;
@@ -711,10 +716,8 @@ module otaru_rse_tb;
     // sticky sweep: k = -2 is a tie with ones above the guard bit, k = -1 a tie with random bits
     for (int o = 0; o < 2; o++)
       for (int shift = 2; shift <= 24; shift++)
-        for (int bit_index = -2; bit_index <= shift - 3; bit_index++) begin
-          add_cases.push_back(o + 2 * (shift + 32 * (bit_index + 2)));
-          sub_cases.push_back(o + 2 * (shift + 32 * (bit_index + 2)));
-        end
+        for (int bit_index = -2; bit_index <= shift - 3; bit_index++)
+          sticky_cases.push_back(o + 2 * (shift + 32 * (bit_index + 2)));
 
     // far operands, where no sticky bit can change the result
     for (int shift = 25; shift <= 26; shift++)
@@ -731,16 +734,27 @@ module otaru_rse_tb;
         if (i < 6 || j < 6)
           other_cases.push_back({corner_special(i), corner_special(j)});
 
-    $display("adder corners: adder %0d (mask %h), %0d sticky adds, %0d sticky subtracts, %0d other cases",
-             corner_adder, corner_mask(corner_adder), add_cases.size(), sub_cases.size(), other_cases.size());
+    for (int s = 0; s < 8; s++) begin
+      add_next[s] = 0;
+      sub_next[s] = 0;
+      other_next[s] = 0;
+    end
     last = 0;
     for (int e = 0; e < CORNER_ELEMENTS; e++) begin
+      slice = e % 8;
       r = random_word(32'(e), job_key[job]);
       h = test_random();
       order = 0;
-      if ((r[0] && add_cases.size() > 0) || (!r[0] && sub_cases.size() > 0)) begin
+      if ((r[0] && add_next[slice] < sticky_cases.size()) || (!r[0] && sub_next[slice] < sticky_cases.size())) begin
         subtract = !r[0];
-        code = subtract ? sub_cases.pop_front() : add_cases.pop_front();
+        if (subtract) begin
+          code = sticky_cases[sub_next[slice]];
+          sub_next[slice]++;
+        end
+        else begin
+          code = sticky_cases[add_next[slice]];
+          add_next[slice]++;
+        end
         order = code % 2;
         d = (code / 2) % 32;
         k = code / 64 - 2;
@@ -749,8 +763,9 @@ module otaru_rse_tb;
           fail($sformatf("bench: sticky case %h + %h (d %0d, k %0d) does not reach the BF16 result", pair[63:32], pair[31:0], d, k));
         last = e;
       end
-      else if (other_cases.size() > 0) begin
-        pair = other_cases.pop_front();
+      else if (other_next[slice] < other_cases.size()) begin
+        pair = other_cases[other_next[slice]];
+        other_next[slice]++;
         last = e;
       end
       else begin
@@ -762,10 +777,13 @@ module otaru_rse_tb;
       lanes[32*corner_port(corner_adder, 1 - order) +: 32] = pair[31:0];
       corner_lanes[e] = lanes;
     end
-    if (add_cases.size() > 0 || sub_cases.size() > 0 || other_cases.size() > 0)
-      fail("bench: adder corner cases do not fit in two chunks");
+    for (int s = 0; s < 8; s++)
+      if (add_next[s] < sticky_cases.size() || sub_next[s] < sticky_cases.size() || other_next[s] < other_cases.size())
+        fail($sformatf("bench: adder corner cases of slice %0d do not fit in %0d chunks", s, CORNER_ELEMENTS / 2048));
     corner_chunks = last / 2048 + 1;
     corner_job = job;
+    $display("adder corners: adder %0d (mask %h), %0d sticky adds, %0d sticky subtracts and %0d other cases in each slice, %0d chunks",
+             corner_adder, corner_mask(corner_adder), sticky_cases.size(), sticky_cases.size(), other_cases.size(), corner_chunks);
   endtask
 
   // contributors and receiver
