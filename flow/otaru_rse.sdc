@@ -31,8 +31,7 @@ if {$mode eq "func"} {
 }
 
 # drivers and loads
-set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [get_ports {ig_credit* rp_ack rp_rdata* scan_out*}]
 set_load 10.0 [get_ports {eg_valid eg_data* eg_index* eg_last}]
 

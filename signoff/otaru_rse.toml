@@ -61,3 +61,17 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# Clock and reset pins have no port budget: the clocks are the references and the resets are
+# asynchronous, bounded by set_max_delay. They are driven like every other pin.
+[[timing.port]]
+name = "core_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

@@ -1,0 +1,20 @@
+Runs
+====
+
+One row per run that decided something. Setup slack is at the slow corner
+with 5% derates and 28 ps uncertainty, hold at the fast corner with
+propagated clocks (ideal clocks before the tree). Overflow is that of global
+routing, DRC the routed violations of the router's checker. Area is the
+standard-cell area with taps, over the core; utilization adds the SRAMs.
+
+============== ============ ========= ========== ========== ======== ===== =====================
+run            stage        WNS       TNS        hold       overflow DRC   area (utilization)
+============== ============ ========= ========== ========== ======== ===== =====================
+slice-place-01 placement    -177.2 ps -37,789 ps not timed  not run  n/a   2,933 um2 (53.89%)
+slice-place-02 placement    +77.2 ps  0          +11.7 ps   not run  n/a   3,086 um2 (52.34%)
+slice-route-01 GDS, signoff +24.8 ps  0          +2.0 ps    0        0     3,563 um2 (55.20%)
+top-place-01   placement    +49.9 ps  0          +11.4 ps   not run  n/a   see the record
+============== ============ ========= ========== ========== ======== ===== =====================
+
+Records: slice-place-01.rst, slice-place-02.rst, slice-route-01.rst,
+top-place-01.rst.
