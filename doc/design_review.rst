@@ -8,14 +8,17 @@ design's own hazards. Each row gives a failing case that the plan allowed, its
 severity, the fix that the Otaru-RSE specification and the Otaru-RSE interface
 now carry (or the reason for none), and the test or run that covers it. Rows
 R1 to R10 come from that check. Rows R11 to R14 are faults found later in the
-plan.
+plan, and rows R15 to R18 are weaknesses found in the mutant runs of the
+sign-off bench and in the routed slice.
 
-No bench run or sign-off check has been made yet, so each covering test is
-planned.
+Bench runs are named as in the testbench. Layout figures name the flow run
+that measured them (slice-place-02, slice-route-01, top-place-01), and
+figures of the placed top are estimates, because the slices enter it as the
+placed slice's abstract and Liberty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 34 8 31 22
+   :widths: 5 34 8 27 26
 
    * - id
      - failing case
@@ -32,8 +35,9 @@ planned.
      - The core is idle only when every issued step has left on egress, and
        the steps-in-flight count covers the FIFO and the packer. Contributors
        hold the new job's flits until apply-pending clears.
-     - Bench run apply during the last read, with ``eg_ready`` high and with
-       ``eg_ready`` random, checking the results of both jobs (planned).
+     - Bench runs apply_tail (apply during the last read, with ``eg_ready``
+       high and random, checking the results of both jobs) and backpressure.
+       Both pass in the sign-off bench at commit 04b5794.
    * - R2
      - A mask of 0 completes all chunks at once, because completion over an
        empty set of ports is true. Stale buffers stream out as negative zero
@@ -42,8 +46,9 @@ planned.
      - A chunk completes only under a nonzero mask. With the mask at 0 the
        engine stops, drops each flit, returns its credit and sets the error
        bit. The applied mask resets to 0xFF.
-     - Bench run masks: mask 0 under traffic (no beat, all credits returned,
-       error bits set), then a real mask and a clean job (planned).
+     - Bench run masks (mask 0 under traffic with no beat, all credits
+       returned and the error bits set, then a real mask and a clean job)
+       passes in the sign-off bench at commit 04b5794.
    * - R3
      - The core copied the shadow registers at an unbounded time after the
        request, so a shadow write or a register reset during a pending apply
@@ -54,10 +59,12 @@ planned.
        cycles of seeing the request, less than one ``reg_clk`` period, and
        then acknowledges. Shadow writes wait while a request is open. Staging
        becomes the applied job at idle, and status reads never wait.
-     - Bench runs register handshake (shadow write during a pending apply,
-       status read while a contributor has stopped mid-chunk) and resets
-       (register reset in each phase of the handshake), and the sign-off
-       crossings check (planned).
+     - Bench runs registers (shadow write during a pending apply, status read
+       while a contributor has stopped mid-chunk, register reset at each half
+       cycle of a handshake) and resets (both resets at each ``reg_clk``
+       cycle of a handshake) pass in the sign-off bench at commit 04b5794.
+       The sign-off crossings check of the top is not run yet, because the
+       top has no final netlist.
    * - R4
      - ``eg_ready`` used only through a register cannot carry valid/ready.
        With ready low then high, beat 0 was taken twice, and with ready high
@@ -66,9 +73,11 @@ planned.
      - ``eg_ready`` selects hold or load on the 162 egress output flip-flops
        in the same cycle, and a registered copy with one skid entry pops the
        FIFO. The egress pins are grouped round ``eg_ready``.
-     - Bench run ``eg_ready`` random, checking each beat once and in order.
-       Sign-off timing of ``eg_ready`` to the output flip-flops at the slow
-       corner within the 613 ps budget (planned).
+     - Bench runs backpressure and random (``eg_ready`` random, each beat
+       checked once and in order) pass in the sign-off bench at commit
+       04b5794. The placed top's worst setup path is ``eg_ready`` to the
+       output flip-flops, at +49.9 ps at SS within the 613 ps budget (run
+       top-place-01, estimate). Sign-off timing of the routed top is open.
    * - R5
      - The kit's model of ``fakeram_256x64`` ORs each write into the old
        word. In Icarus each zero bit of chunk 0 read back as unknown, and in
@@ -77,20 +86,26 @@ planned.
      - serious
      - The macro is simulated with the project's own model, with the LEF's
        ports and writes that replace the word, named as the macro's model.
-     - Every bench run that reuses a buffer (the workload and each run of
-       three or more chunks), the four-state reset simulation and the scan
-       shift simulation (planned).
+     - Every bench run that reuses a buffer (workload with six chunks, and
+       each run of three or more chunks) passes in the sign-off bench at
+       commit 04b5794. The four-state reset simulation and the scan shift
+       simulation are not written yet.
    * - R6
      - Revision B pushes the slices past 56%. Taking the whole 31 um strip
        from the slices left them at 55.9% before placement, and SRAM hold
        buffers and repair growth take the final figure to 57% or more.
      - serious
-     - Revision A's south strip carries about 13 um of spare height, so each
-       slice loses only about 4.5 um (4%) and starts revision B near 54%.
-       One script measures utilization on one stated basis in both
-       revisions.
-     - The utilization and channel script on the placed and routed slices
-       and tops of both revisions (planned).
+     - Revision A's south strip carries 14.990 um of spare height, so each
+       slice loses only two height steps (4.320 um) and starts revision B
+       at 54.43% placed. One script measures utilization on one stated basis
+       in both revisions.
+     - Open. The slice is at 52.34% placed (run slice-place-02) and 55.20%
+       routed (run slice-route-01). Scaled to revision B's core of 148.068 x
+       108.000 um, that is 54.43% placed and about 57.4% routed (estimates),
+       over the 56% limit. Revision B needs fewer hold buffers before it is
+       placed, by a realistic minimum input delay on the slice's inputs and
+       SRAM input hold fixed with fewer, larger delay cells. The floorplan
+       script checks revision B only on the placed slice.
    * - R7
      - Gated ingress registers break the port-register skew bar. 93% of the
        top's port registers sat behind clock gates on a hand-built trunk,
@@ -100,16 +115,21 @@ planned.
      - serious
      - Port registers are never clock-gated. The ingress registers load
        every cycle and the registered ``ig_valid`` qualifies them.
-     - Sign-off clocks check (port register skew) at both levels after the
-       tree, and the flat timing script (planned).
+     - The slice passes the sign-off clocks check in run slice-route-01, with
+       its port registers within 31.8 ps of the mean arrival in ``func`` and
+       49.4 ps in ``shift``, against the bar of 5% of the period or 30 ps
+       (47 ps and 500 ps). The top is not yet routed, so its clocks check
+       and the flat timing are open.
    * - R8
      - An even split of the 3% IR drop leaves the top short. The top's straps
        carry all eight slices, and scaled figures gave it 1.4 to 2.8% against
        a 1.5% share, while a slice's drop near 0.2% left its share unused.
      - minor
      - The 3% is shared as 1% in a slice and 2% in the top.
-     - Sign-off ir at both levels, with the sum of the two levels' drops
-       stated beside the results (planned).
+     - Sign-off ir of the slice gives 0.67% of the supply against its 1%
+       share (run slice-route-01, estimate on the SRAMs' power). The top's
+       drop and the sum of the two levels are not computed yet, because the
+       top is not routed.
    * - R9
      - The latency table left out the SRAM's sampling edge and a FIFO edge,
        so the worst case was 19 to 20 cycles, not the 18 it showed.
@@ -117,8 +137,9 @@ planned.
      - The read address register reaches the SRAM pins through the slot
        select only, and the FIFO passes a step through when empty. The table
        counts each edge and gives 19 cycles at most, against 21.
-     - Bench run latency (``chunk_latency_cycles``) with both read slot
-       alignments, in BF16 and in the E4M3 run (planned).
+     - Bench run latency, over both read slot alignments in BF16 and in
+       E4M3, measures 17 to 19 cycles, and the workload run 17. Both pass in
+       the sign-off bench at commit 04b5794.
    * - R10
      - A job that is not a whole number of chunks never completes its last
        chunk, so its last results do not leave and the next apply waits for
@@ -126,8 +147,8 @@ planned.
      - minor
      - A job is a whole number of chunks, and contributors pad its end, as
        the Otaru-RSE interface states.
-     - Bench run padded job: the padded results of a short job, then an
-       apply and a second job (planned).
+     - Bench run padding (the padded results of a short job, then an apply
+       and a second job) passes in the sign-off bench at commit 04b5794.
    * - R11
      - A new job did not realign the ports. After a job of three chunks the
        engine expected index 6,144 in buffer 1, while the new job starts at
@@ -137,8 +158,9 @@ planned.
      - serious
      - An apply sets every expected index, the next buffer and the chunk
        counter to zero, so each job starts at element 0 in buffer 0.
-     - Bench runs padded job and index errors, each with a job of an odd
-       number of chunks followed by an apply (planned).
+     - Bench run padding (mask 0x7F for three chunks, then mask 0xFF for one
+       chunk) and index_errors (a job of three chunks, then an apply) pass
+       in the sign-off bench at commit 04b5794.
    * - R12
      - The idle test let a staged job replace the settings early. A flit
        still in the ingress registers, or a complete chunk waiting while the
@@ -150,9 +172,9 @@ planned.
        complete chunks not yet read, count as busy. Because the idle test
        cannot tell a pause from the end of a job, software writes ``APPLY``
        only after the old job's last flit has been accepted.
-     - Bench run apply during the last read, with the apply written while
-       the last chunk waits behind the other buffer and while its last flits
-       are in the ingress registers (planned).
+     - Bench run apply_tail (the last flit swept over 25 core cycles around
+       the apply, with the chunk before it still draining and after a legal
+       pause between chunks) passes in the sign-off bench at commit 04b5794.
    * - R13
      - Apply-pending came only from the core through a synchronizer, so it
        read 0 for a few cycles after an apply was acknowledged and while the
@@ -161,16 +183,56 @@ planned.
      - serious
      - Pending is the OR of the core's synchronized bit and a ``reg_clk``
        flag held from the ``APPLY`` write until the handshake has closed.
-     - Bench runs register handshake (pending read in every cycle after an
-       ``APPLY`` write) and resets (core reset during an open apply)
-       (planned).
+     - Bench run apply_tail (pending read back to back after the ``APPLY``
+       acknowledge while the old job drains, and with the core held in
+       reset) passes in the sign-off bench at commit 04b5794.
    * - R14
      - A register reset cleared the request and the shadow registers at the
        same edge. A core that had already seen the request copied the shadow
        in the next cycles and could stage a mix of old and reset values.
      - serious
      - The register reset clears the request first and the shadow two
-       ``reg_clk`` cycles later. The minimum register reset length of 4
+       ``reg_clk`` cycles later, and its copy in ``core_clk`` holds the
+       core's acknowledge in reset. The minimum register reset length of 4
        cycles includes this delay.
-     - Bench run resets: a register reset of the minimum length in each
-       cycle of an apply handshake (planned).
+     - Bench run registers (register reset around the staging copy, with
+       ``core_clk`` at normal speed and slowed to 12 ns) passes in the
+       sign-off bench at commit 04b5794. A zero-delay simulation cannot show
+       a metastable copy, so the fix rests on its structure (request cleared
+       first, shadow two ``reg_clk`` cycles later) and on the sign-off
+       crossings check, which is not run at the top yet.
+   * - R15
+     - The idle test's term for a flit in the ingress registers survives as
+       a mutant stuck at 0. The term matters only for a flit in the cycle
+       before an apply edge, which the software rules exclude.
+     - minor
+     - No fix: unobservable at the pins in legal operation.
+     - Sign-off mutants of the top at commit 04b5794 catch 29 of 30 and 17
+       of 20 control mutants, and this is one of the three control
+       survivors.
+   * - R16
+     - The pair register's clock enable survives as a mutant that also loads
+       it on odd positions. The word register has taken the pair by then,
+       and the next even partial replaces it.
+     - minor
+     - No fix: unobservable at the pins in legal operation.
+     - Sign-off mutants of the top at commit 04b5794, control survivor.
+   * - R17
+     - The SRAM write enable survives as a mutant that also writes in read
+       slots. A word waiting for its slot is then written at the read
+       address, which only rewrites a word just read, whose old value the
+       read still returns.
+     - minor
+     - No fix: unobservable at the pins in legal operation.
+     - Sign-off mutants of the top at commit 04b5794, control survivor.
+   * - R18
+     - The slice's hold margin is thin, +2.0 ps at FF in sign-off, and the
+       flow's own extraction read -5.8 ps on three slice-input paths. The
+       worst paths are slice inputs with a minimum input delay of 0 ps, so a
+       small change of extraction or of the top's drivers can break hold.
+     - minor
+     - Open. A realistic minimum input delay on the slice's inputs, which
+       the top registers' clock to output supports, raises the margin and
+       removes hold buffers (R6).
+     - Sign-off timing of the slice in run slice-route-01. Flat timing of
+       both levels is not written yet.

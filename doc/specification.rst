@@ -10,9 +10,11 @@ elements a cycle. The targets are those of the Otaru-RSE requirements, and
 what is seen at the ports and registers is specified in the Otaru-RSE
 interface.
 
-No figure in this document has been measured yet. Sizes, delays, cell counts
-and drops are estimates and are marked as such. A figure loses the mark only
-when the run that measured it is named beside it.
+A measured figure has its run named beside it: a flow run (slice-place-02,
+slice-route-01, top-place-01) or a run of the sign-off bench at commit
+04b5794. Figures that rest on the placed-only abstract of the slice or on the
+typical-only SRAM view are marked as estimates, and so is every figure
+without a run.
 
 Design
 ------
@@ -40,8 +42,8 @@ Data flow
 A chunk is 2,048 consecutive elements, that is 256 flits on each port and 256
 elements in each slice. Index bit 11 selects one of two chunk buffers and bits
 10:3 give a flit's position in the chunk. The top registers each flit, checks
-its index against the port's expected index and passes partial k, with the
-flit's buffer and position, to slice k.
+its index against the port's expected index and passes partial k to slice k,
+with the buffer and position that the expected index gives.
 
 A slice keeps each contributor's even partial in a pair register and writes
 the pair as one 64-bit word into that contributor's SRAM at
@@ -61,36 +63,50 @@ and the protocols are given in the Otaru-RSE interface.
 The testbench reports ``FIGURE elements_per_kcycle N`` for the sustained
 workload without back-pressure and ``FIGURE chunk_latency_cycles N`` for the
 largest chunk latency of a run. The specification's limits hold them to at
-least 7,950 and at most 21.
+least 7,950 and at most 21. The workload run of the sign-off bench at commit
+04b5794 gives 8,000 and 17.
 
 Units
 -----
 
 There is one module to a file. Clock gates, synchronizers and SRAMs are used
 only through the wrappers ``rse_icg``, ``rse_sync``, ``rse_reset_sync`` and
-``rse_sram``.
+``rse_sram``. The first synthesis counts come from run slice-place-02 for the
+slice and run top-place-01 for the top.
 
-================== ===== ============================================ ==================
-unit               level function                                     cells (estimate)
-================== ===== ============================================ ==================
-``rse_fp32_add``   slice pipelined FP32 adder, round to nearest even, 2,300 each
-                         subnormals flushed (seven a slice)
-``rse_add_tree``   slice fixed-order three-level tree                 16,000 with adders
-``rse_prng``       slice carry-less multiply, reduction modulo P,     2,500
-                         xor-shift
-``rse_round``      slice stochastic rounding to BF16 or E4M3          1,200
-``rse_lane_write`` slice pair register, word register, write slot     2,400 for eight
-                         (one per contributor)
-``rse_slice_ctrl`` slice read sequencing, read capture, result valid  1,500
-``rse_slice``      slice the partition                                27,000
-``rse_ingress``    top   input registers, expected index, lane split  6,500
-``rse_tracker``    top   counts per port and buffer, chunk-ready,     2,500
-                         read issue, credits
-``rse_egress``     top   result FIFO, packer, egress registers        7,000
-``rse_regs``       top   register port, handshake to the core         1,500
-``otaru_rse``      top   the top                                      18,000 own,
-                                                                      234,000 in all
-================== ===== ============================================ ==================
+================== ===== ==================================== ============= ==============
+unit               level function                             estimate      first
+                                                                            synthesis
+================== ===== ==================================== ============= ==============
+``rse_fp32_add``   slice pipelined FP32 adder, round to       2,300 each    1,973 each
+                         nearest even, subnormals flushed
+                         (seven a slice)
+``rse_add_tree``   slice fixed-order three-level tree, one    16,000 with   24 own, 13,866
+                         clock gate a stage                   adders        with adders
+``rse_prng``       slice carry-less multiply, reduction       2,500         2,211
+                         modulo P, xor-shift
+``rse_round``      slice stochastic rounding to BF16 or       1,200         728
+                         E4M3
+``rse_lane_write`` slice pair register, word register, write  2,400 for     3,344 for
+                         slot (one per contributor)           eight         eight
+``rse_slice_ctrl`` slice read sequencing, read capture,       1,500         1,972
+                         result valid
+``rse_slice``      slice the partition, SRAM wrappers and     27,000        112 own,
+                         glue                                               22,233 in all
+``rse_ingress``    top   input registers, expected index,     6,500         5,995
+                         lane split
+``rse_tracker``    top   counts per port and buffer,          2,500         2,125
+                         chunk-ready, read issue, credits,
+                         apply at idle, applied job
+``rse_egress``     top   result register, 23-entry FIFO,      7,000         7,940
+                         packer, egress registers
+``rse_regs``       top   register port, shadow registers,     1,500         890
+                         apply handshake, staging copy
+``otaru_rse``      top   the top, synchronizers, reset        18,000 own,   17,052 own
+                         registers and glue                   234,000 in    (102 outside
+                                                              all           the units),
+                                                                            194,916 in all
+================== ===== ==================================== ============= ==============
 
 The slice count, ``NUM_SLICES``, is the sizing parameter, and the
 requirements accept 6 to 8. It stays at 8, because eight engines of one
@@ -98,16 +114,25 @@ element a cycle, the 64 SRAMs and the mapping of element i to slice i mod 8
 hold only at 8. When the first synthesis gives a cell count that is off the
 estimate, the planned figure is corrected and the function is left as it is.
 
-The measured counts are entered here.
+The first synthesis came in under the estimate. The adders came out at 1,973
+cells each against 2,300, and the tree with them at 13,866 against 16,000,
+which is most of the difference to the units' estimates. The plan's 27,000 a
+slice also held about 3,400 cells above the sum of those estimates. The
+planned figures are therefore corrected to the measured ones, and the plan's
+figures are kept as the original estimate.
 
-=============== ================= ====================
-level           planned cells     first synthesis
-=============== ================= ====================
-``rse_slice``   27,000 (estimate) not yet measured
-``otaru_rse``   18,000 (estimate) not yet measured
-all levels      234,000           not yet measured
-                (estimate)
-=============== ================= ====================
+=============== ================== =================== ================
+level           original estimate  first synthesis     planned cells
+=============== ================== =================== ================
+``rse_slice``   27,000             22,233              about 22,200
+``otaru_rse``   18,000 own         17,052 own          about 17,100 own
+all levels      234,000            194,916             about 195,000
+=============== ================== =================== ================
+
+After scan stitching, the clock tree, hold repair and routing, the slice
+holds 27,733 cells (run slice-route-01). Most of the growth is about 5,200
+hold buffers on the SRAM inputs (50 ps hold at every corner), on slice inputs
+with a minimum input delay of 0 ps and on scan paths.
 
 Pipeline and chunk latency
 --------------------------
@@ -143,11 +168,39 @@ The chunk latency is therefore 17 cycles at best and 19 at worst, against the
 specification's limit of 21. Whether the read waits for the slot depends on
 the phase of the free-running slot bit at the edge that accepts the last flit.
 An E4M3 beat holds two steps, so its first beat leaves one cycle after the
-second step reaches the packer. The two cycles under the limit are kept for
-register stages that placement may need on the long wires from the spine to
-the slices and from the slices to the east strip. All figures in this section
-follow from the structure and are estimates until the latency run of the bench
-measures them over both slot alignments and both formats.
+second step reaches the packer. The latency run of the sign-off bench at
+commit 04b5794 measures 17 and 18 cycles in BF16 and 18 and 19 in E4M3, one
+of each for the two slot alignments.
+
+The two cycles under the limit are kept for register stages that the long
+wires from the spine to the slices and from the slices to the east strip may
+need. The placed top needs none of them (run top-place-01, an estimate,
+because the slices enter it as the placed slice's abstract and Liberty).
+
+Apply path
+~~~~~~~~~~
+
+``rse_regs`` keeps the register port, the handshake and the staging register,
+and sends the tracker a registered pulse for each new copy. ``rse_tracker``,
+beside the state that an apply resets, decides the apply and holds the
+applied job. The ``cfg_`` inputs of the slices and the mask of the ingress
+therefore start in the spine, and only registers cross from the register port
+to the spine.
+
+=========== ================================================== ===============
+edge        register                                           unit
+=========== ================================================== ===============
+C           staging copy, acknowledge and staged pulse, while  ``rse_regs``
+            the synchronized request is high and the
+            acknowledge low
+C+1         apply pending                                      ``rse_tracker``
+A >= C+2    first edge with pending and idle: applied key,     ``rse_tracker``,
+            format and mask, expected indices, buffer and      ``rse_ingress``
+            chunk counter cleared, error bits cleared
+A+1         job registers at the slice inputs, egress restart  ``rse_slice_ctrl``,
+                                                               ``rse_egress``
+A+2         egress index cleared                               ``rse_egress``
+=========== ================================================== ===============
 
 Flow control
 ------------
@@ -157,22 +210,31 @@ Egress result buffer
 
 Egress back-pressure never stalls a read that has been issued. The tracker
 counts the steps in flight from the edge that issues a read (two steps, one
-for each element of the word) until the egress reports the step accepted. It
-issues a read only while this count plus two is at most 24, and the egress
-FIFO holds 24 steps of 128 bits. Each step already issued therefore finds room
-even when ``eg_ready`` stays low, so back-pressure stops the reading and,
-through the credits, the contributors, and nothing behind the read stalls.
+for each element of the word) until the packer passes them into the egress
+output register or the skid entry. The egress registers the number of steps
+passed on, and the tracker registers it again before it subtracts it. A read
+is issued only while the count is at most 22, so at most 24 steps are
+counted.
 
-The depth follows from the round trip of the count. A word read at edge R
+A counted step lies in the slices, the result register, the FIFO or the
+packer, or has just passed on. The FIFO grows only while the packer holds a
+complete beat that it cannot pass on, which is one step in BF16 and two in
+E4M3, so its 23 entries and the packer hold every counted step. Each step already issued therefore
+finds room even when ``eg_ready`` stays low. Back-pressure stops the reading
+and, through the credits, the contributors, and nothing behind the read
+stalls.
+
+The limit follows from the round trip of the count. A word read at edge R
 (edge 3 of the latency table) has its first step in the egress output
-register at R+14 or R+15. The step is accepted at the next edge with
-``eg_ready`` high, and the registered report reaches the tracker at the edge
-after that. The word's second step follows one cycle later, so each step is
-counted for about 18 cycles. At one step a cycle, about 18 steps are in flight
-in sustained traffic, and a further read needs room for 20 of the 24. The
-limit therefore never stops sustained traffic, and the 4 spare steps cover the
-two pipeline stages that placement may add. These cycle counts are estimates
-until the workload and ``eg_ready`` random runs of the bench measure them.
+register at R+14 and its second at R+15 in the best case, and both at R+16 in
+the worst. Each step is subtracted two edges later, so it is counted for 16
+to 18 cycles. At one step a cycle, at most about 18 steps are counted in
+sustained traffic, and a further read needs the count at 22 or less. The
+limit therefore never stops sustained traffic, which the workload run
+confirms at 8,000 elements per 1,000 cycles, and the spare steps cover
+register stages that the top may add. The backpressure and random runs of
+the sign-off bench at commit 04b5794 check every beat under random
+``eg_ready``.
 
 Credits
 ~~~~~~~
@@ -217,8 +279,11 @@ and control at the top) and its supply pins as M4 stripes across its width.
 
 The kit gives only a typical timing view (218 ps clock to output, 50 ps setup
 and hold), so timing derates the macro by 10%, which gives 240 ps and 55 ps.
-Every figure that rests on this view is an estimate. Power is taken as 3.5 mW
-per SRAM at full load, 28 mW a slice and 224 mW in all.
+Every figure that rests on this view is an estimate. The requirements take
+3.5 mW per SRAM at full load. The sign-off command adds these 3.5 mW to the
+Liberty power of each macro, so the routed slice draws 65.9 mW at the
+workload, 52.0 mW of it in the SRAMs, about 6.5 mW a macro (run
+slice-route-01, at TT, an estimate).
 
 The kit's simulation model ORs each write into the old word, so the project
 simulates the macro with its own model, which has the LEF's ports and is
@@ -263,9 +328,22 @@ mode         ``scan_en`` timed
 The top's clock enters at the south edge and runs up the channel between the
 two columns of slices on M7, with a branch to each row. The top's port
 registers (ingress, credit and egress output) are balanced against the
-slices' insertion delay, and each must sit within 5% of the period (47 ps)
-of the mean clock arrival at the port registers. Flat timing across the two
-levels checks the balance.
+slices' insertion delay. The sign-off bar for ASAP7 holds each port register
+within 5% of the period or 30 ps of the mean clock arrival at the port
+registers, which is 47 ps in ``func`` and 500 ps in ``shift``. Flat timing
+across the two levels checks the balance. The top has no clock tree yet.
+
+The slice's tree passes the sign-off clocks check (run slice-route-01).
+
+=============================================== ============ ==========
+figure                                          measured     bar
+=============================================== ============ ==========
+insertion delay at SS                           291 ps
+clock skew                                      81 ps
+port registers from the mean arrival, ``func``  31.8 ps      47 ps
+port registers from the mean arrival, ``shift`` 49.4 ps      500 ps
+clock pin slew at TT                            39.8 ps      60 ps
+=============================================== ============ ==========
 
 Resets
 ------
@@ -274,9 +352,12 @@ Resets
 Each passes a two-flip-flop ``rse_reset_sync`` in its own domain, and the
 logic behind it is reset synchronously, because no ASAP7 scan flip-flop has an
 asynchronous reset. The top's synchronized core reset reaches each slice
-through one register per slice, which drives the slice's ``rst_n``. The
-effects and the minimum lengths are binding as the Otaru-RSE interface gives
-them (section Resets).
+through one register per slice, which drives the slice's ``rst_n``.
+``reg_rst_n`` also passes a second ``rse_reset_sync`` in ``core_clk``, which
+holds the core's acknowledge and staged pulse in reset, so a request
+flip-flop that the register reset has not yet cleared cannot stage a random
+shadow when both resets start together. The effects and the minimum lengths
+are binding as the Otaru-RSE interface gives them (section Resets).
 
 ============== ================ ==============================================
 reset          minimum          effect when asserted alone
@@ -322,6 +403,8 @@ apply request                       to core      ``rse_sync``, two flip-flops
 apply acknowledge                   to register  ``rse_sync``, two flip-flops
 shadow key, format, mask (73 bits)  to core      data qualified by the
                                                  synchronized request
+register reset                      to core      ``rse_reset_sync``, two
+                                                 flip-flops
 core pending, idle and error bits   to register  ``rse_sync`` on each bit
 =================================== ============ ===============================
 
@@ -362,7 +445,9 @@ expects that.
 ============ ================= ============ ====================================
 chains       ``scan_in`` bits  clock        registers
 ============ ================= ============ ====================================
-4s to 4s+3   4s+3:4s           ``core_clk`` slice s, four chains in each slice
+4s to 4s+3   4s+3:4s           ``core_clk`` slice s, four chains of 704
+                                            flip-flops in each slice (run
+                                            slice-route-01)
 32 to 38     38:32             ``core_clk`` the top's core registers
 39           39                ``reg_clk``  the register port's ``reg_clk``
                                             registers
@@ -377,8 +462,8 @@ second stage, so the first stage drives only the second.
 Clock gates are ``rse_icg`` cells (ICG with a test enable), with SE tied to
 ``scan_en`` so that the gated registers shift. They gate the adder pipeline
 (one gate per stage, enabled by the valid entering the stage), the lane pair
-registers (enabled by a valid even partial) and the entries of the egress
-FIFO. Valid bits and control state are never gated.
+registers (enabled by a valid even partial), the read index, hold and tree
+input registers of the slice control and the entries of the egress FIFO. Valid bits and control state are never gated.
 
 Port registers (ingress, credit and egress output) are never gated. They must
 sit within 47 ps of the mean clock arrival, and a hand-built trunk does not
@@ -391,15 +476,21 @@ Power
 The design has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal and 0.63 V
 at the slow corner. A slice routes its grid to supply pins on M6 straps, and
 reaches the SRAMs' M4 stripes from M5 and M6 straps above them. The top
-crosses the slices' M6 pins with M7 straps and may take straps higher where
-the drop needs them.
+crosses the slices' M6 pins with M7 straps and carries the supply over the
+die on M8 and M9.
 
 The 3% static IR drop of each rail is shared as 1% inside a slice and 2% in
 the top, because the two levels' drops add and the top's long straps carry the
 current of all eight slices. Scaled from the strap widths, the top's drop
-comes to 1.4 to 2.8% and a slice's to about 0.2% (estimates), so an even split
-of 1.5% each would leave the top short. The drop is computed at the
-workload's power with 3.5 mW per SRAM.
+comes to 1.4 to 2.8% (estimate), so an even split of 1.5% each would leave
+the top short. The drop is computed at the workload's power, with the SRAMs
+at the power given under Memories.
+
+The routed slice drops 0.67% on ``VDD`` and 0.57% on ``VSS`` (4.7 mV and
+4.0 mV, static, fed at its 21 M6 pin shapes, run slice-route-01), inside its
+1% share. The slice's figure rests on the SRAMs' power and is an estimate.
+The top's drop, and so the sum of the two levels, is not computed yet,
+because the top is not routed.
 
 Floorplan
 ---------
@@ -425,8 +516,18 @@ in y
 ============================================== ==========================
 
 The margins keep the edge rails' vias inside the die and the SRAMs' M4 pins
-on their tracks. Taps add 74 um2, and placement with its repair buffers gives
-52.34% on this basis (run slice-place-02).
+on their tracks. Utilization is given below as cells, taps and memories as
+placed over the core, and for sizing with the cells of the first synthesis
+and each flip-flop at its SDFH size.
+
+=============================================== =========== ==============
+stage                                           utilization run
+=============================================== =========== ==============
+sized, before taps                              51.98%      slice-place-02
+placed, with taps (74 um2) and repair buffers   52.34%      slice-place-02
+after the clock tree and hold repair            55.09%      slice-route-01
+routed, the sign-off ``utilisation_pct``        55.20%      slice-route-01
+=============================================== =========== ==============
 
 The SRAMs form four mirrored pairs (c0 with c1, c2 with c3, c4 with c5, c6
 with c7) whose pin edges face a shared channel of 16 um. The channel holds the
@@ -467,93 +568,127 @@ in four rows of two to its east (slices 0 and 1 in the north row, slice 2r in
 the west column of row r), an east strip for the egress and a south strip for
 the register port, the clock and reset entry and the scan pins. A channel runs
 north of each row, the one for row 0 along the north edge, and one runs
-between the two columns.
-
-Each channel is 12 um, the specification's limit. The channel north of a row
-carries the east slice's 336 lane bits across the west slice, the read issue
-signals and the west slice's results, about 380 bits. Its horizontal tracks
-on M2, M4 and M6 number 12 x (1/0.036 + 1/0.048 + 1/0.064) = 770, so the
-traffic takes about half of them, and the rest is left for the repeaters'
-local wiring and the grid. The channel between the columns carries the clock
-trunk on M7, the lanes that turn down into the east slices and the ``cfg_``
-signals from the south strip. The west slices take ``cfg_`` up the spine.
+between the two columns. The outline figures come from the floorplan of run
+top-place-01.
 
 ================== ==================================================
-dimension          value (estimate)
+dimension          value
 ================== ==================================================
-width              spine, two slices, channel and east strip, 20 +
-                   150 + 12 + 150 + 15 = 347 um
-height             4h + 4c + s = 4 x 113 + 4 x 12 + 21 = 521 um
-height over width  1.50
+width              spine, two slices, column channel and east strip,
+                   20.736 + 2 x 150.228 + 10.944 + 26.352 = 358.488 um
+height             4 x (116.640 + 11.000) + 27.280 = 537.840 um
+height over width  1.500
 ================== ==================================================
 
-The spine holds about 2,900 flip-flops and 9,000 cells (estimates), which
-take under a fifth of its 20 um width over the full height. Its width is set by the
-vertical wiring of the position, valid, read and configuration signals to
-all rows. The east strip holds the 24-step FIFO, the packer and the 162
-output flip-flops, about 1,600 um2 of cells (estimate) near the middle of the
-east edge.
-The south strip is 21 um, of which about 13 um is spare height for revision B.
+The height is set by revision B. Its four rows of 112.320 um slices, four
+channels of 11 um and a south strip of at least 10.8 um must fit in 94% of
+the height, so H = (4 x (112.320 + 11.000) + 10.8) / 0.94 = 536.3 um, rounded
+up to the slice's height step of 2.16 um. The width is the height over 1.5,
+with each part placed on the site and track grid. The spine and the east strip share what the slices and the
+column channel leave, in proportion to the area of their logic at synthesis
+(1,068 um2 for the ingress and tracker, 1,333 um2 for the egress, flip-flops
+at their scan size).
 
-=========== ================= ======== =================== ====================
-row         slices            y (um)   lane pins, band in  band kept for
-                                       revision A (um)     revision B (um)
-=========== ================= ======== =================== ====================
-0 (north)   0, 1              396      396 to 521          400.5 to 521
-1           2, 3              271      271 to 396          280 to 396
-2           4, 5              146      146 to 271          159.5 to 271
-3 (south)   6, 7              21       21 to 146           39 to 146
-=========== ================= ======== =================== ====================
+Each channel is 11 um nominal, under the specification's limit of 12 um.
+The rows are placed on the M4 and M6 track grid, which leaves the channels
+north of the rows at 11.088, 10.848, 11.040 and 11.040 um and the column
+channel at 10.944 um. The channel north of a row carries the east slice's
+inputs across the west slice (336 lane bits, 29 read bits and 73 job bits)
+and the west slice's 16 result bits, about 455 bits. Its horizontal tracks on
+M2, M4 and M6 number 11 x (1/0.036 + 1/0.048 + 1/0.064) = 707, so the traffic
+takes about two thirds of them, and the rest is left for the repeaters' local
+wiring and the grid. The channel between the columns carries the clock trunk
+on M7 and the signals that turn down into the east slices' west edges.
 
-The y column gives the south edge of each row in revision A. Each port's
-lane pins are placed at the height of the row that uses them, so
-the 2,048 data bits of a flit cross the spine sideways. A row band takes 512
-lane pins, which the narrowest band of 107 um holds at 0.21 um pitch on M4 and
-M6.
+The spine holds ``rse_ingress`` and ``rse_tracker``, 8,120 cells at
+synthesis, and its cells and taps take 19.27% of it after placement. The east
+strip holds the result register, the 23-entry FIFO, the packer and the 162
+output flip-flops, 7,940 cells, and is 15.19% used. The south strip is 3.22%
+and the channels are 3.24% used (run top-place-01, estimates). The south
+strip is 27.280 um, of which 14.990 um is the spare height that revision B
+gives up.
+
+=========== ======== ============= ============= ========================
+row         slices   y (um), A     y (um), B     lane pin band (um)
+=========== ======== ============= ============= ========================
+0 (north)   0, 1     410.112       414.528       410.112 to 526.752
+1           2, 3     282.624       291.264       308.086 to 399.264
+2           4, 5     154.944       167.808       154.944 to 246.122
+3 (south)   6, 7     27.264        44.544        32.335 to 143.904
+=========== ======== ============= ============= ========================
+
+The y columns give the south edge of each row in revision A and revision B.
+Each port's lane pins are placed at the height of the revision A row that
+uses them, so the 2,048 data bits of a flit cross the spine sideways. Rows 1
+and 2 leave the middle of the edge to the index, valid and credit pins, and
+row 3's band starts just above the strip that revision B gives up. The bands
+are the same in both revisions, although revision B's rows lie 4.4 to 17.3
+um higher. A row band takes 512 lane pins, which the narrowest band of
+91.2 um holds at about 0.18 um on M4 and M6.
 
 ========================================= ===== ==============================================
-pins                                      edge  position (estimate)
+pins                                      edge  position
 ========================================= ===== ==============================================
 ``ig_data``                               west  in the band of the row that uses them, as the
                                                 row table gives
-``ig_index``, ``ig_valid``, ``ig_credit`` west  middle, y = 240 to 310 um, beside the tracker
-``eg_``                                   east  grouped round ``eg_ready`` at the middle, y =
-                                                245 to 280 um, with the output flip-flops
-                                                beside them
-clocks and resets                         south at the foot of the channel between the
-                                                columns, x = 176 um
-``rp_``                                   south west of the clocks
-``scan_``                                 south east of the clocks
+``ig_index``, ``ig_valid``, ``ig_credit`` west  middle, y = 246.1 to 308.1 um, beside the
+                                                tracker
+``eg_``                                   east  y = 258.5 to 295.7 um, grouped round
+                                                ``eg_ready`` at 277.1 um, with the output
+                                                flip-flops beside them
+``core_clk``                              south M7, x = 176.2 um, the middle of the column
+                                                channel
+``reg_clk``, ``reg_rst_n``                south west of ``core_clk``, x = 174.5 and 175.0 um
+``core_rst_n``, ``scan_en``               south east of ``core_clk``, x = 177.4 and 177.9 um
+``rp_``                                   south x = 41.5 to 75.1 um, under the west slices
+``scan_`` of the west column's slices     south x = 126.0 to 140.9 um
+``scan_`` of the east column's slices     south x = 249.5 to 264.4 um
+``scan_`` of the top's chains 32 to 39    south x = 337.8 to 345.1 um, under the east strip
 no pins                                   north
 ========================================= ===== ==============================================
+
+South pins other than ``core_clk`` are on M5, and west and east pins on M4
+and M6. Every pin lies on a track of its layer and clear of the top's straps.
 
 Revision B
 ~~~~~~~~~~
 
 Revision B removes a full-width strip of 6% of the top's height at the south
-edge, 0.06 x 521 = 31.3 um. Taking all of it from the slices would cost each
-7.8 um and leave them at 55.9% before placement buffers, and SRAM hold buffers
-and repair growth add about a point, which is too close to the 56% limit.
-Revision A's south strip therefore carries about 13 um that revision B
-removes, and each slice loses about 4.5 um (4%).
+edge, 0.06 x 537.840 = 32.270 um. Each slice gives up two height steps of its
+floorplan (4.320 um, 17.280 um over the four rows), and the south strip gives
+up the other 14.990 um. Each step raises a slice's utilization by about one
+point, which is why the slices give up no more than two.
 
-=================== ============== ==============
-figure (estimate)   revision A     revision B
-=================== ============== ==============
-top height          521 um         489.7 um
-south strip         21 um          7.7 um
-slice outline       150 x 113 um   150 x 108.5 um
-slice utilization   52%            54.2%
-channels            12 um          12 um
-=================== ============== ==============
+========================= ========================== ==========================
+figure                    revision A                 revision B
+========================= ========================== ==========================
+die                       358.488 x 537.840 um from  358.488 x 505.570 um from
+                          y = 0                      y = 32.270 um
+height over width         1.500                      1.410
+south strip               27.280 um                  12.290 um
+slice die                 150.228 x 116.640 um       150.228 x 112.320 um
+slice core                148.068 x 112.320 um       148.068 x 108.000 um
+channels north of rows    10.848 to 11.088 um        10.944 to 11.136 um
+slice utilization, placed 52.34% (slice-place-02)    54.43% (estimate)
+slice utilization, routed 55.20% (slice-route-01)    about 57.4% (estimate)
+========================= ========================== ==========================
 
-Revision B keeps the chip's coordinates. Its die starts at y = 31.3 um of
-revision A, and its rows lie at y = 400.5, 280, 159.5 and 39 um. West and east
-pins keep their exact positions, so none may lie in the south 6% of revision
-A. Each row's lane pins are therefore placed where the row's band in both
-revisions overlaps, as the row table gives. South pins keep their order and
-move up with the edge. The floorplan and pin scripts take the outline as a
-variable.
+Revision B's utilization figures scale the placed and the routed slice of
+revision A to revision B's core, on the basis given for the slice.
+
+Revision B keeps the chip's coordinates. Its die starts at y = 32.270 um of
+revision A, and its rows lie at y = 414.528, 291.264, 167.808 and 44.544 um.
+West and east pins keep their exact positions, so none may lie in the south
+6% of revision A, and the lane bands of the row table serve both revisions.
+South pins keep their order and move up with the edge. The floorplan and pin
+scripts take the revision as a variable.
+
+One point is open. The routed slice scaled to revision B's core comes to
+about 57.4%, which is over revision B's limit of 56%. Revision B therefore
+needs fewer hold buffers before it is placed, by a realistic minimum input
+delay on the slice's inputs and by fixing the SRAM input hold with fewer,
+larger delay cells. The top's floorplan script checks revision B against the
+limit with the placed slice, which does not yet hold the hold buffers.
 
 Slice port budgets
 ------------------
@@ -562,8 +697,7 @@ The slice is closed against budgets derived from the top's floorplan. Each
 input from the top comes from a top register, and the longest lane wire runs
 from the spine across the west slice of a row to the east slice, about 170
 um. The results of the west slice run about 180 um to the top result register
-in the east strip. The wire delay is an assumption to be confirmed at
-placement.
+in the east strip.
 
 ================================================= =============== ================
 term (estimate)                                   input           output
@@ -578,11 +712,15 @@ budget                                            350 ps          350 ps
 The input budget applies to ``in_``, ``rd_``, ``cfg_``, ``rst_n`` and
 ``slice_id``, and the output budget to ``res_``, and both apply to the scan
 pins. The slice keeps 943 - 28 - 350 = 565 ps for its part of each path.
+With these budgets the routed slice has +24.8 ps of setup slack at SS and
++2.0 ps of hold slack at FF (run slice-route-01).
 
 The budgets are the slice's share of a path and do not limit the top, which
-is timed with the slice's timing model. ``in_valid``, ``in_pos`` and ``rd_``
-start at the middle of the spine and run up to about 400 um to the east slice
-of row 0 (about 510 ps), and ``cfg_`` starts in the south strip and runs up to
-about 500 um (about 610 ps). Their registers in the slice lie within about 100
-um of its pins (about 140 ps with setup), so the whole paths take about 650
-and 750 ps of the 915 ps available (estimates). Flat timing checks these sums.
+is timed with the slice's timing model. ``in_valid``, ``in_pos``, ``rd_`` and
+``cfg_`` start in the spine and run up to about 400 um to the east slice of
+row 0 (about 510 ps). Their registers in the slice lie within about 100 um of
+its pins (about 140 ps with setup), so the whole path takes about 650 ps of
+the 915 ps available (estimates). The placed top meets setup at +49.9 ps at
+SS, on ``eg_ready`` to the egress output flip-flops, and hold at +11.4 ps
+with an ideal clock (run top-place-01, estimates). Flat timing checks these
+sums once the top is routed.
