@@ -81,6 +81,9 @@ if {$mode eq "shift"} {
 
 # resets
 # the reset pins are asynchronous and reach only the two-stage synchronizers, so they get a bound and no hold check
+# a zero input delay on their own clock gives the bound a start, without which the paths are left unconstrained
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay $reg_period -ignore_clock_latency -from [get_ports reg_rst_n]

@@ -111,8 +111,8 @@ foreach inst [$block getInsts] {
 set die_width [expr {int(round($die_height / $outline_aspect))}]
 set sides [expr {$die_width - 2 * $slice_width - $column_channel}]
 set spine_share [expr {[dict get $areas spine] / ([dict get $areas spine] + [dict get $areas east])}]
-set spine [expr {[snap [expr {$sides * $spine_share}] $width_step]}]
-set east [expr {[snap [expr {$sides - $spine}] $width_step]}]
+set spine [snap [expr {$sides * $spine_share}] $width_step]
+set east [snap [expr {$sides - $spine}] $width_step]
 set column_channel [snap $column_channel $x_step]
 set die_width [expr {$spine + 2 * $slice_width + $column_channel + $east}]
 
@@ -141,7 +141,6 @@ foreach name {A B} height [list $height_a $height_b] origins [list $origins_a $o
   puts [format "outline %s: die %s x %s um from y = %s, aspect %.3f, south strip %s um" $name \
     [um $die_width] [um [expr {$die_height - $bottom}]] [um $bottom] \
     [expr {double($die_height - $bottom) / $die_width}] [um $south]]
-  set tops {}
   for {set row 0} {$row < $rows} {incr row} {
     lassign [lindex $origins [expr {2 * $row}]] x y
     set north [expr {$row == 0 ? $die_height : [lindex $origins [expr {2 * $row - 2}] 1]}]
@@ -149,7 +148,7 @@ foreach name {A B} height [list $height_a $height_b] origins [list $origins_a $o
       [um $y] [um [expr {$y + $height}]] [um [expr {$north - $y - $height}]]]
   }
 }
-puts "outline: revision B cut [um $cut] um ([expr {100.0 * $cut / $die_height}]% of [um $die_height]), slices lose [um [expr {$rows * $shrink}]] um, spare in the south strip [um $spare] um"
+puts "outline: revision B cut [um $cut] um ([format %.3f [expr {100.0 * $cut / $die_height}]]% of [um $die_height]), slices lose [um [expr {$rows * $shrink}]] um, spare in the south strip [um $spare] um"
 
 # revision B's slice utilization, on the placed slice's basis
 set slice_db [odb::dbDatabase_create]
@@ -309,13 +308,15 @@ proc bus {name high {low 0}} {
   return $bits
 }
 
+# straps and spans
+# The lowest side pins also keep revision B's core margin from its south edge.
 set core_bottom_a $margin_y
 set west_column [lindex $origins 0 0]
 set east_column [lindex $origins 1 0]
 set column_middle [expr {($west_column + $slice_width + $east_column) / 2}]
 set straps [top_straps $column_middle $die_height $core_left $core_bottom_a]
 set keep_low [expr {int(ceil($revision_cut * $die_height))}]
-set side_low [expr {$keep_low + [dict get $pitch M6]}]
+set side_low [expr {$keep_low + $margin_y}]
 set side_high [expr {$die_height - $margin_y}]
 set pin_density [expr {(2.0 * $slice_count * 32) / $height_a}]
 
@@ -397,6 +398,23 @@ foreach bterm [$block getBTerms] {
 }
 if {$placed != [llength [$block getBTerms]]} {
   error "pins: $placed of [llength [$block getBTerms]] placed"
+}
+
+# no pin on the north edge, none on the west or east edge in the strip that revision B gives up
+set misplaced 0
+foreach bterm [$block getBTerms] {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box yMax] >= $die_height} {
+    puts "pins: [$bterm getName] lies on the north edge"
+    incr misplaced
+  }
+  if {([$box xMin] <= 0 || [$box xMax] >= $die_width) && [$box yMin] < $keep_low} {
+    puts "pins: [$bterm getName] lies in the south [expr {100 * $revision_cut}]% of the west or east edge"
+    incr misplaced
+  }
+}
+if {$misplaced} {
+  error "pins: $misplaced pins on a forbidden edge or strip"
 }
 
 write_db $out/2_floorplan.odb

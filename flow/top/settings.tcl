@@ -75,3 +75,7 @@ proc top_straps {column_middle die_top core_left core_bottom} {
 set top_signal_layers M2-M7
 set top_clock_layers M4-M7
 set top_place_density 0.55
+
+# Broadcast nets run up to 450 um from the spine to the far slices, and the
+# default length limit left them unbuffered over the slices.
+set top_max_wire_length 150

@@ -30,6 +30,11 @@ yosys rename [lindex $copies 0] $slice_master
 hierarchy -check -top $top
 setattr -unset init
 
+# A register whose output the RTL marks keep stays a register of its own,
+# such as the reset stage in front of each slice, which opt_merge would
+# otherwise fold into one.
+setattr -set keep 1 a:keep %ci1:+\$dff\[Q\] t:\$dff %i
+
 # sources that this level uses
 set modules [tee -q -s result.string select -list-mod *]
 set sources [open $out/1_synth.files w]
@@ -103,7 +108,8 @@ set total 0
 foreach module [lsort [dict keys $counts]] {
   set list [dict get $counts $module]
   set cells [tcl::mathop::+ {*}$list]
-  puts $table [format "%-16s %9d %9d %9d" $module [llength $list] [lindex $list 0] $cells]
+  set each [expr {[llength [lsort -unique $list]] == 1 ? [lindex $list 0] : "varies"}]
+  puts $table [format "%-16s %9d %9s %9d" $module [llength $list] $each $cells]
   incr total $cells
 }
 puts $table [format "%-16s %9s %9s %9d" "top total" "" "" $total]

@@ -47,7 +47,17 @@ if {$failed || [regexp {\[WARNING STA-\d+\]} $log]} {
   error "views: constraints of the slice did not read cleanly: $message"
 }
 
+# The placed slice has no clock tree yet, and its clock gates drive their
+# registers unbuffered (860 ps at the slow corner). The model would carry that
+# as the slice's insertion delay and shift every output arc by it against the
+# top's ideal clock, so the view takes the clock as a balanced tree of zero
+# insertion: no clock wire and no delay through the gates.
 source $platform/setRC.tcl
+set_wire_rc -clock -resistance 0 -capacitance 0
 estimate_parasitics -placement
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set name [get_full_name $gate]
+  sta::set_assigned_delay -cell -from [get_pins $name/CLK] -to [get_pins $name/GCLK] 0
+}
 write_timing_model -library_name ${level}_$view -cell_name $level [slice_liberty $view]
-puts "views: [slice_liberty $view] from $out/5_place.odb, placed wires estimated, clocks ideal"
+puts "views: [slice_liberty $view] from $out/5_place.odb, placed wires estimated, clock ideal with zero insertion"
