@@ -78,3 +78,4 @@ include flow/ci.mk
 slice-picture: slice-finish
 	$(slice_run) $(openroad) flow/picture.tcl
 .PHONY: slice-picture
+include flow/checks.mk
