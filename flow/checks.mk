@@ -6,3 +6,12 @@ four-state-bad:
 	tests/four_state/bad_input.sh
 
 .PHONY: four-state four-state-bad
+
+# scan shift through every chain of the final slice netlist
+scan-shift:
+	tests/scan/run.sh
+
+scan-shift-bad:
+	tests/scan/bad_input.sh
+
+.PHONY: scan-shift scan-shift-bad
