@@ -76,7 +76,7 @@ placed slice's abstract and Liberty.
      - Bench runs backpressure and random (``eg_ready`` random, each beat
        checked once and in order) pass in the sign-off bench at commit
        04b5794. The placed top's worst setup path is ``eg_ready`` to the
-       output flip-flops, at +49.9 ps at SS within the 613 ps budget (run
+       output flip-flops, at +46.0 ps at SS within the 613 ps budget (run
        top-place-01, estimate). Sign-off timing of the routed top is open.
    * - R5
      - The kit's model of ``fakeram_256x64`` ORs each write into the old

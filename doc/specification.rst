@@ -102,10 +102,10 @@ unit               level function                             estimate      firs
                          packer, egress registers
 ``rse_regs``       top   register port, shadow registers,     1,500         890
                          apply handshake, staging copy
-``otaru_rse``      top   the top, synchronizers, reset        18,000 own,   17,052 own
-                         registers and glue                   234,000 in    (102 outside
+``otaru_rse``      top   the top, synchronizers, reset        18,000 own,   17,059 own
+                         registers and glue                   234,000 in    (109 outside
                                                               all           the units),
-                                                                            194,916 in all
+                                                                            194,923 in all
 ================== ===== ==================================== ============= ==============
 
 The slice count, ``NUM_SLICES``, is the sizing parameter, and the
@@ -125,8 +125,8 @@ figures are kept as the original estimate.
 level           original estimate  first synthesis     planned cells
 =============== ================== =================== ================
 ``rse_slice``   27,000             22,233              about 22,200
-``otaru_rse``   18,000 own         17,052 own          about 17,100 own
-all levels      234,000            194,916             about 195,000
+``otaru_rse``   18,000 own         17,059 own          about 17,100 own
+all levels      234,000            194,923             about 195,000
 =============== ================== =================== ================
 
 After scan stitching, the clock tree, hold repair and routing, the slice
@@ -720,7 +720,7 @@ is timed with the slice's timing model. ``in_valid``, ``in_pos``, ``rd_`` and
 ``cfg_`` start in the spine and run up to about 400 um to the east slice of
 row 0 (about 510 ps). Their registers in the slice lie within about 100 um of
 its pins (about 140 ps with setup), so the whole path takes about 650 ps of
-the 915 ps available (estimates). The placed top meets setup at +49.9 ps at
-SS, on ``eg_ready`` to the egress output flip-flops, and hold at +11.4 ps
+the 915 ps available (estimates). The placed top meets setup at +46.0 ps at
+SS, on ``eg_ready`` to the egress output flip-flops, and hold at +11.3 ps
 with an ideal clock (run top-place-01, estimates). Flat timing checks these
 sums once the top is routed.

@@ -15,21 +15,21 @@ the bench of commit e3cb190. The RTL is that of commit 79ffa1b.
     PASS  ir           2 of 2 items passed, 1145 s
     SIGNOFF PASS rse_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-================================== ============================ =====================
-figure                             result                       bar
-================================== ============================ =====================
-setup slack, SS                    +24.8 ps                     >= 0
-hold slack, FF                     +2.0 ps                      >= 0
-static IR drop                     0.67%                        1% (the slice's share)
-clock skew                         81 ps
-port-register skew to the mean     49 ps (shift), 31.8 ps (func) 5% or 30 ps of the mean
-clock slew at typical              39.8 ps                      60 ps
-utilization                        55.20%
-power at the workload              65.9 mW                      (estimate: SRAM view)
-lines and branches covered         100% and 100%                90%
-mutants caught                     26 of 30, 16 of 20           26 of 30, 14 of 20
-DRC and router violations          0 and 0
-================================== ============================ =====================
+============================== ============================= =========================
+figure                         result                        bar
+============================== ============================= =========================
+setup slack, SS                +24.8 ps                      >= 0
+hold slack, FF                 +2.0 ps                       >= 0
+static IR drop                 0.67%                         1% (the slice's share)
+clock skew                     81 ps
+port-register skew to the mean 31.8 ps (func), 49 ps (shift) 5% of the period or 30 ps
+clock slew at typical          39.8 ps                       60 ps
+utilization                    55.20%
+power at the workload          65.9 mW (estimate: SRAM view)
+lines and branches covered     100% and 100%                 90%
+mutants caught                 26 of 30, 16 of 20            26 of 30, 14 of 20
+DRC and router violations      0 and 0
+============================== ============================= =========================
 
 The mutant survivors are listed in the review table where they cannot be
 seen at the pins in legal operation (writes that repeat a word already
