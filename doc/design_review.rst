@@ -207,8 +207,8 @@ placed slice's abstract and Liberty.
        before an apply edge, which the software rules exclude.
      - minor
      - No fix: unobservable at the pins in legal operation.
-     - Sign-off mutants of the top at commit 04b5794 catch 29 of 30 and 17
-       of 20 control mutants, and this is one of the three control
+     - Sign-off mutants of the top at commit b91b3c4 (make ci) catch 30 of
+       30 and 17 of 20 control mutants, and this is one of the three control
        survivors.
    * - R16
      - The pair register's clock enable survives as a mutant that also loads

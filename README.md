@@ -32,7 +32,7 @@ through an SRAM on its typical-only view with a 10% derate, so both are estimate
 | cells | plan: 27,000 a slice, 18,000 the top's own, 234,000 in all | 22,233 a slice and 17,059 own at synthesis (194,923 in all, the corrected planned figure); 27,733 a slice routed | slice-place-02, top-place-01, slice-route-01 |
 | revision B slice utilization | <= 56% | not placed; 54.43% on the placed slice's area, about 57.4% on the routed slice's (estimates) | top-place-01 |
 | coverage | 90% of lines and branches | slice 100% and 100% | slice-signoff-01 |
-| mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 17 of 20; slice 26 of 30 and 16 of 20 | CI at commit 04b5794, slice-signoff-01 |
+| mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 17 of 20; slice 26 of 30 and 16 of 20 | make ci at commit b91b3c4, slice-signoff-01 |
 
 ## Status
 
