@@ -15,3 +15,14 @@ scan-shift-bad:
 	tests/scan/bad_input.sh
 
 .PHONY: scan-shift scan-shift-bad
+
+# targets that sign-off does not measure
+check-targets:
+	@env LEVEL=rse_slice $(openroad) flow/check_targets.tcl; slice=$$?; \
+	env LEVEL=otaru_rse $(openroad) flow/check_targets.tcl; top=$$?; \
+	[ $$slice -eq 0 ] && [ $$top -eq 0 ]
+
+check-targets-bad:
+	tests/targets/bad_input.sh
+
+.PHONY: check-targets check-targets-bad

@@ -25,9 +25,9 @@ through an SRAM on its typical-only view with a 10% derate, so both are estimate
 | throughput | >= 7,950 elements per 1,000 cycles | 8,000 | bench workload, slice-signoff-01 |
 | chunk latency | <= 21 cycles | 17 in the workload, 17 to 19 over both slot alignments and formats | bench workload and latency, slice-signoff-01 |
 | slice utilization | 52% at RTL freeze | sized at 52%, 52.34% placed, 55.20% routed | slice-place-02, slice-signoff-01 |
-| channels between slices | <= 12 um | 10.848 to 11.088 um, column channel 10.944 um | top-place-01 |
+| channels between slices | <= 12 um | 8.928 to 11.040 um between rows and at the north edge, 10.908 um between the columns | top-place-01 (make check-targets) |
 | routing layers | slice M1 to M6, top M1 to M7 | slice passes the command's top-layer check at M6; top set to M7, not routed | slice-signoff-01 |
-| SLVT share | <= 35% at each level | slice 18.2% placed; top 17.9% at synthesis | slice-place-02, top-place-01 |
+| SLVT share | <= 35% at each level | slice 15.0% routed; top 9.4% placed | slice-route-01, top-place-01 (make check-targets) |
 | static IR drop | 3% in all: 1% slice, 2% top | slice 0.67%; top not computed | slice-signoff-01 |
 | cells | plan: 27,000 a slice, 18,000 the top's own, 234,000 in all | 22,233 a slice and 17,059 own at synthesis (194,923 in all, the corrected planned figure); 27,733 a slice routed | slice-place-02, top-place-01, slice-route-01 |
 | revision B slice utilization | <= 56% | not placed; 54.43% on the placed slice's area, about 57.4% on the routed slice's (estimates) | top-place-01 |
@@ -49,8 +49,11 @@ flat timing script is not written; the two levels' IR drops are not summed; RTL 
 declared.
 
 The project's own checks: the floorplan and scan target check of the placed slice
-(`make ci-floorplan`), the four-state reset simulation (`make four-state`) and the scan shift
-simulation of the slice (`make scan-shift`), each with a bad-input target that shows it fails.
+(`make ci-floorplan`), the four-state reset simulation (`make four-state`), the scan shift
+simulation of the slice (`make scan-shift`) and the target check of SLVT share, channel widths and
+routed slice utilization (`make check-targets`: SLVT 15.0% in the routed slice and 9.4% in the
+placed top, channels at most 11.04 um, utilization 55.20%), each with a bad-input target that shows
+it fails.
 
 The design is not signed off. Only `SIGNOFF PASS` from the `signoff` command
 at every level counts as sign-off.
