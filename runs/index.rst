@@ -22,3 +22,8 @@ the flow's own extraction, slice-signoff-01's the sign-off command's.
 
 Records: slice-place-01.rst, slice-place-02.rst, slice-route-01.rst,
 slice-signoff-01.rst, top-place-01.rst.
+
+The pictures are the flow's own: ``place.png`` written by ``make slice-place``
+and ``make top-place``, and ``final.png`` by ``make slice-picture``, reduced
+for this folder with ImageMagick (``convert -resize 800x -colors 128``, 520
+pixels wide for the top).

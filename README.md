@@ -74,7 +74,7 @@ at every level counts as sign-off.
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off), Yosys with `read_slang`,
-OpenROAD with OpenSTA, Verilator 5, KLayout, ImageMagick `convert` (layout pictures), Python 3 with
+OpenROAD with OpenSTA, Verilator 5, Icarus Verilog (the four-state and scan shift simulations), KLayout, ImageMagick `convert` (layout pictures), Python 3 with
 pytest, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, which the
 flow reads where it lies.
 
