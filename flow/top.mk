@@ -44,3 +44,30 @@ top-place: top-pdn
 	  $(top_run) $(openroad) flow/top/place.tcl
 
 .PHONY: slice-views top-synth top-floorplan top-scan top-pdn top-place
+
+# stages after placement read the routed slice's views
+final_slice_views := $(slice)/final_views/rse_slice_lef.sha256 $(slice)/final_views/rse_slice_slow.sha256 \
+  $(slice)/final_views/rse_slice_fast.sha256 $(slice)/final_views/rse_slice_typical.sha256
+top_final_run := $(top_run) SLICE_VIEWS=$(slice)/final_views
+
+top-stitch: top-place
+	@$(pinned) $(stage) $(top_layout) 5_1_stitch 5_place $(top_layout)/5_1_stitch.odb \
+	  "flow/top/scan_stitch.tcl flow/otaru_rse.sdc $(top_inputs) $(views)/rse_slice_slow.sha256" \
+	  $(top_run) $(openroad) flow/top/scan_stitch.tcl
+
+top-cts: top-stitch slice-views-final
+	@$(pinned) $(stage) $(top_layout) 5_2_cts 5_1_stitch $(top_layout)/5_2_cts.odb \
+	  "flow/top/cts.tcl flow/corners.tcl flow/otaru_rse.sdc $(top_inputs) $(final_slice_views)" \
+	  $(top_final_run) $(openroad) flow/top/cts.tcl
+
+top-route: top-cts
+	@$(pinned) $(stage) $(top_layout) 5_3_route 5_2_cts $(top_layout)/5_3_route.odb \
+	  "flow/top/route.tcl flow/corners.tcl flow/otaru_rse.sdc $(top_inputs) $(final_slice_views)" \
+	  $(top_final_run) $(openroad) flow/top/route.tcl
+
+top-finish: top-route
+	@$(pinned) $(stage) $(top_layout) 6_final 5_3_route $(top_layout)/6_final.gds \
+	  "flow/top/finish.tcl flow/corners.tcl flow/otaru_rse.sdc $(top_inputs) $(final_slice_views) $(slice)/6_final.sha256" \
+	  $(top_final_run) SLICE_DIR=$(slice) $(openroad) flow/top/finish.tcl
+
+.PHONY: top-stitch top-cts top-route top-finish
