@@ -79,3 +79,5 @@ slice-picture: slice-finish
 	$(slice_run) $(openroad) flow/picture.tcl
 .PHONY: slice-picture
 include flow/checks.mk
+include flow/signoff.mk
+include tests/scan/top.mk

@@ -325,13 +325,28 @@ mode         ``scan_en`` timed
 ``shift``    1           scan shift paths through the chains
 ============ =========== =============================================
 
-The top's clock enters at the south edge and runs up the channel between the
-two columns of slices on M7, with a branch to each row. The top's port
-registers (ingress, credit and egress output) are balanced against the
-slices' insertion delay. The sign-off bar for ASAP7 holds each port register
-within 5% of the period or 30 ps of the mean clock arrival at the port
-registers, which is 47 ps in ``func`` and 500 ps in ``shift``. Flat timing
-across the two levels checks the balance. The top has no clock tree yet.
+The top's clock enters at the south edge in the middle of the column channel.
+A buffer beside the pin drives a trunk up the channel, through a relay buffer,
+to a buffer midway between the second and third rows. That buffer splits to
+one branch buffer midway between the first two rows and one midway between
+the last two, so that every row is the same distance from the split. Under
+each row a branch feeds one tap for the row's two slices, whose clock pins sit
+in the middle of their south edges, and the roots of the top's own registers
+of that row: one for the spine, one for the east strip, one for the channels
+and one for the clock gates of the egress FIFO. The tree builder builds a tree
+under each root, and under each clock gate, with the root as the clock
+source, so that it balances gated branches within a root.
+
+A slice's registers are clocked at its tap's latency plus the slice's own
+insertion delay, taken as the mean of the shortest and longest clock paths
+in its timing view. Delay buffers then go in ahead of every root whose
+registers are early at the slow corner, until each root lies within about
+half a buffer's delay of the latest one. The port registers (ingress, credit
+and egress output) so sit at the same mean arrival as the slices' registers.
+The sign-off bar for ASAP7 holds each port register within 5% of the period or
+30 ps of the mean clock arrival at the port registers, which is 47 ps in
+``func`` and 500 ps in ``shift``. Flat timing across the two levels checks the
+balance.
 
 The slice's tree passes the sign-off clocks check (run slice-route-01).
 

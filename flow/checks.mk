@@ -26,3 +26,12 @@ check-targets-bad:
 	tests/targets/bad_input.sh
 
 .PHONY: check-targets check-targets-bad
+
+# the two levels' static drops summed on each rail
+ir-sum:
+	tclsh flow/check_ir_sum.tcl
+
+ir-sum-bad:
+	tests/ir_sum/bad_input.sh
+
+.PHONY: ir-sum ir-sum-bad

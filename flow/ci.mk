@@ -38,7 +38,7 @@ ci-unit:
 	tests/run_unit.sh tests/unit/run_arith.sh tests/unit/run_slice.sh tests/unit/run_top.sh
 
 ci-function:
-	$(call signoff_run,signoff/otaru_rse.toml,signoff-top-function,--only lock$(comma)design$(comma)bench$(comma)mutants -j $(SIGNOFF_JOBS))
+	$(call signoff_run,signoff/otaru_rse.toml,signoff-top-function,--only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage -j $(SIGNOFF_JOBS))
 
 # ci-slice-place is the slice flow's own target
 

@@ -40,7 +40,7 @@ if {$mode eq "func"} {
     set ingress_budget 377
     set egress_budget 613
     set register_budget 4000
-    set scan_budget 470
+    set scan_budget 200
 } else {
     set ingress_budget 3000
     set egress_budget 3000
@@ -69,11 +69,22 @@ set_output_delay {*}$reg_outside -max $register_budget [get_ports {rp_ack rp_rda
 set_output_delay {*}$reg_outside -min 0 [get_ports {rp_ack rp_rdata*}]
 
 # scan
-# scan pins are timed against core_clk in both modes, since the tester shifts every chain from one clock
-set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# chains 0 to 38 shift on core_clk and chain 39, the register domain's, on reg_clk, so each pin is timed against
+# the clock of its chain in both modes
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 39} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_outside -max $scan_budget [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max $scan_budget [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$reg_outside -max $scan_budget [get_ports {scan_in[39]}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[39]}]
+set_output_delay {*}$reg_outside -max $scan_budget [get_ports {scan_out[39]}]
+set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[39]}]
 if {$mode eq "shift"} {
     set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0 [get_ports scan_en]

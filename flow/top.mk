@@ -71,3 +71,38 @@ top-finish: top-route
 	  $(top_final_run) SLICE_DIR=$(slice) $(openroad) flow/top/finish.tcl
 
 .PHONY: top-stitch top-cts top-route top-finish
+
+# hand-off views of the top, each corner in a session of its own
+top_views := $(top_layout)/final_views
+top_views_inputs := flow/top/final_views.tcl flow/corners.tcl flow/otaru_rse.sdc $(top_inputs) $(final_slice_views) $(top_layout)/6_final.sha256
+
+top-views-final: top-finish
+	@$(pinned) $(stage) $(top_views) otaru_rse_lef "" $(top_views)/otaru_rse.lef \
+	  "$(top_views_inputs)" $(top_final_run) VIEW=lef $(openroad) flow/top/final_views.tcl
+	@for corner in slow typical fast; do \
+	  $(pinned) $(stage) $(top_views) otaru_rse_$$corner "" $(top_views)/otaru_rse_$$corner.lib \
+	    "$(top_views_inputs)" $(top_final_run) VIEW=$$corner $(openroad) flow/top/final_views.tcl; \
+	done
+
+# Hand-off: GDS, LEF, Liberty by corner, netlist, SPEF and the constraints of
+# both modes, for each level of revision A.
+handoff := build/handoff
+
+handoff: slice-views-final top-views-final
+	@rm -rf $(handoff) && mkdir -p $(handoff)/rse_slice $(handoff)/otaru_rse
+	@for level in rse_slice otaru_rse; do \
+	  folder=build/$$level; \
+	  cp $$folder/6_final.gds $(handoff)/$$level/$$level.gds; \
+	  cp $$folder/6_final.v $(handoff)/$$level/$$level.v; \
+	  cp $$folder/6_final.spef $(handoff)/$$level/$$level.spef; \
+	  cp $$folder/final_views/$$level.lef $$folder/final_views/$${level}_*.lib $(handoff)/$$level/; \
+	  cp flow/$$level.sdc $(handoff)/$$level/$$level.sdc; \
+	done
+	@cd $(handoff) && sha256sum */* > manifest.sha256
+	@echo "handoff: $$(ls $(handoff)/*/* | wc -l) files in $(handoff)"
+
+.PHONY: top-views-final handoff
+
+top-picture: top-finish
+	$(top_run) $(openroad) flow/picture.tcl
+.PHONY: top-picture

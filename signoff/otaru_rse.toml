@@ -16,9 +16,9 @@ model = ["tb/fakeram_256x64.v"]
 
 [[macro]]
 name = "rse_slice"
-lef = "build/rse_slice/views/rse_slice.lef"
+lef = "build/rse_slice/final_views/rse_slice.lef"
 gds = "build/rse_slice/6_final.gds"
-lib = { slow = "build/rse_slice/views/rse_slice_slow.lib", typical = "build/rse_slice/views/rse_slice_typical.lib", fast = "build/rse_slice/views/rse_slice_fast.lib" }
+lib = { slow = "build/rse_slice/final_views/rse_slice_slow.lib", typical = "build/rse_slice/final_views/rse_slice_typical.lib", fast = "build/rse_slice/final_views/rse_slice_fast.lib" }
 report = "build/signoff/rse_slice/report.json"
 
 [[mode]]
@@ -44,13 +44,14 @@ modes = ["func"]
 reason = "asynchronous reset pins, each synchronized by two flip-flops in its own domain"
 
 # Scan pins, and every port in the shift mode, where the functional budgets do not apply: the tester
-# drives and samples them with a 30% share of the 10 ns shift period, and the scan pins keep half a
-# core period in func.
+# drives and samples them with a 30% share of the 10 ns shift period. In func the scan pins carry no
+# data, since scan_en holds every chain in capture, and they keep a fifth of the core period: the
+# chains of the north row run about 450 um to the south pins.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -9,7 +9,6 @@ foreach corner {slow fast} {
   read_liberty -corner $corner [slice_liberty $corner]
 }
 read_db $out/5_1_stitch.odb
-read_constraints
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
@@ -21,7 +20,8 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_buffer BUFx12_ASAP7_75t_L
-set hold_margin 15
+set trunk_buffer BUFx24_ASAP7_75t_L
+set hold_margin 8
 set setup_margin 10
 
 proc um {value} {
@@ -29,41 +29,14 @@ proc um {value} {
   return [format %.1f [expr {double($value) / $dbu}]]
 }
 
-# The slices leave the core_clk net before the tree is built, so that the
-# tree builder sees only the top's own registers and clock gates.
+# geometry of the slice array
 set clock_net [[$block findBTerm core_clk] getNet]
 set slices {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $slice_master} continue
-  set pin [$inst findITerm core_clk]
-  if {[$pin getNet] ne $clock_net} {
-    error "cts: [$inst getName]/core_clk is not on core_clk"
-  }
-  $pin disconnect
-  lappend slices $inst
-}
-
-# tree of the top's registers, both clocks
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets
-set tree_roots {}
-foreach iterm [$clock_net getITerms] {
-  lappend tree_roots [$iterm getInst]
-}
-if {[llength $tree_roots] != 1} {
-  error "cts: core_clk drives [llength $tree_roots] cells after the tree, not one root"
-}
-
-# slice trunk
-# From a buffer at the clock pin the trunk runs up the column channel to a
-# buffer midway between the second and third rows, which splits to one
-# buffer midway between each pair of rows. Each of those feeds one tap
-# buffer under each of its two rows, and a tap drives the clock pins of the
-# two slices beside it. Every slice so sees the same buffers and wire
-# lengths. A second buffer halfway to the middle keeps the long first span's
-# slew down.
 set rows {}
 set column_edges {}
-foreach inst $slices {
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master} continue
+  lappend slices $inst
   set box [$inst getBBox]
   dict lappend rows [$box yMin] $inst
   lappend column_edges [$box xMin] [$box xMax]
@@ -74,14 +47,21 @@ set row_bottoms [lsort -integer -decreasing [dict keys $rows]]
 if {[llength $row_bottoms] != 4} {
   error "cts: expected four rows of slices, found [llength $row_bottoms]"
 }
-set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set slice_height [[[lindex $slices 0] getMaster] getHeight]
+
+# trunk
+# From a buffer at the clock pin the trunk runs up the column channel to a
+# buffer midway between the second and third rows, which splits to one
+# buffer midway between each pair of rows. Each of those feeds, under each
+# of its two rows, one tap for the row's two slices and the roots of the
+# top's registers and clock gates west and east of that row. Every slice so
+# sees the same buffers and wire lengths, and every root the same trunk.
 set core [$block getCoreArea]
 set tap_offset [expr {int(2 * $dbu)}]
 set start_y [expr {[$core yMin] + $tap_offset}]
 set middle_y [expr {([lindex $row_bottoms 1] + [lindex $row_bottoms 2]) / 2}]
 set north_y [expr {([lindex $row_bottoms 0] + [lindex $row_bottoms 1]) / 2}]
 set south_y [expr {([lindex $row_bottoms 2] + [lindex $row_bottoms 3]) / 2}]
-set buffer_master [$db findMaster $clock_buffer]
 
 proc trunk_buffer {name input x y} {
   global block buffer_master
@@ -95,30 +75,99 @@ proc trunk_buffer {name input x y} {
   return $output
 }
 
-set trunk [trunk_buffer slice_clock_root $clock_net $column_middle $start_y]
-set trunk [trunk_buffer slice_clock_relay $trunk $column_middle [expr {($start_y + $middle_y) / 2}]]
-set trunk [trunk_buffer slice_clock_middle $trunk $column_middle $middle_y]
+# The slices and the top's sinks leave the pin's net for the trunk.
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  $iterm disconnect
+  if {[lsearch -exact $slices $inst] < 0} {
+    lappend sinks $iterm
+  }
+}
+set buffer_master [$db findMaster $trunk_buffer]
+set trunk [trunk_buffer clock_root $clock_net $column_middle $start_y]
+set trunk [trunk_buffer clock_relay $trunk $column_middle [expr {($start_y + $middle_y) / 2}]]
+set trunk [trunk_buffer clock_middle $trunk $column_middle $middle_y]
 set branches [list \
-  [trunk_buffer slice_clock_north $trunk $column_middle $north_y] \
-  [trunk_buffer slice_clock_south $trunk $column_middle $south_y]]
+  [trunk_buffer clock_north $trunk $column_middle $north_y] \
+  [trunk_buffer clock_south $trunk $column_middle $south_y]]
+set buffer_master [$db findMaster $clock_buffer]
+set roots {}
+set row_centres {}
+set row_taps {}
 foreach bottom $row_bottoms row {0 1 2 3} {
   set branch [lindex $branches [expr {$row / 2}]]
-  set tap [trunk_buffer slice_clock_row_$row $branch $column_middle [expr {$bottom - $tap_offset - [$buffer_master getHeight]}]]
+  set y [expr {$bottom - $tap_offset - [$buffer_master getHeight]}]
+  set tap [trunk_buffer slice_clock_row_$row $branch $column_middle $y]
   foreach inst [dict get $rows $bottom] {
     [$inst findITerm core_clk] connect $tap
-    puts "cts: [$inst getName]/core_clk on [$tap getName]"
+  }
+  dict set roots slice_clock_row_$row [dict get $rows $bottom]
+  lappend row_centres [expr {$bottom + $slice_height / 2}]
+  lappend row_taps [list $branch $y]
+}
+
+# Each register of the top joins the root of its region under the nearest
+# row: the spine west of the slices, the east strip, or the channels between
+# and below them. Clock gates take roots of their own. The tree builder
+# splits a net that holds both gates and registers, or sinks far apart, and
+# left part of such a split without a tree.
+set width [$buffer_master getWidth]
+set offsets {west_clock -2 east_clock 2 channel_clock -6 west_gate -4 east_gate 4 channel_gate 6}
+set west_edge [lindex $column_edges 0]
+set east_edge [lindex $column_edges end]
+set assigned {}
+foreach iterm $sinks {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest 0
+  foreach centre $row_centres row {0 1 2 3} {
+    if {abs($y - $centre) < abs($y - [lindex $row_centres $nearest])} {
+      set nearest $row
+    }
+  }
+  set side [expr {$x < $west_edge ? "west" : ($x > $east_edge ? "east" : "channel")}]
+  set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gate" : "clock"}]
+  set name ${side}_${kind}_row_$nearest
+  if {![dict exists $roots $name]} {
+    lassign [lindex $row_taps $nearest] branch tap_y
+    trunk_buffer $name $branch [expr {$column_middle + [dict get $offsets ${side}_$kind] * $width}] $tap_y
+    dict set roots $name {}
+  }
+  $iterm connect [$block findNet $name]
+  dict lappend assigned $name [$iterm getInst]
+}
+dict for {name slice_list} $roots {
+  if {![string match slice_* $name]} {
+    puts "cts: $name takes [expr {[llength [[$block findNet $name] getITerms]] - 1}] sinks"
   }
 }
 
-# balance
-# The slices' registers are clocked at the trunk's latency plus the slice's
-# own insertion delay, the mean of the shortest and longest tree paths in its
-# view. The top's registers must see the same mean, so delay buffers go in
-# ahead of whichever side is early, at the slow corner.
+# trees under the roots
+# Each root is a clock of its own while the trees are built, so that the
+# tree builder balances the branches behind the clock gates under it. The
+# constraints are read once the trees stand.
+foreach name [dict keys $roots] {
+  if {[string match slice_* $name]} continue
+  create_clock -name $name -period $clock_period [get_pins $name/Y]
+}
+create_clock -name reg_clk -period 8000 [get_ports reg_clk]
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets
+foreach clock [get_clocks *] {
+  delete_clock $clock
+}
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 
+# balance
+# The slices' registers are clocked at their tap's latency plus the slice's
+# own insertion delay, the mean of the shortest and longest tree paths in its
+# view, and the top's registers at their root's latency plus their tree's.
+# Delay buffers go in ahead of every root whose registers are early, at the
+# slow corner, until each lies within about half a buffer's delay of the
+# latest root as first measured.
 proc slice_insertion {corner} {
   set values {}
   foreach line [split [exec zcat -f [slice_liberty $corner]] "\n"] {
@@ -135,48 +184,134 @@ proc slice_insertion {corner} {
   return [expr {([tcl::mathop::+ {*}$values]) / 2.0}]
 }
 
-proc slice_latency {corner} {
-  global slices
+# registers below a root, through buffers, inverters and clock gates
+proc registers_below {root} {
+  global block
+  set found {}
+  set pending [list [$block findNet $root]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|ICG|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        lappend found [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $found
+}
+
+set members {}
+dict for {name slice_list} $roots {
+  if {[string match slice_* $name]} {
+    dict set members $name [lmap inst $slice_list {string cat [$inst getName] /core_clk}]
+    continue
+  }
+  set pins {}
+  foreach inst [dict get $assigned $name] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend pins {*}[registers_below [[[$inst findITerm GCLK] getNet] getName]]
+    } else {
+      lappend pins [$inst getName]/CLK
+    }
+  }
+  dict set members $name $pins
+}
+
+# The tree builder may clone a root. Delay buffers then go in ahead of the
+# root and its clones together.
+proc root_inputs {name} {
+  global block
+  set root [$block findInst $name]
+  set pins {}
+  foreach iterm [[[$root findITerm A] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ([$inst getName] eq $name || [string match clone*_$name [$inst getName]])} {
+      lappend pins [$inst getName]/A
+    }
+  }
+  return $pins
+}
+
+proc root_latencies {corner} {
+  global members
   sta::worst_slack_cmd max
-  set total 0.0
-  foreach inst $slices {
-    set pin [get_pins [$inst getName]/core_clk]
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    set total [expr {$total + [sta::time_sta_ui [dict get $arrivals core_clk $corner]]}]
+  set insertion [slice_insertion $corner]
+  set result {}
+  dict for {name pins} $members {
+    set total 0.0
+    foreach pin $pins {
+      set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+      set total [expr {$total + [sta::time_sta_ui [dict get $arrivals core_clk $corner]]}]
+    }
+    set mean [expr {$total / [llength $pins]}]
+    if {[string match slice_* $name]} {
+      set mean [expr {$mean + $insertion}]
+    }
+    dict set result $name $mean
   }
-  return [expr {$total / [llength $slices] + [slice_insertion $corner]}]
+  return $result
 }
 
-proc offset {corner} {
-  return [expr {[slice_latency $corner] - [mean_clock_arrival core_clk $corner]}]
+proc report_roots {label corner} {
+  set lines {}
+  set latencies [root_latencies $corner]
+  dict for {name mean} $latencies {
+    lappend lines [format "balance %s, %s: %-20s %6.1f ps" $label $corner $name $mean]
+  }
+  set values [dict values $latencies]
+  lappend lines [format "balance %s, %s: spread %.1f ps" $label $corner \
+    [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+  return $lines
 }
 
-set delay_count 0
-set offset_before [offset slow]
-set offset_now $offset_before
-while {abs($offset_now) > 10.0 && $delay_count < 16} {
-  if {$offset_now > 0} {
-    set root [lindex $tree_roots 0]
-    set net [[$root findITerm A] getNet]
-    set pins [list [get_pins [$root getName]/A]]
-  } else {
-    set net $clock_net
-    set pins [list [get_pins slice_clock_root/A]]
+set balance [concat [report_roots before slow] [report_roots before fast]]
+set latencies [root_latencies slow]
+set target [tcl::mathfunc::max {*}[dict values $latencies]]
+set step 35.0
+set inserted 0
+for {set round 0} {$round < 8} {incr round} {
+  set added {}
+  dict for {name mean} $latencies {
+    set count [expr {int(($target - $mean) / $step + 0.4)}]
+    if {$count < 1} continue
+    dict set added $name $count
+    set root [$block findInst $name]
+    lassign [$root getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set input [[$root findITerm A] getNet]
+      insert_buffer -buffer_cell $clock_buffer -net [get_nets [$input getName]] -load_pins [get_pins [root_inputs $name]] \
+        -buffer_name clock_delay_$inserted -net_name clock_delay_$inserted -location [list [um $x] [um $y]]
+      incr inserted
+    }
   }
-  insert_buffer -buffer_cell $clock_buffer -net [get_nets [$net getName]] -load_pins $pins \
-    -buffer_name clock_delay_$delay_count -net_name clock_delay_$delay_count \
-    -location [list [um [expr {[$pin_box xMin]}]] [um [expr {[$core yMin] + 3 * $tap_offset}]]]
-  incr delay_count
+  if {![dict size $added]} break
   estimate_parasitics -placement
-  set offset_now [offset slow]
+  set previous $latencies
+  set latencies [root_latencies slow]
+
+  # the step follows the delay that the buffers actually added
+  set gained 0.0
+  set buffers 0
+  dict for {name count} $added {
+    set gained [expr {$gained + [dict get $latencies $name] - [dict get $previous $name]}]
+    incr buffers $count
+  }
+  set step [expr {max(10.0, $gained / $buffers)}]
 }
-set balance [list [format "balance: slices minus top registers %.1f ps before, %.1f ps after %d delay buffers at slow" \
-  $offset_before $offset_now $delay_count]]
-lappend balance [format "balance: slices minus top registers %.1f ps at fast" [offset fast]]
-foreach corner {slow fast} {
-  lappend balance [format "balance: %s, top registers' mean %.1f ps, slices' registers %.1f ps, slice insertion %.1f ps" \
-    $corner [mean_clock_arrival core_clk $corner] [slice_latency $corner] [slice_insertion $corner]]
-}
+set balance [concat $balance [report_roots after slow] [report_roots after fast]]
+lappend balance [format "balance: %d delay buffers, %.1f ps each at slow" $inserted $step]
+lappend balance [format "balance: top registers' mean %.1f ps at slow, %.1f ps at fast" \
+  [mean_clock_arrival core_clk slow] [mean_clock_arrival core_clk fast]]
 puts [join $balance "\n"]
 
 # The constraints are read again so that the port delays follow the built tree.
@@ -184,14 +319,18 @@ read_constraints
 set before [corner_slacks]
 
 # repair at both corners
+# Every ingress and egress port register takes its data with no minimum
+# delay against the mean clock arrival, so each one later than the mean
+# needs a hold buffer, more than the default share of new buffers allows.
+set hold_buffer_percent 50
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # The SI hold checks depend on scan_en, which the functional case analysis
 # holds at 0, so shift paths get their hold repair with it lifted.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports scan_en]
 
 # legal placement

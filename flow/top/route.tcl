@@ -14,7 +14,7 @@ read_constraints
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
-set hold_margin 15
+set hold_margin 8
 set setup_margin 10
 
 # global route, which stops the stage on any overflow
@@ -29,9 +29,9 @@ lappend summary {*}[lmap line [corner_slacks] {string cat "global route, " $line
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement

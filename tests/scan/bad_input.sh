@@ -45,7 +45,7 @@ sed -e "${tie}s/\.SI([A-Za-z0-9_]*)/.SI(1'b0)/" "$netlist" > "$build/tie.v"
 
 # both faulty netlists at once
 for fault in swap tie; do
-  NETLIST=$build/$fault.v BUILD=$build/$fault tests/scan/run.sh > "$build/$fault.log" 2>&1 &
+  NETLISTS=$build/$fault.v BUILD=$build/$fault tests/scan/run.sh > "$build/$fault.log" 2>&1 &
   eval "${fault}_job=$!"
 done
 wait "$swap_job"

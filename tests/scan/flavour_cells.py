@@ -2,8 +2,10 @@
 import re
 import sys
 
-netlist_path, output_path = sys.argv[1], sys.argv[2]
-model_paths = sys.argv[3:]
+output_path = sys.argv[1]
+separator = sys.argv.index("--")
+netlist_paths = sys.argv[2:separator]
+model_paths = sys.argv[separator + 1:]
 
 # the kit's R cells and their ports in order, with directions
 models = {}
@@ -17,7 +19,9 @@ for path in model_paths:
                 directions[port.strip()] = declaration.group(1)
         models[name] = [(port.strip(), directions[port.strip()]) for port in ports.split(",")]
 
-used = set(re.findall(r"^\s*(\w+)_ASAP7_75t_(L|SL)\s", open(netlist_path).read(), re.M))
+used = set()
+for path in netlist_paths:
+    used |= set(re.findall(r"^\s*(\w+)_ASAP7_75t_(L|SL)\s", open(path).read(), re.M))
 
 missing = sorted(f"{name}_ASAP7_75t_{flavour}" for name, flavour in used if name not in models)
 if missing:

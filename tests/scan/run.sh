@@ -1,8 +1,9 @@
 #!/bin/sh
 cd "$(dirname "$0")/../.."
 
-netlist=${NETLIST:-build/rse_slice/6_final.v}
+netlists=${NETLISTS:-build/rse_slice/6_final.v}
 chains=${CHAINS:-build/rse_slice/scan_chains.txt}
+bench=${BENCH:-scan_shift_tb}
 build=${BUILD:-build/scan}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
@@ -14,15 +15,15 @@ stop() {
   exit 1
 }
 
-for input in "$netlist" "$chains" tb/fakeram_256x64.v; do
+for input in $netlists "$chains" tb/fakeram_256x64.v; do
   [ -f "$input" ] || stop "no $input"
 done
 models=$(ls "$cells"/asap7sc7p5t_*_RVT_*.v 2>/dev/null)
 [ -n "$models" ] || stop "no standard-cell models in $cells"
 
 # cell models, chain structure and expected polarity
-python3 tests/scan/flavour_cells.py "$netlist" "$build/flavour_cells.v" $models || stop "flavour_cells failed"
-python3 tests/scan/trace_chains.py "$netlist" "$chains" "$build/plusargs" > "$build/trace.log" 2>&1 || {
+python3 tests/scan/flavour_cells.py "$build/flavour_cells.v" $netlists -- $models || stop "flavour_cells failed"
+python3 tests/scan/trace_chains.py "$chains" "$build/plusargs" $netlists > "$build/trace.log" 2>&1 || {
   cat "$build/trace.log"
   stop "trace_chains failed"
 }
@@ -31,9 +32,10 @@ cat "$build/trace.log"
 # Icarus, because the kit's flops and clock gate are UDP tables and the
 # unknown check needs four states. The kit's clock gate model is used, not
 # the behavioural one under tb/.
-iverilog -g2012 -o "$build/scan_shift.vvp" -s scan_shift_tb \
-  tests/scan/scan_shift_tb.sv \
-  "$netlist" \
+iverilog -g2012 -o "$build/scan_shift.vvp" -s "$bench" \
+  "tests/scan/$bench.sv" \
+  tests/scan/scan_shift_check.sv \
+  $netlists \
   tb/fakeram_256x64.v \
   "$build/flavour_cells.v" \
   $models > "$build/build.log" 2>&1 || {
