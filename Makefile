@@ -21,7 +21,7 @@ slice-synth: synth-rse_slice
 
 slice-floorplan: slice-synth
 	@$(stage) $(slice) 2_floorplan 1_synth $(slice)/2_floorplan.odb \
-	  "flow/floorplan.tcl flow/rse_slice.sdc $(tcl_inputs)" $(slice_run) $(openroad) flow/floorplan.tcl
+	  "flow/floorplan.tcl flow/revision.tcl flow/rse_slice.sdc $(tcl_inputs)" $(slice_run) $(openroad) flow/floorplan.tcl
 
 slice-scan: slice-floorplan
 	@$(stage) $(slice) 3_scan 2_floorplan $(slice)/3_scan.odb \
@@ -37,6 +37,27 @@ slice-place: slice-pdn
 
 ci-slice-place: slice-place
 	@$(slice_run) $(openroad) flow/check_place.tcl 2>&1 | tee $(slice)/check_place.log
+
+# rse_slice in revision B: the same netlist in a core two height steps lower
+slice_b := $(slice)/revision_b
+slice_b_run := env LEVEL=rse_slice BUILD_DIR=$(slice_b) SYNTH_DIR=$(slice) MODE=func REVISION=B
+
+slice-b-floorplan: slice-synth
+	@$(stage) $(slice_b) 2_floorplan "" $(slice_b)/2_floorplan.odb \
+	  "flow/floorplan.tcl flow/revision.tcl flow/rse_slice.sdc $(tcl_inputs) $(slice)/1_synth.sha256" \
+	  $(slice_b_run) $(openroad) flow/floorplan.tcl
+
+slice-b-scan: slice-b-floorplan
+	@$(stage) $(slice_b) 3_scan 2_floorplan $(slice_b)/3_scan.odb \
+	  "flow/scan_swap.tcl $(tcl_inputs)" $(slice_b_run) $(openroad) flow/scan_swap.tcl
+
+slice-b-pdn: slice-b-scan
+	@$(stage) $(slice_b) 4_pdn 3_scan $(slice_b)/4_pdn.odb \
+	  "flow/pdn.tcl $(tcl_inputs)" $(slice_b_run) $(openroad) flow/pdn.tcl
+
+slice-b-place: slice-b-pdn
+	@$(stage) $(slice_b) 5_place 4_pdn $(slice_b)/5_place.odb \
+	  "flow/place.tcl flow/rse_slice.sdc $(tcl_inputs)" $(slice_b_run) $(openroad) flow/place.tcl
 
 # Stages after placement run on their own cores, clear of the top's.
 SLICE_CPUS ?= 6-11
@@ -71,6 +92,7 @@ slice-views-final: slice-finish
 	done
 
 .PHONY: slice-synth slice-floorplan slice-scan slice-pdn slice-place ci-slice-place
+.PHONY: slice-b-floorplan slice-b-scan slice-b-pdn slice-b-place
 .PHONY: slice-stitch slice-cts slice-route slice-finish slice-views-final
 include flow/top.mk
 include flow/ci.mk

@@ -1,7 +1,8 @@
 source flow/open.tcl
+source flow/revision.tcl
 read_libraries
 read_physical
-read_verilog $out/1_synth.v
+read_verilog [expr {[info exists ::env(SYNTH_DIR)] ? $::env(SYNTH_DIR) : $out}]/1_synth.v
 link_design $level
 read_constraints
 
@@ -53,6 +54,11 @@ set height_step [expr {$row_height * $m4_pitch / [gcd $row_height $m4_pitch]}]
 set core_area [expr {($cell_area + $sram_area) / $utilization}]
 set height [expr {int(round(sqrt($core_area * $aspect) * $dbu / $height_step)) * $height_step}]
 set width [expr {int(ceil($core_area * $dbu * $dbu / $height / $site_width)) * $site_width}]
+if {$revision eq "B"} {
+  set height [expr {$height - $slice_shrink_steps * $height_step}]
+  puts [format "outline: revision B, the core %d height steps (%.3f um) lower at the same width" \
+    $slice_shrink_steps [expr {double($slice_shrink_steps * $height_step) / $dbu}]]
+}
 set core_um2 [expr {double($width) * $height / $dbu / $dbu}]
 puts [format "outline: standard cells %.1f um2 (scan flops at SDFH size) + memories %.1f um2 at %.0f%% over the core" \
   $cell_area $sram_area [expr {100 * $utilization}]]

@@ -1,9 +1,18 @@
-# slice views for the top, from the placed slice
-views := $(slice)/views
-views_run := env LEVEL=rse_slice BUILD_DIR=$(slice) MODE=func
-views_inputs := flow/top/views.tcl flow/top/settings.tcl flow/rse_slice.sdc $(tcl_inputs) $(slice)/5_place.sha256
+# Revision B uses the same netlists and lays both levels out in folders of
+# their own. Only rules that pass REVISION on give it to a script, so that
+# the stages of revision A's slice, which revision B's top reads too, never
+# see B from the command line.
+REVISION ?= A
+unexport REVISION
+revision_b := $(filter B,$(REVISION))
 
-slice-views: slice-place
+# slice views for the top, from the placed slice of the revision
+slice_layout := $(if $(revision_b),$(slice_b),$(slice))
+views := $(slice_layout)/views
+views_run := env LEVEL=rse_slice BUILD_DIR=$(slice_layout) MODE=func SLICE_VIEWS=$(views)
+views_inputs := flow/top/views.tcl flow/top/settings.tcl flow/rse_slice.sdc $(tcl_inputs) $(slice_layout)/5_place.sha256
+
+slice-views: $(if $(revision_b),slice-b-place,slice-place)
 	@$(pinned) $(stage) $(views) rse_slice_lef "" $(views)/rse_slice.lef "$(views_inputs)" \
 	  $(views_run) VIEW=lef $(openroad) flow/top/views.tcl
 	@for corner in slow typical fast; do \
@@ -12,11 +21,10 @@ slice-views: slice-place
 	done
 
 # otaru_rse
-# Revision B uses the same netlist and lays it out in a folder of its own.
-REVISION ?= A
 top := build/otaru_rse
-top_layout := $(top)$(if $(filter B,$(REVISION)),/revision_b)
-top_run := env LEVEL=otaru_rse BUILD_DIR=$(top_layout) MODE=func REVISION=$(REVISION)
+top_layout := $(top)$(if $(revision_b),/revision_b)
+top_env := env LEVEL=otaru_rse BUILD_DIR=$(top_layout) MODE=func REVISION=$(REVISION)
+top_run := $(top_env) SLICE_VIEWS=$(views)
 top_inputs := flow/top/settings.tcl $(tcl_inputs)
 TOP_CPUS ?= 0-5
 pinned := taskset -c $(TOP_CPUS)
@@ -25,10 +33,12 @@ top-synth:
 	@$(pinned) $(stage) $(top) 1_synth "" $(top)/1_synth.v "flow/top/synth.tcl flow/top/settings.tcl flow/settings.tcl" \
 	  env LEVEL=otaru_rse BUILD_DIR=$(top) $(yosys) -c flow/top/synth.tcl
 
-top-floorplan: top-synth slice-views
+# Both revisions check their slice against revision A's placed slice, and
+# revision B also against its own.
+top-floorplan: top-synth slice-views slice-place
 	@$(pinned) $(stage) $(top_layout) 2_floorplan "" $(top_layout)/2_floorplan.odb \
-	  "flow/top/floorplan.tcl flow/otaru_rse.sdc $(top_inputs) $(top)/1_synth.sha256 $(views)/rse_slice_lef.sha256 $(views)/rse_slice_slow.sha256 $(slice)/5_place.sha256" \
-	  $(top_run) SYNTH_DIR=$(top) SLICE_DIR=$(slice) $(openroad) flow/top/floorplan.tcl
+	  "flow/top/floorplan.tcl flow/revision.tcl flow/otaru_rse.sdc $(top_inputs) $(top)/1_synth.sha256 $(views)/rse_slice_lef.sha256 $(views)/rse_slice_slow.sha256 $(slice)/5_place.sha256$(if $(revision_b), $(slice_b)/5_place.sha256)" \
+	  $(top_run) SYNTH_DIR=$(top) SLICE_DIR=$(slice)$(if $(revision_b), SLICE_B_DIR=$(slice_b)) $(openroad) flow/top/floorplan.tcl
 
 top-scan: top-floorplan
 	@$(pinned) $(stage) $(top_layout) 3_scan 2_floorplan $(top_layout)/3_scan.odb \
@@ -48,7 +58,7 @@ top-place: top-pdn
 # stages after placement read the routed slice's views
 final_slice_views := $(slice)/final_views/rse_slice_lef.sha256 $(slice)/final_views/rse_slice_slow.sha256 \
   $(slice)/final_views/rse_slice_fast.sha256 $(slice)/final_views/rse_slice_typical.sha256
-top_final_run := $(top_run) SLICE_VIEWS=$(slice)/final_views
+top_final_run := $(top_env) SLICE_VIEWS=$(slice)/final_views
 
 top-stitch: top-place
 	@$(pinned) $(stage) $(top_layout) 5_1_stitch 5_place $(top_layout)/5_1_stitch.odb \

@@ -1,5 +1,6 @@
 source flow/open.tcl
 source flow/top/settings.tcl
+source flow/revision.tcl
 read_libraries
 read_liberty [slice_liberty slow]
 read_physical
@@ -74,13 +75,19 @@ set width_step [lcm $x_step $site_width]
 # heights of both revisions
 # H = 4h + 4c + s. Revision B cuts 6% of H at the south and lowers each slice
 # by the shrink, so H = (4 h_B + 4c + s_B) / 0.94 and revision A's south strip
-# carries the spare height that B removes.
+# carries the spare height that B removes. The abstract read is that of this
+# revision's slice.
 set rows [expr {$slice_count / 2}]
 set channel [expr {int(round($channel_width * $dbu))}]
 set column_channel [expr {int(round($column_channel_width * $dbu))}]
 set shrink [expr {$slice_shrink_steps * $height_step}]
-set height_a $slice_height
-set height_b [expr {$slice_height - $shrink}]
+if {$revision eq "A"} {
+  set height_a $slice_height
+  set height_b [expr {$slice_height - $shrink}]
+} else {
+  set height_a [expr {$slice_height + $shrink}]
+  set height_b $slice_height
+}
 set south_b [expr {int(round($south_strip_b * $dbu))}]
 set die_height [expr {($rows * ($height_b + $channel) + $south_b) / (1.0 - $revision_cut)}]
 set die_height [expr {int(ceil($die_height / $height_step)) * $height_step}]
@@ -132,7 +139,7 @@ proc slice_origins {height} {
 set origins_a [slice_origins $height_a]
 set origins_b [slice_origins $height_b]
 
-puts "outline: slice $slice_master [um $slice_width] x [um $slice_height] um, revision B slice [um $slice_width] x [um $height_b] um"
+puts "outline: slice $slice_master [um $slice_width] x [um $height_a] um, revision B slice [um $slice_width] x [um $height_b] um"
 puts "outline: channel [um $channel] um, column channel [um $column_channel] um, spine [um $spine] um, east strip [um $east] um"
 puts [format "outline: logic area spine %.0f, east %.0f, south %.0f um2 (flops at scan size)" \
   [dict get $areas spine] [dict get $areas east] [dict get $areas south]]
@@ -151,40 +158,61 @@ foreach name {A B} height [list $height_a $height_b] origins [list $origins_a $o
 puts "outline: revision B cut [um $cut] um ([format %.3f [expr {100.0 * $cut / $die_height}]]% of [um $die_height]), slices lose [um [expr {$rows * $shrink}]] um, spare in the south strip [um $spare] um"
 
 # revision B's slice utilization, on the placed slice's basis
-set slice_db [odb::dbDatabase_create]
-odb::read_db $slice_db $::env(SLICE_DIR)/5_place.odb
-set slice_block [[$slice_db getChip] getBlock]
-set used 0.0
-foreach inst [$slice_block getInsts] {
-  set master [$inst getMaster]
-  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+proc placed_slice {folder} {
+  set slice_db [odb::dbDatabase_create]
+  odb::read_db $slice_db $folder/5_place.odb
+  set slice_block [[$slice_db getChip] getBlock]
+  set used 0.0
+  foreach inst [$slice_block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set core [$slice_block getCoreArea]
+  set placed [dict create used $used die_height [[$slice_block getDieArea] dy] \
+    core_width [$core dx] core_height [$core dy]]
+  odb::dbDatabase_destroy $slice_db
+  return $placed
 }
-set slice_core [$slice_block getCoreArea]
+set placed_a [placed_slice $::env(SLICE_DIR)]
+set core_width [dict get $placed_a core_width]
 foreach name {A B} lowered [list 0 $shrink] {
-  set core [expr {double([$slice_core dx]) * ([$slice_core dy] - $lowered)}]
-  set slice_use($name) [expr {$used / $core}]
+  set core_height [expr {[dict get $placed_a core_height] - $lowered}]
+  set slice_use($name) [expr {[dict get $placed_a used] / (double($core_width) * $core_height)}]
   puts [format "outline %s: slice utilization %.2f%% (cells, taps and memories as placed over a core of %s x %s um)" \
-    $name [expr {100 * $slice_use($name)}] [um [$slice_core dx]] [um [expr {[$slice_core dy] - $lowered}]]]
+    $name [expr {100 * $slice_use($name)}] [um $core_width] [um $core_height]]
 }
-odb::dbDatabase_destroy $slice_db
 if {$slice_use(B) > $slice_utilization_limit} {
   error "outline: revision B's slices would be at [format %.2f [expr {100 * $slice_use(B)}]]%"
+}
+if {[dict get $placed_a die_height] != $height_a} {
+  error "revision $revision needs a slice [um [expr {$revision eq "A" ? $height_a : $height_b}]] um high\
+    (revision A's placed slice is [um [dict get $placed_a die_height]] um), and $slice_lef is [um $slice_height] um"
+}
+
+# Revision B's own placed slice keeps A's core width, lies the shrink lower
+# and must itself meet the limit.
+if {$revision eq "B"} {
+  set placed_b [placed_slice $::env(SLICE_B_DIR)]
+  set core_height [dict get $placed_b core_height]
+  set slice_use(placed) [expr {[dict get $placed_b used] / (double([dict get $placed_b core_width]) * $core_height)}]
+  puts [format "outline B: slice utilization %.2f%% in revision B's placed slice (cells, taps and memories as placed over a core of %s x %s um)" \
+    [expr {100 * $slice_use(placed)}] [um [dict get $placed_b core_width]] [um $core_height]]
+  if {[dict get $placed_b core_width] != $core_width || $core_height != [dict get $placed_a core_height] - $shrink} {
+    error "outline: revision B's placed slice has a core of [um [dict get $placed_b core_width]] x [um $core_height] um,\
+      not [um $core_width] x [um [expr {[dict get $placed_a core_height] - $shrink}]] um"
+  }
+  if {$slice_use(placed) > $slice_utilization_limit} {
+    error "outline: revision B's placed slice is at [format %.2f [expr {100 * $slice_use(placed)}]]%"
+  }
 }
 
 # this revision
 if {$revision eq "A"} {
   set die_bottom 0
   set origins $origins_a
-  set expected_height $height_a
-} elseif {$revision eq "B"} {
+} else {
   set die_bottom $cut
   set origins $origins_b
-  set expected_height $height_b
-} else {
-  error "REVISION must be A or B, not $revision"
-}
-if {$slice_height != $expected_height} {
-  error "revision $revision needs a slice [um $expected_height] um high, and $slice_lef is [um $slice_height] um"
 }
 
 # die and core

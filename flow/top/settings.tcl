@@ -1,5 +1,5 @@
 set slice_master rse_slice
-set slice_views build/rse_slice/views
+set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/rse_slice/views"}]
 set slice_lef $slice_views/$slice_master.lef
 set slice_count 8
 
@@ -9,11 +9,6 @@ proc slice_liberty {corner} {
 }
 
 # outline
-# Revision B gives up a full-width strip at the south edge and lowers every
-# slice by two height steps (4.32 um) of the slice floorplan.
-set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "A"}]
-set revision_cut 0.06
-set slice_shrink_steps 2
 set channel_width 11.0
 set column_channel_width 11.0
 set outline_aspect 1.5
