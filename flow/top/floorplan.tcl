@@ -228,7 +228,25 @@ set core_right [expr {$margin_x + int(($die_width - 2 * $margin_x) / $site_width
 initialize_floorplan -site $site \
   -die_area [list 0 [um $die_bottom] [um $die_width] [um $die_height]] \
   -core_area [list [um $core_left] [um $core_bottom] [um $core_right] [um $core_top]]
-source $platform/openRoad/make_tracks.tcl
+
+# tracks
+# The platform's track offsets count from the die's south edge, which
+# revision B moves up by the cut, 14 nm off the M4 and M6 pitches. Each
+# offset is taken back onto revision A's grid, so that tracks, and the pins
+# on them, keep their chip coordinates.
+set file [open $platform/openRoad/make_tracks.tcl]
+set track_lines [split [read $file] "\n"]
+close $file
+foreach line $track_lines {
+  if {[string trim $line] eq ""} continue
+  if {![regexp {^make_tracks (\S+) -x_offset (\S+) -x_pitch (\S+) -y_offset (\S+) -y_pitch (\S+)$} $line \
+      -> layer x_offset x_pitch y_offset y_pitch]} {
+    error "tracks: unexpected line in make_tracks.tcl: $line"
+  }
+  set track_pitch [expr {int(round($y_pitch * $dbu))}]
+  set track_offset [expr {int(round($y_offset * $dbu)) + ($die_bottom + $track_pitch - 1) / $track_pitch * $track_pitch - $die_bottom}]
+  make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset [um $track_offset] -y_pitch $y_pitch
+}
 
 # slices, all R0
 dict for {index inst} $slices {

@@ -49,7 +49,40 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells $slice_master -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
+# A pin's reach runs 3 um into the die from its edge. Every strap must keep
+# clear of it, which the check below holds to.
+set reach [expr {3 * $dbu}]
+proc pin_reach {box} {
+  global block reach
+  set die [$block getDieArea]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
+  if {$left <= [$die xMin]} {
+    incr right $reach
+  } elseif {$right >= [$die xMax]} {
+    incr left -$reach
+  } else {
+    incr top $reach
+  }
+  return [list $left $bottom $right $top]
+}
+
+# Pins on M7 keep their reach as an obstruction while pdngen runs. The
+# floorplan puts pins clear of the planned straps, but pdngen adds repair
+# straps in the column channel on M7, which in revision B ran down to the
+# core edge on the clock pin's track.
+set keepouts {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "M7"} continue
+      lappend keepouts [odb::dbObstruction_create $block [$box getTechLayer] {*}[pin_reach $box]]
+    }
+  }
+}
 pdngen
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 
 # every supply pin on its net, and the grid whole
 set loose 0
@@ -71,9 +104,8 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # every slice reached from M7, and the straps near the die edge
-# Each pin is stretched 3 um into the die, so that a strap that starts at the
-# core edge on the pin's track counts as a clash too.
-set reach [expr {3 * $dbu}]
+# Each pin is stretched by its reach, so that a strap that starts at the core
+# edge on the pin's track counts as a clash too.
 set band [expr {2 * $reach}]
 set die [$block getDieArea]
 set slice_boxes {}
@@ -127,14 +159,7 @@ foreach bterm [$block getBTerms] {
       set layer [[$box getTechLayer] getName]
       set spacing [[$box getTechLayer] getSpacing]
       if {![dict exists $strap_boxes $layer]} continue
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
-      if {$left <= [$die xMin]} {
-        incr right $reach
-      } elseif {$right >= [$die xMax]} {
-        incr left -$reach
-      } else {
-        incr top $reach
-      }
+      lassign [pin_reach $box] left bottom right top
       foreach strap [dict get $strap_boxes $layer] {
         lassign $strap x0 y0 x1 y1
         if {$x0 < $right + $spacing && $left < $x1 + $spacing &&
