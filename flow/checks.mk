@@ -26,3 +26,14 @@ check-targets-bad:
 	tests/targets/bad_input.sh
 
 .PHONY: check-targets check-targets-bad
+
+# pin positions of revision B against revision A
+TOP_A_FLOORPLAN ?= $(top)/2_floorplan.odb
+compare-pins:
+	env FLOORPLAN_A=$(TOP_A_FLOORPLAN) FLOORPLAN_B=$(top)/revision_b/2_floorplan.odb \
+	  PIN_TABLE=$(top)/revision_b/pins.txt $(openroad) flow/compare_pins.tcl
+
+compare-pins-bad:
+	env TOP_A_FLOORPLAN=$(TOP_A_FLOORPLAN) tests/pins/bad_input.sh
+
+.PHONY: compare-pins compare-pins-bad
