@@ -7,21 +7,22 @@ propagated clocks (ideal clocks before the tree). Overflow is that of global
 routing, DRC the routed violations of the router's checker. Area is the
 standard-cell area with taps, over the core; utilization adds the SRAMs.
 
-================ ========= ========= ========== ========= ======== === =============================
-run              stage     WNS       TNS        hold      overflow DRC area (utilization)
-================ ========= ========= ========== ========= ======== === =============================
-slice-place-01   placement -177.2 ps -37,789 ps not timed not run  n/a 2,933 um2 (53.89%)
-slice-place-02   placement +77.2 ps  0          +11.7 ps* not run  n/a 3,086 um2 (52.34%)
-slice-route-01   GDS       +24.8 ps  0          -5.8 ps   0        0   3,563 um2 (55.20%)
-slice-signoff-01 sign-off  +24.8 ps  0          +2.0 ps   0        0   3,563 um2 (55.20%)
-top-place-01     placement +46.0 ps  0          +11.3 ps* not run  n/a spine 19.3%, east strip 15.2%
-================ ========= ========= ========== ========= ======== === =============================
+=================== ========= ========= ========== ========= ======== === =============================
+run                 stage     WNS       TNS        hold      overflow DRC area (utilization)
+=================== ========= ========= ========== ========= ======== === =============================
+slice-place-01      placement -177.2 ps -37,789 ps not timed not run  n/a 2,933 um2 (53.89%)
+slice-place-02      placement +77.2 ps  0          +11.7 ps* not run  n/a 3,086 um2 (52.34%)
+slice-route-01      GDS       +24.8 ps  0          -5.8 ps   0        0   3,563 um2 (55.20%)
+slice-signoff-01    sign-off  +24.8 ps  0          +2.0 ps   0        0   3,563 um2 (55.20%)
+top-place-01        placement +46.0 ps  0          +11.3 ps* not run  n/a spine 19.3%, east strip 15.2%
+revision-b-place-01 placement +62.6 ps  0          +11.4 ps* not run  n/a slice 3,072 um2 (54.34%), spine 20.0%, east strip 15.7%
+=================== ========= ========= ========== ========= ======== === =============================
 
 Hold marked * is at the slow corner with ideal clocks. slice-route-01's hold is
 the flow's own extraction, slice-signoff-01's the sign-off command's.
 
 Records: slice-place-01.rst, slice-place-02.rst, slice-route-01.rst,
-slice-signoff-01.rst, top-place-01.rst.
+slice-signoff-01.rst, top-place-01.rst, revision-b-place-01.rst.
 
 The pictures are the flow's own: ``place.png`` written by ``make slice-place``
 and ``make top-place``, and ``final.png`` by ``make slice-picture``, reduced
