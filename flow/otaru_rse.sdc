@@ -40,7 +40,7 @@ if {$mode eq "func"} {
     set ingress_budget 377
     set egress_budget 613
     set register_budget 4000
-    set scan_budget 200
+    set scan_budget 100
 } else {
     set ingress_budget 3000
     set egress_budget 3000

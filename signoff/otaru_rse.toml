@@ -45,13 +45,13 @@ reason = "asynchronous reset pins, each synchronized by two flip-flops in its ow
 
 # Scan pins, and every port in the shift mode, where the functional budgets do not apply: the tester
 # drives and samples them with a 30% share of the 10 ns shift period. In func the scan pins carry no
-# data, since scan_en holds every chain in capture, and they keep a fifth of the core period: the
-# chains of the north row run about 450 um to the south pins.
+# data, since scan_en holds every chain in capture, and they keep a tenth of the core period: the
+# chains of the north row run about 450 um to the south pins, after 320 ps inside the slice.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.2]
-output_ns = [0.0, 0.2]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -112,8 +112,9 @@ foreach bottom $row_bottoms row {0 1 2 3} {
 # and below them. Clock gates take roots of their own. The tree builder
 # splits a net that holds both gates and registers, or sinks far apart, and
 # left part of such a split without a tree.
-set width [$buffer_master getWidth]
-set offsets {west_clock -2 east_clock 2 channel_clock -6 west_gate -4 east_gate 4 channel_gate 6}
+# Roots stand apart along the channel under their row, with room south of
+# each for its delay buffers, so that those sit next to each other.
+set offsets {west_clock -30 east_clock 30 channel_clock -15 west_gate -45 east_gate 45 channel_gate 15}
 set west_edge [lindex $column_edges 0]
 set east_edge [lindex $column_edges end]
 set assigned {}
@@ -132,7 +133,7 @@ foreach iterm $sinks {
   set name ${side}_${kind}_row_$nearest
   if {![dict exists $roots $name]} {
     lassign [lindex $row_taps $nearest] branch tap_y
-    trunk_buffer $name $branch [expr {$column_middle + [dict get $offsets ${side}_$kind] * $width}] $tap_y
+    trunk_buffer $name $branch [expr {$column_middle + int([dict get $offsets ${side}_$kind] * $dbu)}] $tap_y
     dict set roots $name {}
   }
   $iterm connect [$block findNet $name]
@@ -165,9 +166,9 @@ read_constraints
 # The slices' registers are clocked at their tap's latency plus the slice's
 # own insertion delay, the mean of the shortest and longest tree paths in its
 # view, and the top's registers at their root's latency plus their tree's.
-# Delay buffers go in ahead of every root whose registers are early, at the
-# slow corner, until each lies within about half a buffer's delay of the
-# latest root as first measured.
+# Delay buffers go in ahead of every root whose registers are early, until
+# each lies within about half a buffer's delay of the latest root as first
+# measured.
 proc slice_insertion {corner} {
   set values {}
   foreach line [split [exec zcat -f [slice_liberty $corner]] "\n"] {
@@ -275,10 +276,28 @@ proc report_roots {label corner} {
 }
 
 set balance [concat [report_roots before slow] [report_roots before fast]]
-set latencies [root_latencies slow]
+
+# Wire delay is the same at both corners and cell delay is not, so roots
+# differ in how their latency scales from slow to fast. Each root is judged
+# by its slow latency plus its fast latency scaled by the mean ratio of the
+# two, which splits the remaining spread between the corners.
+proc equivalent {slow fast ratio} {
+  set result {}
+  dict for {name value} $slow {
+    dict set result $name [expr {$value + $ratio * [dict get $fast $name]}]
+  }
+  return $result
+}
+set slow [root_latencies slow]
+set fast [root_latencies fast]
+set ratio [expr {[tcl::mathop::+ {*}[dict values $slow]] / [tcl::mathop::+ {*}[dict values $fast]]}]
+set latencies [equivalent $slow $fast $ratio]
 set target [tcl::mathfunc::max {*}[dict values $latencies]]
-set step 35.0
+set step [expr {2 * 22.0}]
 set inserted 0
+set chain_length {}
+set row_step [[lindex [[ord::get_db_block] getRows] 0] getSite]
+set row_step [$row_step getHeight]
 for {set round 0} {$round < 8} {incr round} {
   set added {}
   dict for {name mean} $latencies {
@@ -288,16 +307,18 @@ for {set round 0} {$round < 8} {incr round} {
     set root [$block findInst $name]
     lassign [$root getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
+      dict incr chain_length $name
       set input [[$root findITerm A] getNet]
+      set below [expr {$y - [dict get $chain_length $name] * $row_step}]
       insert_buffer -buffer_cell $clock_buffer -net [get_nets [$input getName]] -load_pins [get_pins [root_inputs $name]] \
-        -buffer_name clock_delay_$inserted -net_name clock_delay_$inserted -location [list [um $x] [um $y]]
+        -buffer_name clock_delay_$inserted -net_name clock_delay_$inserted -location [list [um $x] [um $below]]
       incr inserted
     }
   }
   if {![dict size $added]} break
   estimate_parasitics -placement
   set previous $latencies
-  set latencies [root_latencies slow]
+  set latencies [equivalent [root_latencies slow] [root_latencies fast] $ratio]
 
   # the step follows the delay that the buffers actually added
   set gained 0.0
@@ -309,7 +330,7 @@ for {set round 0} {$round < 8} {incr round} {
   set step [expr {max(10.0, $gained / $buffers)}]
 }
 set balance [concat $balance [report_roots after slow] [report_roots after fast]]
-lappend balance [format "balance: %d delay buffers, %.1f ps each at slow" $inserted $step]
+lappend balance [format "balance: %d delay buffers, %.1f ps each, slow plus %.2f times fast" $inserted $step $ratio]
 lappend balance [format "balance: top registers' mean %.1f ps at slow, %.1f ps at fast" \
   [mean_clock_arrival core_clk slow] [mean_clock_arrival core_clk fast]]
 puts [join $balance "\n"]
