@@ -103,3 +103,4 @@ slice-picture: slice-finish
 include flow/checks.mk
 include flow/signoff.mk
 include tests/scan/top.mk
+include flow/flat.mk

@@ -91,7 +91,12 @@ port               dir    function
 ================== ====== ==================================================
 
 ``scan_en`` must be 0 in the ``func`` mode. In the RTL the chains are not yet
-stitched and ``scan_out`` is driven low.
+stitched and ``scan_out`` is driven low. Chains 0 to 38 shift on
+``core_clk`` and chain 39 on ``reg_clk``, and each scan pin is timed against
+the clock of its chain. In ``shift`` the tester takes 3 ns of the 10 ns
+period on each side. In ``func`` the scan pins carry no data, and they keep
+100 ps outside, because the chains of the north row run about 450 um to the
+south pins.
 
 Ingress
 -------

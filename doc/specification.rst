@@ -684,26 +684,35 @@ south strip               27.280 um                  12.290 um
 slice die                 150.228 x 116.640 um       150.228 x 112.320 um
 slice core                148.068 x 112.320 um       148.068 x 108.000 um
 channels north of rows    10.848 to 11.088 um        10.944 to 11.136 um
-slice utilization, placed 52.34% (slice-place-02)    54.43% (estimate)
-slice utilization, routed 55.20% (slice-route-01)    about 57.4% (estimate)
+slice utilization, placed 52.34% (slice-place-02)    54.34% (revision-b-place-01)
+slice utilization, routed 55.20% (slice-route-01)    about 57.3% (estimate)
+top placement             setup +46.0 ps, hold       setup +62.6 ps, hold
+                          +11.3 ps (top-place-01)    +11.4 ps (revision-b-place-01)
 ========================= ========================== ==========================
 
-Revision B's utilization figures scale the placed and the routed slice of
-revision A to revision B's core, on the basis given for the slice.
+Slice utilization is held on the placed basis, as at RTL freeze: cells,
+taps and memories as placed over the core. Revision B's placed slice is laid
+out from the same netlist in its own core. Its routed figure is an estimate
+that adds revision A's growth from placement to routing, since revision B is
+placed, not routed.
 
 Revision B keeps the chip's coordinates. Its die starts at y = 32.270 um of
 revision A, and its rows lie at y = 414.528, 291.264, 167.808 and 44.544 um.
 West and east pins keep their exact positions, so none may lie in the south
 6% of revision A, and the lane bands of the row table serve both revisions.
 South pins keep their order and move up with the edge. The floorplan and pin
-scripts take the revision as a variable.
+scripts take the revision as a variable (``REVISION``). Revision B's tracks
+are offset back onto revision A's grid, because the platform counts track
+offsets from the die's south edge and 32.270 um is not a multiple of the M4
+and M6 pitches. ``make compare-pins`` holds every west and east pin of
+revision B to revision A's position and layer, and the south pins to revision
+A's order (run revision-b-place-01).
 
-One point is open. The routed slice scaled to revision B's core comes to
-about 57.4%, which is over revision B's limit of 56%. Revision B therefore
-needs fewer hold buffers before it is placed, by a realistic minimum input
-delay on the slice's inputs and by fixing the SRAM input hold with fewer,
-larger delay cells. The top's floorplan script checks revision B against the
-limit with the placed slice, which does not yet hold the hold buffers.
+One point is open. Routing added 2.9 points to revision A's slice, mostly
+hold buffers, and the same growth would put revision B's slice at about
+57.3%, over its limit of 56%. Fewer hold buffers in the slice (a realistic
+minimum input delay on the slice's inputs and fewer, larger delay cells on
+the SRAM inputs) are the remedy before revision B is routed.
 
 Slice port budgets
 ------------------
