@@ -16,13 +16,17 @@ slice-route-01      GDS       +24.8 ps  0          -5.8 ps   0        0   3,563 
 slice-signoff-01    sign-off  +24.8 ps  0          +2.0 ps   0        0   3,563 um2 (55.20%)
 top-place-01        placement +46.0 ps  0          +11.3 ps* not run  n/a spine 19.3%, east strip 15.2%
 revision-b-place-01 placement +62.6 ps  0          +11.4 ps* not run  n/a slice 3,072 um2 (54.34%), spine 20.0%, east strip 15.7%
+top-cts-01          clock     -18.2 ps  -134 ps    -31.4 ps  not run  n/a 6,419 um2 (77.31% with the slices)
 =================== ========= ========= ========== ========= ======== === =============================
 
 Hold marked * is at the slow corner with ideal clocks. slice-route-01's hold is
 the flow's own extraction, slice-signoff-01's the sign-off command's.
+top-cts-01's figures are the flow's placement estimate with propagated clocks,
+over every path group.
 
 Records: slice-place-01.rst, slice-place-02.rst, slice-route-01.rst,
-slice-signoff-01.rst, top-place-01.rst, revision-b-place-01.rst.
+slice-signoff-01.rst, top-place-01.rst, revision-b-place-01.rst,
+top-cts-01.rst.
 
 The pictures are the flow's own: ``place.png`` written by ``make slice-place``
 and ``make top-place``, and ``final.png`` by ``make slice-picture``, reduced

@@ -13,47 +13,56 @@ with eight `fakeram_256x64` SRAMs.
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records in `runs/` give the
-commit of each. The slice's sign-off run slice-signoff-01 is of the sources at commit e3cb190 (the
-RTL has not changed since commit 79ffa1b), and the top's placement top-place-01 of commit
-b91b3c4. Placed figures of the top rest on the placed slice's abstract and Liberty, and every path
-through an SRAM on its typical-only view with a 10% derate, so both are estimates.
+commit of each. The slice's sign-off run slice-signoff-01 is of the sources at commit e3cb190, the
+top's clock tree top-cts-01 of commit 58425ad, its unfinished routing top-route-01 of the flow as
+committed with this README, and revision B's placement revision-b-place-01 of commit 9694ceb. RTL
+freeze is declared on the RTL of commit 79ffa1b, which these runs did not call to change. Every
+later change to `rtl/` needs a reason from a report, a review or a failing test. Figures
+that rest on a placed abstract, an estimate of the wires or the SRAM's typical-only view are
+marked as estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | slice +24.8 ps routed; top +46.0 ps placed (estimate) | slice-signoff-01, top-place-01 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | slice +2.0 ps; top not routed | slice-signoff-01 |
+| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | slice +24.8 ps; top -18.2 ps at the clock tree, -211.1 ps at global route on the slices' scan outputs (estimates) | slice-signoff-01, top-cts-01, top-route-01 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | slice +2.0 ps; top -31.4 ps at the clock tree (estimate) | slice-signoff-01, top-cts-01 |
 | throughput | >= 7,950 elements per 1,000 cycles | 8,000 | bench workload, slice-signoff-01 |
 | chunk latency | <= 21 cycles | 17 in the workload, 17 to 19 over both slot alignments and formats | bench workload and latency, slice-signoff-01 |
-| slice utilization | 52% at RTL freeze | sized at 52%, 52.34% placed, 55.20% routed | slice-place-02, slice-signoff-01 |
+| slice utilization | 52% at RTL freeze | 52.34% placed (the basis), 55.20% routed | slice-place-02, slice-signoff-01 (make check-targets) |
 | channels between slices | <= 12 um | 8.928 to 11.040 um between rows and at the north edge, 10.908 um between the columns | top-place-01 (make check-targets) |
-| routing layers | slice M1 to M6, top M1 to M7 | slice passes the command's top-layer check at M6; top set to M7, not routed | slice-signoff-01 |
-| SLVT share | <= 35% at each level | slice 15.0% routed; top 9.4% placed | slice-route-01, top-place-01 (make check-targets) |
-| static IR drop | 3% in all: 1% slice, 2% top | slice 0.67%; top not computed | slice-signoff-01 |
-| cells | plan: 27,000 a slice, 18,000 the top's own, 234,000 in all | 22,233 a slice and 17,059 own at synthesis (194,923 in all, the corrected planned figure); 27,733 a slice routed | slice-place-02, top-place-01, slice-route-01 |
-| revision B slice utilization | <= 56% | not placed; 54.43% on the placed slice's area, about 57.4% on the routed slice's (estimates) | top-place-01 |
-| coverage | 90% of lines and branches | slice 100% and 100% | slice-signoff-01 |
+| routing layers | slice M1 to M6, top M1 to M7 | slice passes the command's top-layer check at M6; top globally routed on M2 to M7 without overflow, detailed routing not finished | slice-signoff-01, top-route-01 |
+| SLVT share | <= 35% at each level | slice 15.0%; top 9.4% placed | slice-route-01, top-place-01 (make check-targets) |
+| static IR drop | 3% in all: 1% slice, 2% top | slice 0.67%; top not computed, so no sum (`make ir-sum` is ready) | slice-signoff-01 |
+| cells | plan: 27,000 a slice, 18,000 the top's own, 234,000 in all | 22,233 a slice and 17,059 own at synthesis (194,923 in all, the corrected planned figure); 27,733 a slice routed and 47,943 at the top's clock tree | slice-place-02, top-place-01, slice-route-01, top-cts-01 |
+| revision B slice utilization | <= 56% | 54.34% placed (the basis); about 57.3% routed (estimate) | revision-b-place-01 |
+| revision B channels | <= 12 um | 8.832 to 11.136 um between rows, 10.908 um between the columns | revision-b-place-01 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | CI (`signoff run --only coverage`) |
 | mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 17 of 20; slice 26 of 30 and 16 of 20 | make ci at commit b91b3c4, slice-signoff-01 |
 
 ## Status
 
 Closed: `rse_slice` in revision A: `signoff run signoff/rse_slice.toml` gives SIGNOFF PASS
-(run slice-signoff-01). The full-size RTL of both levels passes the twelve bench runs and the
-mutant bars in CI, and both levels are placed on their designed floorplans with setup met at the
-slow corner.
+(run slice-signoff-01). The full-size RTL of both levels passes the twelve bench runs, the mutant
+bars and coverage in CI. RTL freeze is declared.
 
-Open, each with its figure in `signoff/pending`: the top is placed, not routed, so its sign-off
-checks that need a final database, GDS or parasitics are open; revision B is not placed, and its
-slice utilization estimate on the routed slice's cell area (57.4%) is over the 56% limit; the scan
-shift simulation covers the slice's chains only, because the top's own chains are not stitched; the
-flat timing script is not written; the two levels' IR drops are not summed; RTL freeze is not
-declared.
+Open, each with its figure in `signoff/pending`. The top has its clock tree (top-cts-01) and is
+globally routed without overflow, but its detailed routing did not finish (top-route-01), so it
+has no GDS, hand-off views or sign-off run, and the IR sum and flat timing wait for it. At the
+clock tree the egress output registers behind `eg_ready` miss setup by up to 18.2 ps and hold by
+up to 31.4 ps, and at global route the north row's scan outputs miss their func budget by 211 ps.
+The tree's 721 ps of latency is the main cause of the first. Revision B is placed at both levels
+(revision-b-place-01) and not routed; its routed slice would come to about 57.3% with revision A's
+hold buffers, over the 56% limit.
 
-The project's own checks: the floorplan and scan target check of the placed slice
-(`make ci-floorplan`), the four-state reset simulation (`make four-state`), the scan shift
-simulation of the slice (`make scan-shift`) and the target check of SLVT share, channel widths and
-routed slice utilization (`make check-targets`: SLVT 15.0% in the routed slice and 9.4% in the
-placed top, channels at most 11.04 um, utilization 55.20%), each with a bad-input target that shows
-it fails.
+The project's own checks, each with a bad-input target that shows it fails: the floorplan and
+scan target check of the placed slice (`make ci-floorplan`), the four-state reset simulation
+(`make four-state`), the scan shift simulation of the slice's chains (`make scan-shift`) and of
+all forty chains at the top's pins (`make scan-shift-top`), flat timing of both levels' final
+netlists and parasitics in `sta` (`make flat-timing`), the target check of SLVT share, channel
+widths and slice utilization (`make check-targets`), the sum of the two levels' static drops
+(`make ir-sum`) and the pin comparison of revision B against revision A (`make compare-pins`).
+In this pass `make scan-shift-top` passed on the top's stitched netlist (all forty chains), not
+yet on the final one, `make compare-pins` passed, and `make flat-timing`, `make ir-sum` and the
+top's part of `make check-targets` wait for the routed top.
 
 The design is not signed off. Only `SIGNOFF PASS` from the `signoff` command
 at every level counts as sign-off.
@@ -85,11 +94,16 @@ The test command, which `.ci/run` calls after installing pytest and docutils:
     make ci
 
 It runs the reference model's tests, the unit tests, `signoff run signoff/otaru_rse.toml --only
-lock,design,bench,mutants`, the slice flow through global and detailed placement with its checks
-(unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies),
-`signoff run --early` on the placed slice and on the top's synthesized netlist, and the floorplan
-and scan target check with its bad-input test. It took 21 minutes in a fresh clone (1,282 s: mutants 8 minutes, the slice flow 7).
+lock,design,bench,mutants,coverage`, the slice flow through global and detailed placement with its
+checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected
+supplies), `signoff run --early` on the placed slice and on the top's synthesized netlist, and the
+floorplan and scan target check with its bad-input test. It took 22 minutes in a fresh clone at
+commit 10164fa (1,308 s: the sign-off items with mutants and coverage 495 s, the slice flow 437 s).
 
 The flow's stages are make targets that save a database each and rerun when the content of their
-inputs changes: `make slice-place`, `make slice-route`, `make slice-finish`, `make top-place
-REVISION=A`. `build/` may be a link to a folder outside the checkout.
+inputs changes: `make slice-route`, `make slice-finish`, `make top-place`, `make top-cts`,
+`make top-route`, `make top-finish`, and `make top-place REVISION=B` for revision B. `make handoff`
+collects the GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of both levels, and `make
+signoff` rebuilds both levels to GDS, runs the `signoff` command on each and then the project's own
+checks, and lists every step that failed. `make signoff` has not yet run to its end. `build/` may be
+a link to a folder outside the checkout.
