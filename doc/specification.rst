@@ -455,7 +455,11 @@ Scan and clock gating
 
 The design has full scan. ASAP7's SDFH scan flip-flops have only a QN output,
 so a chain inverts once per flip-flop, and the scan shift simulation
-expects that.
+expects that. The simulation gives each scan flip-flop's output 10 ps in its
+cell models. The kit's models have no delay, so behind a clock tree a
+flip-flop's new output can reach the next one in the same time step as its
+clock edge, and a chain then skips a bit (chain 35 of the top's clock tree
+netlist did, 903 cycles for 904 flip-flops).
 
 ============ ================= ============ ====================================
 chains       ``scan_in`` bits  clock        registers
@@ -468,7 +472,12 @@ chains       ``scan_in`` bits  clock        registers
                                             registers
 ============ ================= ============ ====================================
 
-The core and register domains are on separate chains, so no chain needs a
+The top's core registers are split between the west and the east half of
+the die in proportion to their count, and each half is cut into chains of
+equal length from the south. Each core chain starts and ends on a register
+next to the scan pins at the south end of the east strip, so that its long
+hops run between registers with a whole cycle and not through a port. The
+core and register domains are on separate chains, so no chain needs a
 lockup latch. No chain ends on the first stage of a synchronizer, because
 ``scan_out`` would then carry a value that can be metastable in functional
 operation. Each synchronizer's first stage is followed in its chain by its

@@ -38,7 +38,7 @@ iverilog -g2012 -o "$build/scan_shift.vvp" -s "$bench" \
   $netlists \
   tb/fakeram_256x64.v \
   "$build/flavour_cells.v" \
-  $models > "$build/build.log" 2>&1 || {
+  "$build/flavour_cells_models.v" > "$build/build.log" 2>&1 || {
   grep -v "sorry: ifnone" "$build/build.log" | tail -n 20
   stop "the bench did not build"
 }
