@@ -99,13 +99,12 @@ placed slice's abstract and Liberty.
        slice loses only two height steps (4.320 um) and starts revision B
        at 54.43% placed. One script measures utilization on one stated basis
        in both revisions.
-     - Open. The slice is at 52.34% placed (run slice-place-02) and 55.20%
-       routed (run slice-route-01). Scaled to revision B's core of 148.068 x
-       108.000 um, that is 54.43% placed and about 57.4% routed (estimates),
-       over the 56% limit. Revision B needs fewer hold buffers before it is
-       placed, by a realistic minimum input delay on the slice's inputs and
-       SRAM input hold fixed with fewer, larger delay cells. The floorplan
-       script checks revision B only on the placed slice.
+     - Revision B's slice, placed from the same netlist in its own core of
+       148.068 x 108.000 um, is at 54.34% on the placed basis (run
+       revision-b-place-01, make check-targets). Open after routing: with
+       revision A's growth from placement to routing (52.34% to 55.20%,
+       mostly hold buffers) it would come to about 57.3%, over the 56% limit,
+       so revision B needs fewer slice hold buffers before it is routed.
    * - R7
      - Gated ingress registers break the port-register skew bar. 93% of the
        top's port registers sat behind clock gates on a hand-built trunk,
@@ -118,8 +117,11 @@ placed slice's abstract and Liberty.
      - The slice passes the sign-off clocks check in run slice-route-01, with
        its port registers within 31.8 ps of the mean arrival in ``func`` and
        49.4 ps in ``shift``, against the bar of 5% of the period or 30 ps
-       (47 ps and 500 ps). The top is not yet routed, so its clocks check
-       and the flat timing are open.
+       (47 ps and 500 ps). The top's tree balances its roots against the
+       slices' insertion within 55.7 ps at slow and 32.1 ps at fast (run
+       top-cts-01), but its 721 ps of latency leaves the egress output
+       registers 18.2 ps short of setup and 31.4 ps of hold at the clock tree
+       stage. The top's clocks check and the flat timing are open.
    * - R8
      - An even split of the 3% IR drop leaves the top short. The top's straps
        carry all eight slices, and scaled figures gave it 1.4 to 2.8% against
