@@ -115,4 +115,7 @@ handoff: slice-views-final top-views-final
 
 top-picture: top-finish
 	$(top_run) $(openroad) flow/picture.tcl
-.PHONY: top-picture
+
+top-picture-cts: top-cts
+	$(top_run) STAGE=5_2_cts $(openroad) flow/top/picture.tcl
+.PHONY: top-picture top-picture-cts

@@ -68,5 +68,10 @@ the egress registers, costs about 55 ps of the 5% derates on each path.
 
 Not checked here: the flow's ``cts_summary.txt`` lines "slow setup: worst
 slack 512.5 ps" give the first path group only (a ``set_max_delay`` group);
-the figures above are from ``report_checks`` over every group. The stage's
-pictures were not written.
+the figures above are from ``report_checks`` over every group.
+
+The picture is ``build/otaru_rse/5_2_cts.png`` from ``make -o top-cts
+top-picture-cts``, reduced as the others: the power grid, the slices, and the
+top's cells in the spine, the east strip, the south strip and the channels.
+
+.. image:: top-cts-01.png

@@ -1,0 +1,7 @@
+source flow/open.tcl
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
+read_db $out/$stage.odb
+
+# layout picture of a stage, signal nets left out
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -resolution 0.25 $out/$stage.png
