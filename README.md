@@ -35,6 +35,7 @@ marked as estimates.
 | cells | plan: 27,000 a slice, 18,000 the top's own, 234,000 in all | 22,233 a slice and 17,059 own at synthesis (194,923 in all, the corrected planned figure); 27,733 a slice routed and 47,943 at the top's clock tree | slice-place-02, top-place-01, slice-route-01, top-cts-01 |
 | revision B slice utilization | <= 56% | 54.34% placed (the basis); about 57.3% routed (estimate) | revision-b-place-01 |
 | revision B channels | <= 12 um | 8.832 to 11.136 um between rows, 10.908 um between the columns | revision-b-place-01 |
+| revision B pins | west, east and north at revision A's positions, south in order | 2,320 west and 163 east at A's position and layer, 156 south in order, none north | revision-b-place-01 (make compare-pins) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI (`signoff run --only coverage`) |
 | mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 17 of 20; slice 26 of 30 and 16 of 20 | make ci at commit b91b3c4, slice-signoff-01 |
 
@@ -60,9 +61,10 @@ all forty chains at the top's pins (`make scan-shift-top`), flat timing of both 
 netlists and parasitics in `sta` (`make flat-timing`), the target check of SLVT share, channel
 widths and slice utilization (`make check-targets`), the sum of the two levels' static drops
 (`make ir-sum`) and the pin comparison of revision B against revision A (`make compare-pins`).
-In this pass `make scan-shift-top` passed on the top's stitched netlist (all forty chains), not
-yet on the final one, `make compare-pins` passed, and `make flat-timing`, `make ir-sum` and the
-top's part of `make check-targets` wait for the routed top.
+In this pass `make scan-shift-top` passed on the netlist of the top's clock tree (83 checks, all
+forty chains), not yet on a final one, `make compare-pins` passed, every bad-input target above
+failed as it should, and `make flat-timing`, `make ir-sum` and the top's part of `make
+check-targets` wait for the routed top, so they fail for now.
 
 The design is not signed off. Only `SIGNOFF PASS` from the `signoff` command
 at every level counts as sign-off.
