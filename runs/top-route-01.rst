@@ -28,8 +28,18 @@ attempt                          reached          ended by
                                                   on 2,857 endpoints (worst -53.6 ps)
 2 hold repair left out           antenna check    DRT-0509: detailed_route no longer
                                                   takes -bottom_routing_layer
-3 flag removed                   detailed routing the stop of the work
+3 flag removed                   detailed routing the stop of the work, in the second
+                                                  pass of detailed routing
 ================================ ================ =================================
+
+The first pass of detailed routing of the third attempt took 40.5 minutes on
+six threads and left 13,741 violations, against 789 after the slice's second
+pass::
+
+    [INFO DRT-0199]   Number of violations = 13741.
+    [INFO DRT-0267] cpu time = 03:53:06, elapsed time = 00:40:33, memory = 13071.12 (MB), peak = 14489.57 (MB)
+
+Their kinds and places were not read before the stop.
 
 The placement estimate had put the north row's ``scan_out`` paths at -45.9 ps
 against a 200 ps budget (top-cts-01), and the budget was then cut to 100 ps.
