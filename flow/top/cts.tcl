@@ -1,6 +1,7 @@
 source flow/open.tcl
 source flow/top/settings.tcl
 source flow/corners.tcl
+source flow/top/timing.tcl
 
 # the routed slice's views, one Liberty a corner
 set slice_views $::env(SLICE_VIEWS)
@@ -154,7 +155,59 @@ foreach name [dict keys $roots] {
   create_clock -name $name -period $clock_period [get_pins $name/Y]
 }
 create_clock -name reg_clk -period 8000 [get_ports reg_clk]
+set root_origin {}
+dict for {name slice_list} $roots {
+  if {[string match slice_* $name]} continue
+  dict set root_origin $name [[$block findInst $name] getLocation]
+}
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets
+
+# feeders
+# The tree builder moves each root to the start of its tree, next to its
+# registers in the spine or the east strip, up to 200 um from the trunk. A
+# root so fed straight from the branch buffer put up to 220 ps of wire delay
+# on the branch net, the same at both corners, while cell delay is a third
+# shorter at the fast corner: no number of delay buffers could then balance
+# the roots at both corners. Each moved root is fed instead by a chain of
+# clock buffers from its place by the trunk, one every feed_step um along
+# the row channel and then up or down the spine or strip, so that every
+# branch net stays next to the trunk and every stage is mostly cell delay.
+set feed_step 60.0
+set feeders 0
+dict for {name origin} $root_origin {
+  set root [$block findInst $name]
+  lassign $origin ox oy
+  lassign [$root getLocation] px py
+  set length [expr {(abs($px - $ox) + abs($py - $oy)) / double($dbu)}]
+  if {$length < 0.5 * $feed_step} continue
+  # points from the root back to its place by the trunk: along the spine or
+  # strip to the row channel, then along the channel
+  set points {}
+  set count [expr {int(ceil($length / $feed_step))}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set walked [expr {min($length, $index * $length / $count) * $dbu}]
+    set vertical [expr {abs($py - $oy)}]
+    if {$walked <= $vertical} {
+      set x $px
+      set y [expr {$py + ($oy > $py ? 1 : -1) * $walked}]
+    } else {
+      set y $oy
+      set x [expr {$px + ($ox > $px ? 1 : -1) * ($walked - $vertical)}]
+    }
+    lappend points [list [um $x] [um $y]]
+  }
+  set load [$root findITerm A]
+  foreach point $points {
+    set input [$load getNet]
+    insert_buffer -buffer_cell $clock_buffer -net [get_nets [$input getName]] \
+      -load_pins [get_pins [[$load getInst] getName]/A] \
+      -buffer_name clock_feed_$feeders -net_name clock_feed_$feeders -location $point
+    incr feeders
+    set load [[[$load getNet] getFirstOutput] getInst]
+    set load [$load findITerm A]
+  }
+  puts [format "cts: %s fed over %.1f um by %d buffers" $name $length [llength $points]]
+}
 foreach clock [get_clocks *] {
   delete_clock $clock
 }

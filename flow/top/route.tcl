@@ -1,6 +1,7 @@
 source flow/open.tcl
 source flow/top/settings.tcl
 source flow/corners.tcl
+source flow/top/timing.tcl
 
 # the routed slice's views, one Liberty a corner
 set slice_views $::env(SLICE_VIEWS)
