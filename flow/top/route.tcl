@@ -17,12 +17,133 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 set setup_margin 10
 
+# scan paths of the far rows
+# A slice's scan inputs and outputs leave its south edge and run to the scan
+# pins on the die's south edge, 250 to 570 um away for the three north rows.
+# Over a slice only M7 is free, and the global router took none of these
+# nets over the slices: it led each around them on M2 and M3, 250 um and 42
+# fF a segment, and the outputs missed their 100 ps budget by up to 550 ps
+# before repair and 211 ps after it (run top-route-01). Each such path is
+# buffered instead along a fixed way: in the row channel under its slice to
+# the column channel, down the column channel, and along the south edge to
+# its pin's buffer, one buffer every scan_step um, so that every segment runs
+# where all layers are free.
+set scan_step 70.0
+set scan_min_length 200.0
+set scan_buffer BUFx12f_ASAP7_75t_R
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set column_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_master} {
+    set box [$inst getBBox]
+    lappend column_edges [$box xMin] [$box xMax]
+  }
+}
+set column_edges [lsort -integer -unique $column_edges]
+set column_middle [expr {([lindex $column_edges 1] + [lindex $column_edges 2]) / 2}]
+proc um {value} {
+  global dbu
+  return [format %.3f [expr {double($value) / $dbu}]]
+}
+
+# the buffers between a slice's scan pin and the buffer of its die pin, and
+# that buffer
+proc scan_path_buffers {iterm} {
+  set found {}
+  set net [$iterm getNet]
+  set output [$iterm isOutputSignal]
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      error "route: scan net [$net getName] reaches a die pin without a buffer"
+    }
+    set ends {}
+    foreach other [$net getITerms] {
+      if {[expr {$output ? [$other isInputSignal] : [$other isOutputSignal]}]} {
+        lappend ends $other
+      }
+    }
+    if {[llength $ends] != 1 || [llength [$net getITerms]] != 2} {
+      error "route: scan net [$net getName] has [llength [$net getITerms]] pins, not one driver and one load"
+    }
+    set inst [[lindex $ends 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      error "route: scan net [$net getName] reaches [$inst getName], not a buffer"
+    }
+    set next [[$inst findITerm [expr {$output ? "Y" : "A"}]] getNet]
+    if {[llength [$next getBTerms]]} {
+      return [list $found $inst]
+    }
+    lappend found [$inst getName]
+    set net $next
+  }
+}
+
+# a point at a distance along a path of corners
+proc along {corners distance} {
+  foreach start [lrange $corners 0 end-1] end [lrange $corners 1 end] {
+    lassign $start x0 y0
+    lassign $end x1 y1
+    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $leg || $end eq [lindex $corners end]} {
+      set share [expr {$leg ? min(1.0, double($distance) / $leg) : 0.0}]
+      return [list [um [expr {$x0 + $share * ($x1 - $x0)}]] [um [expr {$y0 + $share * ($y1 - $y0)}]]]
+    }
+    set distance [expr {$distance - $leg}]
+  }
+}
+
+set scan_paths 0
+set scan_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master} continue
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^scan_(in|out)\[} [[$iterm getMTerm] getName]]} continue
+    lassign [scan_path_buffers $iterm] buffers pin_buffer
+    set box [$iterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {[$box yMin] - int(3 * $dbu)}]
+    lassign [$pin_buffer getLocation] bx by
+    # corners from the end that the new buffers drive back to the driving end
+    set corners [list [list $px $py] [list $column_middle $py] [list $column_middle $by] [list $bx $by]]
+    if {[$iterm isOutputSignal]} {
+      set corners [lreverse $corners]
+      set load [$pin_buffer findITerm A]
+    } else {
+      set load $iterm
+    }
+    set length 0
+    foreach start [lrange $corners 0 end-1] end [lrange $corners 1 end] {
+      incr length [expr {abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
+    }
+    if {$length < $scan_min_length * $dbu} continue
+    if {[llength $buffers]} {
+      remove_buffers {*}$buffers
+    }
+    set count [expr {int(ceil(double($length) / $dbu / $scan_step)) - 1}]
+    for {set index 1} {$index <= $count} {incr index} {
+      set point [along $corners [expr {$index * double($length) / ($count + 1)}]]
+      insert_buffer -buffer_cell $scan_buffer -net [get_nets [[$load getNet] getName]] \
+        -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
+        -buffer_name scan_route_$scan_buffers -net_name scan_route_$scan_buffers -location $point
+      incr scan_buffers
+      set load [[[[$load getNet] getFirstOutput] getInst] findITerm A]
+    }
+    incr scan_paths
+    puts [format "route: %s/%s to its pin over %.1f um, %d buffers in place of %d" \
+      [$inst getName] [[$iterm getMTerm] getName] [expr {double($length) / $dbu}] $count [llength $buffers]]
+  }
+}
+detailed_placement
+check_placement -verbose
+set summary [list "scan paths: $scan_paths buffered along the column channel with $scan_buffers buffers"]
+
 # global route, which stops the stage on any overflow
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 set_global_routing_layer_adjustment $top_signal_layers $layer_adjustment
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $out/route_congestion.rpt -verbose
-set summary [list "global route: no overflow"]
+lappend summary "global route: no overflow"
 lappend summary {*}[lmap line [corner_slacks] {string cat "global route, " $line}]
 
 # repair on global-route parasitics
