@@ -9,29 +9,9 @@ read_corners {slow fast}
 foreach corner {slow fast} {
   read_liberty -corner $corner [slice_liberty $corner]
 }
-read_db $out/5_3_route.odb
+read_db $out/5_4_eco.odb
 
-# corner_slacks reports the worst of the first path group only, which at the
-# top is a set_max_delay group, so the top takes the worst over all groups.
-proc corner_slacks {} {
-  set figures {}
-  foreach {corner side} {slow max fast min} {
-    set worst ""
-    foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
-      set slack [sta::time_sta_ui [$path slack]]
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
-    }
-    set total 0.0
-    foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-      set total [expr {$total + [sta::time_sta_ui [$path slack]]}]
-    }
-    set worst [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
-    lappend figures "$corner [dict get {max setup min hold} $side]: worst slack $worst ps, total negative slack [format %.1f $total] ps"
-  }
-  return $figures
-}
+source flow/top/timing.tcl
 set ::clock_tree_built 1
 read_constraints
 
