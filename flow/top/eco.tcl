@@ -20,8 +20,46 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
+
+# The trunk, feeder and delay buffers of the clock tree drive nets of their
+# own names, and OpenSTA reads a SPEF node "clock_middle:26" of such a net as
+# a pin of the instance (STA-1652), which leaves the net without its wire. The
+# nets are renamed as finish renames them, and so are they in a copy of the
+# routed SPEF's name map. The database is not extracted again here, since
+# extraction drops the router's patches.
+set block [ord::get_db_block]
+set renamed {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    dict set renamed $name 1
+  }
+}
+set file [open $out/5_3_route.spef]
+set spef [split [read $file] "\n"]
+close $file
+set net_indices {}
+foreach line $spef {
+  if {[regexp {^\*D_NET (\*\d+) } $line -> index]} {
+    dict set net_indices $index 1
+  }
+}
+set changed 0
+set file [open $out/5_4_eco_routed.spef w]
+foreach line $spef {
+  if {[regexp {^(\*\d+) (\S+)$} $line -> index name] && [dict exists $net_indices $index] && [dict exists $renamed $name]} {
+    set line "$index ${name}_net"
+    incr changed
+  }
+  puts $file $line
+}
+close $file
+if {$changed != [dict size $renamed]} {
+  error "eco: renamed [dict size $renamed] nets in the database but $changed in the SPEF"
+}
 foreach corner {slow fast} {
-  read_spef -corner $corner $out/5_3_route.spef
+  read_spef -corner $corner $out/5_4_eco_routed.spef
 }
 set summary [lmap line [corner_slacks] {string cat "routed, " $line}]
 
@@ -53,19 +91,18 @@ foreach net [$block getNets] {
 }
 
 # edits
+# The resizer's repairs build buffer trees from global routes, which a routed
+# database read afresh does not have: repair_timing stopped with RSZ-0074 in
+# setup repair, with and without its buffering moves. The ECO therefore adds
+# delay cells on hold paths only, by insert_buffer, and leaves setup as
+# routed.
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-# The SI hold checks depend on scan_en, which the functional case analysis
-# holds at 0, so shift paths get their hold repair with it lifted.
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_case_analysis 0 [get_ports scan_en]
 
-# Hold misses that repair leaves are mostly port paths whose long branch has
+# Hold misses are mostly port paths whose long branch has
 # little setup slack and whose short branch has much, such as eg_ready's OR2
-# branch to the egress output registers (run top-cts-02). Repair delays only
-# the endpoint's own net, which both branches share. Here a delay cell goes
+# branch to the egress output registers (run top-cts-02), and the resizer's
+# hold repair delays only the endpoint's own net, which both branches share.
+# Here a delay cell goes
 # in on the missing path at the pin nearest its end whose setup slack, at
 # the slow corner, can take the cell's slow delay. The kit's HB cells are
 # barred from the resizer with every *xp* cell, and are used here by name.
