@@ -118,10 +118,11 @@ placed slice's abstract and Liberty.
        its port registers within 31.8 ps of the mean arrival in ``func`` and
        49.4 ps in ``shift``, against the bar of 5% of the period or 30 ps
        (47 ps and 500 ps). The top's tree balances its roots against the
-       slices' insertion within 55.7 ps at slow and 32.1 ps at fast (run
-       top-cts-01), but its 721 ps of latency leaves the egress output
-       registers 18.2 ps short of setup and 31.4 ps of hold at the clock tree
-       stage. The top's clocks check and the flat timing are open.
+       slices' insertion within 26.8 ps at slow and 20.1 ps at fast (run
+       top-cts-02), and the routed top's sign-off run still finds hold 22.4
+       ps short from ``eg_ready`` into the egress output registers (run
+       top-signoff-01). The top's clocks check had not reported in that run,
+       and the flat timing fails (both open).
    * - R8
      - An even split of the 3% IR drop leaves the top short. The top's straps
        carry all eight slices, and scaled figures gave it 1.4 to 2.8% against
@@ -129,9 +130,9 @@ placed slice's abstract and Liberty.
      - minor
      - The 3% is shared as 1% in a slice and 2% in the top.
      - Sign-off ir of the slice gives 0.67% of the supply against its 1%
-       share (run slice-route-01, estimate on the SRAMs' power). The top's
-       drop and the sum of the two levels are not computed yet, because the
-       top is not routed.
+       share (run slice-route-01, estimate on the SRAMs' power). The routed
+       top's drop on VDD is 3.59% (run top-signoff-01), over its 2% share
+       and over the 3% of both levels alone (open).
    * - R9
      - The latency table left out the SRAM's sampling edge and a FIFO edge,
        so the worst case was 19 to 20 cycles, not the 18 it showed.

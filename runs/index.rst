@@ -17,18 +17,27 @@ slice-signoff-01    sign-off  +24.8 ps  0          +2.0 ps   0        0   3,563 
 top-place-01        placement +46.0 ps  0          +11.3 ps* not run  n/a spine 19.3%, east strip 15.2%
 revision-b-place-01 placement +62.6 ps  0          +11.4 ps* not run  n/a slice 3,072 um2 (54.34%), spine 20.0%, east strip 15.7%
 top-cts-01          clock     -18.2 ps  -134 ps    -31.4 ps  not run  n/a 6,419 um2 (77.31% with the slices)
+top-cts-02          clock     +5.8 ps   0          -38.5 ps  not run  n/a 6,258 um2 (77.23% with the slices)
+top-route-02        route     -294.1 ps -11,095 ps -4.9 ps   0        0   6,286 um2 (77.24% with the slices)
+top-route-03        GDS       -139.9 ps -8,044 ps  -13.3 ps  0        0   6,305 um2 (77.25% with the slices)
+top-signoff-01      sign-off  -139.9 ps -7,191 ps  -22.4 ps  0        run 6,305 um2 (77.25% with the slices)
 =================== ========= ========= ========== ========= ======== === =============================
 
 Hold marked * is at the slow corner with ideal clocks. slice-route-01's hold is
 the flow's own extraction, slice-signoff-01's the sign-off command's.
-top-cts-01's figures are the flow's placement estimate with propagated clocks,
-over every path group.
+top-cts-01's and top-cts-02's figures are the flow's placement estimate with
+propagated clocks, over every path group. top-route-02's are the route stage's
+extraction, in which the clock tree's trunk, feeder and delay nets had no wire
+(see its record); top-route-03's are the finish stage's extraction, and
+top-signoff-01's the sign-off command's (its DRC had not finished, "run").
 
 Records: slice-place-01.rst, slice-place-02.rst, slice-route-01.rst,
 slice-signoff-01.rst, top-place-01.rst, revision-b-place-01.rst,
-top-cts-01.rst.
+top-cts-01.rst, top-route-01.rst, top-cts-02.rst, top-route-02.rst,
+top-route-03.rst, top-signoff-01.rst.
 
 The pictures are the flow's own: ``place.png`` written by ``make slice-place``
-and ``make top-place``, and ``final.png`` by ``make slice-picture``, reduced
+and ``make top-place``, and ``final.png`` by ``make slice-picture`` and ``make
+top-picture``, reduced
 for this folder with ImageMagick (``convert -resize 800x -colors 128``, 520
 pixels wide for the top).

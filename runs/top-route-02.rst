@@ -59,3 +59,20 @@ top-route-03 gives the evidence for the scan nets).
 
 Not run on this database: sign-off. It was carried through the ECO and finish
 stages as a second layout beside top-route-03.
+
+The ECO stage of commit 1c1f1e4 (``make -o top-route top-eco``) was then run
+on this database. Its first two attempts stopped in ``repair_timing -setup``
+with RSZ-0074 ("Failed to build tree from global routes"), with and without
+the buffering moves, so the stage now adds only its checked delay cells on
+hold paths. The third attempt legalized them (largest move 4.8 um) and then
+spent a whole first pass of detailed routing on the design, as long as
+routing it anew::
+
+    [INFO DRT-0184] Done with 186573 vertical wires in 13 frboxes and 140964 horizontal wires in 19 frboxes.
+    [INFO DRT-0199]   Number of violations = 899.
+    [INFO DRT-0267] cpu time = 03:36:31, elapsed time = 00:37:47, memory = 14717.58 (MB), peak = 16571.54 (MB)
+
+It was stopped there, to give its cores to the sign-off run of top-route-03,
+and finish now reads the routed database. Not found yet: why the incremental
+global route handed every net to the detailed router, and the ECO's effect on
+hold.

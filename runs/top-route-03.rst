@@ -16,21 +16,20 @@ down is 130 um::
 
 Over all the guides, no M7 segment of more than 20 um lay over a slice. Each
 such segment loaded its buffer with 42 fF, and the slice's output saw 48 fF
-and a 310 ps slew. Three global routes of top-cts-01's database were tried in
-a session of their own and judged on the scan paths before repair:
+and a 310 ps slew. Three other global routes of top-cts-01's database were
+tried, each in a session of its own, and judged on the scan paths before repair:
 
-============================================= ======================
-global route                                  scan_out[5] slack
-============================================= ======================
-as committed (M2 to M7, adjustment 0.25)      -554.4 ps
-no adjustment on M6 and M7                    -548.1 ps
-``-resistance_aware -critical_nets_percentage  -111.9 ps (scan_out[6]
-10``                                          -197.2 ps), 7 min 50 s
-``-use_cugr``                                 33,361 overflow
-============================================= ======================
+============================================ ===================================
+global route                                 worst scan_out slack before repair
+============================================ ===================================
+as committed (M2 to M7, adjustment 0.25)     -554.4 ps (scan_out[5])
+no adjustment on M6 and M7                   -548.1 ps (scan_out[5])
+resistance-aware, 10% critical nets          -197.2 ps (scan_out[6]), 7 min 50 s
+the CUGR router (``-use_cugr``)              33,361 overflow
+============================================ ===================================
 
-The adjustment was not the cause. Resistance-aware routing helped but kept
-the detours. The fix taken: before global routing, every slice scan path over
+The adjustment was not the cause. Resistance-aware routing helped and took
+twice as long; its routes were not read. The fix taken: before global routing, every slice scan path over
 200 um is laid along a fixed way (in the row channel under its slice to the
 column channel, down it, and along the south edge to its pin's buffer), with
 a buffer every 70 um in place of the repair's::
@@ -65,3 +64,10 @@ named as their buffers lost their wires in OpenSTA), and the setup misses
 left are the long top nets to the north-east slices, as there. Their fix, not
 tried yet: the same kind of laid way, or resistance-aware global routing, for
 the nets that fan out from the spine to the slices of the far column.
+
+The picture is ``build/otaru_rse/final.png`` from ``make -o top-finish
+top-picture``, reduced as the others: the spine, the column channel and the
+west half of the row channels carry most of the top's wires, and the east
+column's row channels few.
+
+.. image:: top-route-03.png

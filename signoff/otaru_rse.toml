@@ -43,6 +43,17 @@ from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized by two flip-flops in its own domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.error", "u_regs.apply_request", "u_regs.core_ack", "u_tracker.idle_q", "u_tracker.pending"]
+reason = "the status bits (ingress errors, tracker idle and pending) and the two halves of the register port's apply handshake each cross through a two-flip-flop synchronizer (rse_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.shadow_format", "u_regs.shadow_key_hi", "u_regs.shadow_key_lo", "u_regs.shadow_mask"]
+to = ["u_regs.staging"]
+reason = "the shadow registers hold still from the apply request until its acknowledge returns, and the staging registers load them only while the synchronized request is high and the core has not yet acknowledged it"
+
 # Scan pins, and every port in the shift mode, where the functional budgets do not apply: the tester
 # drives and samples them with a 30% share of the 10 ns shift period. In func the scan pins carry no
 # data, since scan_en holds every chain in capture, and they keep a tenth of the core period: the

@@ -1,0 +1,64 @@
+top-signoff-01: the first whole sign-off run of the top
+=======================================================
+
+``signoff run signoff/otaru_rse.toml -j 6 --record --out
+build/signoff/otaru_rse`` on the layout of top-route-03 (flow of commit
+741aea2), with the routed slice's views and its sign-off report of
+slice-signoff-01, started at 19:58 on six cores and widened to twelve at
+20:15. The pending list of the time still held a row for every check of the
+top, written before any run, so each check that passed otherwise failed on its
+own row ("nothing fails under the pending row ... remove the row"); those
+rows are gone since. The lines below are the command's, shortened.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 76 s
+    PASS  design       14 of 14 items passed, 81 s
+    FAIL  structure    6 of 7 items passed, 107 s      (only the stale row)
+    FAIL  antenna      0 of 1 items passed, 180 s      (only the stale row; the kit has no antenna rules)
+    FAIL  rtl          6 of 7 items passed, 210 s      (only the stale row)
+    PASS  coverage     3 of 3 items passed, 281 s
+    FAIL  equiv        6 of 7 items passed, 405 s      (only the stale row)
+    PASS  bench        16 of 16 items passed, 410 s
+    FAIL  gatesim      24 of 25 items passed, 861 s    (only the stale row)
+    OPEN  crossings    2 of 3 items passed, 881 s
+            fail unlisted/func: 85 crossings with no [[crossing]] entry
+    FAIL  grid         7 of 8 items passed, 1021 s     (only the stale row)
+    FAIL  placement    4 of 5 items passed, 1160 s     (only the stale row)
+    PASS  mutants      2 of 2 items passed, 1376 s
+    FAIL  parasitics   3 of 4 items passed, 1609 s     (only the stale row)
+    OPEN  electrical   7 of 13 items passed, 1610 s
+            fail slew/func/SS: 10 pins over; worst wire14704/A 0.3483 ns (at most 0.32)
+    OPEN  slack        22 of 30 items passed, 1613 s
+            fail setup/func/SS: -0.13987 ns, u_tracker.rd_chunk[10]$_DFFE_PP_/QN to u_slice_1/rd_chunk[10]; 196 of 17145 endpoints miss, by 7.191 ns in all
+            fail output_setup/func/SS: -0.022325 ns, u_slice_0/scan_out[1] to scan_out[1]
+            fail hold/func/FF: -0.022424 ns, eg_ready to u_egress.eg_data[62]$_DFFE_PP_/D; 223 of 17130 endpoints miss, by 0.5723 ns in all
+    FAIL  corners      11 of 12 items passed, 1613 s   (only the stale row)
+    OPEN  macros       6 of 7 items passed, 1686 s
+            fail lef/rse_slice: 12 differences from the LEF that the layout was made with
+    FAIL  power        4 of 5 items passed, 1736 s     (only the stale row)
+    FAIL  lvs          7 of 8 items passed, 1871 s     (only the stale row)
+
+Hold misses the same way in the shift mode, and at SS (2 endpoints, -15.6
+ps) and TT (22, -20.4 ps). The static drop on VDD, from the run's own log
+``ir/VDD.log``, is 3.59% (worst 25.1 mV at 0.553 W), over the top's 2%
+share. The crossings are two kinds, which the configuration now lists: single
+signals through two-flip-flop synchronizers (the status bits and the two
+halves of the apply handshake), and the shadow registers taken into the
+staging registers under that handshake ("qualified").
+
+The macros item: the top's floorplan read the placed slice's abstract
+(``build/rse_slice/views``), since the top was laid out before the slice was
+routed, and the database keeps that master; the configuration names the
+routed slice's LEF (``build/rse_slice/final_views``). The two differ in their
+obstructions. The cure is to floorplan the top again from the routed slice's
+LEF.
+
+DRC runs in 389 windows of the top's GDS, four at a time. 62 had finished by
+20:50, and the first ones hold classes such as V5.M6.AUX.2 (336 in window 0),
+V7.M8.AUX.2 (259), M4.S.5 (114) and LIG.S.4-5 (83), not yet compared with a
+stock block's classes. At that pace the whole DRC takes about four hours, so
+the run had no verdict, and routing, ir on VSS, clocks, sdc, constrained,
+exceptions, levels, goals, faults and record had not reported, when these
+notes were written.

@@ -8,36 +8,37 @@ cycle. It is built in ASAP7 for a 943 ps core clock as a top level,
 `otaru_rse`, holding eight copies of the hardened partition `rse_slice`, each
 with eight `fakeram_256x64` SRAMs.
 
-![rse_slice routed (run slice-route-01)](runs/slice-route-01.png)
+![otaru_rse routed, with its eight slices (run top-route-03)](runs/top-route-03.png)
 
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records in `runs/` give the
-commit of each. The slice's sign-off run slice-signoff-01 is of the sources at commit e3cb190, the
-top's clock tree top-cts-01 of commit 58425ad, its unfinished routing top-route-01 of the flow as
-committed with this README, and revision B's placement revision-b-place-01 of commit 9694ceb. RTL
-freeze is declared on the RTL of commit 79ffa1b, which these runs did not call to change. Every
-later change to `rtl/` needs a reason from a report, a review or a failing test. Figures
-that rest on a placed abstract, an estimate of the wires or the SRAM's typical-only view are
-marked as estimates.
+commit of each. The slice's sign-off run slice-signoff-01 is of the sources at commit e3cb190.
+The top's routed layout top-route-03 is of the flow at commit 741aea2 (its route stage as
+committed at 5968f7d, on the clock tree of top-cts-02), and its sign-off run top-signoff-01 of
+the same commit; that run had not finished its DRC when these notes were written. Revision B's
+placement revision-b-place-01 is of commit 9694ceb. RTL freeze is declared on the RTL of commit
+79ffa1b, which these runs did not call to change. Every later change to `rtl/` needs a reason
+from a report, a review or a failing test. Figures that rest on a placed abstract, an estimate of
+the wires or the SRAM's typical-only view are marked as estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | slice +24.8 ps; top -18.2 ps at the clock tree, -211.1 ps at global route on the slices' scan outputs (estimates) | slice-signoff-01, top-cts-01, top-route-01 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | slice +2.0 ps; top -31.4 ps at the clock tree (estimate) | slice-signoff-01, top-cts-01 |
+| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | slice +24.8 ps; top -139.9 ps (196 endpoints, long top nets into the north-east slices), flat across both levels -195.2 ps | slice-signoff-01, top-signoff-01, make flat-timing on top-route-03 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | slice +2.0 ps; top -22.4 ps (223 endpoints, eg_ready into the egress output registers), flat -22.4 ps | slice-signoff-01, top-signoff-01, make flat-timing |
 | throughput | >= 7,950 elements per 1,000 cycles | 8,000 | bench workload, slice-signoff-01 |
 | chunk latency | <= 21 cycles | 17 in the workload, 17 to 19 over both slot alignments and formats | bench workload and latency, slice-signoff-01 |
 | slice utilization | 52% at RTL freeze | 52.34% placed (the basis), 55.20% routed | slice-place-02, slice-signoff-01 (make check-targets) |
-| channels between slices | <= 12 um | 8.928 to 11.040 um between rows and at the north edge, 10.908 um between the columns | top-place-01 (make check-targets) |
-| routing layers | slice M1 to M6, top M1 to M7 | slice passes the command's top-layer check at M6; top globally routed on M2 to M7 without overflow, detailed routing not finished | slice-signoff-01, top-route-01 |
-| SLVT share | <= 35% at each level | slice 15.0%; top 9.4% placed | slice-route-01, top-place-01 (make check-targets) |
-| static IR drop | 3% in all: 1% slice, 2% top | slice 0.67%; top not computed, so no sum (`make ir-sum` is ready) | slice-signoff-01 |
-| cells | plan: 27,000 a slice, 18,000 the top's own, 234,000 in all | 22,233 a slice and 17,059 own at synthesis (194,923 in all, the corrected planned figure); 27,733 a slice routed and 47,943 at the top's clock tree | slice-place-02, top-place-01, slice-route-01, top-cts-01 |
+| channels between slices | <= 12 um | 8.928 to 11.040 um between rows and at the north edge, 10.908 um between the columns | top-route-03 (make check-targets) |
+| routing layers | slice M1 to M6, top M1 to M7 | slice passes the command's top-layer check at M6; top routed on M2 to M7 with no violation left by the router | slice-signoff-01, top-route-03 |
+| SLVT share | <= 35% at each level | slice 15.0%; top 6.5% | slice-route-01, top-route-03 (make check-targets) |
+| static IR drop | 3% in all: 1% slice, 2% top | slice 0.67%; top 3.59% on VDD (over its share, and over 3% alone) | slice-signoff-01, top-signoff-01 |
+| cells | plan: 27,000 a slice, 18,000 the top's own, 234,000 in all | 22,233 a slice and 17,059 own at synthesis (194,923 in all, the corrected planned figure); 27,733 a slice and 45,947 the top's own routed (267,811 in all) | slice-place-02, top-place-01, slice-route-01, top-route-03 |
 | revision B slice utilization | <= 56% | 54.34% placed (the basis); about 57.3% routed (estimate) | revision-b-place-01 |
 | revision B channels | <= 12 um | 8.832 to 11.136 um between rows, 10.908 um between the columns | revision-b-place-01 |
 | revision B pins | west, east and north at revision A's positions, south in order | 2,320 west and 163 east at A's position and layer, 156 south in order, none north | revision-b-place-01 (make compare-pins) |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | CI (`signoff run --only coverage`) |
-| mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 17 of 20; slice 26 of 30 and 16 of 20 | make ci at commit b91b3c4, slice-signoff-01 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | CI (`signoff run --only coverage`), top-signoff-01 |
+| mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 17 of 20; slice 26 of 30 and 16 of 20 | make ci at commit b91b3c4, slice-signoff-01, top-signoff-01 |
 
 ## Status
 
@@ -45,14 +46,22 @@ Closed: `rse_slice` in revision A: `signoff run signoff/rse_slice.toml` gives SI
 (run slice-signoff-01). The full-size RTL of both levels passes the twelve bench runs, the mutant
 bars and coverage in CI. RTL freeze is declared.
 
-Open, each with its figure in `signoff/pending`. The top has its clock tree (top-cts-01) and is
-globally routed without overflow, but its detailed routing did not finish (top-route-01), so it
-has no GDS, hand-off views or sign-off run, and the IR sum and flat timing wait for it. At the
-clock tree the egress output registers behind `eg_ready` miss setup by up to 18.2 ps and hold by
-up to 31.4 ps, and at global route the north row's scan outputs miss their func budget by 211 ps.
-The tree's 721 ps of latency is the main cause of the first. Revision B is placed at both levels
-(revision-b-place-01) and not routed; its routed slice would come to about 57.3% with revision A's
-hold buffers, over the 56% limit.
+Open, each with its figure in `signoff/pending`. The top is routed to GDS with no violation left
+by the router (top-route-03), with hand-off views built by `make handoff`. Its first whole
+sign-off run (top-signoff-01) passed lock, size, design, bench, coverage, mutants, gatesim,
+equiv, structure, rtl, antenna, placement, grid, parasitics, corners, power and lvs, and failed slack (setup
+-139.9 ps, hold -22.4 ps), electrical (10 pins over the 320 ps slew limit at SS), macros (the
+top's database carries the placed slice's abstract), crossings (the reg_clk and core_clk
+crossings had no entries; they are listed since) and ir (3.59% on VDD against the top's 2%
+share). Its DRC of the top's GDS runs in 389 windows and had done 62 after 36 minutes, so that run
+had no verdict yet; the checks not named here had not reported either. The setup misses are long
+top nets from the spine to the north-east slices, which the global router keeps on M2 and M3 and
+leads around the slices instead of over them on M7; the scan paths of the north rows, which
+missed by up to 294 ps for the same reason, are now laid along the column channel by the route
+stage. The ECO stage (`make top-eco`) is written and was run once: its detailed routing redid a
+whole first pass, so finish does not read it yet. Revision B is placed at both levels
+(revision-b-place-01) and not routed; its routed slice would come to about 57.3% with revision
+A's hold buffers, over the 56% limit.
 
 The project's own checks, each with a bad-input target that shows it fails: the floorplan and
 scan target check of the placed slice (`make ci-floorplan`), the four-state reset simulation
@@ -61,10 +70,11 @@ all forty chains at the top's pins (`make scan-shift-top`), flat timing of both 
 netlists and parasitics in `sta` (`make flat-timing`), the target check of SLVT share, channel
 widths and slice utilization (`make check-targets`), the sum of the two levels' static drops
 (`make ir-sum`) and the pin comparison of revision B against revision A (`make compare-pins`).
-In this pass `make scan-shift-top` passed on the netlist of the top's clock tree (83 checks, all
-forty chains), not yet on a final one, `make compare-pins` passed, every bad-input target above
-failed as it should, and `make flat-timing`, `make ir-sum` and the top's part of `make
-check-targets` wait for the routed top, so they fail for now.
+On top-route-03, `make scan-shift-top` passed (83 checks through all forty chains of the final
+netlists), `make check-targets` passed at both levels, and `make flat-timing` failed 9 of its 48
+lines (the setup and hold misses above, and shift-mode hold of -29.2 ps at SS and -24.2 ps at FF).
+`make ir-sum` was not run, since it reads a finished sign-off report of the top. The SDC sets no
+clock-path slew limit, so there is no clock-pin slew check of our own.
 
 The design is not signed off. Only `SIGNOFF PASS` from the `signoff` command
 at every level counts as sign-off.
@@ -99,13 +109,16 @@ It runs the reference model's tests, the unit tests, `signoff run signoff/otaru_
 lock,design,bench,mutants,coverage`, the slice flow through global and detailed placement with its
 checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected
 supplies), `signoff run --early` on the placed slice and on the top's synthesized netlist, and the
-floorplan and scan target check with its bad-input test. It took 22 minutes in a fresh clone at
-commit 10164fa (1,308 s: the sign-off items with mutants and coverage 495 s, the slice flow 437 s).
+floorplan and scan target check with its bad-input test. It passed in a fresh clone at commit
+b41ba4c in 1,757 s on three cores (the sign-off items with mutants and coverage 873 s, the slice
+flow 434 s).
 
 The flow's stages are make targets that save a database each and rerun when the content of their
 inputs changes: `make slice-route`, `make slice-finish`, `make top-place`, `make top-cts`,
-`make top-route`, `make top-finish`, and `make top-place REVISION=B` for revision B. `make handoff`
+`make top-route`, `make top-finish`, `make top-eco` (a timing ECO on the routed top, which finish
+does not read yet), and `make top-place REVISION=B` for revision B. `make handoff`
 collects the GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of both levels, and `make
 signoff` rebuilds both levels to GDS, runs the `signoff` command on each and then the project's own
-checks, and lists every step that failed. `make signoff` has not yet run to its end. `build/` may be
+checks, and lists every step that failed. `make signoff` has not yet run to its end: its stages ran
+one by one in this pass, and the top's sign-off run takes hours, most of them in DRC. `build/` may be
 a link to a folder outside the checkout.
