@@ -131,7 +131,7 @@ placed slice's abstract and Liberty.
      - The 3% is shared as 1% in a slice and 2% in the top.
      - Sign-off ir of the slice gives 0.67% of the supply against its 1%
        share (run slice-route-01, estimate on the SRAMs' power). The routed
-       top's drop on VDD is 3.59% (run top-signoff-01), over its 2% share
+       top's drop is 3.59% on VDD and 3.56% on VSS (run top-signoff-01), over its 2% share
        and over the 3% of both levels alone (open).
    * - R9
      - The latency table left out the SRAM's sampling edge and a FIFO edge,

@@ -55,10 +55,29 @@ routed slice's LEF (``build/rse_slice/final_views``). The two differ in their
 obstructions. The cure is to floorplan the top again from the routed slice's
 LEF.
 
-DRC runs in 389 windows of the top's GDS, four at a time. 62 had finished by
-20:50, and the first ones hold classes such as V5.M6.AUX.2 (336 in window 0),
-V7.M8.AUX.2 (259), M4.S.5 (114) and LIG.S.4-5 (83), not yet compared with a
-stock block's classes. At that pace the whole DRC takes about four hours, so
-the run had no verdict, and routing, ir on VSS, clocks, sdc, constrained,
-exceptions, levels, goals, faults and record had not reported, when these
-notes were written.
+Later lines of the same run::
+
+    OPEN  ir           0 of 2 items passed, 3398 s
+            fail drop/VDD: 3.5887 % (at most 2), 25.1 mV at u_slice_7 (256.986, 84.321)
+            fail drop/VSS: 3.5629 % (at most 2), 24.9 mV at u_slice_4 (95.85, 211.617)
+    OPEN  clocks       14 of 16 items passed, 3481 s
+            fail slew/func/TT: 60.704 ps (at most 60), slice_reset[5].reset_n$_DFF_P_/CLK; 1 of 6793 pins over
+    PASS  exceptions   3 of 3 items passed, 3481 s
+    PASS  constrained  19 of 19 items passed, 3481 s
+    PASS  sdc          21 of 21 items passed, 3484 s
+    FAIL  routing      5 of 6 items passed, 4114 s     (only the stale row)
+
+A second, partial run on the same layout with the crossings listed and the
+pending list cut to what had failed (``signoff run signoff/otaru_rse.toml -j 6
+--only crossings,routing,ir,clocks,sdc,constrained,exceptions,levels,goals,faults,record
+--out build/signoff/otaru_rse-rest``, commit d71926a) passed crossings but for
+the row that the list still held for it, which is gone since::
+
+    FAIL  crossings    5 of 6 items passed, 128 s
+            fail pending/*: nothing fails under the pending row otaru_rse:crossings: remove the row
+
+DRC runs in 389 windows of the top's GDS, four at a time. 121 had finished by
+21:08, 55 minutes into it, and the first ones hold classes such as V5.M6.AUX.2
+(336 in window 0), V7.M8.AUX.2 (259), M4.S.5 (114) and LIG.S.4-5 (83), not
+yet compared with a stock block's classes. The run had no verdict, and levels,
+goals, faults and record had not reported, when these notes were written.

@@ -32,7 +32,7 @@ the wires or the SRAM's typical-only view are marked as estimates.
 | channels between slices | <= 12 um | 8.928 to 11.040 um between rows and at the north edge, 10.908 um between the columns | top-route-03 (make check-targets) |
 | routing layers | slice M1 to M6, top M1 to M7 | slice passes the command's top-layer check at M6; top routed on M2 to M7 with no violation left by the router | slice-signoff-01, top-route-03 |
 | SLVT share | <= 35% at each level | slice 15.0%; top 6.5% | slice-route-01, top-route-03 (make check-targets) |
-| static IR drop | 3% in all: 1% slice, 2% top | slice 0.67%; top 3.59% on VDD (over its share, and over 3% alone) | slice-signoff-01, top-signoff-01 |
+| static IR drop | 3% in all: 1% slice, 2% top | slice 0.67%; top 3.59% on VDD and 3.56% on VSS (over its share, and over 3% alone) | slice-signoff-01, top-signoff-01 |
 | cells | plan: 27,000 a slice, 18,000 the top's own, 234,000 in all | 22,233 a slice and 17,059 own at synthesis (194,923 in all, the corrected planned figure); 27,733 a slice and 45,947 the top's own routed (267,811 in all) | slice-place-02, top-place-01, slice-route-01, top-route-03 |
 | revision B slice utilization | <= 56% | 54.34% placed (the basis); about 57.3% routed (estimate) | revision-b-place-01 |
 | revision B channels | <= 12 um | 8.832 to 11.136 um between rows, 10.908 um between the columns | revision-b-place-01 |
@@ -49,12 +49,13 @@ bars and coverage in CI. RTL freeze is declared.
 Open, each with its figure in `signoff/pending`. The top is routed to GDS with no violation left
 by the router (top-route-03), with hand-off views built by `make handoff`. Its first whole
 sign-off run (top-signoff-01) passed lock, size, design, bench, coverage, mutants, gatesim,
-equiv, structure, rtl, antenna, placement, grid, parasitics, corners, power and lvs, and failed slack (setup
--139.9 ps, hold -22.4 ps), electrical (10 pins over the 320 ps slew limit at SS), macros (the
-top's database carries the placed slice's abstract), crossings (the reg_clk and core_clk
-crossings had no entries; they are listed since) and ir (3.59% on VDD against the top's 2%
-share). Its DRC of the top's GDS runs in 389 windows and had done 62 after 36 minutes, so that run
-had no verdict yet; the checks not named here had not reported either. The setup misses are long
+equiv, structure, rtl, antenna, placement, grid, routing, parasitics, corners, power, lvs, sdc,
+constrained and exceptions, and failed slack (setup -139.9 ps, hold -22.4 ps), electrical (10
+pins over the 320 ps slew limit at SS), clocks (one clock pin at 60.7 ps against 60 ps at TT),
+macros (the top's database carries the placed slice's abstract), crossings (the reg_clk and
+core_clk crossings had no entries; they are listed since, and a partial run passes them) and ir
+(3.59% on VDD and 3.56% on VSS against the top's 2% share). Its DRC of the top's GDS runs in 389
+windows and had done 121 after 55 minutes, so that run had no verdict yet. The setup misses are long
 top nets from the spine to the north-east slices, which the global router keeps on M2 and M3 and
 leads around the slices instead of over them on M7; the scan paths of the north rows, which
 missed by up to 294 ps for the same reason, are now laid along the column channel by the route
