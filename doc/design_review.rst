@@ -121,8 +121,8 @@ placed slice's abstract and Liberty.
        slices' insertion within 26.8 ps at slow and 20.1 ps at fast (run
        top-cts-02), and the routed top's sign-off run still finds hold 22.4
        ps short from ``eg_ready`` into the egress output registers (run
-       top-signoff-01). The top's clocks check had not reported in that run,
-       and the flat timing fails (both open).
+       top-signoff-01). That run's clocks check fails on one clock pin's slew
+       (60.7 ps against 60 ps), and the flat timing fails (both open).
    * - R8
      - An even split of the 3% IR drop leaves the top short. The top's straps
        carry all eight slices, and scaled figures gave it 1.4 to 2.8% against
@@ -131,8 +131,8 @@ placed slice's abstract and Liberty.
      - The 3% is shared as 1% in a slice and 2% in the top.
      - Sign-off ir of the slice gives 0.67% of the supply against its 1%
        share (run slice-route-01, estimate on the SRAMs' power). The routed
-       top's drop is 3.59% on VDD and 3.56% on VSS (run top-signoff-01), over its 2% share
-       and over the 3% of both levels alone (open).
+       top's drop is 3.59% on VDD and 3.56% on VSS (run top-signoff-01), over its 2% share;
+       the sum of both levels is 4.26% and 4.13% against 3% (make ir-sum, open).
    * - R9
      - The latency table left out the SRAM's sampling edge and a FIFO edge,
        so the worst case was 19 to 20 cycles, not the 18 it showed.

@@ -5,7 +5,7 @@ top-signoff-01: the first whole sign-off run of the top
 build/signoff/otaru_rse`` on the layout of top-route-03 (flow of commit
 741aea2), with the routed slice's views and its sign-off report of
 slice-signoff-01, started at 19:58 on six cores and widened to twelve at
-20:15. The pending list of the time still held a row for every check of the
+20:15; it ended at 21:50. The pending list of the time still held a row for every check of the
 top, written before any run, so each check that passed otherwise failed on its
 own row ("nothing fails under the pending row ... remove the row"); those
 rows are gone since. The lines below are the command's, shortened.
@@ -76,8 +76,25 @@ the row that the list still held for it, which is gone since::
     FAIL  crossings    5 of 6 items passed, 128 s
             fail pending/*: nothing fails under the pending row otaru_rse:crossings: remove the row
 
-DRC runs in 389 windows of the top's GDS, four at a time. 121 had finished by
-21:08, 55 minutes into it, and the first ones hold classes such as V5.M6.AUX.2
-(336 in window 0), V7.M8.AUX.2 (259), M4.S.5 (114) and LIG.S.4-5 (83), not
-yet compared with a stock block's classes. The run had no verdict, and levels,
-goals, faults and record had not reported, when these notes were written.
+DRC ran on 389 windows of the top's GDS, four at a time, and the run ended at
+21:50 with its verdict::
+
+    FAIL  drc          3 of 4 items passed, 6749 s     (only the stale row)
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       0 of 1 items passed, 0 s        (only the stale row)
+    figures: bench_elements_per_kcycle=8000 bench_chunk_latency_cycles=17 synth_cells=17059 die_area_um2=1.9281e+05 core_area_um2=1.9009e+05 cell_area_um2=6304.5 wire_length_um=7.3862e+05 power_mw=553.32 period_ns=0.943 setup_slack_ns=-0.13987 hold_slack_ns=-0.022424 timed_endpoints=34776 exceptions=10 excepted_endpoints=356 max_delays_ns=18.943
+    SIGNOFF FAIL otaru_rse (not signed off): 11 passed; failed: gatesim, equiv, rtl, structure, placement, grid, routing, antenna, power, drc, lvs, corners, parasitics, record; open: crossings, macros, ir, slack, clocks, electrical; not applicable: frozen, rebuilt, faults
+
+Every check in "failed" failed only on its stale pending row, so the design's
+own misses are the six "open" ones: slack, electrical, clocks, macros, ir and
+crossings, the last passed since by the partial run. The DRC deck (258 rules)
+ran on 389 of the die's 1,944 windows, which the command draws, and its notes
+say: "139197 markers lie in 19 rules that stock blocks break too, and are not
+judged"; it found nothing else there. The other windows were not checked. ``--record``
+wrote the top's figures to ``runs/signoff.csv``. With the top's report,
+``make ir-sum`` gives::
+
+    FAIL  VDD: slice 0.666% + top 3.589% = 4.255% (at most 3.0%)
+    FAIL  VSS: slice 0.567% + top 3.563% = 4.130% (at most 3.0%)

@@ -16,7 +16,7 @@ Figures come from the runs named in the last column, whose records in `runs/` gi
 commit of each. The slice's sign-off run slice-signoff-01 is of the sources at commit e3cb190.
 The top's routed layout top-route-03 is of the flow at commit 741aea2 (its route stage as
 committed at 5968f7d, on the clock tree of top-cts-02), and its sign-off run top-signoff-01 of
-the same commit; that run had not finished its DRC when these notes were written. Revision B's
+the same commit, which ended with SIGNOFF FAIL (see Status). Revision B's
 placement revision-b-place-01 is of commit 9694ceb. RTL freeze is declared on the RTL of commit
 79ffa1b, which these runs did not call to change. Every later change to `rtl/` needs a reason
 from a report, a review or a failing test. Figures that rest on a placed abstract, an estimate of
@@ -32,7 +32,7 @@ the wires or the SRAM's typical-only view are marked as estimates.
 | channels between slices | <= 12 um | 8.928 to 11.040 um between rows and at the north edge, 10.908 um between the columns | top-route-03 (make check-targets) |
 | routing layers | slice M1 to M6, top M1 to M7 | slice passes the command's top-layer check at M6; top routed on M2 to M7 with no violation left by the router | slice-signoff-01, top-route-03 |
 | SLVT share | <= 35% at each level | slice 15.0%; top 6.5% | slice-route-01, top-route-03 (make check-targets) |
-| static IR drop | 3% in all: 1% slice, 2% top | slice 0.67%; top 3.59% on VDD and 3.56% on VSS (over its share, and over 3% alone) | slice-signoff-01, top-signoff-01 |
+| static IR drop | 3% in all: 1% slice, 2% top | slice 0.67%; top 3.59% on VDD and 3.56% on VSS; sum 4.26% and 4.13% | slice-signoff-01, top-signoff-01 (make ir-sum) |
 | cells | plan: 27,000 a slice, 18,000 the top's own, 234,000 in all | 22,233 a slice and 17,059 own at synthesis (194,923 in all, the corrected planned figure); 27,733 a slice and 45,947 the top's own routed (267,811 in all) | slice-place-02, top-place-01, slice-route-01, top-route-03 |
 | revision B slice utilization | <= 56% | 54.34% placed (the basis); about 57.3% routed (estimate) | revision-b-place-01 |
 | revision B channels | <= 12 um | 8.832 to 11.136 um between rows, 10.908 um between the columns | revision-b-place-01 |
@@ -48,14 +48,15 @@ bars and coverage in CI. RTL freeze is declared.
 
 Open, each with its figure in `signoff/pending`. The top is routed to GDS with no violation left
 by the router (top-route-03), with hand-off views built by `make handoff`. Its first whole
-sign-off run (top-signoff-01) passed lock, size, design, bench, coverage, mutants, gatesim,
-equiv, structure, rtl, antenna, placement, grid, routing, parasitics, corners, power, lvs, sdc,
-constrained and exceptions, and failed slack (setup -139.9 ps, hold -22.4 ps), electrical (10
-pins over the 320 ps slew limit at SS), clocks (one clock pin at 60.7 ps against 60 ps at TT),
-macros (the top's database carries the placed slice's abstract), crossings (the reg_clk and
-core_clk crossings had no entries; they are listed since, and a partial run passes them) and ir
-(3.59% on VDD and 3.56% on VSS against the top's 2% share). Its DRC of the top's GDS runs in 389
-windows and had done 121 after 55 minutes, so that run had no verdict yet. The setup misses are long
+sign-off run (top-signoff-01, both modes) ended with SIGNOFF FAIL. It passed lock, size, design,
+bench, coverage, mutants, gatesim, equiv, structure, rtl, antenna, placement, grid, routing,
+parasitics, corners, power, drc, lvs, sdc, constrained, exceptions, levels and goals; the
+pending list of the time held a placeholder row for every check, so most of these printed FAIL on
+that row alone, and those rows are gone. It failed slack (setup -139.9 ps, hold -22.4 ps),
+electrical (10 pins over the 320 ps slew limit at SS), clocks (one clock pin at 60.7 ps against
+60 ps at TT), macros (the top's database carries the placed slice's abstract), crossings (the
+reg_clk and core_clk crossings had no entries; they are listed since, and a partial run passes
+them) and ir (3.59% on VDD and 3.56% on VSS against the top's 2% share). The setup misses are long
 top nets from the spine to the north-east slices, which the global router keeps on M2 and M3 and
 leads around the slices instead of over them on M7; the scan paths of the north rows, which
 missed by up to 294 ps for the same reason, are now laid along the column channel by the route
@@ -74,7 +75,7 @@ widths and slice utilization (`make check-targets`), the sum of the two levels' 
 On top-route-03, `make scan-shift-top` passed (83 checks through all forty chains of the final
 netlists), `make check-targets` passed at both levels, and `make flat-timing` failed 9 of its 48
 lines (the setup and hold misses above, and shift-mode hold of -29.2 ps at SS and -24.2 ps at FF).
-`make ir-sum` was not run, since it reads a finished sign-off report of the top. The SDC sets no
+`make ir-sum` fails: 4.26% on VDD and 4.13% on VSS against 3%. The SDC sets no
 clock-path slew limit, so there is no clock-pin slew check of our own.
 
 The design is not signed off. Only `SIGNOFF PASS` from the `signoff` command
