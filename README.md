@@ -50,7 +50,8 @@ Open, each with its figure in `signoff/pending`. The top is routed to GDS with n
 by the router (top-route-03), with hand-off views built by `make handoff`. Its first whole
 sign-off run (top-signoff-01, both modes) ended with SIGNOFF FAIL. It passed lock, size, design,
 bench, coverage, mutants, gatesim, equiv, structure, rtl, antenna, placement, grid, routing,
-parasitics, corners, power, drc, lvs, sdc, constrained, exceptions, levels and goals; the
+parasitics, corners, power, drc (on the 389 of 1,944 windows that it draws), lvs, sdc,
+constrained, exceptions, levels and goals; the
 pending list of the time held a placeholder row for every check, so most of these printed FAIL on
 that row alone, and those rows are gone. It failed slack (setup -139.9 ps, hold -22.4 ps),
 electrical (10 pins over the 320 ps slew limit at SS), clocks (one clock pin at 60.7 ps against
