@@ -44,7 +44,7 @@ slice_b_run := env LEVEL=rse_slice BUILD_DIR=$(slice_b) SYNTH_DIR=$(slice) MODE=
 
 slice-b-floorplan: slice-synth
 	@$(stage) $(slice_b) 2_floorplan "" $(slice_b)/2_floorplan.odb \
-	  "flow/floorplan.tcl flow/revision.tcl flow/rse_slice.sdc $(tcl_inputs) $(slice)/1_synth.sha256" \
+	  "flow/floorplan.tcl flow/revision.tcl flow/rse_slice.sdc $(tcl_inputs) $(slice)/1_synth.v" \
 	  $(slice_b_run) $(openroad) flow/floorplan.tcl
 
 slice-b-scan: slice-b-floorplan
@@ -63,37 +63,44 @@ slice-b-place: slice-b-pdn
 SLICE_CPUS ?= 6-11
 slice_pinned := taskset -c $(SLICE_CPUS)
 
-slice-stitch: slice-place
-	@$(slice_pinned) $(stage) $(slice) 5_1_stitch 5_place $(slice)/5_1_stitch.odb \
-	  "flow/scan_stitch.tcl flow/rse_slice.sdc $(tcl_inputs)" $(slice_run) $(openroad) flow/scan_stitch.tcl
+# The stages after placement, for the slice of either revision: target
+# prefix, folder and environment.
+define slice_after_place
+$(1)-stitch: $(1)-place
+	@$$(slice_pinned) $$(stage) $(2) 5_1_stitch 5_place $(2)/5_1_stitch.odb \
+	  "flow/scan_stitch.tcl flow/rse_slice.sdc $$(tcl_inputs)" $(3) $$(openroad) flow/scan_stitch.tcl
 
-slice-cts: slice-stitch
-	@$(slice_pinned) $(stage) $(slice) 5_2_cts 5_1_stitch $(slice)/5_2_cts.odb \
-	  "flow/cts.tcl flow/rse_slice.sdc $(tcl_inputs)" $(slice_run) $(openroad) flow/cts.tcl
+$(1)-cts: $(1)-stitch
+	@$$(slice_pinned) $$(stage) $(2) 5_2_cts 5_1_stitch $(2)/5_2_cts.odb \
+	  "flow/cts.tcl flow/corners.tcl flow/rse_slice.sdc $$(tcl_inputs)" $(3) $$(openroad) flow/cts.tcl
 
-slice-route: slice-cts
-	@$(slice_pinned) $(stage) $(slice) 5_3_route 5_2_cts $(slice)/5_3_route.odb \
-	  "flow/route.tcl flow/rse_slice.sdc $(tcl_inputs)" $(slice_run) $(openroad) flow/route.tcl
+$(1)-route: $(1)-cts
+	@$$(slice_pinned) $$(stage) $(2) 5_3_route 5_2_cts $(2)/5_3_route.odb \
+	  "flow/route.tcl flow/corners.tcl flow/rse_slice.sdc $$(tcl_inputs)" $(3) $$(openroad) flow/route.tcl
 
-slice-finish: slice-route
-	@$(slice_pinned) $(stage) $(slice) 6_final 5_3_route $(slice)/6_final.gds \
-	  "flow/finish.tcl flow/rse_slice.sdc $(tcl_inputs)" $(slice_run) $(openroad) flow/finish.tcl
+$(1)-finish: $(1)-route
+	@$$(slice_pinned) $$(stage) $(2) 6_final 5_3_route $(2)/6_final.gds \
+	  "flow/finish.tcl flow/corners.tcl flow/rse_slice.sdc $$(tcl_inputs)" $(3) $$(openroad) flow/finish.tcl
 
-# hand-off views of revision A, each corner in a session of its own
-final_views := $(slice)/final_views
-final_views_inputs := flow/final_views.tcl flow/rse_slice.sdc $(tcl_inputs)
-
-slice-views-final: slice-finish
-	@$(slice_pinned) $(stage) $(final_views) rse_slice_lef "" $(final_views)/rse_slice.lef \
-	  "$(final_views_inputs) $(slice)/6_final.sha256" $(slice_run) VIEW=lef $(openroad) flow/final_views.tcl
+# hand-off views, each corner in a session of its own
+$(1)-views-final: $(1)-finish
+	@$$(slice_pinned) $$(stage) $(2)/final_views rse_slice_lef "" $(2)/final_views/rse_slice.lef \
+	  "$$(final_views_inputs) $(2)/6_final.sha256" $(3) VIEW=lef $$(openroad) flow/final_views.tcl
 	@for corner in slow typical fast; do \
-	  $(slice_pinned) $(stage) $(final_views) rse_slice_$$corner "" $(final_views)/rse_slice_$$corner.lib \
-	    "$(final_views_inputs) $(slice)/6_final.sha256" $(slice_run) VIEW=$$corner $(openroad) flow/final_views.tcl; \
+	  $$(slice_pinned) $$(stage) $(2)/final_views rse_slice_$$$$corner "" $(2)/final_views/rse_slice_$$$$corner.lib \
+	    "$$(final_views_inputs) $(2)/6_final.sha256" $(3) VIEW=$$$$corner $$(openroad) flow/final_views.tcl; \
 	done
+
+.PHONY: $(1)-stitch $(1)-cts $(1)-route $(1)-finish $(1)-views-final
+endef
+
+final_views := $(slice)/final_views
+final_views_inputs := flow/final_views.tcl flow/corners.tcl flow/rse_slice.sdc $(tcl_inputs)
+$(eval $(call slice_after_place,slice,$(slice),$(slice_run)))
+$(eval $(call slice_after_place,slice-b,$(slice_b),$(slice_b_run)))
 
 .PHONY: slice-synth slice-floorplan slice-scan slice-pdn slice-place ci-slice-place
 .PHONY: slice-b-floorplan slice-b-scan slice-b-pdn slice-b-place
-.PHONY: slice-stitch slice-cts slice-route slice-finish slice-views-final
 include flow/top.mk
 include flow/ci.mk
 

@@ -121,6 +121,13 @@ slice also held about 3,400 cells above the sum of those estimates. The
 planned figures are therefore corrected to the measured ones, and the plan's
 figures are kept as the original estimate.
 
+The specification's ``cells`` figure of each level (54,000 for the slice and
+36,000 for the top's own cells) is a ceiling, not a plan: it stands at twice
+the level's estimate, because synthesis settings alone move a count by about
+half. The estimates stay at 27,000 and 18,000, and the corrected planned
+figures stand beside them in the table below. A first synthesis under the
+estimate is therefore no miss of the size target.
+
 =============== ================== =================== ================
 level           original estimate  first synthesis     planned cells
 =============== ================== =================== ================

@@ -1,22 +1,6 @@
-# Each library group by the release that sign-off reads. The fast RVT corner
-# also ships a newer SIMPLE library, which a glob can pick by chance.
-set library_releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
-
+# every library of a corner, by the releases that flow/settings.tcl names
 proc corner_libraries {corner} {
-  global platform vt_tags vt_names corner_names library_releases
-  set suffix [dict get $corner_names $corner]
-  set files {}
-  foreach tag $vt_tags {
-    set vt [dict get $vt_names $tag]
-    dict for {group release} $library_releases {
-      set file $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_$release
-      if {![file exists $file]} {
-        error "no library $file"
-      }
-      lappend files $file
-    }
-  }
-  return $files
+  return [liberty_files $corner]
 }
 
 # The memory has one typical view, which serves every corner.

@@ -16,15 +16,7 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# Yosys reads a net and an instance of one name as a clash, so such nets are renamed.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    puts "finish: net $name renamed ${name}_net"
-  }
-}
+rename_clashing_nets
 
 # final database, DEF and netlist
 write_db $out/6_final.odb

@@ -22,9 +22,9 @@ lappend summary {*}[lmap line [corner_slacks] {string cat "global route, " $line
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
@@ -55,6 +55,7 @@ lappend summary "detailed route: $markers violations"
 set antenna_nets [check_antennas -report_file $out/route_antenna.txt]
 lappend summary "antennas after detailed route: $antenna_nets nets"
 
+rename_clashing_nets
 write_db $out/5_3_route.odb
 
 # extracted parasitics, written after the database because extraction drops the router's patches

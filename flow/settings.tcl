@@ -15,14 +15,23 @@ set sram_lef $platform/lef/$sram_master.lef
 set sram_lib $platform/lib/NLDM/$sram_master.lib
 set corner_names {slow SS fast FF typical TT}
 
+# Each library group by the release that sign-off reads. The fast RVT corner
+# also ships a newer SIMPLE library, which a glob could pick by chance, so
+# every stage and view names its files by release.
+set library_releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
+
 proc liberty_files {corner {groups {AO INVBUF OA SIMPLE SEQ}}} {
-  global platform vt_tags vt_names corner_names
+  global platform vt_tags vt_names corner_names library_releases
   set suffix [dict get $corner_names $corner]
   set files {}
   foreach tag $vt_tags {
     set vt [dict get $vt_names $tag]
     foreach group $groups {
-      lappend files [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_*.lib*] 0]
+      set file $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_[dict get $library_releases $group]
+      if {![file exists $file]} {
+        error "no library $file"
+      }
+      lappend files $file
     }
   }
   return $files

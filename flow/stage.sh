@@ -11,8 +11,14 @@ flock 9
 
 digest() {
   local files=($inputs)
+  # The previous stage counts by the content of its result, so that a change
+  # of its script that leaves its result as it was starts nothing again here.
   if [ -n "$previous" ]; then
-    files+=("$folder/$previous.sha256")
+    if [ -f "$folder/$previous.result" ]; then
+      files+=("$folder/$previous.result")
+    else
+      files+=("$folder/$previous.sha256")
+    fi
   fi
   if [ -f "$folder/$name.files" ]; then
     files+=($(cat "$folder/$name.files"))
@@ -36,7 +42,7 @@ if [ -f "$stamp" ] && [ -f "$result" ] && [ "$(cat "$stamp")" = "$before" ]; the
   exit 0
 fi
 
-rm -f "$stamp"
+rm -f "$stamp" "$folder/$name.result"
 echo "$name: running, log in $folder/$name.log"
 start=$(date +%s)
 if ! "$@" > "$folder/$name.log" 2>&1; then
@@ -48,6 +54,7 @@ seconds=$(( $(date +%s) - start ))
 echo "$seconds" > "$folder/$name.seconds"
 
 # a stage that records the sources it read is stamped with them
+sha256sum "$result" | cut -d' ' -f1 > "$folder/$name.result"
 if [ "$(cat "$folder/$name.files" 2>/dev/null || true)" = "$sources" ]; then
   echo "$before" > "$stamp"
 else

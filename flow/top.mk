@@ -6,19 +6,14 @@ REVISION ?= A
 unexport REVISION
 revision_b := $(filter B,$(REVISION))
 
-# slice views for the top, from the placed slice of the revision
+# The top is floorplanned, placed and routed with the routed slice's views of
+# its revision. Its stages read the views' files themselves, so that a new
+# slice abstract or timing view starts the top again from its floorplan.
 slice_layout := $(if $(revision_b),$(slice_b),$(slice))
-views := $(slice_layout)/views
-views_run := env LEVEL=rse_slice BUILD_DIR=$(slice_layout) MODE=func SLICE_VIEWS=$(views)
-views_inputs := flow/top/views.tcl flow/top/settings.tcl flow/rse_slice.sdc $(tcl_inputs) $(slice_layout)/5_place.sha256
-
-slice-views: $(if $(revision_b),slice-b-place,slice-place)
-	@$(pinned) $(stage) $(views) rse_slice_lef "" $(views)/rse_slice.lef "$(views_inputs)" \
-	  $(views_run) VIEW=lef $(openroad) flow/top/views.tcl
-	@for corner in slow typical fast; do \
-	  $(pinned) $(stage) $(views) rse_slice_$$corner "" $(views)/rse_slice_$$corner.lib "$(views_inputs)" \
-	    $(views_run) VIEW=$$corner $(openroad) flow/top/views.tcl; \
-	done
+views := $(slice_layout)/final_views
+slice_views_target := $(if $(revision_b),slice-b-views-final,slice-views-final)
+slice_view_files := $(views)/rse_slice.lef $(views)/rse_slice_slow.lib $(views)/rse_slice_fast.lib \
+  $(views)/rse_slice_typical.lib
 
 # otaru_rse
 top := build/otaru_rse
@@ -35,9 +30,9 @@ top-synth:
 
 # Both revisions check their slice against revision A's placed slice, and
 # revision B also against its own.
-top-floorplan: top-synth slice-views slice-place
+top-floorplan: top-synth $(slice_views_target) slice-place
 	@$(pinned) $(stage) $(top_layout) 2_floorplan "" $(top_layout)/2_floorplan.odb \
-	  "flow/top/floorplan.tcl flow/revision.tcl flow/otaru_rse.sdc $(top_inputs) $(top)/1_synth.sha256 $(views)/rse_slice_lef.sha256 $(views)/rse_slice_slow.sha256 $(slice)/5_place.sha256$(if $(revision_b), $(slice_b)/5_place.sha256)" \
+	  "flow/top/floorplan.tcl flow/revision.tcl flow/otaru_rse.sdc $(top_inputs) $(top)/1_synth.v $(slice_view_files) $(slice)/5_place.sha256$(if $(revision_b), $(slice_b)/5_place.sha256)" \
 	  $(top_run) SYNTH_DIR=$(top) SLICE_DIR=$(slice)$(if $(revision_b), SLICE_B_DIR=$(slice_b)) $(openroad) flow/top/floorplan.tcl
 
 top-scan: top-floorplan
@@ -50,22 +45,20 @@ top-pdn: top-scan
 
 top-place: top-pdn
 	@$(pinned) $(stage) $(top_layout) 5_place 4_pdn $(top_layout)/5_place.odb \
-	  "flow/top/place.tcl flow/otaru_rse.sdc $(top_inputs) $(views)/rse_slice_slow.sha256" \
+	  "flow/top/place.tcl flow/corners.tcl flow/otaru_rse.sdc $(top_inputs) $(slice_view_files)" \
 	  $(top_run) $(openroad) flow/top/place.tcl
 
-.PHONY: slice-views top-synth top-floorplan top-scan top-pdn top-place
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place
 
-# stages after placement read the routed slice's views
-final_slice_views := $(slice)/final_views/rse_slice_lef.sha256 $(slice)/final_views/rse_slice_slow.sha256 \
-  $(slice)/final_views/rse_slice_fast.sha256 $(slice)/final_views/rse_slice_typical.sha256
-top_final_run := $(top_env) SLICE_VIEWS=$(slice)/final_views
+final_slice_views := $(slice_view_files)
+top_final_run := $(top_run)
 
 top-stitch: top-place
 	@$(pinned) $(stage) $(top_layout) 5_1_stitch 5_place $(top_layout)/5_1_stitch.odb \
-	  "flow/top/scan_stitch.tcl flow/otaru_rse.sdc $(top_inputs) $(views)/rse_slice_slow.sha256" \
+	  "flow/top/scan_stitch.tcl flow/otaru_rse.sdc $(top_inputs) $(slice_view_files)" \
 	  $(top_run) $(openroad) flow/top/scan_stitch.tcl
 
-top-cts: top-stitch slice-views-final
+top-cts: top-stitch
 	@$(pinned) $(stage) $(top_layout) 5_2_cts 5_1_stitch $(top_layout)/5_2_cts.odb \
 	  "flow/top/cts.tcl flow/top/timing.tcl flow/corners.tcl flow/otaru_rse.sdc $(top_inputs) $(final_slice_views)" \
 	  $(top_final_run) $(openroad) flow/top/cts.tcl
@@ -83,8 +76,8 @@ top-eco: top-route
 
 top-finish: top-route
 	@$(pinned) $(stage) $(top_layout) 6_final 5_3_route $(top_layout)/6_final.gds \
-	  "flow/top/finish.tcl flow/top/timing.tcl flow/corners.tcl flow/otaru_rse.sdc $(top_inputs) $(final_slice_views) $(slice)/6_final.sha256" \
-	  $(top_final_run) SLICE_DIR=$(slice) $(openroad) flow/top/finish.tcl
+	  "flow/top/finish.tcl flow/top/timing.tcl flow/corners.tcl flow/otaru_rse.sdc $(top_inputs) $(final_slice_views) $(slice_layout)/6_final.sha256" \
+	  $(top_final_run) SLICE_DIR=$(slice_layout) $(openroad) flow/top/finish.tcl
 
 .PHONY: top-stitch top-cts top-route top-eco top-finish
 

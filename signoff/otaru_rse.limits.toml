@@ -57,3 +57,8 @@ min = 7950
 [[goal]]
 figure = "bench_chunk_latency_cycles"
 max = 21
+
+# outline of revision A, from RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 192810

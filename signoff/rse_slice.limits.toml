@@ -22,4 +22,11 @@ top_layer = "M6"
 top_supply_layer = "M6"
 
 [power]
-macro_mw.fakeram_256x64 = 3.5
+# the macro's Liberty gives about 3.0 mW at the workload's full load, and
+# this brings each SRAM to the 3.5 mW of the specification
+macro_mw.fakeram_256x64 = 0.5
+
+# outline at 52% slice utilization, from RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 17523

@@ -184,6 +184,7 @@ lappend summary "detailed route: $markers violations"
 set antenna_nets [check_antennas -report_file $out/route_antenna.txt]
 lappend summary "antennas after detailed route: $antenna_nets nets"
 
+rename_clashing_nets
 write_db $out/5_3_route.odb
 
 # extracted parasitics, written after the database because extraction drops the router's patches

@@ -1,5 +1,5 @@
 set slice_master rse_slice
-set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/rse_slice/views"}]
+set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/rse_slice/final_views"}]
 set slice_lef $slice_views/$slice_master.lef
 set slice_count 8
 
