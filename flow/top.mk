@@ -68,14 +68,14 @@ top-route: top-cts
 	  "flow/top/route.tcl flow/top/timing.tcl flow/corners.tcl flow/otaru_rse.sdc $(top_inputs) $(final_slice_views)" \
 	  $(top_final_run) $(openroad) flow/top/route.tcl
 
-# timing ECO on the routed database, which finish does not read yet
+# timing ECO on the routed database
 top-eco: top-route
 	@$(pinned) $(stage) $(top_layout) 5_4_eco 5_3_route $(top_layout)/5_4_eco.odb \
 	  "flow/top/eco.tcl flow/top/timing.tcl flow/corners.tcl flow/otaru_rse.sdc $(top_inputs) $(final_slice_views)" \
 	  $(top_final_run) $(openroad) flow/top/eco.tcl
 
-top-finish: top-route
-	@$(pinned) $(stage) $(top_layout) 6_final 5_3_route $(top_layout)/6_final.gds \
+top-finish: top-eco
+	@$(pinned) $(stage) $(top_layout) 6_final 5_4_eco $(top_layout)/6_final.gds \
 	  "flow/top/finish.tcl flow/top/timing.tcl flow/corners.tcl flow/otaru_rse.sdc $(top_inputs) $(final_slice_views) $(slice_layout)/6_final.sha256" \
 	  $(top_final_run) SLICE_DIR=$(slice_layout) $(openroad) flow/top/finish.tcl
 

@@ -215,6 +215,27 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 
+# far sinks
+# The tree builder clusters a few registers with others up to 65 um away,
+# such as the reset stages of the east slices, and the clock pin of one of
+# them missed the 60 ps slew limit at the typical corner (run top-signoff-01).
+# Each register farther than leaf_reach from its leaf buffer gets a clock
+# buffer of its own beside it.
+set leaf_reach [expr {40 * $dbu}]
+set far_sinks 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} continue
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL" || [set net [$pin getNet]] eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_reach} continue
+  insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [$inst getName]/CLK] \
+    -buffer_name clock_near_$far_sinks -net_name clock_near_$far_sinks -location [list [um $x] [um $y]]
+  incr far_sinks
+}
+puts "far sinks: $far_sinks registers given a clock buffer of their own"
+
 # balance
 # The slices' registers are clocked at their tap's latency plus the slice's
 # own insertion delay, the mean of the shortest and longest tree paths in its
@@ -407,6 +428,16 @@ unset_case_analysis [get_ports scan_en]
 repair_hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports scan_en]
 
+# hold misses left on shared nets
+estimate_parasitics -placement
+lassign [delay_hold_paths tree_ $hold_margin] delays left
+set delayed [list "delay cells on short branches: $delays, hold endpoints left $left"]
+unset_case_analysis [get_ports scan_en]
+lassign [delay_hold_paths tree_shift_ $hold_margin] delays left
+lappend delayed "delay cells on short branches with scan_en free: $delays, hold endpoints left $left"
+set_case_analysis 0 [get_ports scan_en]
+puts [join $delayed "\n"]
+
 # legal placement
 detailed_placement
 optimize_mirroring
@@ -429,6 +460,6 @@ unset_case_analysis [get_ports scan_en]
 set shift [corner_slacks]
 set_case_analysis 0 [get_ports scan_en]
 
-set summary [concat $balance [lmap line $before {string cat "before repair, " $line}] $after \
+set summary [concat $balance [lmap line $before {string cat "before repair, " $line}] $delayed $after \
   [lmap line $shift {string cat "scan_en free, " $line}] [list [area_figures]]]
 write_summary $out/cts_summary.txt $summary

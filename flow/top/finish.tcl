@@ -9,7 +9,7 @@ read_corners {slow fast}
 foreach corner {slow fast} {
   read_liberty -corner $corner [slice_liberty $corner]
 }
-read_db $out/5_3_route.odb
+read_db $out/5_4_eco.odb
 
 source flow/top/timing.tcl
 set ::clock_tree_built 1

@@ -20,3 +20,72 @@ proc corner_slacks {} {
   }
   return $figures
 }
+
+# Hold misses are mostly port paths whose long branch has little setup slack
+# and whose short branch has much, such as eg_ready's OR2 branch to the egress
+# output registers (run top-cts-02). The resizer's hold repair delays only the
+# endpoint's own net, which both branches share. A delay cell therefore goes in
+# on the missing path at its first pin whose setup slack at the slow corner can
+# take the cell's slow delay, so that one cell serves every endpoint behind it.
+set delay_setup_margin 5
+set delay_cells {HB1xp67_ASAP7_75t_R 12 HB2xp67_ASAP7_75t_R 18 HB3xp67_ASAP7_75t_R 26 HB4xp67_ASAP7_75t_R 34}
+proc setup_room {pin} {
+  global delay_setup_margin
+  set paths [find_timing_paths -through [get_pins $pin] -path_delay max -scenes slow]
+  if {![llength $paths]} {
+    return 1e9
+  }
+  return [expr {[sta::time_sta_ui [[lindex $paths 0] slack]] - $delay_setup_margin}]
+}
+proc delay_hold_paths {label hold_margin} {
+  global delay_cells
+  set inserted 0
+  set left 0
+  for {set round 0} {$round < 4} {incr round} {
+    set ends [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+    set left [llength $ends]
+    if {!$left} break
+    # the paths are read out first: an edit frees the timer's path objects
+    set misses {}
+    foreach end $ends {
+      set pins [lmap point [lrange [get_property $end points] 1 end] {get_full_name [get_property $point pin]}]
+      lappend misses [list [expr {$hold_margin - [sta::time_sta_ui [$end slack]]}] $pins]
+    }
+    set delayed {}
+    foreach miss $misses {
+      lassign $miss need pins
+      set cell ""
+      dict for {master fast} $delay_cells {
+        set cell $master
+        if {$fast >= $need} break
+      }
+      set fast [dict get $delay_cells $cell]
+      foreach name $pins {
+        if {[get_property [get_pins $name] direction] ne "input"} continue
+        if {[dict exists $delayed $name]} break
+        if {[setup_room $name] < 2.2 * $fast} continue
+        set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+          -buffer_name hold_delay_$label$inserted -net_name hold_delay_$label$inserted \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        set new [[[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput] getInst]
+        if {[[$new getMaster] getName] ne $cell} {
+          error "delay cells: no $cell found driving $name"
+        }
+        # the cell stays only if the paths through the pin still meet setup
+        if {[setup_room $name] < 0} {
+          remove_buffers [$new getName]
+          continue
+        }
+        dict set delayed $name 1
+        incr inserted
+        break
+      }
+    }
+    if {![dict size $delayed]} break
+  }
+  return [list $inserted [llength [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]]
+}
