@@ -764,3 +764,38 @@ the 915 ps available (estimates). The placed top meets setup at +46.0 ps at
 SS, on ``eg_ready`` to the egress output flip-flops, and hold at +11.3 ps
 with an ideal clock (run top-place-01, estimates). Flat timing checks these
 sums once the top is routed.
+
+The minimum input and output delays are 0 ps against the mean clock arrival at
+the slice's registers. The minimum input delay is derived from the routed top:
+``make port-arrivals`` takes the earliest arrival of each input group at the
+fast corner, over all eight slices, less the clock arrival at the slice's
+clock pin and the mean latency of the slice's registers behind it (168.0 ps at
+FF). On the routed top of run top-route-03, whose tree is balanced to the
+slice view's insertion delay, the groups arrive as follows.
+
+=============== ============== ===========================
+group           earliest (ps)  pin
+=============== ============== ===========================
+``in_valid``    +42.1          ``u_slice_4/in_valid[5]``
+``cfg_mask``    +10.9          ``u_slice_4/cfg_mask[6]``
+``in_pos``      +7.8           ``u_slice_2/in_pos[34]``
+``cfg_format``  +7.1           ``u_slice_6/cfg_format``
+``rd_word``     +6.8           ``u_slice_4/rd_word[6]``
+``rd_chunk``    +0.4           ``u_slice_4/rd_chunk[20]``
+``rd_valid``    -2.1           ``u_slice_4/rd_valid``
+``cfg_key``     -25.1          ``u_slice_6/cfg_key[44]``
+``rst_n``       -26.6          ``u_slice_2/rst_n``
+``in_data``     -30.8          ``u_slice_2/in_data[174]``
+``scan_in``     -34.2          ``u_slice_6/scan_in[3]``
+=============== ============== ===========================
+
+Four groups arrive up to 34 ps ahead of the slice's registers. The view's
+insertion delay is the midpoint of its shortest and longest tree paths, 146
+ps at FF, which lies 22 ps under the registers' mean because most of them sit
+near the longest path, so the top's registers are clocked ahead of the
+slice's. A minimum input delay above 0 ps would not hold in this top, and the
+slice keeps 0 ps. The top's hold check against the slice's view, and flat
+hold across both levels, cover the earlier arrivals. The slice's hold buffers
+are cut instead by the kit's delay cells (HB1xp67 to HB4xp67), which give up
+to 34 ps at FF each: the slice's tree stage inserted 2,130 of them where it
+had inserted 4,981 BUFx2 cells.

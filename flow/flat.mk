@@ -31,3 +31,16 @@ flat-timing-bad:
 	tests/flat_timing/bad_input.sh
 
 .PHONY: flat-timing flat-timing-bad
+
+# earliest arrivals at the slices' inputs, against their registers' mean clock
+port_arrivals := build/port_arrivals
+port_arrivals_env := env LEVEL=otaru_rse MODE=func SLICE_DIR=build/rse_slice TOP_DIR=build/otaru_rse OUT=$(port_arrivals) \
+  BUILD_DIR=$(port_arrivals)
+
+port-arrivals:
+	@mkdir -p $(port_arrivals)
+	@$(port_arrivals_env) PART=slice taskset -c $(FLAT_CPUS) $(openroad) flow/port_arrivals.tcl > $(port_arrivals)/slice.log 2>&1
+	@$(port_arrivals_env) PART=top taskset -c $(FLAT_CPUS) $(openroad) flow/port_arrivals.tcl > $(port_arrivals)/top.log 2>&1
+	@cat $(port_arrivals)/port_arrivals.txt
+
+.PHONY: port-arrivals

@@ -67,7 +67,7 @@ proc scan_path_buffers {iterm} {
       error "route: scan net [$net getName] has [llength [$net getITerms]] pins, not one driver and one load"
     }
     set inst [[lindex $ends 0] getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![string match BUF* [[$inst getMaster] getName]] && ![string match HB* [[$inst getMaster] getName]]} {
       error "route: scan net [$net getName] reaches [$inst getName], not a buffer"
     }
     set next [[$inst findITerm [expr {$output ? "Y" : "A"}]] getNet]

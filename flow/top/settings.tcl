@@ -25,8 +25,8 @@ set south_pitch 0.48
 set strap_m5_top {width 0.12 spacing 0.072 pitch 10.8}
 set strap_m6_top {width 0.288 spacing 0.096 pitch 10.8}
 set strap_m7 {width 0.544 spacing 0.256 pitch 10.8}
-set strap_m8 {width 1.6 spacing 0.8 pitch 21.6 offset 2.0}
-set strap_m9 {width 1.6 spacing 0.8 pitch 21.6 offset 2.0}
+set strap_m8 {width 1.6 spacing 0.8 pitch 10.8 offset 2.0}
+set strap_m9 {width 1.6 spacing 0.8 pitch 10.8}
 set cut_pitch_m6_m7 {0.34 0.08}
 set cut_pitch_m8_m9 0.114
 
@@ -71,6 +71,9 @@ set top_signal_layers M2-M7
 set top_clock_layers M4-M7
 set top_place_density 0.55
 
-# Broadcast nets run up to 450 um from the spine to the far slices, and the
-# default length limit left them unbuffered over the slices.
-set top_max_wire_length 150
+# Broadcast nets run up to 450 um from the spine to the far slices. The
+# extraction models a long straight wire as one resistor with all of its
+# coupling at the far end, which nearly doubled the delay of the 100 to 165 um
+# segments that a limit of 150 um left (run top-route-03), so no segment may
+# run longer than 70 um.
+set top_max_wire_length 70
