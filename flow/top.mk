@@ -65,7 +65,7 @@ top-cts: top-stitch
 
 top-route: top-cts
 	@$(pinned) $(stage) $(top_layout) 5_3_route 5_2_cts $(top_layout)/5_3_route.odb \
-	  "flow/top/route.tcl flow/top/timing.tcl flow/corners.tcl flow/otaru_rse.sdc $(top_inputs) $(final_slice_views)" \
+	  "flow/top/route.tcl flow/top/layer_rc.tcl flow/top/timing.tcl flow/corners.tcl flow/otaru_rse.sdc $(top_inputs) $(final_slice_views)" \
 	  $(top_final_run) $(openroad) flow/top/route.tcl
 
 # timing ECO on the routed database

@@ -1,4 +1,7 @@
 source flow/open.tcl
+
+# Detailed routing of the top takes most of a run, so it has twelve threads.
+set_thread_count 12
 source flow/top/settings.tcl
 source flow/corners.tcl
 source flow/top/timing.tcl
@@ -144,10 +147,11 @@ set_global_routing_layer_adjustment $top_signal_layers $layer_adjustment
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $out/route_congestion.rpt -verbose
 lappend summary "global route: no overflow"
+source flow/top/layer_rc.tcl
+estimate_parasitics -global_routing
 lappend summary {*}[lmap line [corner_slacks] {string cat "global route, " $line}]
 
 # repair on global-route parasitics
-estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
