@@ -10,7 +10,7 @@ tcl_inputs := flow/settings.tcl flow/open.tcl
 
 # synthesis of any level or unit
 synth-%:
-	@$(stage) build/$* 1_synth "" build/$*/1_synth.v "flow/synth.tcl flow/settings.tcl" \
+	@$(stage) build/$* 1_synth "" build/$*/1_synth.v "flow/synth.tcl flow/synth_common.tcl flow/settings.tcl" \
 	  env LEVEL=$* BUILD_DIR=build/$* $(yosys) -c flow/synth.tcl
 
 # rse_slice

@@ -7,15 +7,15 @@ signoff_checks := scan-shift scan-shift-top four-state flat-timing check-targets
 signoff: handoff
 	@mkdir -p $(signoff_out)
 	@: > $(signoff_out)/steps.txt
-	@for step in rse_slice otaru_rse $(signoff_checks); do \
+	@for step in rse_slice otaru_rse rse_slice_b otaru_rse_b $(signoff_checks); do \
 	  start=$$(date +%s); \
 	  case $$step in \
-	    rse_slice|otaru_rse) command="signoff run signoff/$$step.toml --out $(signoff_out)/$$step";; \
+	    rse_slice|otaru_rse|rse_slice_b|otaru_rse_b) command="signoff run signoff/$$step.toml --out $(signoff_out)/$$step";; \
 	    *) command="$(MAKE) --no-print-directory $$step";; \
 	  esac; \
 	  if $$command > $(signoff_out)/$$step.log 2>&1; then verdict=pass; else verdict=fail; fi; \
 	  case $$step in \
-	    rse_slice|otaru_rse) tail -n 1 $(signoff_out)/$$step.log | grep -q '^SIGNOFF PASS ' || verdict=fail;; \
+	    rse_slice|otaru_rse|rse_slice_b|otaru_rse_b) tail -n 1 $(signoff_out)/$$step.log | grep -q '^SIGNOFF PASS ' || verdict=fail;; \
 	  esac; \
 	  echo "$$step $$verdict $$(( $$(date +%s) - start )) s" | tee -a $(signoff_out)/steps.txt; \
 	done

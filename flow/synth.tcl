@@ -1,58 +1,23 @@
 yosys -import
 source flow/settings.tcl
+source flow/synth_common.tcl
 set top $::env(LEVEL)
 set out $::env(BUILD_DIR)
 
 # cells and the memory as black boxes
-set cell_libs [liberty_files slow]
-foreach lib $cell_libs {
-  read_liberty -lib $lib
-}
-read_liberty -lib $sram_lib
+read_cell_libraries
 
 # design
 read_slang --top $top --keep-hierarchy --ignore-assertions {*}[lsort [glob rtl/*.sv]]
 hierarchy -check -top $top
 setattr -unset init
 
-# sources that this level uses
-set modules [tee -q -s result.string select -list-mod *]
-set sources [open $out/1_synth.files w]
-set names {}
-foreach module [split [string trim $modules] "\n"] {
-  regsub {\$.*} [string trimleft $module \\] {} module
-  lappend names $module
-}
-foreach module [lsort -unique $names] {
-  if {[file exists rtl/$module.sv]} {
-    puts $sources rtl/$module.sv
-  }
-}
-close $sources
-
-# generic synthesis, every module kept for the count
-setattr -mod -set keep_hierarchy 1 *
-synth -top $top -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-chformal -remove
-delete t:\$print
-renames -wire
-opt -purge
-
-# flops with a scan twin only
-set dont_use_args {}
-foreach pattern $dont_use {
-  lappend dont_use_args -dont_use $pattern
-}
-dfflibmap -liberty $synth_flop_lib {*}$dont_use_args
-opt
-setundef -zero
+record_sources $out
+generic_synthesis $top
 
 # No adder cells are mapped, and abc maps for delay with the ORFS speed recipe.
 # The stock delay script left rse_fp32_add 150 ps over the period before any wire.
-set constraints [open $out/abc.constr w]
-puts $constraints "set_driving_cell $synth_driver"
-puts $constraints "set_load $synth_load"
-close $constraints
+write_abc_constraints $out
 set abc_args [list -script $::env(FLOW_HOME)/scripts/abc_speed.script -D $clock_period \
   {*}$dont_use_args -constr $out/abc.constr]
 set fast {}
@@ -72,16 +37,10 @@ if {[llength [tee -q -s result.string select -list-mod {*}$fast]]} {
   abc {*}$abc_args {*}$all_vt {*}$fast
 }
 abc {*}$abc_args {*}$low_leakage * {*}$fast %d
-splitnets
-opt_clean -purge
-hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
-insbuf -buf $buffer_cell A Y
+finish_mapping
 
 # count by module
-set stat_libs {}
-foreach lib [concat $cell_libs [list $sram_lib]] {
-  lappend stat_libs -liberty $lib
-}
+set stat_libs [stat_libraries]
 tee -q -o $out/synth_cells.txt stat -top $top {*}$stat_libs
 
 set report [open $out/synth_cells.txt]

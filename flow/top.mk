@@ -25,7 +25,7 @@ TOP_CPUS ?= 0-5
 pinned := taskset -c $(TOP_CPUS)
 
 top-synth:
-	@$(pinned) $(stage) $(top) 1_synth "" $(top)/1_synth.v "flow/top/synth.tcl flow/top/settings.tcl flow/settings.tcl" \
+	@$(pinned) $(stage) $(top) 1_synth "" $(top)/1_synth.v "flow/top/synth.tcl flow/synth_common.tcl flow/top/settings.tcl flow/settings.tcl" \
 	  env LEVEL=otaru_rse BUILD_DIR=$(top) $(yosys) -c flow/top/synth.tcl
 
 # Both revisions check their slice against revision A's placed slice, and
@@ -93,24 +93,36 @@ top-views-final: top-finish
 	    "$(top_views_inputs)" $(top_final_run) VIEW=$$corner $(openroad) flow/top/final_views.tcl; \
 	done
 
-# Hand-off: GDS, LEF, Liberty by corner, netlist, SPEF and the constraints of
-# both modes, for each level of revision A.
+# Hand-off of one outline: GDS, LEF, Liberty by corner, netlist, SPEF and the
+# constraints of both modes written out whole, for each level. The top's
+# stages of revision B run where REVISION=B is given, so each outline has its
+# own make.
 handoff := build/handoff
+handoff_outline := $(handoff)/revision_$(if $(revision_b),b,a)
 
-handoff: slice-views-final top-views-final
-	@rm -rf $(handoff) && mkdir -p $(handoff)/rse_slice $(handoff)/otaru_rse
+handoff-outline: $(slice_views_target) top-views-final
+	@rm -rf $(handoff_outline) && mkdir -p $(handoff_outline)/rse_slice $(handoff_outline)/otaru_rse
 	@for level in rse_slice otaru_rse; do \
-	  folder=build/$$level; \
-	  cp $$folder/6_final.gds $(handoff)/$$level/$$level.gds; \
-	  cp $$folder/6_final.v $(handoff)/$$level/$$level.v; \
-	  cp $$folder/6_final.spef $(handoff)/$$level/$$level.spef; \
-	  cp $$folder/final_views/$$level.lef $$folder/final_views/$${level}_*.lib $(handoff)/$$level/; \
-	  cp flow/$$level.sdc $(handoff)/$$level/$$level.sdc; \
+	  folder=$$( [ $$level = rse_slice ] && echo $(slice_layout) || echo $(top_layout) ); \
+	  target=$(handoff_outline)/$$level; \
+	  cp $$folder/6_final.gds $$target/$$level.gds; \
+	  cp $$folder/6_final.v $$target/$$level.v; \
+	  cp $$folder/6_final.spef $$target/$$level.spef; \
+	  cp $$folder/final_views/$$level.lef $$folder/final_views/$${level}_*.lib $$target/; \
+	  for mode in func shift; do \
+	    env LEVEL=$$level BUILD_DIR=$$folder MODE=$$mode SLICE_VIEWS=$(views) SDC_OUT=$$target/$${level}_$$mode.sdc \
+	      $(pinned) $(openroad) flow/handoff_sdc.tcl > $$target/$${level}_$$mode.log 2>&1 || { tail -5 $$target/$${level}_$$mode.log; exit 1; }; \
+	    rm $$target/$${level}_$$mode.log; \
+	  done; \
 	done
-	@cd $(handoff) && sha256sum */* > manifest.sha256
-	@echo "handoff: $$(ls $(handoff)/*/* | wc -l) files in $(handoff)"
+	@cd $(handoff_outline) && sha256sum */* > manifest.sha256
+	@echo "handoff: $$(ls $(handoff_outline)/*/* | wc -l) files in $(handoff_outline)"
 
-.PHONY: top-views-final handoff
+handoff:
+	@$(MAKE) --no-print-directory handoff-outline REVISION=A
+	@$(MAKE) --no-print-directory handoff-outline REVISION=B
+
+.PHONY: top-views-final handoff handoff-outline
 
 top-picture: top-finish
 	$(top_run) $(openroad) flow/picture.tcl

@@ -1,15 +1,12 @@
 yosys -import
 source flow/settings.tcl
 source flow/top/settings.tcl
+source flow/synth_common.tcl
 set top $::env(LEVEL)
 set out $::env(BUILD_DIR)
 
 # cells and the memory as black boxes
-set cell_libs [liberty_files slow]
-foreach lib $cell_libs {
-  read_liberty -lib $lib
-}
-read_liberty -lib $sram_lib
+read_cell_libraries
 
 # design, with the hardened slice as a black box of its RTL's ports
 # The frontend gives every instance a module of its own (rse_slice$otaru_rse.u_slice_0),
@@ -35,58 +32,20 @@ setattr -unset init
 # otherwise fold into one.
 setattr -set keep 1 a:keep %ci1:+\$dff\[Q\] t:\$dff %i
 
-# sources that this level uses
-set modules [tee -q -s result.string select -list-mod *]
-set sources [open $out/1_synth.files w]
-set names {}
-foreach module [split [string trim $modules] "\n"] {
-  regsub {\$.*} [string trimleft $module \\] {} module
-  lappend names $module
-}
-foreach module [lsort -unique $names] {
-  if {[file exists rtl/$module.sv]} {
-    puts $sources rtl/$module.sv
-  }
-}
-close $sources
-
-# generic synthesis, every module kept for the count
-setattr -mod -set keep_hierarchy 1 *
-synth -top $top -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-chformal -remove
-delete t:\$print
-renames -wire
-opt -purge
-
-# flops with a scan twin only
-set dont_use_args {}
-foreach pattern $dont_use {
-  lappend dont_use_args -dont_use $pattern
-}
-dfflibmap -liberty $synth_flop_lib {*}$dont_use_args
-opt
-setundef -zero
+record_sources $out
+generic_synthesis $top
 
 # logic mapped for delay as in the slice
-set constraints [open $out/abc.constr w]
-puts $constraints "set_driving_cell $synth_driver"
-puts $constraints "set_load $synth_load"
-close $constraints
+write_abc_constraints $out
 set abc_libs {}
 foreach lib [liberty_files slow {AO INVBUF OA SIMPLE}] {
   lappend abc_libs -liberty $lib
 }
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -D $clock_period {*}$abc_libs {*}$dont_use_args -constr $out/abc.constr
-splitnets
-opt_clean -purge
-hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
-insbuf -buf $buffer_cell A Y
+finish_mapping
 
 # count by module, the slices apart
-set stat_libs {}
-foreach lib [concat $cell_libs [list $sram_lib]] {
-  lappend stat_libs -liberty $lib
-}
+set stat_libs [stat_libraries]
 tee -q -o $out/synth_cells.txt stat -top $top {*}$stat_libs
 
 # The frontend names each copy of a module after its instance, so leaf cells

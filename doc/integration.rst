@@ -1,0 +1,604 @@
+Otaru-RSE integration
+=====================
+
+``otaru_rse`` is delivered to the chip as a hard block in ASAP7. It holds the
+ingress registers, the chunk tracker and credits, the egress packer and the
+register port, and it places eight copies of the partition ``rse_slice``, each
+with eight ``fakeram_256x64`` SRAMs. The block has 2,639 signal pins on its
+west, east and south edges, one supply pair on M9 straps and two asynchronous
+clocks. What is seen at the pins is specified in the Otaru-RSE interface, and
+the floorplan and clocking in the Otaru-RSE specification.
+
+Two outlines are delivered. Revision A is routed to GDS (run top-route-03).
+Revision B gives up a strip at the south edge to the packet buffer next to the
+block. It is placed at both levels and not routed (run revision-b-place-01).
+Neither revision is signed off. The top's sign-off run top-signoff-01 ended
+with SIGNOFF FAIL, and its misses are listed under `Open items`_.
+
+Each figure names the run that made it. Pin positions and supply straps were
+read from the final database of run top-route-03. Figures that rest on the
+typical-only SRAM view, on a placed abstract or on a placement estimate of the
+wires are marked as estimates. Coordinates are in micrometres, in revision
+A's chip coordinates with the origin at its south-west corner.
+
+Outline
+-------
+
+The block is a rectangle about 1.5 times as tall as wide. A spine along the
+west edge holds the ingress registers, the tracker and the credits. The slices
+stand in four rows of two to its east, slices 0 and 1 in the north row and
+slice 2r in the west column of row r, all placed R0. An east strip holds the
+egress buffer and packer. A south strip holds the register port, the clock
+and reset entry and the scan pins. The north edge has no pins.
+
+============================= ================================= =================================
+figure                        revision A                        revision B
+============================= ================================= =================================
+die                           358.488 x 537.840 um, from y = 0  358.488 x 505.570 um, from
+                                                                y = 32.270
+height over width             1.500                             1.410
+south strip                   27.280 um                         12.290 um
+slice die                     150.228 x 116.640 um              150.228 x 112.320 um
+row south edges, row 0 first  410.112, 282.624, 154.944, 27.264 414.528, 291.264, 167.808, 44.544
+state                         routed to GDS (top-route-03)      placed (revision-b-place-01)
+============================= ================================= =================================
+
+The outlines of both revisions are printed by the top's floorplan stage (runs
+top-place-01 and revision-b-place-01). Revision A's die area is 192,809 um2
+(run top-signoff-01), within the specification's outline limit of
+192,810 um2.
+
+Revision B keeps the chip coordinates. Its die is revision A's die less a
+full-width strip of 6% of revision A's height at the south edge
+(0.06 x 537.840 = 32.270 um). The west, east and north edges stay where they
+are. Each slice gives up two height steps of 2.160 um, and the south strip
+gives up the other 14.990 um. Revision B's slice is at 54.34% utilization as
+placed, against the specification's limit of 56% (run revision-b-place-01).
+
+The hand-off abstract of revision A obstructs every layer from M1 to M9 over
+the die up to y = 535.703 um, so the chip routes no wire across the block.
+The obstruction ends 2.137 um short of the north edge, and that strip holds
+no pins or supply straps of the block.
+Inside, the top routes signals on M2 to M7 and the slices on M1 to M6, and M8
+and M9 carry the block's supply mesh over the whole die.
+
+Each slice is a block of its own in the hand-off views. Its lane, read,
+configuration and reset pins are on its west edge on M4 and M6, its result
+pins on its east edge on M4 and M6, and ``core_clk``, ``slice_id`` and its
+scan pins on its south edge. Its supply pins are M6 straps. The Otaru-RSE
+specification (section Floorplan) gives its layout.
+
+Signal pins
+-----------
+
+Every signal pin is a rectangle 0.4 um deep from its edge and as wide as the
+minimum width of its layer, centred on a track of that layer. Pins leave out
+the tracks next to the top's own straps on their layer, so neighbouring pins
+are often more than one pitch apart.
+
+======= ============ ======== ============= ========= =============================
+layer   direction    pitch    first track   pin width used for
+======= ============ ======== ============= ========= =============================
+M4      horizontal   0.048 um y = 0.012 um  0.024 um  west and east pins
+M5      vertical     0.048 um x = 0.012 um  0.024 um  south pins but ``core_clk``
+M6      horizontal   0.064 um y = 0.016 um  0.032 um  west and east pins
+M7      vertical     0.064 um x = 0.016 um  0.032 um  ``core_clk``
+======= ============ ======== ============= ========= =============================
+
+===== ===== ============================= ==================================
+edge  pins  layers                        span
+===== ===== ============================= ==================================
+west  2,320 1,328 on M4, 992 on M6        y = 34.524 to 526.620 um
+east  163   95 on M4, 68 on M6            y = 258.640 to 295.568 um
+south 156   155 on M5, ``core_clk`` on M7 x = 41.484 to 345.084 um
+north none
+===== ===== ============================= ==================================
+
+The table below groups the pins by bus, from south to north on the west and
+east edges and from west to east on the south edge. The spacing is the mean
+distance between neighbouring pins of the group. Lane k of port p is
+``ig_data[256p+32k+31:256p+32k]``, which slice k sums.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 6 8 8 24 18
+
+   * - pins
+     - dir
+     - count
+     - edge
+     - position
+     - spacing
+   * - ``ig_data``, lanes 6 and 7 of every port (row 3)
+     - in
+     - 512
+     - west
+     - y = 34.524 to 143.724
+     - 0.214 um
+   * - ``ig_data``, lanes 4 and 5 (row 2)
+     - in
+     - 512
+     - west
+     - y = 155.024 to 246.032
+     - 0.178 um
+   * - ``ig_index[255:0]``, ``ig_valid[7:0]``, ``ig_credit[7:0]``
+     - in, out
+     - 272
+     - west
+     - y = 246.252 to 307.980
+     - 0.228 um
+   * - ``ig_data``, lanes 2 and 3 (row 1)
+     - in
+     - 512
+     - west
+     - y = 308.176 to 399.180
+     - 0.178 um
+   * - ``ig_data``, lanes 0 and 1 (row 0)
+     - in
+     - 512
+     - west
+     - y = 410.220 to 526.620
+     - 0.228 um
+   * - ``eg_data[63:0]``
+     - out
+     - 64
+     - east
+     - y = 258.640 to 272.796
+     - 0.23 um
+   * - ``eg_index[15:0]``
+     - out
+     - 16
+     - east
+     - y = 273.180 to 276.684
+     - 0.23 um
+   * - ``eg_last``, ``eg_ready``, ``eg_valid``
+     - out, in, out
+     - 3
+     - east
+     - y = 276.880, 277.116, 277.328
+     -
+   * - ``eg_index[31:16]``
+     - out
+     - 16
+     - east
+     - y = 277.548 to 280.848
+     - 0.23 um
+   * - ``eg_data[127:64]``
+     - out
+     - 64
+     - east
+     - y = 281.052 to 295.568
+     - 0.23 um
+   * - ``rp_req``, ``rp_write``, ``rp_addr[3:0]``, ``rp_wdata[31:0]``
+     - in
+     - 38
+     - south
+     - x = 41.484 to 59.436
+     - 0.48 um
+   * - ``rp_ack``, ``rp_rdata[31:0]``
+     - out
+     - 33
+     - south
+     - x = 59.916 to 75.132
+     - 0.48 um
+   * - ``scan_in`` and ``scan_out`` of slices 0, 2, 4 and 6
+     - in, out
+     - 32
+     - south
+     - x = 125.964 to 140.892
+     - 0.48 um
+   * - ``reg_clk``, ``reg_rst_n``
+     - in
+     - 2
+     - south
+     - x = 174.540, 175.020
+     -
+   * - ``core_clk`` (M7)
+     - in
+     - 1
+     - south
+     - x = 176.208
+     -
+   * - ``core_rst_n``, ``scan_en``
+     - in
+     - 2
+     - south
+     - x = 177.420, 177.900
+     -
+   * - ``scan_in`` and ``scan_out`` of slices 1, 3, 5 and 7
+     - in, out
+     - 32
+     - south
+     - x = 249.516 to 264.444
+     - 0.48 um
+   * - ``scan_in[39:32]``, ``scan_out[39:32]``
+     - in, out
+     - 16
+     - south
+     - x = 337.788 to 345.084
+     - 0.48 um
+
+Each row's lane pins lie at the height of the slices that use them, so the
+2,048 data bits of a flit cross the spine sideways. Within a row band the
+bits follow the order of the slice's ``in_data`` pins, and each bit for the
+east slice of the row lies next to the same bit for the west slice. In the
+group at the middle of the west edge, port 0 is at the north end and port 7
+at the south end, each port's ``ig_valid`` and ``ig_credit`` beside its 32
+index bits. The egress pins are grouped round ``eg_ready`` at y = 277.116 um,
+next to the egress output flip-flops. Each slice's scan group holds its four
+``scan_in`` bits and then its four ``scan_out`` bits, from bit 4s+3 down.
+The hand-off abstract gives the exact shape of every pin.
+
+Pins of revision B
+~~~~~~~~~~~~~~~~~~
+
+Revision B's pins follow three rules:
+
+* West and east pins keep revision A's positions and layers, so the table
+  above holds for them unchanged. No west or east pin lies in the south 6% of
+  revision A. The lowest is ``ig_data[767]`` at y = 34.524 um, above the
+  edge of revision B at 32.270 um.
+* South pins keep their order and move up with the edge. Their shapes start
+  at revision B's south edge, y = 32.270 um.
+* The north edge has no pins.
+
+The platform counts track offsets from the die's south edge, and 32.270 um is
+not a multiple of the M4 and M6 pitches. Revision B's floorplan therefore
+takes every track offset back onto revision A's grid, so that tracks and pins
+keep their chip coordinates. In revision B the clock pin has 3.07 um of free
+M7 north of it before the nearest strap, against 24.5 um in revision A (run
+revision-b-place-01).
+
+``make compare-pins`` holds every west and east pin of revision B to revision
+A's position and layer, and the south pins to revision A's order. On the two
+floorplans it passed with 2,320 west and 163 east pins at revision A's
+position and layer, 156 south pins in order on revision B's south edge, and
+no north pin (run revision-b-place-01). It reads the floorplan databases.
+Because revision B is not routed, the comparison is still to be run on the
+final layouts of both revisions, and its result goes with revision B's
+hand-off.
+
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal and 0.63 V at
+the slow corner. Its supply pins are the M9 straps and nothing else, so the
+chip's grid connects to the block at these straps.
+
+====================== ==================================================
+figure                 value
+====================== ==================================================
+layer and direction    M9, vertical
+straps                 17 on ``VSS`` and 17 on ``VDD``, in pairs with
+                       ``VSS`` to the west
+width                  1.6 um
+spacing in a pair      0.8 um
+pitch of the pairs     21.6 um
+offset                 2.0 um from the core's west edge (x = 1.080 um) to
+                       the centre of the first ``VSS`` strap
+first pair, centres    x = 3.080 (``VSS``) and 5.480 um (``VDD``)
+last pair, centres     x = 348.680 (``VSS``) and 351.080 um (``VDD``)
+extent                 y = 2.151 to 535.689 um
+====================== ==================================================
+
+Below them, M8 straps of the same width, spacing and pitch run east to west.
+M7 pairs, 0.544 um wide at a pitch of 10.8 um, cross the slices' M6 supply
+pins, and M5 and M6 straps feed the top's own rows. The straps are phased from
+the core's west edge and the column channel, which revision B keeps, and
+revision B's grid is built the same way. ``make compare-pins`` does not
+compare supply pins.
+
+Power
+~~~~~
+
+=============================================== ===================== ===================
+figure                                          value                 run
+=============================================== ===================== ===================
+the block with its slices, at the workload      553.3 mW (estimate)   top-signoff-01
+supply current at 0.7 V                         about 0.79 A          from top-signoff-01
+one slice at the workload, at TT                65.9 mW (estimate)    slice-signoff-01
+the eight SRAMs of one slice                    52.0 mW (estimate)    slice-route-01
+=============================================== ===================== ===================
+
+The workload is the testbench's sustained run, in which every contributor
+sends one flit a cycle and ``eg_ready`` stays high. It also gives the
+switching activity. The SRAMs' share rests on the requirement of 3.5 mW a
+macro at full load and on the kit's typical-only view, so every power figure
+is an estimate.
+
+IR drop
+~~~~~~~
+
+The specification allows a static drop of 3% of the supply on each rail
+inside the block. It is shared as 2% in the top and 1% inside a slice,
+because the drops of the two levels add and the top's long straps carry the
+current of all eight slices. The chip's grid up to the M9 pins is outside this
+share and is budgeted by the chip.
+
+========== ============== ======================== ======================== ==================
+level      share          ``VDD``                  ``VSS``                  run
+========== ============== ======================== ======================== ==================
+slice      1% (7 mV)      0.666%                   0.567%                   slice-signoff-01
+top        2% (14 mV)     3.589% (25.1 mV, worst   3.563% (24.9 mV, worst   top-signoff-01
+                          at ``u_slice_7``)        at ``u_slice_4``)
+sum        3% (21 mV)     4.255%                   4.130%                   ``make ir-sum`` on
+                                                                            both runs
+========== ============== ======================== ======================== ==================
+
+The slice is within its share and the top is not. Until the top's drop is
+brought within 2%, the chip must allow for 4.26% on ``VDD`` and 4.13% on
+``VSS`` inside the block.
+
+Clocks and resets
+-----------------
+
+=============== ================ ========== ========= ============================
+clock           pin              ``func``   ``shift`` registers
+=============== ================ ========== ========= ============================
+``core_clk``    south, M7,       943 ps     10 ns     slices, spine, east strip,
+                x = 176.208                           core side of the register
+                                                      port, chains 0 to 38
+``reg_clk``     south, M5,       8 ns       10 ns     register port,
+                x = 174.540                           chain 39
+=============== ================ ========== ========= ============================
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps for both clocks in both
+modes, with 5% on-chip variation. Setup is timed at SS, 0.63 V and 100 C, and
+hold at SS and FF. The two clocks are asynchronous. Every path between them is
+bounded by one ``core_clk`` period (943 ps) without clock latency and has no
+hold check, so the chip needs no phase relation between them.
+
+``core_clk`` enters in the middle of the column channel. A trunk runs north on
+M7 to a split between the second and third rows, and a branch under each row
+feeds the clock pins of its two slices and the roots of the top's registers
+of that row. Delay buffers balance the top's port registers against the
+slices' own insertion delay. The mean register latency is 653.6 ps at SS and
+431.4 ps at FF (run top-cts-02, an estimate from placement).
+
+The port budgets are counted from the mean clock arrival at the port
+registers, not from the clock pin. For them to hold as given, ``core_clk``
+must reach the pin earlier than the clock of the neighbouring logic by the
+block's insertion delay. The timing models include that delay in their arcs,
+which are given against the ``core_clk`` pin. In the slow model of run
+top-route-03, ``ig_data[0]`` has a setup arc of -414 ps and a hold arc of
+450 ps.
+
+Both resets are active low, asserted asynchronously and released through
+synchronizers, two to three cycles later inside. Both clocks must run while
+their reset is asserted. No port accepts a transfer while the logic behind it
+is in reset. The Otaru-RSE interface (section Resets) gives the effects in
+full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 32 14 26
+
+   * - reset
+     - pin
+     - synchronizers
+     - minimum
+     - effect when asserted alone
+   * - ``core_rst_n``
+     - south, M5, x = 177.420
+     - ``rse_reset_sync`` of two flip-flops in ``core_clk``, then one
+       register in front of each slice
+     - 8 ``core_clk`` cycles
+     - traffic, chunks, credits, the staged job and results in flight are
+       discarded, and the applied job returns to BF16, mask 0xFF and key 0
+   * - ``reg_rst_n``
+     - south, M5, x = 175.020
+     - ``rse_reset_sync`` in ``reg_clk``, and a second one in ``core_clk``
+       that holds the core's acknowledge in reset
+     - 4 ``reg_clk`` cycles
+     - the shadow registers return to their reset values and an open apply
+       handshake is dropped, and the core's jobs are kept
+
+After a core reset each port receives 512 credits, one a cycle, starting
+within 4 cycles after the synchronized release. The core reset does not wait
+for the link partners, which must reset their credit counters with it. The
+reset pins have an input delay of 0 ps on their own clock and are bounded by
+one period of that clock to their synchronizers, without a hold check.
+
+Port budgets
+------------
+
+A budget is the part of the clock period that is used outside the block. It
+is set as the maximum input or output delay against the mean clock arrival at
+the port registers. The minimum delay is 0 ps on every port, so hold is
+checked for a signal that changes at the clock edge. Every input is driven by
+a ``BUFx2_ASAP7_75t_R``. The slice's SDC in the hand-off gives every slice
+port 350 ps each way in both modes, as derived in the Otaru-RSE
+specification (section Slice port budgets).
+
+``func``
+~~~~~~~~
+
+======================================================== ============ ====== ========== =====
+ports                                                    clock        dir    budget     load
+======================================================== ============ ====== ========== =====
+``ig_valid``, ``ig_index``, ``ig_data``                  ``core_clk`` in     377 ps
+``ig_credit``                                            ``core_clk`` out    377 ps     4 fF
+``eg_ready``                                             ``core_clk`` in     613 ps
+``eg_valid``, ``eg_data``, ``eg_index``, ``eg_last``     ``core_clk`` out    613 ps     10 fF
+``rp_req``, ``rp_write``, ``rp_addr``, ``rp_wdata``      ``reg_clk``  in     4 ns
+``rp_ack``, ``rp_rdata``                                 ``reg_clk``  out    4 ns       4 fF
+``scan_in[38:0]``                                        ``core_clk`` in     100 ps
+``scan_out[38:0]``                                       ``core_clk`` out    100 ps     4 fF
+``scan_in[39]``                                          ``reg_clk``  in     100 ps
+``scan_out[39]``                                         ``reg_clk``  out    100 ps     4 fF
+``scan_en``                                                           in     held at 0
+======================================================== ============ ====== ========== =====
+
+The ingress budget of 377 ps (40% of the period) is for the port logic next to
+the block, and the egress budget of 613 ps (65%) for the crossbar across the
+die. In ``func`` the scan pins carry no data, since ``scan_en`` holds every
+chain in capture. They still keep 100 ps outside, because the chains of the
+north row run about 450 um to the south pins.
+
+``shift``
+~~~~~~~~~
+
+Both clocks run at 10 ns, and ``scan_en`` is held at 1. Every signal port,
+``scan_en`` included, has a budget of 3 ns each way (30% of the period for the
+tester), on the clock of its chain or interface, with the loads of ``func``.
+The reset pins are bounded by one 10 ns period.
+
+The timing models of the hand-off are of the ``func`` mode. The ``shift``
+mode is timed with the hand-off SDC, read with ``MODE`` set to ``shift`` in
+the environment (``func`` is the default). The SDC of each level reads the
+procedure ``at_mean_arrival`` from the installed sign-off command's SDC
+library, which must be present wherever the SDC is read.
+
+Scan
+----
+
+The design has full scan with multiplexed-input scan flip-flops (SDFH). In
+shift every clock gate is held open, because its test enable is tied to
+``scan_en``. The core and register domains are on separate chains, so no
+chain needs a lockup latch. No chain ends on the first stage of a
+synchronizer.
+
+=========== ========================== ============ ===================== ======================== ================
+chains      ``scan_in``, ``scan_out``  clock        registers             flip-flops               run
+=========== ========================== ============ ===================== ======================== ================
+4s to 4s+3  bits 4s+3:4s               ``core_clk`` slice s               704 in each chain        slice-route-01
+32 to 34    bits 34:32                 ``core_clk`` top, core domain      1,013, 1,013 and 1,014   top-cts-01
+35 to 38    bits 38:35                 ``core_clk`` top, core domain      904, 905, 905 and 905    top-cts-01
+39          bit 39                     ``reg_clk``  top, register domain  134                      top-cts-01
+=========== ========================== ============ ===================== ======================== ================
+
+The slices hold 22,528 scan flip-flops and the top 6,793. The top's chains were
+stitched in run top-cts-01, and the later runs were built on its stitched
+database.
+
+To shift the chains:
+
+#. Hold ``scan_en`` at 1 for the whole load and unload.
+#. Run ``core_clk`` and ``reg_clk`` at 10 ns from their pins. Chains 0 to 38
+   shift on ``core_clk`` and chain 39 on ``reg_clk``, and the two clocks need
+   no phase relation.
+#. Drive ``scan_in`` and sample ``scan_out`` within the 3 ns that the
+   ``shift`` budgets leave outside the block on each side of the edge.
+#. Shift 1,014 cycles for a full load of the longest chain (chain 34), which
+   is 10.14 us at 10 ns.
+
+ASAP7's SDFH cells have only an inverted output, so a bit is inverted once
+for each flip-flop that it passes through. The expected ``scan_out`` pattern
+of a chain of odd length is therefore the complement of what was shifted in.
+``make scan-shift-top`` passed on the final netlists of run top-route-03,
+with 83 checks through all forty chains at the block's pins.
+
+Hand-off files
+--------------
+
+``make handoff`` builds the final views of both levels and collects them in
+``build/handoff``, with one folder for each level and a ``manifest.sha256`` of
+every file. It rebuilds any stage whose inputs have changed, back to
+synthesis if need be. The files of the present hand-off come from the
+layouts of runs slice-route-01 and top-route-03.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file, for ``otaru_rse`` and ``rse_slice``
+     - contents
+   * - ``LEVEL.gds``
+     - layout. The top's GDS merges the slice's GDS and the standard cells.
+       The kit has no layout for ``fakeram_256x64``, so the SRAMs are empty
+       cells and black boxes in DRC and LVS.
+   * - ``LEVEL.lef``
+     - abstract with the signal pins and the supply pins (M9 straps for the
+       top, M6 straps for the slice), obstructed on every routing layer that
+       the level uses (M1 to M9 for the top, M1 to M6 for the slice)
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model of the ``func`` mode at each corner, from the routed
+       layout and its parasitics
+   * - ``LEVEL.v``
+     - netlist with the scan chains and clock tree, without physical-only
+       cells
+   * - ``LEVEL.spef``
+     - parasitics of the level's own nets
+   * - ``LEVEL.sdc``
+     - constraints of both modes, chosen by ``MODE``
+
+The hand-off covers revision A only. Revision B's views, with the pin
+comparison on the final layouts, follow once revision B is routed.
+
+Open items
+----------
+
+The design is not signed off. Each item below stands in the sign-off pending
+list with its figure, unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 58 26
+
+   * - item
+     - figure
+     - run
+   * - setup
+     - -139.9 ps at SS in ``func``, 196 of 17,145 endpoints, -7.19 ns in all.
+       The worst path runs from ``u_tracker.rd_chunk[10]`` into
+       ``u_slice_1``. The misses are long top nets from the spine to the
+       north-east slices, which the global router keeps on M2 and M3 around
+       the slices.
+     - top-signoff-01, on the layout of top-route-03
+   * - scan output in ``func``
+     - ``scan_out[1]`` has -22.3 ps of slack against its 100 ps budget
+     - top-signoff-01
+   * - hold
+     - -22.4 ps at FF in both modes, from ``eg_ready`` into the egress output
+       registers (``u_egress.eg_data[62]``), 223 endpoints. The miss
+       amounts to a minimum outside delay of 22.4 ps on ``eg_ready``.
+     - top-signoff-01
+   * - flat timing
+     - ``func`` setup at SS -195.2 ps (234 endpoints, ``u_tracker.rd_chunk[10]``
+       into ``u_slice_1``), ``func`` hold at FF -22.4 ps (224), ``shift`` hold
+       -29.2 ps at SS (19) and -24.2 ps at FF (217). 39 lines passed and 9
+       failed.
+     - ``make flat-timing`` on the netlists of top-route-03
+   * - slew
+     - 10 pins over the 320 ps limit at SS, the worst 348.3 ps at
+       ``wire14704/A``, and 4 at TT and FF, all on repair buffers of long top
+       nets
+     - top-signoff-01
+   * - clock-pin slew
+     - 60.7 ps at TT against 60 ps on the clock pin of
+       ``slice_reset[5].reset_n``, 1 of 6,793 clock pins
+     - top-signoff-01
+   * - slice abstract
+     - The top's database carries the placed slice's abstract, with which it
+       was floorplanned. It differs from the routed slice's LEF in 12 places,
+       all obstructions. The top is to be floorplanned again from the routed
+       slice's LEF.
+     - top-signoff-01
+   * - IR drop of the top
+     - 3.59% on ``VDD`` and 3.56% on ``VSS`` against its 2% share, at
+       0.553 W with the slices' current
+     - top-signoff-01
+   * - IR drop of both levels
+     - 4.255% on ``VDD`` and 4.130% on ``VSS`` against 3%
+     - ``make ir-sum`` on slice-signoff-01 and top-signoff-01
+   * - revision B
+     - Placed at both levels, the slice at 54.34% and the top at +62.6 ps of
+       setup with an ideal clock. Its clock trees, routing and sign-off are
+       not run. With revision A's hold buffers its routed slice would come
+       to about 57.3% (estimate), over the limit of 56%.
+     - revision-b-place-01
+   * - DRC coverage
+     - The top's DRC ran on 389 of the die's 1,944 windows and found nothing
+       beyond the rules that stock blocks break. The other windows are not
+       checked. This item is not in the pending list.
+     - top-signoff-01
+   * - pin comparison and revision B's hand-off
+     - ``make compare-pins`` is to be run on the final layouts of both
+       revisions, and ``make handoff`` builds revision A only. This item is
+       not in the pending list.
+     - revision-b-place-01 (floorplans only)
+
+The clock-domain crossings, which top-signoff-01 reported as unlisted, have
+since passed in a partial run of the sign-off command on the same layout. The
+ECO stage (``make top-eco``) is written and was run once, but the finish stage
+does not read its database yet, so the hand-off carries none of its changes.
