@@ -239,3 +239,46 @@ placed slice's abstract and Liberty.
        removes hold buffers (R6).
      - Sign-off timing of the slice in run slice-route-01. Flat timing of
        both levels is not written yet.
+   * - R19
+     - About 5,200 BUFx2 hold cells grew the routed slice from 52.34% to
+       55.20% and would put revision B's slice over its 56% limit. Nearly
+       a fifth ended on scan inputs, a tenth on SRAM write data and a fifth
+       behind slice inputs.
+     - major
+     - Hold repair may use the kit's delay cells HB1xp67 to HB4xp67. The
+       minimum input delay stays at 0 ps, because the routed top delivers
+       four input groups up to 34 ps ahead of the slice's registers
+       (specification, slice port budgets).
+     - Runs slice-route-02 (2,390 hold cells, 54.37%), slice-signoff-02
+       (SIGNOFF PASS, hold +9.2 ps, which settles R18) and
+       revision-b-slice-route-01 (56.32%, still 0.32 points over).
+   * - R20
+     - The top's long broadcast nets into the north-east slices missed
+       setup by up to 140 ps (run top-signoff-01) while the global-route
+       estimate read them as met. The extraction puts a long wire's coupling
+       at its far end, which doubled the delay of 100 to 165 um segments.
+     - major
+     - Top wires are split every 70 um, and the route stage's estimate uses
+       per-layer values fitted to the extraction.
+     - Run top-route-04: setup -26.5 ps in the flow's own extraction, left on
+       ``eg_ready`` and on the tracker's paths into ``u_slice_1``.
+   * - R21
+     - The top dropped 3.59% against its 2% share (run top-signoff-01). The
+       sign-off takes each slice's current at its centre line, and the drop
+       accrued on the slice pins, M7 and the M8 segment to the nearest M9
+       strap.
+     - major
+     - M8 and M9 at half the pitch, each M9 pair over an M7 pair: 15.4 to
+       8.6 mV at the slices in the flow's own analysis (estimate).
+     - Run top-route-04 carries the grid; the sign-off command has not
+       judged it yet.
+   * - R22
+     - ``eg_ready`` misses hold at FF and setup at SS on the same registers:
+       its OR branch is 36 ps at FF and its enable branch 190 ps at SS, and
+       the derates on unshared clock latency leave no delay that meets both.
+     - major
+     - Open. The two branches must be balanced in the netlist (the OR
+       branch taken through the enable's buffer tree), since a delay cell
+       alone costs more setup than the short branch has.
+     - Run top-route-04 (setup -26.5 ps, hold -12.6 ps); tree-stage delay
+       cells left 25 endpoints for want of setup room.

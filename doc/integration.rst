@@ -269,17 +269,18 @@ chip's grid connects to the block at these straps.
 figure                 value
 ====================== ==================================================
 layer and direction    M9, vertical
-straps                 17 on ``VSS`` and 17 on ``VDD``, in pairs with
+straps                 33 on ``VSS`` and 33 on ``VDD``, in pairs with
                        ``VSS`` to the west
 width                  1.6 um
 spacing in a pair      0.8 um
-pitch of the pairs     21.6 um
-offset                 2.0 um from the core's west edge (x = 1.080 um) to
-                       the centre of the first ``VSS`` strap
-first pair, centres    x = 3.080 (``VSS``) and 5.480 um (``VDD``)
-last pair, centres     x = 348.680 (``VSS``) and 351.080 um (``VDD``)
-extent                 y = 2.151 to 535.689 um
+pitch of the pairs     10.8 um, each pair over an M7 pair
+first pair, centres    x = 7.818 (``VSS``) and 10.218 um (``VDD``)
+last pair, centres     x = 353.418 (``VSS``) and 355.818 um (``VDD``)
 ====================== ==================================================
+
+These are the straps of the grid that run top-route-04 carries (read from
+its grid stage); run top-route-03, from which the signal pin tables come,
+had 17 pairs at 21.6 um.
 
 Below them, M8 straps of the same width, spacing and pitch run east to west.
 M7 pairs, 0.544 um wide at a pitch of 10.8 um, cross the slices' M6 supply
@@ -294,10 +295,11 @@ Power
 =============================================== ===================== ===================
 figure                                          value                 run
 =============================================== ===================== ===================
-the block with its slices, at the workload      553.3 mW (estimate)   top-signoff-01
+the block with its slices, at the workload      553.3 mW (estimate)   top-signoff-01,
+                                                                      SRAMs at 6.5 mW
 supply current at 0.7 V                         about 0.79 A          from top-signoff-01
-one slice at the workload, at TT                65.9 mW (estimate)    slice-signoff-01
-the eight SRAMs of one slice                    52.0 mW (estimate)    slice-route-01
+one slice at the workload, at TT                41.4 mW (estimate)    slice-signoff-02
+the eight SRAMs of one slice                    28.0 mW (estimate)    slice-signoff-02
 =============================================== ===================== ===================
 
 The workload is the testbench's sustained run, in which every contributor
@@ -529,7 +531,12 @@ Open items
 ----------
 
 The design is not signed off. Each item below stands in the sign-off pending
-list with its figure, unless the table says otherwise.
+list with its figure, unless the table says otherwise. The figures are those
+of the top's last sign-off run, top-signoff-01 on the layout of top-route-03.
+The top has since been laid out again (run top-route-04) with fixes for the
+slice abstract, the slew misses, the clock-pin slew and the grid, and with
+shorter wire segments; the flow's own extraction of it reads setup -26.5 ps
+and hold -12.6 ps. Its sign-off run is still to be made.
 
 .. list-table::
    :header-rows: 1

@@ -517,11 +517,32 @@ comes to 1.4 to 2.8% (estimate), so an even split of 1.5% each would leave
 the top short. The drop is computed at the workload's power, with the SRAMs
 at the power given under Memories.
 
-The routed slice drops 0.67% on ``VDD`` and 0.57% on ``VSS`` (4.7 mV and
-4.0 mV, static, fed at its 21 M6 pin shapes, run slice-route-01), inside its
-1% share. The slice's figure rests on the SRAMs' power and is an estimate.
-The top's drop, and so the sum of the two levels, is not computed yet,
-because the top is not routed.
+The routed slice drops 0.66% on ``VDD`` (4.6 mV at 41.4 mW, static, fed at
+its 21 M6 pin shapes, run slice-signoff-02), inside its 1% share. The
+slice's figure rests on the SRAMs' power and is an estimate.
+
+The top's grid is sized by its drop into the slices. The sign-off's static
+analysis takes each slice's current at one node on the slice's centre line,
+tied to the midpoints of its M6 supply pins, so a slice's whole current climbs
+to M9 through the M7 pair and the M8 straps nearest that line. With M8 and M9
+straps of 1.6 um at a pitch of 21.6 um, the top dropped 3.59% on ``VDD`` at
+the old SRAM power (run top-signoff-01), 15.4 mV at 42 mW a slice in the
+flow's own analysis, of which 7.1 mV on the slices' M6 pins, 3.2 mV on M7,
+3.1 mV on M8 and 1.5 mV in the V6 arrays. M8 and M9 therefore run at half
+that pitch, 10.8 um, with each M9 pair standing over an M7 pair, which takes
+the slices' nodes to 8.6 mV (1.23%) in the same analysis. M8 and M9 carry no
+signals, so the denser straps cost no routing.
+
+========= =========================== =============================
+layer     straps (width, spacing)     pitch and phase
+========= =========================== =============================
+M5, M6    0.12 and 0.288 um pairs     10.8 um, in the top's own rows
+M7        0.544 um, 0.256 um apart    10.8 um, half a pitch from the
+                                      column channel's middle
+M8        1.6 um, 0.8 um apart        10.8 um, horizontal
+M9        1.6 um, 0.8 um apart        10.8 um, each pair over an M7
+                                      pair; the top's supply pins
+========= =========================== =============================
 
 Floorplan
 ---------
@@ -799,3 +820,17 @@ hold across both levels, cover the earlier arrivals. The slice's hold buffers
 are cut instead by the kit's delay cells (HB1xp67 to HB4xp67), which give up
 to 34 ps at FF each: the slice's tree stage inserted 2,130 of them where it
 had inserted 4,981 BUFx2 cells.
+
+``eg_ready`` is the one top input whose window is narrow at both ends. It
+arrives 0 to 613 ps after the mean clock arrival and enables the 162 egress
+output registers in the same cycle. The 5% derates apply to 410 to 620 ps of
+clock latency that the reference register and the output registers do not
+share, which costs about 65 ps of setup at SS and 43 ps of hold at FF. So the
+path from the pin to each register must stay under about 220 ps at SS and
+over about 56 ps at FF. The enable branch, a buffer tree of fanout 77 into an
+AND gate at each register, takes about 190 ps at SS, and the branch through
+one OR gate into the same AO21 takes 36 ps at FF. In run top-route-04 the
+first misses setup by up to 26.5 ps and the second hold by up to 12.6 ps. A
+delay cell on the short branch costs it more at SS than its setup slack
+allows, so the two branches must be balanced in the netlist, with the OR
+branch taken through the enable's buffer tree.
