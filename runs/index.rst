@@ -25,6 +25,7 @@ slice-route-02            GDS       +25.4 ps  0          +4.0 ps   0        0   
 slice-signoff-02          sign-off  +25.4 ps  0          +9.2 ps   0        0   3,351 um2 (54.37%)
 revision-b-slice-route-01 GDS       +25.9 ps  0          +4.4 ps   0        0   3,317 um2 (56.32%)
 top-route-04              route     -26.5 ps  -433 ps    -12.6 ps  0        0   6,126 um2 (77.16% with the slices)
+top-signoff-02            sign-off  -21.5 ps  -62 ps     -27.3 ps  0        0   6,126 um2 (77.16% with the slices)
 ========================= ========= ========= ========== ========= ======== === =============================
 
 Hold marked * is at the slow corner with ideal clocks. top-route-04's figures are the route stage's own
@@ -35,7 +36,7 @@ top-cts-01's and top-cts-02's figures are the flow's placement estimate with
 propagated clocks, over every path group. top-route-02's are the route stage's
 extraction, in which the clock tree's trunk, feeder and delay nets had no wire
 (see its record); top-route-03's are the finish stage's extraction, and
-top-signoff-01's the sign-off command's, whose DRC, on the 389 of 1,944
+top-signoff-01's and top-signoff-02's the sign-off command's (top-signoff-02 is a part run on top-route-04 before any ECO, without DRC), top-signoff-01's DRC, on the 389 of 1,944
 windows that it draws, found nothing beyond the rules that stock blocks break.
 
 Records: slice-place-01.rst, slice-place-02.rst, slice-route-01.rst,
