@@ -2,10 +2,13 @@ source flow/open.tcl
 source flow/top/settings.tcl
 source flow/corners.tcl
 source flow/top/timing.tcl
+source flow/top/swap.tcl
+source flow/eco_wires.tcl
 
-# Timing ECO on the routed top: repair on extracted parasitics, legalize only
-# the new and resized cells, and route again only the nets whose pins were
-# added, resized or moved.
+# Timing ECO on the routed top, on its extracted parasitics. Threshold-voltage
+# swaps, which need no new routing, balance the clock roots and mend setup;
+# new cells mend slew and hold. Only the new cells are legalized, and only
+# the nets whose pins were added or moved are routed again.
 
 # the routed slice's views, one Liberty a corner
 set slice_views $::env(SLICE_VIEWS)
@@ -26,10 +29,33 @@ set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 foreach corner {slow fast} {
   read_spef -corner $corner $out/5_3_route.spef
 }
+# The port delays count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read: they are read again on
+# each new set of parasitics, as sign-off reads them after its extraction.
+read_constraints
 set summary [lmap line [corner_slacks] {string cat "routed, " $line}]
 
 set block [ord::get_db_block]
 set hold_margin 4
+set setup_margin 5
+
+# clock balance
+# The tree stage balances the roots on estimated wires. Routed and
+# extracted, the long feeds of the west spine's second row came out about
+# 25 ps later than the other roots, and the slices' taps about 13 ps earlier
+# (run top-route-04), which cost the tracker's paths into the north-east
+# slice their setup. Each root's own chain of clock buffers takes another
+# flavour until the roots agree again.
+set balance [balance_roots [root_members]]
+puts [join $balance "\n"]
+lappend summary {*}$balance
+read_constraints
+lappend summary {*}[lmap line [corner_slacks] {string cat "balanced, " $line}]
+
+# setup, by swaps to the fastest flavour
+set swaps [setup_vt_swaps $setup_margin $hold_margin]
+lappend summary "eco: $swaps cells swapped to SL on setup paths"
+lappend summary {*}[lmap line [corner_slacks] {string cat "after swaps, " $line}]
 
 # each instance's master and place, and each net's pins, before the edits
 proc snapshot {} {
@@ -49,17 +75,60 @@ proc net_pins {net} {
 }
 set before_insts [snapshot]
 set before_nets {}
+set before_wires {}
 foreach net [$block getNets] {
   dict set before_nets [$net getName] [net_pins $net]
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set before_wires [$net getName] [wire_data [$net getWire]]
+  }
 }
+set antenna_before [check_antennas -report_file $out/eco_antenna_before.txt]
 
 # edits
 # The resizer's repairs build buffer trees from global routes, which a routed
 # database read afresh does not have: repair_timing stopped with RSZ-0074 in
-# setup repair, with and without its buffering moves. The ECO therefore adds
-# delay cells on hold paths only, by insert_buffer, and leaves setup as
-# routed.
+# setup repair, and repair_design found the slew misses but mended none. The
+# ECO therefore adds cells by insert_buffer: a buffer midway along each wire
+# whose far end misses the slew limit, and delay cells on hold paths.
 global_route -start_incremental
+
+# slew: the functional case analysis holds scan_en constant, and the
+# repairs of earlier stages passed over its long branches
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+set slew_buffer BUFx6f_ASAP7_75t_L
+set slew_buffers 0
+unset_case_analysis [get_ports scan_en]
+for {set round 0} {$round < 3} {incr round} {
+  set pins [slew_violators]
+  if {![llength $pins]} break
+  foreach name $pins {
+    set pin [sta::sta_to_db_pin [get_pins $name]]
+    if {$pin eq "NULL" || ![$pin isInputSignal]} continue
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$pin getInst] getLocation] x y
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $slew_buffer -load_pins [get_pins $name] \
+      -buffer_name eco_slew_$slew_buffers -net_name eco_slew_$slew_buffers \
+      -location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
+    incr slew_buffers
+  }
+}
+set left [llength [slew_violators]]
+set_case_analysis 0 [get_ports scan_en]
+lappend summary "eco: $slew_buffers buffers midway on wires over the slew limit, $left pins left over it"
 
 lassign [delay_hold_paths eco_ $hold_margin] delays left
 lappend summary "eco: $delays delay cells on short branches, $left hold endpoints left in func"
@@ -69,7 +138,7 @@ lappend summary "eco: $shift_delays delay cells on short branches, $left hold en
 set_case_analysis 0 [get_ports scan_en]
 
 # with nothing to mend, the routed database passes on as it is
-if {$delays + $shift_delays == 0} {
+if {$slew_buffers + $delays + $shift_delays == 0} {
   write_db $out/5_4_eco.odb
   file copy -force $out/5_3_route.spef $out/5_4_eco.spef
   lappend summary "eco: no edit, the routed database passes on unchanged"
@@ -111,6 +180,7 @@ foreach inst [$block getInsts] {
   }
 }
 set rerouted 0
+set routed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
@@ -124,35 +194,103 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$touched && [$net getWire] ne "NULL"} {
+  if {!$touched} continue
+  dict set routed $name 1
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
-lappend summary "eco: $added cells added, $moved resized or moved, $rerouted nets routed again"
+lappend summary "eco: $added cells added, $moved resized or moved, $rerouted nets routed again, [dict size $routed] routed in all"
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+write_db $out/5_4_eco_edits.odb
 
-detailed_route -output_drc $out/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-set markers 0
-if {[file exists $out/eco_drc.rpt]} {
-  set file [open $out/eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
+# Detailed route of the touched nets alone (flow/eco_wires.tcl). The router
+# keeps its design between commands in a session, so each route and each
+# check runs in an OpenROAD of its own. The nets that the check finds in
+# violation are routed once more, first with the held wires bumped at the
+# spot and then, where a new cell's pin cannot be reached past the held
+# wires, together with the held nets in the violations.
+set file [open $out/eco_held_wires.txt w]
+dict for {name data} $before_wires {
+  if {![dict exists $routed $name]} {
+    puts $file [list $name $data]
+  }
 }
-lappend summary "eco detailed route: $markers violations"
-set antenna_nets [check_antennas -report_file $out/eco_antenna.txt]
-lappend summary "eco antennas: $antenna_nets nets"
-if {![design_is_routed]} {
+close $file
+set ::env(ECO_THREADS) [thread_count]
+set ::env(ECO_INPUT) $out/5_4_eco_edits.odb
+set again [dict keys $routed]
+set bumps {}
+set neighbours {}
+set route_start [clock seconds]
+for {set round 1} {1} {incr round} {
+  write_lines $out/eco_routed_nets.txt [dict keys $routed]
+  write_lines $out/eco_route_nets.txt $again
+  write_lines $out/eco_bumps.txt $bumps
+  exec openroad -no_init -no_splash -exit flow/top/eco_route.tcl > $out/5_4_eco_route_$round.log 2>@1
+  set markers [lindex [read_lines $out/eco_route.txt] 0]
+  exec openroad -no_init -no_splash -exit flow/top/eco_check.tcl > $out/5_4_eco_check_$round.log 2>@1
+  set result [lindex [read_lines $out/eco_check.txt] 0]
+  set found [dict get $result violations]
+  set changed [dict get $result changed]
+  lappend summary "eco detailed route $round: [llength $again] nets, $markers violations;\
+    check: [llength $found] violations at routed nets, [dict get $result others] between untouched wires,\
+    [llength $changed] held nets whose wires the router changed"
+  if {![llength $found] && ![llength $changed]} break
+  if {$round == 6} {
+    error "eco: [llength $found] violations left at the routed nets, first: [lindex $found 0];\
+      [llength $changed] held nets changed, first: [lindex $changed 0]"
+  }
+  # A held net whose wire came back changed (once, on top-route-04, with no
+  # violation at the routed nets) is routed and checked again as a routed net.
+  set again {}
+  foreach name $changed {
+    lappend again $name
+    lappend neighbours $name
+    dict set routed $name 1
+  }
+  foreach violation $found {
+    foreach name [lindex $violation 3] {
+      if {[dict exists $routed $name]} {
+        lappend again $name
+      } elseif {$round > 1} {
+        lappend again $name
+        lappend neighbours $name
+        dict set routed $name 1
+      }
+    }
+  }
+  set again [lsort -unique $again]
+  if {$round == 1} {
+    set bumps [dict get $result bumps]
+  }
+  set ::env(ECO_INPUT) $out/5_4_eco.odb
+}
+lappend summary "eco route: [expr {[clock seconds] - $route_start}] s"
+lappend summary "eco: [llength [lsort -unique $neighbours]] held nets routed again beside new cells or after the router changed them"
+lappend summary "eco: [llength [dict get $result changed]] of [dict get $result untouched] untouched nets with wires other than routed"
+lappend summary "eco antennas: [dict get $result antennas] nets, $antenna_before before"
+if {[llength [dict get $result changed]]} {
+  error "eco: [llength [dict get $result changed]] untouched nets lost their routed wires"
+}
+if {[dict get $result antennas] > $antenna_before} {
+  error "eco: [dict get $result antennas] nets with antenna violations, $antenna_before before"
+}
+if {![dict get $result routed]} {
   error "eco: unrouted nets remain"
 }
-write_db $out/5_4_eco.odb
+file delete $out/5_4_eco_edits.odb $out/eco_held_wires.txt
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_4_eco.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out/5_4_eco.spef
 }
+read_constraints
 lappend summary {*}[lmap line [corner_slacks] {string cat "after eco, " $line}]
+unset_case_analysis [get_ports scan_en]
+lappend summary "after eco, slew: [llength [slew_violators]] pins over the limit with scan_en free"
+set_case_analysis 0 [get_ports scan_en]
+
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} \
   -digits 1 -group_path_count 5 > $out/eco_setup.txt
 report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} \

@@ -47,6 +47,10 @@ write_spef $out/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out/6_final.spef
 }
+# The port delays count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read: they are read again on
+# each new set of parasitics, as sign-off reads them after its extraction.
+read_constraints
 set summary [corner_slacks]
 unset_case_analysis [get_ports scan_en]
 lappend summary {*}[lmap line [corner_slacks] {string cat "scan_en free, " $line}]

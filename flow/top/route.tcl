@@ -148,10 +148,19 @@ pin_access
 global_route -congestion_iterations 30 -congestion_report_file $out/route_congestion.rpt -verbose
 lappend summary "global route: no overflow"
 source flow/top/layer_rc.tcl
+# The port delays count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read: they are read again on
+# each new set of parasitics, as sign-off reads them after its extraction.
 estimate_parasitics -global_routing
+read_constraints
 lappend summary {*}[lmap line [corner_slacks] {string cat "global route, " $line}]
 
 # repair on global-route parasitics
+# The scan enable's branches, which the functional case analysis holds
+# constant, are left to the ECO. Repaired with the case analysis lifted, here
+# or at the tree stage, they came out of the repairs without global routes
+# (GRT-0304) and repair_timing then crashed in its buffer removal (runs
+# revision-b-top-route-01 and -02).
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
@@ -165,6 +174,7 @@ global_route -end_incremental -congestion_report_file $out/route_congestion_repa
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
+read_constraints
 lappend summary {*}[lmap line [corner_slacks] {string cat "after repair, " $line}]
 
 # antennas
@@ -197,6 +207,7 @@ write_spef $out/5_3_route.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out/5_3_route.spef
 }
+read_constraints
 lappend summary {*}[lmap line [corner_slacks] {string cat "extracted, " $line}]
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} \
   -digits 1 -group_path_count 5 > $out/route_setup.txt

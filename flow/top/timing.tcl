@@ -54,32 +54,40 @@ proc delay_hold_paths {label hold_margin} {
     set delayed {}
     foreach miss $misses {
       lassign $miss need pins
-      set cell ""
+      # the smallest cell that covers the need, then each smaller one in
+      # turn where a larger one would break setup
+      set candidates {}
       dict for {master fast} $delay_cells {
-        set cell $master
+        set candidates [linsert $candidates 0 $master $fast]
         if {$fast >= $need} break
       }
-      set fast [dict get $delay_cells $cell]
       foreach name $pins {
         if {[get_property [get_pins $name] direction] ne "input"} continue
         if {[dict exists $delayed $name]} break
-        if {[setup_room $name] < 2.2 * $fast} continue
-        set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-        insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
-          -buffer_name hold_delay_$label$inserted -net_name hold_delay_$label$inserted \
-          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-        set new [[[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput] getInst]
-        if {[[$new getMaster] getName] ne $cell} {
-          error "delay cells: no $cell found driving $name"
+        set room [setup_room $name]
+        set placed 0
+        foreach {cell fast} $candidates {
+          if {$room < 2.2 * $fast} continue
+          set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+          set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+          insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+            -buffer_name hold_delay_$label$inserted -net_name hold_delay_$label$inserted \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+          set new [[[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput] getInst]
+          if {[[$new getMaster] getName] ne $cell} {
+            error "delay cells: no $cell found driving $name"
+          }
+          # the cell stays only if the paths through the pin still meet setup
+          if {[setup_room $name] < 0} {
+            remove_buffers [$new getName]
+            continue
+          }
+          set placed 1
+          break
         }
-        # the cell stays only if the paths through the pin still meet setup
-        if {[setup_room $name] < 0} {
-          remove_buffers [$new getName]
-          continue
-        }
+        if {!$placed} continue
         dict set delayed $name 1
         incr inserted
         break
