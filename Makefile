@@ -72,7 +72,7 @@ $(1)-stitch: $(1)-place
 
 $(1)-cts: $(1)-stitch
 	@$$(slice_pinned) $$(stage) $(2) 5_2_cts 5_1_stitch $(2)/5_2_cts.odb \
-	  "flow/cts.tcl flow/corners.tcl flow/rse_slice.sdc $$(tcl_inputs)" $(3) $$(openroad) flow/cts.tcl
+	  "flow/cts.tcl flow/scan_reorder.tcl flow/corners.tcl flow/rse_slice.sdc $$(tcl_inputs)" $(3) $$(openroad) flow/cts.tcl
 
 $(1)-route: $(1)-cts
 	@$$(slice_pinned) $$(stage) $(2) 5_3_route 5_2_cts $(2)/5_3_route.odb \

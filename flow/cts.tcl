@@ -57,6 +57,18 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
 if {![dict size $leaves]} {
   error "cts: no leaf of the ungated tree found"
 }
+# Each memory's clock comes from a buffer of its own beside the memory, fed
+# from three buffers above the nearest leaf of the register tree, so that the
+# memory is clocked ahead of the registers that drive its pins: on its leaf
+# it was clocked 10 to 15 ps after them at FF, and the 50 ps hold of its
+# write data, address and write enable took 845 of revision B's 1,885 hold
+# cells. Three levels up with its own buffer it is clocked about 35 ps ahead
+# at FF, its inputs keep 271 ps or more of setup slack at SS, and the stage
+# needs 1,140 hold cells (55.65% against 56.12%). Hung on the higher net
+# without a buffer of its own, the memory's 25 fF pin slowed the registers'
+# branch and saved little.
+set memory_levels_up 3
+set memory_buffers 0
 foreach memory $memories {
   set pin [$memory findITerm clk]
   set box [$pin getBBox]
@@ -75,8 +87,29 @@ foreach memory $memories {
     }
   }
   lassign $best distance net
+  for {set step 0} {$step < $memory_levels_up} {incr step} {
+    set source [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$source getMaster] getName]]} break
+    set net [[$source findITerm A] getNet]
+    lassign [$source getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+  }
+  set master [[ord::get_db] findMaster $clock_buffer]
+  set buffer [odb::dbInst_create $block $master clkbuf_memory_[incr memory_buffers]]
+  set outline [$memory getBBox]
+  if {$x - [$outline xMin] < [$outline xMax] - $x} {
+    set buffer_x [expr {[$outline xMin] - 3 * $dbu - [$master getWidth]}]
+  } else {
+    set buffer_x [expr {[$outline xMax] + 3 * $dbu}]
+  }
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block clknet_memory_$memory_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
   $pin connect $net
-  puts [format "cts: %s/clk on %s, %.1f um from its buffer" [$memory getName] [$net getName] [expr {double($distance) / $dbu}]]
+  puts [format "cts: %s/clk on %s, its own buffer fed %.1f um from the tree buffer three levels above its leaf" [$memory getName] [$net getName] [expr {double($distance) / $dbu}]]
 }
 
 # The constraints are read again so that the port delays follow the mean
@@ -84,6 +117,10 @@ foreach memory $memories {
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
+
+# scan chains reordered by the built tree (flow/scan_reorder.tcl)
+source flow/scan_reorder.tcl
+estimate_parasitics -placement
 set before [corner_slacks]
 
 # repair at both corners
