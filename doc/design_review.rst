@@ -9,7 +9,8 @@ severity, the fix that the Otaru-RSE specification and the Otaru-RSE interface
 now carry (or the reason for none), and the test or run that covers it. Rows
 R1 to R10 come from that check. Rows R11 to R14 are faults found later in the
 plan, and rows R15 to R18 are weaknesses found in the mutant runs of the
-sign-off bench and in the routed slice.
+sign-off bench and in the routed slice. Rows R19 to R27 come from the layout
+and sign-off runs of both levels.
 
 Bench runs are named as in the testbench. Layout figures name the flow run
 that measured them (slice-place-02, slice-route-01, top-place-01), and
@@ -270,15 +271,76 @@ placed slice's abstract and Liberty.
      - major
      - M8 and M9 at half the pitch, each M9 pair over an M7 pair: 15.4 to
        8.6 mV at the slices in the flow's own analysis (estimate).
-     - Run top-route-04 carries the grid; the sign-off command has not
-       judged it yet.
+     - Run top-signoff-02: 1.42% on VDD and 1.37% on VSS, and 2.08% and
+       1.92% with the slice's drop, against 2% and 3%.
    * - R22
-     - ``eg_ready`` misses hold at FF and setup at SS on the same registers:
-       its OR branch is 36 ps at FF and its enable branch 190 ps at SS, and
-       the derates on unshared clock latency leave no delay that meets both.
+     - ``eg_ready`` misses hold at FF on the egress output registers: its
+       branch through one OR gate into each register's AO21 takes 36 ps at
+       FF, where the buffered enable branch into the same AO21 takes about
+       190 ps at SS.
      - major
-     - Open. The two branches must be balanced in the netlist (the OR
-       branch taken through the enable's buffer tree), since a delay cell
-       alone costs more setup than the short branch has.
-     - Run top-route-04 (setup -26.5 ps, hold -12.6 ps); tree-stage delay
-       cells left 25 endpoints for want of setup room.
+     - A delay cell on the OR branch's AO21 pin, which has about 100 ps of
+       setup room at SS. The delay-cell step used to try only the smallest
+       cell that covered the miss (HB4xp67) and dropped it when it broke
+       setup; it now falls back to each smaller one, and later rounds stack
+       more. The earlier reading, that no delay met both windows, rested on
+       the route stage's port delays counted from a stale register (R23).
+     - ECO run top-eco-01 on top-route-04 and sign-off run top-signoff-03.
+   * - R23
+     - The port delays count from the register nearest the mean clock
+       arrival, which the constraints pick when they are read. The route,
+       ECO and finish stages read them before their extraction, on
+       estimated wires, and picked a register 29 ps later than the extracted
+       mean: their figures read setup -26.5 ps and hold -12.6 ps where the
+       sign-off command gave -21.5 ps and -27.3 ps (run top-signoff-02).
+     - major
+     - The top's stages read the constraints again on each new set of
+       parasitics, as the sign-off command reads them after its extraction.
+       Their figures then equal the command's.
+     - Runs top-signoff-02 (the command) and top-eco-01 (the flow).
+   * - R24
+     - Routed and extracted, the top's clock roots spread over 56.5 ps at SS
+       against 28.3 ps estimated at the tree stage: the long feeds of the
+       west spine's second row came out about 25 ps later than the other
+       roots, and the slices' taps about 13 ps earlier. The tracker's paths
+       into the north-east slice missed setup by 21.5 ps.
+     - major
+     - The ECO balances the roots on the extracted wires by swapping the
+       clock buffers of each root's own chain between the kit's L, SL and R
+       flavours, which are drawn alike, so no wire moves; then it swaps cells
+       of the paths that still miss setup to SL.
+     - ECO run top-eco-01, sign-off run top-signoff-03.
+   * - R25
+     - Two scan-enable branches of about 120 um missed the 320 ps slew limit
+       (446.7 ps at SS, run top-signoff-02): the functional case analysis
+       holds ``scan_en`` constant, so the route stage's repair passed over
+       them. Lifting the case analysis for the repair at the tree stage or
+       the route stage left those nets without global routes (GRT-0304), and
+       repair_timing then crashed (runs revision-b-top-route-01 and -02).
+     - minor
+     - The ECO puts a buffer midway on each wire whose far end misses the
+       slew limit, with the case analysis lifted.
+     - ECO run top-eco-01, sign-off run top-signoff-03.
+   * - R26
+     - The ECO's detailed routing worked on the whole die (38 minutes a pass
+       on six threads) and left 225 violations after two passes, for 31
+       changed nets.
+     - major
+     - Only the changed nets are routed: every other net is held as a
+       special copy of its own wire during the route, and a check in a new
+       session finds the spacing the router misses against those copies, so
+       that the nets in violation are routed again. An untouched wire that
+       comes back different fails the stage.
+     - ECO run top-eco-01.
+   * - R27
+     - Revision B's slice routed at 56.32% against its 56% limit. Of the
+       tree stage's 1,885 hold cells (scan chains reordered), 845 sat on the
+       SRAMs' write data, address and write enable, which need 50 ps of hold
+       and were clocked 10 to 15 ps after the registers that drive them, and
+       298 on scan inputs.
+     - major
+     - Each SRAM is clocked from a buffer of its own fed from three levels
+       above its leaf, about 35 ps ahead of the registers at FF, and the
+       scan chains are reordered after the tree within short stretches so
+       that their links need less hold delay.
+     - Run revision-b-slice-route-02.

@@ -308,6 +308,16 @@ The read data is therefore valid only in the cycle after a read, and a write
 slot replaces it. The slice captures the odd element of each word in a hold
 register for the second cycle of the pair.
 
+The macro's pins need 50 ps of hold at every corner. On a leaf of the
+register tree, with its 25 fF clock pin, a macro was clocked 10 to 15 ps after
+the registers that drive its write data, address and write enable, and those
+pins took 845 of the 1,885 hold cells of revision B's tree stage. Each macro is
+therefore clocked from a buffer of its own beside it, fed from three buffers
+above its nearest leaf: about 35 ps ahead of those registers at FF, with 271
+ps or more of setup slack left on its inputs at SS and more on the paths from
+its read data. The stage then needs 1,140 hold cells (revision B's slice,
+tree stage: 55.65% against 56.12%).
+
 Clocks and modes
 ----------------
 
@@ -354,6 +364,16 @@ The sign-off bar for ASAP7 holds each port register within 5% of the period or
 30 ps of the mean clock arrival at the port registers, which is 47 ps in
 ``func`` and 500 ps in ``shift``. Flat timing across the two levels checks the
 balance.
+
+Routed and extracted, the roots no longer agree: in run top-route-04 they
+spread over 56.5 ps at SS and 30.0 ps at FF, where the tree stage had
+estimated 28.3 and 11.9 ps, because the long feeds of the west spine's second
+row came out about 25 ps later than the others and the slices' taps about
+13 ps earlier. The ECO stage therefore balances the roots again on the
+extracted wires. It swaps the clock buffers of each root's own chain (the
+feeds, the delay buffers and the root) between the kit's L, SL and R flavours,
+one at a time, towards the median root, and keeps a swap only where the root
+comes nearer. The three flavours are drawn alike, so no wire moves.
 
 The slice's tree passes the sign-off clocks check (run slice-route-01).
 
@@ -478,6 +498,15 @@ chains       ``scan_in`` bits  clock        registers
 39           39                ``reg_clk``  the register port's ``reg_clk``
                                             registers
 ============ ================= ============ ====================================
+
+A slice's chains are stitched by place, in bands, before the clock tree.
+Once the tree stands, runs of one to three flip-flops move to a neighbour
+within 4 um, either way round, where the hold of the scan links then needs
+fewer delay cells; a link out of a register whose output needs delay on a
+functional path anyway counts as free up to that delay. The chains keep their
+end points, and no chain ends on a synchronizer's first stage. In revision B's
+slice this took the tree stage's hold cells from 2,106 to 1,885 and the scan
+links from 6,711 to 5,207 um.
 
 The top's core registers are split between the west and the east half of
 the die in proportion to their count, and each half is cut into chains of
@@ -829,8 +858,12 @@ share, which costs about 65 ps of setup at SS and 43 ps of hold at FF. So the
 path from the pin to each register must stay under about 220 ps at SS and
 over about 56 ps at FF. The enable branch, a buffer tree of fanout 77 into an
 AND gate at each register, takes about 190 ps at SS, and the branch through
-one OR gate into the same AO21 takes 36 ps at FF. In run top-route-04 the
-first misses setup by up to 26.5 ps and the second hold by up to 12.6 ps. A
-delay cell on the short branch costs it more at SS than its setup slack
-allows, so the two branches must be balanced in the netlist, with the OR
-branch taken through the enable's buffer tree.
+one OR gate into the same AO21 takes 36 ps at FF. The OR branch's AO21 pin has
+about 100 ps of setup room at SS, so delay cells on that pin alone meet hold
+and leave the enable branch as it is. The largest cell (HB4xp67) slowed the
+pin by more than its room once its slow output edge was counted, so the
+delay-cell step falls back to smaller cells and stacks them over rounds. On
+the routed top (run top-eco-01) the ECO also put one on the enable branch's
+pin of a register whose hold path ran there too. Its wire had no parasitics
+while it was judged, and once routed it cost 26 ps, so that setup misses by
+24.7 ps on 43 endpoints (run top-signoff-03).

@@ -7,28 +7,33 @@ propagated clocks (ideal clocks before the tree). Overflow is that of global
 routing, DRC the routed violations of the router's checker. Area is the
 standard-cell area with taps, over the core; utilization adds the SRAMs.
 
-========================= ========= ========= ========== ========= ======== === =============================
-run                       stage     WNS       TNS        hold      overflow DRC area (utilization)
-========================= ========= ========= ========== ========= ======== === =============================
-slice-place-01            placement -177.2 ps -37,789 ps not timed not run  n/a 2,933 um2 (53.89%)
-slice-place-02            placement +77.2 ps  0          +11.7 ps* not run  n/a 3,086 um2 (52.34%)
-slice-route-01            GDS       +24.8 ps  0          -5.8 ps   0        0   3,563 um2 (55.20%)
-slice-signoff-01          sign-off  +24.8 ps  0          +2.0 ps   0        0   3,563 um2 (55.20%)
-top-place-01              placement +46.0 ps  0          +11.3 ps* not run  n/a spine 19.3%, east strip 15.2%
-revision-b-place-01       placement +62.6 ps  0          +11.4 ps* not run  n/a slice 3,072 um2 (54.34%), spine 20.0%, east strip 15.7%
-top-cts-01                clock     -18.2 ps  -134 ps    -31.4 ps  not run  n/a 6,419 um2 (77.31% with the slices)
-top-cts-02                clock     +5.8 ps   0          -38.5 ps  not run  n/a 6,258 um2 (77.23% with the slices)
-top-route-02              route     -294.1 ps -11,095 ps -4.9 ps   0        0   6,286 um2 (77.24% with the slices)
-top-route-03              GDS       -139.9 ps -8,044 ps  -13.3 ps  0        0   6,305 um2 (77.25% with the slices)
-top-signoff-01            sign-off  -139.9 ps -7,191 ps  -22.4 ps  0        0   6,305 um2 (77.25% with the slices)
-slice-route-02            GDS       +25.4 ps  0          +4.0 ps   0        0   3,351 um2 (54.37%)
-slice-signoff-02          sign-off  +25.4 ps  0          +9.2 ps   0        0   3,351 um2 (54.37%)
-revision-b-slice-route-01 GDS       +25.9 ps  0          +4.4 ps   0        0   3,317 um2 (56.32%)
-top-route-04              route     -26.5 ps  -433 ps    -12.6 ps  0        0   6,126 um2 (77.16% with the slices)
-top-signoff-02            sign-off  -21.5 ps  -62 ps     -27.3 ps  0        0   6,126 um2 (77.16% with the slices)
-========================= ========= ========= ========== ========= ======== === =============================
+=========================== ========= ========= ========== ========= ======== === =============================
+run                         stage     WNS       TNS        hold      overflow DRC area (utilization)
+=========================== ========= ========= ========== ========= ======== === =============================
+slice-place-01              placement -177.2 ps -37,789 ps not timed not run  n/a 2,933 um2 (53.89%)
+slice-place-02              placement +77.2 ps  0          +11.7 ps* not run  n/a 3,086 um2 (52.34%)
+slice-route-01              GDS       +24.8 ps  0          -5.8 ps   0        0   3,563 um2 (55.20%)
+slice-signoff-01            sign-off  +24.8 ps  0          +2.0 ps   0        0   3,563 um2 (55.20%)
+top-place-01                placement +46.0 ps  0          +11.3 ps* not run  n/a spine 19.3%, east strip 15.2%
+revision-b-place-01         placement +62.6 ps  0          +11.4 ps* not run  n/a slice 3,072 um2 (54.34%), spine 20.0%, east strip 15.7%
+top-cts-01                  clock     -18.2 ps  -134 ps    -31.4 ps  not run  n/a 6,419 um2 (77.31% with the slices)
+top-cts-02                  clock     +5.8 ps   0          -38.5 ps  not run  n/a 6,258 um2 (77.23% with the slices)
+top-route-02                route     -294.1 ps -11,095 ps -4.9 ps   0        0   6,286 um2 (77.24% with the slices)
+top-route-03                GDS       -139.9 ps -8,044 ps  -13.3 ps  0        0   6,305 um2 (77.25% with the slices)
+top-signoff-01              sign-off  -139.9 ps -7,191 ps  -22.4 ps  0        0   6,305 um2 (77.25% with the slices)
+slice-route-02              GDS       +25.4 ps  0          +4.0 ps   0        0   3,351 um2 (54.37%)
+slice-signoff-02            sign-off  +25.4 ps  0          +9.2 ps   0        0   3,351 um2 (54.37%)
+revision-b-slice-route-01   GDS       +25.9 ps  0          +4.4 ps   0        0   3,317 um2 (56.32%)
+top-route-04                route     -26.5 ps  -433 ps    -12.6 ps  0        0   6,126 um2 (77.16% with the slices)
+top-signoff-02              sign-off  -21.5 ps  -62 ps     -27.3 ps  0        0   6,126 um2 (77.16% with the slices)
+top-eco-01                  GDS       -21.0 ps  -252 ps    -3.7 ps   0        0   6,137 um2 (77.16% with the slices)
+top-signoff-03              sign-off  -24.7 ps  -381 ps    -3.8 ps   0        0   6,137 um2 (77.16% with the slices)
+revision-b-top-route-01     route     crashed   n/a        n/a       0        n/a tree stage: 6,007 um2 (79.16% with the slices)
+revision-b-slice-route-02   GDS       +20.7 ps  0          +2.5 ps   0        0   3,224 um2 (55.74%)
+revision-b-slice-signoff-01 sign-off  +20.7 ps  0          +5.6 ps   0        0   3,224 um2 (55.74%)
+=========================== ========= ========= ========== ========= ======== === =============================
 
-Hold marked * is at the slow corner with ideal clocks. top-route-04's figures are the route stage's own
+Hold marked * is at the slow corner with ideal clocks. top-eco-01's figures are the ECO stage's own extraction after its routing, with the constraints read after it; revision-b-top-route-01 stands for both of revision B's route stages, which crashed before detailed routing (see its record). top-route-04's figures are the route stage's own
 extraction, after its clock nets were renamed; its ECO and finish stages did
 not end in this pass. slice-route-01's hold is
 the flow's own extraction, slice-signoff-01's the sign-off command's.

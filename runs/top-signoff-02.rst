@@ -1,5 +1,5 @@
 top-signoff-02: part of a sign-off run on top-route-04, before any ECO
-====================================================================
+======================================================================
 
 The layout of top-route-04 (floorplan to clock tree at commit 1c2cdf7, route
 stage at 1924b3d) went through the finish stage of commit c0bd028 with its
