@@ -9,11 +9,12 @@ west, east and south edges, one supply pair on M9 straps and two asynchronous
 clocks. What is seen at the pins is specified in the Otaru-RSE interface, and
 the floorplan and clocking in the Otaru-RSE specification.
 
-Two outlines are delivered. Revision A is routed to GDS (run top-route-03).
-Revision B gives up a strip at the south edge to the packet buffer next to the
-block. It is placed at both levels and not routed (run revision-b-place-01).
-Neither revision is signed off. The top's sign-off run top-signoff-01 ended
-with SIGNOFF FAIL, and its misses are listed under `Open items`_.
+Two outlines are delivered. Revision A is routed to GDS (run top-route-04,
+mended by the ECO of run top-eco-01). Revision B gives up a strip at the south
+edge to the packet buffer next to the block; its slice is routed (run
+revision-b-slice-route-02) and its top is not. Neither revision is signed off.
+The top's sign-off run top-signoff-03 passes every check of revision A but
+``slack`` and ``electrical``, whose misses are listed under `Open items`_.
 
 Each figure names the run that made it. Pin positions and supply straps were
 read from the final database of run top-route-03. Figures that rest on the
@@ -40,7 +41,8 @@ height over width             1.500                             1.410
 south strip                   27.280 um                         12.290 um
 slice die                     150.228 x 116.640 um              150.228 x 112.320 um
 row south edges, row 0 first  410.112, 282.624, 154.944, 27.264 414.528, 291.264, 167.808, 44.544
-state                         routed to GDS (top-route-03)      placed (revision-b-place-01)
+state                         routed to GDS (top-eco-01)        slice routed (revision-b-slice-
+                                                                route-02), top placed
 ============================= ================================= =================================
 
 The outlines of both revisions are printed by the top's floorplan stage (runs
@@ -53,7 +55,8 @@ full-width strip of 6% of revision A's height at the south edge
 (0.06 x 537.840 = 32.270 um). The west, east and north edges stay where they
 are. Each slice gives up two height steps of 2.160 um, and the south strip
 gives up the other 14.990 um. Revision B's slice is at 54.34% utilization as
-placed, against the specification's limit of 56% (run revision-b-place-01).
+placed and 55.74% routed, against the specification's limit of 56% (runs
+revision-b-place-01 and revision-b-slice-route-02).
 
 The hand-off abstract of revision A obstructs every layer from M1 to M9 over
 the die up to y = 535.703 um, so the chip routes no wire across the block.
@@ -295,9 +298,8 @@ Power
 =============================================== ===================== ===================
 figure                                          value                 run
 =============================================== ===================== ===================
-the block with its slices, at the workload      553.3 mW (estimate)   top-signoff-01,
-                                                                      SRAMs at 6.5 mW
-supply current at 0.7 V                         about 0.79 A          from top-signoff-01
+the block with its slices, at the workload      356.2 mW (estimate)   top-signoff-03
+supply current at 0.7 V                         about 0.51 A          from top-signoff-03
 one slice at the workload, at TT                41.4 mW (estimate)    slice-signoff-02
 the eight SRAMs of one slice                    28.0 mW (estimate)    slice-signoff-02
 =============================================== ===================== ===================
@@ -320,16 +322,17 @@ share and is budgeted by the chip.
 ========== ============== ======================== ======================== ==================
 level      share          ``VDD``                  ``VSS``                  run
 ========== ============== ======================== ======================== ==================
-slice      1% (7 mV)      0.666%                   0.567%                   slice-signoff-01
-top        2% (14 mV)     3.589% (25.1 mV, worst   3.563% (24.9 mV, worst   top-signoff-01
-                          at ``u_slice_7``)        at ``u_slice_4``)
-sum        3% (21 mV)     4.255%                   4.130%                   ``make ir-sum`` on
+slice      1% (7 mV)      0.658%                   0.553%                   slice-signoff-02
+top        2% (14 mV)     1.44% (10.1 mV)          1.38% (9.7 mV)           top-signoff-03
+sum        3% (21 mV)     2.10%                    1.93%                    ``make ir-sum`` on
                                                                             both runs
 ========== ============== ======================== ======================== ==================
 
-The slice is within its share and the top is not. Until the top's drop is
-brought within 2%, the chip must allow for 4.26% on ``VDD`` and 4.13% on
-``VSS`` inside the block.
+Both levels are within their shares, and the chip may take the rest of the
+drop that it budgets, up to the block's M9 pins, from its own share. The top's
+figure is the sign-off command's static analysis with the supply taken at the
+33 M9 pin shapes of each rail; the slice's is the slice's own run at its M6
+pins.
 
 Clocks and resets
 -----------------
@@ -532,11 +535,9 @@ Open items
 
 The design is not signed off. Each item below stands in the sign-off pending
 list with its figure, unless the table says otherwise. The figures are those
-of the top's last sign-off run, top-signoff-01 on the layout of top-route-03.
-The top has since been laid out again (run top-route-04) with fixes for the
-slice abstract, the slew misses, the clock-pin slew and the grid, and with
-shorter wire segments; the flow's own extraction of it reads setup -26.5 ps
-and hold -12.6 ps. Its sign-off run is still to be made.
+of the top's sign-off run top-signoff-03, on the layout of top-route-04
+mended by the ECO of top-eco-01, and of revision B's slice run
+revision-b-slice-signoff-01.
 
 .. list-table::
    :header-rows: 1
@@ -546,66 +547,44 @@ and hold -12.6 ps. Its sign-off run is still to be made.
      - figure
      - run
    * - setup
-     - -139.9 ps at SS in ``func``, 196 of 17,145 endpoints, -7.19 ns in all.
-       The worst path runs from ``u_tracker.rd_chunk[10]`` into
-       ``u_slice_1``. The misses are long top nets from the spine to the
-       north-east slices, which the global router keeps on M2 and M3 around
-       the slices.
-     - top-signoff-01, on the layout of top-route-03
-   * - scan output in ``func``
-     - ``scan_out[1]`` has -22.3 ps of slack against its 100 ps budget
-     - top-signoff-01
+     - -24.7 ps at SS in ``func``, 43 of 17,145 endpoints, -381 ps in all, from
+       ``eg_ready`` into the egress output registers. A delay cell of the
+       ECO on the enable branch cost 26 ps once routed.
+     - top-signoff-03
    * - hold
-     - -22.4 ps at FF in both modes, from ``eg_ready`` into the egress output
-       registers (``u_egress.eg_data[62]``), 223 endpoints. The miss
-       amounts to a minimum outside delay of 22.4 ps on ``eg_ready``.
-     - top-signoff-01
-   * - flat timing
-     - ``func`` setup at SS -195.2 ps (234 endpoints, ``u_tracker.rd_chunk[10]``
-       into ``u_slice_1``), ``func`` hold at FF -22.4 ps (224), ``shift`` hold
-       -29.2 ps at SS (19) and -24.2 ps at FF (217). 39 lines passed and 9
-       failed.
-     - ``make flat-timing`` on the netlists of top-route-03
+     - -3.8 ps at FF in both modes, 2 endpoints, from ``eg_ready`` into
+       ``eg_index``. The miss amounts to a minimum outside delay of 3.8 ps on
+       ``eg_ready``.
+     - top-signoff-03
    * - slew
-     - 10 pins over the 320 ps limit at SS, the worst 348.3 ps at
-       ``wire14704/A``, and 4 at TT and FF, all on repair buffers of long top
-       nets
-     - top-signoff-01
-   * - clock-pin slew
-     - 60.7 ps at TT against 60 ps on the clock pin of
-       ``slice_reset[5].reset_n``, 1 of 6,793 clock pins
-     - top-signoff-01
-   * - slice abstract
-     - The top's database carries the placed slice's abstract, with which it
-       was floorplanned. It differs from the routed slice's LEF in 12 places,
-       all obstructions. The top is to be floorplanned again from the routed
-       slice's LEF.
-     - top-signoff-01
-   * - IR drop of the top
-     - 3.59% on ``VDD`` and 3.56% on ``VSS`` against its 2% share, at
-       0.553 W with the slices' current
-     - top-signoff-01
-   * - IR drop of both levels
-     - 4.255% on ``VDD`` and 4.130% on ``VSS`` against 3%
-     - ``make ir-sum`` on slice-signoff-01 and top-signoff-01
+     - 2 pins over the 320 ps limit at every corner, 463.6 ps at SS, at the
+       far ends of two scan-enable wires that run 277 um on M2 and M3 round
+       slice 2. Only ``scan_en`` switches on them, and only at the shift
+       clock's edges.
+     - top-signoff-03
+   * - flat timing
+     - 40 lines pass and 8 fail. ``func`` setup at SS -133.0 ps (103
+       endpoints) into ``u_slice_1``, which the top's timing against the
+       slice's view does not show and which is not explained yet; ``func``
+       hold at FF -15.7 ps (3 endpoints, ``scan_in[28]`` into ``u_slice_7``);
+       ``shift`` hold -41.7 ps at SS (29) and -31.5 ps at FF (32).
+     - ``make flat-timing`` on top-eco-01's netlists
    * - revision B
-     - Placed at both levels, the slice at 54.34% and the top at +62.6 ps of
-       setup with an ideal clock. Its clock trees, routing and sign-off are
-       not run. With revision A's hold buffers its routed slice would come
-       to about 57.3% (estimate), over the limit of 56%.
-     - revision-b-place-01
+     - The slice is routed within its limit (55.74%), and its sign-off run
+       fails the frozen table: 2,615 scan flip-flops whose scan input differs
+       from revision A's slice, and ``in_valid[0]`` on the top edge instead
+       of the left. Its top is not laid out: two
+       route stages crashed in repair_timing (revision-b-top-route-01 and
+       -02).
+     - revision-b-slice-signoff-01
    * - DRC coverage
      - The top's DRC ran on 389 of the die's 1,944 windows and found nothing
-       beyond the rules that stock blocks break. The other windows are not
+       beyond the 20 rules that stock blocks break. The other windows are not
        checked. This item is not in the pending list.
-     - top-signoff-01
+     - top-signoff-03
    * - pin comparison and revision B's hand-off
      - ``make compare-pins`` is to be run on the final layouts of both
        revisions, and ``make handoff`` builds revision A only. This item is
        not in the pending list.
      - revision-b-place-01 (floorplans only)
 
-The clock-domain crossings, which top-signoff-01 reported as unlisted, have
-since passed in a partial run of the sign-off command on the same layout. The
-ECO stage (``make top-eco``) is written and was run once, but the finish stage
-does not read its database yet, so the hand-off carries none of its changes.

@@ -60,7 +60,7 @@ top-stitch: top-place
 
 top-cts: top-stitch
 	@$(pinned) $(stage) $(top_layout) 5_2_cts 5_1_stitch $(top_layout)/5_2_cts.odb \
-	  "flow/top/cts.tcl flow/top/timing.tcl flow/corners.tcl flow/otaru_rse.sdc $(top_inputs) $(final_slice_views)" \
+	  "flow/top/cts.tcl flow/top/timing.tcl flow/top/swap.tcl flow/corners.tcl flow/otaru_rse.sdc $(top_inputs) $(final_slice_views)" \
 	  $(top_final_run) $(openroad) flow/top/cts.tcl
 
 top-route: top-cts

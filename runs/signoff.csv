@@ -1,19 +1,19 @@
 name,figure,value
 otaru_rse,bench_chunk_latency_cycles,17
 otaru_rse,bench_elements_per_kcycle,8000
-otaru_rse,cell_area_um2,6304.46
+otaru_rse,cell_area_um2,6136.55
 otaru_rse,core_area_um2,190089
 otaru_rse,die_area_um2,192809
 otaru_rse,excepted_endpoints,356
 otaru_rse,exceptions,10
-otaru_rse,hold_slack_ns,-0.022424
+otaru_rse,hold_slack_ns,-0.003793
 otaru_rse,max_delays_ns,18.943
 otaru_rse,period_ns,0.943
-otaru_rse,power_mw,553.319
-otaru_rse,setup_slack_ns,-0.13987
+otaru_rse,power_mw,356.218
+otaru_rse,setup_slack_ns,-0.024661
 otaru_rse,synth_cells,17059
 otaru_rse,timed_endpoints,34776
-otaru_rse,wire_length_um,738620
+otaru_rse,wire_length_um,704944
 rse_slice,bench_chunk_latency_cycles,17
 rse_slice,bench_elements_per_kcycle,8000
 rse_slice,cell_area_um2,3350.59

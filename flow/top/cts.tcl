@@ -2,6 +2,7 @@ source flow/open.tcl
 source flow/top/settings.tcl
 source flow/corners.tcl
 source flow/top/timing.tcl
+source flow/top/swap.tcl
 
 # the routed slice's views, one Liberty a corner
 set slice_views $::env(SLICE_VIEWS)
@@ -243,21 +244,6 @@ puts "far sinks: $far_sinks registers given a clock buffer of their own"
 # Delay buffers go in ahead of every root whose registers are early, until
 # each lies within about half a buffer's delay of the latest root as first
 # measured.
-proc slice_insertion {corner} {
-  set values {}
-  foreach line [split [exec zcat -f [slice_liberty $corner]] "\n"] {
-    if {[regexp {timing_type : (min|max)_clock_tree_path} $line]} {
-      set wanted 1
-    } elseif {[info exists wanted] && [regexp {values\("([0-9.]+)"\)} $line -> value]} {
-      lappend values $value
-      unset wanted
-    }
-  }
-  if {[llength $values] != 2} {
-    error "cts: [slice_liberty $corner] has [llength $values] rising clock tree path values, not two"
-  }
-  return [expr {([tcl::mathop::+ {*}$values]) / 2.0}]
-}
 
 # registers below a root, through buffers, inverters and clock gates
 proc registers_below {root} {
@@ -320,19 +306,9 @@ proc root_inputs {name} {
 proc root_latencies {corner} {
   global members
   sta::worst_slack_cmd max
-  set insertion [slice_insertion $corner]
   set result {}
   dict for {name pins} $members {
-    set total 0.0
-    foreach pin $pins {
-      set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
-      set total [expr {$total + [sta::time_sta_ui [dict get $arrivals core_clk $corner]]}]
-    }
-    set mean [expr {$total / [llength $pins]}]
-    if {[string match slice_* $name]} {
-      set mean [expr {$mean + $insertion}]
-    }
-    dict set result $name $mean
+    dict set result $name [root_latency $name $pins $corner]
   }
   return $result
 }
