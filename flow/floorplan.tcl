@@ -138,21 +138,28 @@ proc strap_free {coordinate strap clearance} {
   return [expr {$phase >= $span + 2 * $clearance}]
 }
 
+# A pin whose centre lies nearer a crossing edge than its own edge counts as
+# a pin of that crossing edge: keep slots a pin length and a pitch off the
+# corners (revision B's lower die put in_valid[0] 160 nm under its top edge).
 proc edge_slots {layer low high {strap {}}} {
-  global block tech margin_x margin_y
+  global block tech margin_x margin_y dbu pin_length die_width die_height
   set layer_object [$tech findLayer $layer]
   set grid [$block findTrackGrid $layer_object]
   set clearance [$layer_object getPitch]
   if {[$layer_object getDirection] eq "HORIZONTAL"} {
     set tracks [$grid getGridY]
     set origin $margin_y
+    set extent $die_height
   } else {
     set tracks [$grid getGridX]
     set origin $margin_x
+    set extent $die_width
   }
+  set corner [expr {round($pin_length * $dbu) + $clearance}]
   set slots {}
   foreach track $tracks {
     if {$track < $low || $track > $high} continue
+    if {$track < $corner || $track > $extent - $corner} continue
     if {$strap ne {} && ![strap_free [expr {$track - $origin}] $strap $clearance]} continue
     lappend slots [list $track $layer]
   }
