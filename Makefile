@@ -40,7 +40,9 @@ ci-slice-place: slice-place
 
 # rse_slice in revision B: the same netlist in a core two height steps lower
 slice_b := $(slice)/revision_b
-slice_b_run := env LEVEL=rse_slice BUILD_DIR=$(slice_b) SYNTH_DIR=$(slice) MODE=func REVISION=B
+# It keeps revision A's scan chains, in the order that A's tree stage left.
+slice_b_run := env LEVEL=rse_slice BUILD_DIR=$(slice_b) SYNTH_DIR=$(slice) MODE=func REVISION=B \
+  CHAIN_ORDER=$(slice)/scan_chains.txt
 
 slice-b-floorplan: slice-synth
 	@$(stage) $(slice_b) 2_floorplan "" $(slice_b)/2_floorplan.odb \
@@ -64,11 +66,11 @@ SLICE_CPUS ?= 6-11
 slice_pinned := taskset -c $(SLICE_CPUS)
 
 # The stages after placement, for the slice of either revision: target
-# prefix, folder and environment.
+# prefix, folder, environment, and the stage and file of a given chain order.
 define slice_after_place
-$(1)-stitch: $(1)-place
+$(1)-stitch: $(1)-place $(4)
 	@$$(slice_pinned) $$(stage) $(2) 5_1_stitch 5_place $(2)/5_1_stitch.odb \
-	  "flow/scan_stitch.tcl flow/rse_slice.sdc $$(tcl_inputs)" $(3) $$(openroad) flow/scan_stitch.tcl
+	  "flow/scan_stitch.tcl flow/rse_slice.sdc $$(tcl_inputs) $(5)" $(3) $$(openroad) flow/scan_stitch.tcl
 
 $(1)-cts: $(1)-stitch
 	@$$(slice_pinned) $$(stage) $(2) 5_2_cts 5_1_stitch $(2)/5_2_cts.odb \
@@ -97,7 +99,7 @@ endef
 final_views := $(slice)/final_views
 final_views_inputs := flow/final_views.tcl flow/corners.tcl flow/rse_slice.sdc $(tcl_inputs)
 $(eval $(call slice_after_place,slice,$(slice),$(slice_run)))
-$(eval $(call slice_after_place,slice-b,$(slice_b),$(slice_b_run)))
+$(eval $(call slice_after_place,slice-b,$(slice_b),$(slice_b_run),slice-cts,$(slice)/scan_chains.txt))
 
 .PHONY: slice-synth slice-floorplan slice-scan slice-pdn slice-place ci-slice-place
 .PHONY: slice-b-floorplan slice-b-scan slice-b-pdn slice-b-place

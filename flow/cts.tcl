@@ -118,8 +118,11 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 
-# scan chains reordered by the built tree (flow/scan_reorder.tcl)
-source flow/scan_reorder.tcl
+# scan chains reordered by the built tree (flow/scan_reorder.tcl), unless
+# they keep a given order (revision B keeps revision A's)
+if {![info exists ::env(CHAIN_ORDER)]} {
+  source flow/scan_reorder.tcl
+}
 estimate_parasitics -placement
 set before [corner_slacks]
 

@@ -105,6 +105,39 @@ dict for {name members} $regions {
   dict set chains [dict get $chain_of_region $name] $order
 }
 
+# Revision B keeps revision A's chains, each flop in its place in A's final
+# order, so that every register of the two layouts has the same inputs (the
+# logic kind of the frozen check) and one test program shifts both.
+if {[info exists ::env(CHAIN_ORDER)]} {
+  set given [dict create]
+  set file [open $::env(CHAIN_ORDER)]
+  gets $file
+  while {[gets $file line] >= 0} {
+    # names keep their escapes, so the line is split, not read as a list
+    if {![regexp {^(\d+) (\d+) (\S+)$} $line -> chain position name]} {
+      error "scan: unreadable line in the given chain order: $line"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
+      error "scan: $name of the given chain order is no scan flop here"
+    }
+    set so_far [expr {[dict exists $given $chain] ? [llength [dict get $given $chain]] : 0}]
+    if {$so_far != $position} {
+      error "scan: the given chain order lists $name out of its place"
+    }
+    dict lappend given $chain $inst
+  }
+  close $file
+  set listed [concat {*}[dict values $given]]
+  if {[llength $listed] != $total || [llength [lsort -unique $listed]] != $total
+      || [lsort [dict keys $given]] ne [lsort [dict keys $chains]]} {
+    error "scan: the given chain order has [llength $listed] flops in [dict size $given] chains,\
+      this layout $total in [dict size $chains]"
+  }
+  set chains $given
+  puts "scan: chains as given in $::env(CHAIN_ORDER)"
+}
+
 proc output_net {inst pin} {
   global block
   set iterm [$inst findITerm $pin]

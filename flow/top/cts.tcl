@@ -411,6 +411,8 @@ set delayed [list "delay cells on short branches: $delays, hold endpoints left $
 unset_case_analysis [get_ports scan_en]
 lassign [delay_hold_paths tree_shift_ $hold_margin] delays left
 lappend delayed "delay cells on short branches with scan_en free: $delays, hold endpoints left $left"
+lassign [delay_hold_paths tree_shift_slow_ $hold_margin slow] delays left
+lappend delayed "delay cells at the slow corner with scan_en free: $delays, hold endpoints left there $left"
 set_case_analysis 0 [get_ports scan_en]
 puts [join $delayed "\n"]
 

@@ -108,6 +108,36 @@ proc slew_violators {} {
 }
 set slew_buffer BUFx6f_ASAP7_75t_L
 set slew_buffers 0
+# A wire's midpoint may lie over a slice, where no cell goes: the two
+# scan-enable buffers of top-eco-01 were legalised next to their loads, and
+# their far ends stayed over the limit (run top-signoff-03). The buffer goes
+# to the nearest point of the channels, a halo off every slice.
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_master} {
+    set box [$inst getBBox]
+    lappend slice_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc off_slices {x y} {
+  global slice_boxes block
+  set halo [expr {2 * [$block getDbUnitsPerMicron]}]
+  foreach box $slice_boxes {
+    lassign $box x1 y1 x2 y2
+    set x1 [expr {$x1 - $halo}]
+    set y1 [expr {$y1 - $halo}]
+    set x2 [expr {$x2 + $halo}]
+    set y2 [expr {$y2 + $halo}]
+    if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} continue
+    set choices [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
+      [list [expr {$y - $y1}] $x $y1] [list [expr {$y2 - $y}] $x $y2]]
+    lassign [lindex [lsort -real -index 0 $choices] 0] -> x y
+  }
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+  return [list $x $y]
+}
 unset_case_analysis [get_ports scan_en]
 for {set round 0} {$round < 3} {incr round} {
   set pins [slew_violators]
@@ -120,9 +150,11 @@ for {set round 0} {$round < 3} {incr round} {
     lassign [[$pin getInst] getLocation] x y
     lassign [[$driver getInst] getLocation] driver_x driver_y
     set dbu [$block getDbUnitsPerMicron]
+    lassign [off_slices [expr {($x + $driver_x) / 2.0}] [expr {($y + $driver_y) / 2.0}]] x y
     insert_buffer -buffer_cell $slew_buffer -load_pins [get_pins $name] \
       -buffer_name eco_slew_$slew_buffers -net_name eco_slew_$slew_buffers \
-      -location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    puts [format "eco: slew buffer for %s at %.1f %.1f" $name [expr {$x / $dbu}] [expr {$y / $dbu}]]
     incr slew_buffers
   }
 }
@@ -130,11 +162,26 @@ set left [llength [slew_violators]]
 set_case_analysis 0 [get_ports scan_en]
 lappend summary "eco: $slew_buffers buffers midway on wires over the slew limit, $left pins left over it"
 
+# The new cells' wires carry no parasitics until they are routed, and a net
+# that gains a pin is routed again as a whole beside wires that stay. With a
+# margin of 5 ps, an HB3xp67 on a branch of eg_ready's 79-load enable net cost
+# its 43 registers 26 ps once routed and extracted (run top-eco-01). A delay
+# cell is therefore judged against 30 ps of setup room, and goes on no net
+# with a path of less than 25 ps more (delay_net_room, flow/top/timing.tcl).
+set delay_setup_margin 30
+set delay_net_room 25
 lassign [delay_hold_paths eco_ $hold_margin] delays left
 lappend summary "eco: $delays delay cells on short branches, $left hold endpoints left in func"
 unset_case_analysis [get_ports scan_en]
 lassign [delay_hold_paths eco_shift_ $hold_margin] shift_delays left
 lappend summary "eco: $shift_delays delay cells on short branches, $left hold endpoints left with scan_en free"
+# With scan_en free, its own paths to the registers' SE pins also miss hold
+# at the slow corner, where the clock's spread between the port's reference
+# register and the far registers is widest (-41.7 ps in the flat timing of
+# top-eco-01), so shift is mended at both corners.
+lassign [delay_hold_paths eco_shift_slow_ $hold_margin slow] slow_delays left
+incr shift_delays $slow_delays
+lappend summary "eco: $slow_delays delay cells at the slow corner, $left hold endpoints left there with scan_en free"
 set_case_analysis 0 [get_ports scan_en]
 
 # with nothing to mend, the routed database passes on as it is
@@ -291,6 +338,27 @@ unset_case_analysis [get_ports scan_en]
 lappend summary "after eco, slew: [llength [slew_violators]] pins over the limit with scan_en free"
 set_case_analysis 0 [get_ports scan_en]
 
+# Setup once more on the routed and extracted database, by swaps alone,
+# which need no routing: the swaps are written to the routed database in a
+# session of its own (flow/top/eco_swap.tcl), and the extraction stays valid.
+set swapped {}
+foreach inst [$block getInsts] {
+  dict set swapped [$inst getName] [[$inst getMaster] getName]
+}
+set swaps [setup_vt_swaps $setup_margin $hold_margin]
+set changes {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict get $swapped [$inst getName]] ne $master} {
+    lappend changes [list [$inst getName] $master]
+  }
+}
+write_lines $out/eco_swaps.txt $changes
+if {[llength $changes]} {
+  exec openroad -no_init -no_splash -exit flow/top/eco_swap.tcl > $out/5_4_eco_swap.log 2>@1
+}
+lappend summary "eco: $swaps cells swapped to SL on setup paths after routing"
+lappend summary {*}[lmap line [corner_slacks] {string cat "after eco and swaps, " $line}]
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} \
   -digits 1 -group_path_count 5 > $out/eco_setup.txt
 report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} \

@@ -37,12 +37,34 @@ proc setup_room {pin} {
   }
   return [expr {[sta::time_sta_ui [[lindex $paths 0] slack]] - $delay_setup_margin}]
 }
-proc delay_hold_paths {label hold_margin} {
+# The ECO routes each net whose pins change again as a whole, beside wires
+# that stay: a delay cell on a branch of eg_ready's 79-load enable net cost
+# that net 26 ps once routed again (run top-eco-01). Where delay_net_room is
+# set, a delay cell goes only on a net whose every path keeps that much setup
+# room besides the cell's own margin.
+set delay_net_room ""
+proc net_room {pin} {
+  set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [setup_room [$driver getName]]
+  }
+  set ports [$net getBTerms]
+  if {[llength $ports]} {
+    set paths [find_timing_paths -through [get_ports [[lindex $ports 0] getName]] -path_delay max -scenes slow]
+    if {![llength $paths]} {
+      return 1e9
+    }
+    return [expr {[sta::time_sta_ui [[lindex $paths 0] slack]] - $::delay_setup_margin}]
+  }
+  return 1e9
+}
+proc delay_hold_paths {label hold_margin {scene fast}} {
   global delay_cells
   set inserted 0
   set left 0
   for {set round 0} {$round < 4} {incr round} {
-    set ends [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+    set ends [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
     set left [llength $ends]
     if {!$left} break
     # the paths are read out first: an edit frees the timer's path objects
@@ -65,6 +87,7 @@ proc delay_hold_paths {label hold_margin} {
         if {[get_property [get_pins $name] direction] ne "input"} continue
         if {[dict exists $delayed $name]} break
         set room [setup_room $name]
+        if {$::delay_net_room ne "" && [net_room $name] < $::delay_net_room} continue
         set placed 0
         foreach {cell fast} $candidates {
           if {$room < 2.2 * $fast} continue
@@ -95,5 +118,5 @@ proc delay_hold_paths {label hold_margin} {
     }
     if {![dict size $delayed]} break
   }
-  return [list $inserted [llength [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]]
+  return [list $inserted [llength [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]]
 }
