@@ -116,9 +116,11 @@ if {$level eq "rse_slice"} {
   lassign [utilization [[$placed getChip] getBlock]] percent core_area used
   lassign [utilization $block] routed
   set note [expr {$percent > $sizing_target + 0.5 ? "above the 52% sizing target" : "at the 52% sizing target"}]
-  result "slice utilization" [expr {$percent <= $utilization_limit}] [format \
-    "%.2f%% placed (limit %.0f%%, %s) of the core's %.1f um2, cells, taps and memories as placed %.1f um2 in %s; %.2f%% routed" \
-    $percent $utilization_limit $note $core_area $used $placed_database $routed]
+  # Revision B's limit holds after routing, so the routed figure on the same
+  # footing is held to it too, in either outline.
+  result "slice utilization" [expr {$percent <= $utilization_limit && $routed <= $utilization_limit}] [format \
+    "%.2f%% placed (limit %.0f%%, %s) of the core's %.1f um2, cells, taps and memories as placed %.1f um2 in %s; %.2f%% routed (limit %.0f%%)" \
+    $percent $utilization_limit $note $core_area $used $placed_database $routed $utilization_limit]
 }
 
 set failed [llength [lsearch -all $results 0]]

@@ -7,9 +7,14 @@ four-state-bad:
 
 .PHONY: four-state four-state-bad
 
+# The checks of one outline: make CHECK REVISION=B takes revision B's
+# layouts and sign-off reports, and writes its results beside A's.
+outline_suffix = $(if $(revision_b),_b)
+
 # scan shift through every chain of the final slice netlist
 scan-shift:
-	tests/scan/run.sh
+	env NETLISTS=$(slice_layout)/6_final.v CHAINS=$(slice_layout)/scan_chains.txt BUILD=build/scan$(outline_suffix) \
+	  tests/scan/run.sh
 
 scan-shift-bad:
 	tests/scan/bad_input.sh
@@ -18,8 +23,9 @@ scan-shift-bad:
 
 # targets that sign-off does not measure
 check-targets:
-	@env LEVEL=rse_slice $(openroad) flow/check_targets.tcl; slice=$$?; \
-	env LEVEL=otaru_rse $(openroad) flow/check_targets.tcl; top=$$?; \
+	@env LEVEL=rse_slice SLICE_ODB=$(slice_layout)/6_final.odb SLICE_PLACED_ODB=$(slice_layout)/5_place.odb \
+	  $(openroad) flow/check_targets.tcl; slice=$$?; \
+	env LEVEL=otaru_rse TOP_ODB=$(top_layout)/6_final.odb $(openroad) flow/check_targets.tcl; top=$$?; \
 	[ $$slice -eq 0 ] && [ $$top -eq 0 ]
 
 check-targets-bad:
@@ -29,7 +35,8 @@ check-targets-bad:
 
 # the two levels' static drops summed on each rail
 ir-sum:
-	tclsh flow/check_ir_sum.tcl
+	env SLICE_REPORT=$(signoff_out)/rse_slice$(outline_suffix)/report.json \
+	  TOP_REPORT=$(signoff_out)/otaru_rse$(outline_suffix)/report.json tclsh flow/check_ir_sum.tcl
 
 ir-sum-bad:
 	tests/ir_sum/bad_input.sh

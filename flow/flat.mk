@@ -1,5 +1,7 @@
 # flat timing of both levels through the slices' own netlist and parasitics
-flat_timing := build/flat_timing
+flat_timing = build/flat_timing$(outline_suffix)
+flat_inputs = SLICE_NETLIST=$(slice_layout)/6_final.v SLICE_SPEF=$(slice_layout)/6_final.spef \
+  TOP_NETLIST=$(top_layout)/6_final.v TOP_SPEF=$(top_layout)/6_final.spef
 FLAT_CPUS ?= 12-13
 flat_sta := taskset -c $(FLAT_CPUS) sta -threads 2 -no_init -no_splash -exit
 
@@ -14,7 +16,7 @@ flat-timing:
 	    mkdir -p $$run; \
 	    rm -f $$run/summary.txt; \
 	    echo "flat timing: $$mode $$corner"; \
-	    env MODE=$$mode CORNER=$$corner FLAT_OUT=$(flat_timing) $(flat_sta) flow/flat_timing.tcl \
+	    env MODE=$$mode CORNER=$$corner FLAT_OUT=$(flat_timing) $(flat_inputs) $(flat_sta) flow/flat_timing.tcl \
 	      > $$run/sta.log 2>&1 || failed=1; \
 	    if [ ! -s $$run/summary.txt ]; then \
 	      echo "FAIL  $$mode $$corner session: ended without its summary, see $$run/sta.log" > $$run/summary.txt; \
@@ -33,8 +35,8 @@ flat-timing-bad:
 .PHONY: flat-timing flat-timing-bad
 
 # earliest arrivals at the slices' inputs, against their registers' mean clock
-port_arrivals := build/port_arrivals
-port_arrivals_env := env LEVEL=otaru_rse MODE=func SLICE_DIR=build/rse_slice TOP_DIR=build/otaru_rse OUT=$(port_arrivals) \
+port_arrivals = build/port_arrivals$(outline_suffix)
+port_arrivals_env = env LEVEL=otaru_rse MODE=func SLICE_DIR=$(slice_layout) TOP_DIR=$(top_layout) OUT=$(port_arrivals) \
   BUILD_DIR=$(port_arrivals)
 
 port-arrivals:

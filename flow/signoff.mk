@@ -1,24 +1,47 @@
-# Sign-off of every level from a clean checkout: both levels to GDS, the
-# hand-off views, the sign-off command on each level and the project's own
-# checks. Every step runs, and the summary lists those that failed.
+# Sign-off of both outlines from a clean checkout: each outline's levels to
+# GDS, its hand-off views, the sign-off command on each of its levels and the
+# project's own checks on its layouts. The two outlines run side by side,
+# each on cores and thread counts of its own, so that a run repeats; revision
+# B's make waits on revision A's slice stages that it reads (flow/stage.sh
+# locks each stage). Every step runs, and the summary lists those that failed.
 signoff_out := build/signoff
-signoff_checks := scan-shift scan-shift-top four-state flat-timing check-targets ir-sum compare-pins
+outline_checks := scan-shift scan-shift-top flat-timing check-targets ir-sum
+SIGNOFF_A := REVISION=A TOP_CPUS=0-7 SLICE_CPUS=0-7 FLAT_CPUS=6-7 TOP_ROUTE_THREADS=8
+SIGNOFF_B := REVISION=B TOP_CPUS=8-14 SLICE_CPUS=8-14 FLAT_CPUS=13-14 TOP_ROUTE_THREADS=7
 
-signoff: handoff
+signoff:
 	@mkdir -p $(signoff_out)
 	@: > $(signoff_out)/steps.txt
-	@for step in rse_slice otaru_rse rse_slice_b otaru_rse_b $(signoff_checks); do \
+	@$(MAKE) --no-print-directory signoff-outline $(SIGNOFF_A) > $(signoff_out)/outline_a.log 2>&1 & a=$$!; \
+	$(MAKE) --no-print-directory signoff-outline $(SIGNOFF_B) > $(signoff_out)/outline_b.log 2>&1 & b=$$!; \
+	wait $$a || echo "layout_a fail" >> $(signoff_out)/steps.txt; \
+	wait $$b || echo "layout_b fail" >> $(signoff_out)/steps.txt
+	@$(MAKE) --no-print-directory signoff-steps STEPS="four-state compare-pins"
+	@cat $(signoff_out)/steps.txt
+	@! grep -q " fail" $(signoff_out)/steps.txt
+
+# one outline: its layouts and hand-off, then its sign-offs and checks
+signoff-outline: handoff-outline
+	@$(MAKE) --no-print-directory signoff-steps REVISION=$(REVISION) TOP_CPUS=$(TOP_CPUS) FLAT_CPUS=$(FLAT_CPUS) \
+	  STEPS="$(if $(revision_b),rse_slice_b otaru_rse_b,rse_slice otaru_rse) $(outline_checks)"
+
+# Each step in turn, its verdict and wall time added to the summary; a
+# sign-off passes only on its last line SIGNOFF PASS.
+signoff-steps:
+	@mkdir -p $(signoff_out)
+	@for step in $(STEPS); do \
 	  start=$$(date +%s); \
 	  case $$step in \
-	    rse_slice|otaru_rse|rse_slice_b|otaru_rse_b) command="signoff run signoff/$$step.toml --out $(signoff_out)/$$step";; \
-	    *) command="$(MAKE) --no-print-directory $$step";; \
+	    rse_slice|otaru_rse|rse_slice_b|otaru_rse_b) \
+	      command="taskset -c $(TOP_CPUS) signoff run signoff/$$step.toml --out $(signoff_out)/$$step"; log=$$step;; \
+	    *) command="$(MAKE) --no-print-directory $$step REVISION=$(REVISION) FLAT_CPUS=$(FLAT_CPUS)"; \
+	      log=$$step$(if $(revision_b),_b);; \
 	  esac; \
-	  if $$command > $(signoff_out)/$$step.log 2>&1; then verdict=pass; else verdict=fail; fi; \
+	  if $$command > $(signoff_out)/$$log.log 2>&1; then verdict=pass; else verdict=fail; fi; \
 	  case $$step in \
-	    rse_slice|otaru_rse|rse_slice_b|otaru_rse_b) tail -n 1 $(signoff_out)/$$step.log | grep -q '^SIGNOFF PASS ' || verdict=fail;; \
+	    rse_slice|otaru_rse|rse_slice_b|otaru_rse_b) tail -n 1 $(signoff_out)/$$log.log | grep -q '^SIGNOFF PASS ' || verdict=fail;; \
 	  esac; \
-	  echo "$$step $$verdict $$(( $$(date +%s) - start )) s" | tee -a $(signoff_out)/steps.txt; \
+	  echo "$$log $$verdict $$(( $$(date +%s) - start )) s" | tee -a $(signoff_out)/steps.txt; \
 	done
-	@! grep -q " fail " $(signoff_out)/steps.txt
 
-.PHONY: signoff
+.PHONY: signoff signoff-outline signoff-steps

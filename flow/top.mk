@@ -22,6 +22,8 @@ top_env := env LEVEL=otaru_rse BUILD_DIR=$(top_layout) MODE=func REVISION=$(REVI
 top_run := $(top_env) SLICE_VIEWS=$(views)
 top_inputs := flow/top/settings.tcl $(tcl_inputs)
 TOP_CPUS ?= 0-5
+# threads of the top's detailed routing, fixed so that a run repeats
+TOP_ROUTE_THREADS ?= 12
 pinned := taskset -c $(TOP_CPUS)
 
 top-synth:
@@ -66,7 +68,7 @@ top-cts: top-stitch
 top-route: top-cts
 	@$(pinned) $(stage) $(top_layout) 5_3_route 5_2_cts $(top_layout)/5_3_route.odb \
 	  "flow/top/route.tcl flow/top/layer_rc.tcl flow/top/timing.tcl flow/corners.tcl flow/otaru_rse.sdc $(top_inputs) $(final_slice_views)" \
-	  $(top_final_run) $(openroad) flow/top/route.tcl
+	  $(top_final_run) ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(openroad) flow/top/route.tcl
 
 # timing ECO on the routed database
 top-eco: top-route
@@ -118,9 +120,11 @@ handoff-outline: $(slice_views_target) top-views-final
 	@cd $(handoff_outline) && sha256sum */* > manifest.sha256
 	@echo "handoff: $$(ls $(handoff_outline)/*/* | wc -l) files in $(handoff_outline)"
 
+# both outlines side by side, on the cores and thread counts of make signoff
 handoff:
-	@$(MAKE) --no-print-directory handoff-outline REVISION=A
-	@$(MAKE) --no-print-directory handoff-outline REVISION=B
+	@$(MAKE) --no-print-directory handoff-outline $(SIGNOFF_A) & a=$$!; \
+	$(MAKE) --no-print-directory handoff-outline $(SIGNOFF_B) & b=$$!; \
+	wait $$a && wait $$b
 
 .PHONY: top-views-final handoff handoff-outline
 

@@ -1,7 +1,8 @@
 source flow/open.tcl
 
-# Detailed routing of the top takes most of a run, so it has twelve threads.
-set_thread_count 12
+# Detailed routing of the top takes most of a run, so it has twelve threads,
+# or the fixed count that make gives when both outlines run side by side.
+set_thread_count $::env(ROUTE_THREADS)
 source flow/top/settings.tcl
 source flow/corners.tcl
 source flow/top/timing.tcl

@@ -44,14 +44,14 @@ proc setup_room {pin} {
 # room besides the cell's own margin.
 set delay_net_room ""
 proc net_room {pin} {
-  set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    return [setup_room [$driver getName]]
+  set net [get_nets -of_objects [get_pins $pin]]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $drivers]} {
+    return [setup_room [get_full_name [lindex $drivers 0]]]
   }
-  set ports [$net getBTerms]
+  set ports [get_ports -quiet -of_objects $net -filter "direction==input"]
   if {[llength $ports]} {
-    set paths [find_timing_paths -through [get_ports [[lindex $ports 0] getName]] -path_delay max -scenes slow]
+    set paths [find_timing_paths -through [lindex $ports 0] -path_delay max -scenes slow]
     if {![llength $paths]} {
       return 1e9
     }
