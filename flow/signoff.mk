@@ -14,16 +14,25 @@ signoff:
 	@: > $(signoff_out)/steps.txt
 	@$(MAKE) --no-print-directory signoff-outline $(SIGNOFF_A) > $(signoff_out)/outline_a.log 2>&1 & a=$$!; \
 	$(MAKE) --no-print-directory signoff-outline $(SIGNOFF_B) > $(signoff_out)/outline_b.log 2>&1 & b=$$!; \
-	wait $$a || echo "layout_a fail" >> $(signoff_out)/steps.txt; \
-	wait $$b || echo "layout_b fail" >> $(signoff_out)/steps.txt
+	wait $$a || true; wait $$b || true
 	@$(MAKE) --no-print-directory signoff-steps STEPS="four-state compare-pins"
 	@cat $(signoff_out)/steps.txt
 	@! grep -q " fail" $(signoff_out)/steps.txt
 
-# one outline: its layouts and hand-off, then its sign-offs and checks
-signoff-outline: handoff-outline
+# One outline: the slice's sign-off runs beside the top's layout, as soon as
+# the slice's views are built; then the top's sign-off and the checks.
+signoff-outline:
+	@if ! $(MAKE) --no-print-directory $(slice_views_target) SLICE_CPUS=$(SLICE_CPUS); then \
+	  echo "slice_layout$(outline_suffix) fail" >> $(signoff_out)/steps.txt; exit 1; \
+	fi
+	@$(MAKE) --no-print-directory signoff-steps REVISION=$(REVISION) TOP_CPUS=$(TOP_CPUS) \
+	  STEPS="rse_slice$(if $(revision_b),_b)" & slice=$$!; \
+	if $(MAKE) --no-print-directory handoff-outline REVISION=$(REVISION) TOP_CPUS=$(TOP_CPUS) SLICE_CPUS=$(SLICE_CPUS) \
+	  TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS); then layout=0; else layout=1; fi; \
+	wait $$slice || true; \
+	if [ $$layout -ne 0 ]; then echo "layout$(outline_suffix) fail" >> $(signoff_out)/steps.txt; exit 1; fi
 	@$(MAKE) --no-print-directory signoff-steps REVISION=$(REVISION) TOP_CPUS=$(TOP_CPUS) FLAT_CPUS=$(FLAT_CPUS) \
-	  STEPS="$(if $(revision_b),rse_slice_b otaru_rse_b,rse_slice otaru_rse) $(outline_checks)"
+	  STEPS="otaru_rse$(if $(revision_b),_b) $(outline_checks)"
 
 # Each step in turn, its verdict and wall time added to the summary; a
 # sign-off passes only on its last line SIGNOFF PASS.
