@@ -40,9 +40,7 @@ ci-slice-place: slice-place
 
 # rse_slice in revision B: the same netlist in a core two height steps lower
 slice_b := $(slice)/revision_b
-# It keeps revision A's scan chains, in the order that A's tree stage left.
-slice_b_run := env LEVEL=rse_slice BUILD_DIR=$(slice_b) SYNTH_DIR=$(slice) MODE=func REVISION=B \
-  CHAIN_ORDER=$(slice)/scan_chains.txt
+slice_b_run := env LEVEL=rse_slice BUILD_DIR=$(slice_b) SYNTH_DIR=$(slice) MODE=func REVISION=B
 
 slice-b-floorplan: slice-synth
 	@$(stage) $(slice_b) 2_floorplan "" $(slice_b)/2_floorplan.odb \
@@ -98,8 +96,14 @@ endef
 
 final_views := $(slice)/final_views
 final_views_inputs := flow/final_views.tcl flow/corners.tcl flow/rse_slice.sdc $(tcl_inputs)
-$(eval $(call slice_after_place,slice,$(slice),$(slice_run)))
-$(eval $(call slice_after_place,slice-b,$(slice_b),$(slice_b_run),slice-cts,$(slice)/scan_chains.txt))
+# Both outlines share one set of scan chains, so that revision B keeps
+# revision A's logic. Revision B's slice, the fuller one, stitches and
+# reorders them by its own placement and tree; revision A's takes them as
+# they are. Chains stitched and reordered in A and kept in B took B's routed
+# slice from 55.74% to 56.04% (1,541 hold cells at its tree stage, against
+# 1,192 in A).
+$(eval $(call slice_after_place,slice,$(slice),$(slice_run) CHAIN_ORDER=$(slice_b)/scan_chains.txt,slice-b-cts,$(slice_b)/scan_chains.txt))
+$(eval $(call slice_after_place,slice-b,$(slice_b),$(slice_b_run)))
 
 .PHONY: slice-synth slice-floorplan slice-scan slice-pdn slice-place ci-slice-place
 .PHONY: slice-b-floorplan slice-b-scan slice-b-pdn slice-b-place

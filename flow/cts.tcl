@@ -119,7 +119,7 @@ set ::clock_tree_built 1
 read_constraints
 
 # scan chains reordered by the built tree (flow/scan_reorder.tcl), unless
-# they keep a given order (revision B keeps revision A's)
+# they keep a given order (revision A keeps revision B's)
 if {![info exists ::env(CHAIN_ORDER)]} {
   source flow/scan_reorder.tcl
 }

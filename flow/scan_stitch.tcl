@@ -105,9 +105,10 @@ dict for {name members} $regions {
   dict set chains [dict get $chain_of_region $name] $order
 }
 
-# Revision B keeps revision A's chains, each flop in its place in A's final
-# order, so that every register of the two layouts has the same inputs (the
-# logic kind of the frozen check) and one test program shifts both.
+# Both outlines share one set of chains, so that every register of the two
+# layouts has the same inputs (the logic kind of the frozen check) and one
+# test program shifts both. Revision A's slice takes revision B's chains, each
+# flop in its place in B's final order (see the Makefile).
 if {[info exists ::env(CHAIN_ORDER)]} {
   set given [dict create]
   set file [open $::env(CHAIN_ORDER)]
