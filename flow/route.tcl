@@ -29,10 +29,24 @@ set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+lappend summary {*}[lmap line [corner_slacks] {string cat "after repair, " $line}]
+
+# Legalizing the repair's cells and routing them again took up to 15 ps of
+# the hold margin (revision B's slice kept 0.4 ps, -3.5 ps once extracted and
+# -0.1 ps at sign-off, runs revision-b-slice-route-04 and -signoff-02), so
+# hold is repaired once more on the new global routes and legalized again.
+repair_hold -hold_margin $hold_margin
+unset_case_analysis [get_ports scan_en]
+repair_hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
-lappend summary {*}[lmap line [corner_slacks] {string cat "after repair, " $line}]
+lappend summary {*}[lmap line [corner_slacks] {string cat "after the second hold repair, " $line}]
 
 # antennas
 set antenna_nets [check_antennas -report_file $out/route_antenna.txt]

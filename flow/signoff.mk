@@ -20,9 +20,11 @@ signoff:
 	@! grep -q " fail" $(signoff_out)/steps.txt
 
 # One outline: the slice's sign-off runs beside the top's layout, as soon as
-# the slice's views are built; then the top's sign-off and the checks.
+# the slice's views are built (and for revision B, revision A's final slice,
+# which its frozen check compares with); then the top's sign-off and the
+# checks.
 signoff-outline:
-	@if ! $(MAKE) --no-print-directory $(slice_views_target) SLICE_CPUS=$(SLICE_CPUS); then \
+	@if ! $(MAKE) --no-print-directory $(slice_views_target) $(if $(revision_b),slice-finish) SLICE_CPUS=$(SLICE_CPUS); then \
 	  echo "slice_layout$(outline_suffix) fail" >> $(signoff_out)/steps.txt; exit 1; \
 	fi
 	@$(MAKE) --no-print-directory signoff-steps REVISION=$(REVISION) TOP_CPUS=$(TOP_CPUS) \
