@@ -9,7 +9,7 @@ severity, the fix that the Otaru-RSE specification and the Otaru-RSE interface
 now carry (or the reason for none), and the test or run that covers it. Rows
 R1 to R10 come from that check. Rows R11 to R14 are faults found later in the
 plan, and rows R15 to R18 are weaknesses found in the mutant runs of the
-sign-off bench and in the routed slice. Rows R19 to R27 come from the layout
+sign-off bench and in the routed slice. Rows R19 to R29 come from the layout
 and sign-off runs of both levels.
 
 Bench runs are named as in the testbench. Layout figures name the flow run
@@ -344,3 +344,24 @@ placed slice's abstract and Liberty.
        scan chains are reordered after the tree within short stretches so
        that their links need less hold delay.
      - Run revision-b-slice-route-02.
+   * - R28
+     - Revision B's slice, laid out with the scan chains that revision A's
+       slice had stitched and reordered for its own placement and tree, needed
+       1,541 hold cells at its tree stage (1,108 with its own chains) and came
+       to 56.04% routed against its 56% limit; with chains of its own, 2,615
+       of its registers took another scan input than in revision A's slice,
+       which the frozen check's ``logic`` kind fails.
+     - major
+     - Both outlines share one set of chains: revision B's slice stitches and
+       reorders them, and revision A's slice takes them as they are
+       (``CHAIN_ORDER``), where it has 2.2 points of room.
+     - Runs revision-b-slice-route-03 and -04.
+   * - R29
+     - The slice's route stage repaired hold with a 15 ps margin on global
+       routes, then legalized the new cells and routed them again, which took
+       10 to 15 ps of that margin; revision B's slice missed hold by 0.1 ps at
+       sign-off (``in_pos[54]`` into ``lane[6].u_write.pos_q[0]``).
+     - minor
+     - Hold is repaired a second time after that step, on the new global
+       routes, and legalized again.
+     - Runs revision-b-slice-route-04 and -05.

@@ -508,6 +508,14 @@ end points, and no chain ends on a synchronizer's first stage. In revision B's
 slice this took the tree stage's hold cells from 2,106 to 1,885 and the scan
 links from 6,711 to 5,207 um.
 
+Both outlines share one set of chains, so that every register has the same
+scan input in both layouts (the ``logic`` kind of revision B's frozen check)
+and one test program shifts both. Revision B's slice, the fuller one,
+stitches and reorders them by its own placement and tree, and revision A's
+slice takes them as they are. Kept the other way round, revision A's chains
+needed 1,541 hold cells at revision B's tree stage, where B's own need 1,108,
+and put B's routed slice at 56.04% (run revision-b-slice-route-03).
+
 The top's core registers are split between the west and the east half of
 the die in proportion to their count, and each half is cut into chains of
 equal length from the south. Each core chain starts and ends on a register
