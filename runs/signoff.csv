@@ -16,29 +16,29 @@ otaru_rse,timed_endpoints,34776
 otaru_rse,wire_length_um,704944
 rse_slice,bench_chunk_latency_cycles,17
 rse_slice,bench_elements_per_kcycle,8000
-rse_slice,cell_area_um2,3350.59
+rse_slice,cell_area_um2,3307.6
 rse_slice,core_area_um2,16631
-rse_slice,die_area_um2,17522.6
+rse_slice,die_area_um2,17523
 rse_slice,excepted_endpoints,0
 rse_slice,exceptions,1
-rse_slice,hold_slack_ns,0.009217
+rse_slice,hold_slack_ns,0.010874
 rse_slice,period_ns,0.943
-rse_slice,power_mw,41.4374
-rse_slice,setup_slack_ns,0.025423
+rse_slice,power_mw,41.5
+rse_slice,setup_slack_ns,0.022653
 rse_slice,synth_cells,22223
 rse_slice,timed_endpoints,15357
-rse_slice,wire_length_um,134085
+rse_slice,wire_length_um,1.39e+05
 rse_slice_b,bench_chunk_latency_cycles,17
 rse_slice_b,bench_elements_per_kcycle,8000
-rse_slice_b,cell_area_um2,3224.21
-rse_slice_b,core_area_um2,15991.3
-rse_slice_b,die_area_um2,16873.6
+rse_slice_b,cell_area_um2,3234.1
+rse_slice_b,core_area_um2,15991
+rse_slice_b,die_area_um2,16874
 rse_slice_b,excepted_endpoints,0
 rse_slice_b,exceptions,1
-rse_slice_b,hold_slack_ns,0.00565
+rse_slice_b,hold_slack_ns,0.010485
 rse_slice_b,period_ns,0.943
-rse_slice_b,power_mw,41.3086
-rse_slice_b,setup_slack_ns,0.020662
+rse_slice_b,power_mw,41.32
+rse_slice_b,setup_slack_ns,0.032766
 rse_slice_b,synth_cells,22223
 rse_slice_b,timed_endpoints,15357
-rse_slice_b,wire_length_um,130357
+rse_slice_b,wire_length_um,1.309e+05
