@@ -162,8 +162,12 @@ lappend summary {*}[lmap line [corner_slacks] {string cat "global route, " $line
 # or at the tree stage, they came out of the repairs without global routes
 # (GRT-0304) and repair_timing then crashed in its buffer removal (runs
 # revision-b-top-route-01 and -02).
+# Buffer removal is left out: on revision B's top, whose repair starts from
+# -285.8 ps with nets whose guides the repairs could not restore (GRT-0304),
+# repair_timing crashed in it three times (runs revision-b-top-route-01 to
+# -03, in estimateSlewsAfterBufferRemoval).
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 
 # Hold is repaired at the clock tree stage. Here, on global-route parasitics,
 # hold repair worked for over 35 minutes on 2,857 endpoints (worst -53.6 ps,
