@@ -758,17 +758,20 @@ south strip               27.280 um                  12.290 um
 slice die                 150.228 x 116.640 um       150.228 x 112.320 um
 slice core                148.068 x 112.320 um       148.068 x 108.000 um
 channels north of rows    10.848 to 11.088 um        10.944 to 11.136 um
-slice utilization, placed 52.34% (slice-place-02)    54.34% (revision-b-place-01)
-slice utilization, routed 55.20% (slice-route-01)    about 57.3% (estimate)
-top placement             setup +46.0 ps, hold       setup +62.6 ps, hold
-                          +11.3 ps (top-place-01)    +11.4 ps (revision-b-place-01)
+slice utilization, placed 52.32% (slice-route-05)    54.35% (revision-b-slice-
+                                                     route-05)
+slice utilization, routed 54.11% (slice-route-05)    55.80% (revision-b-slice-
+                                                     route-05)
+top placement, estimated  setup -100.0 ps, hold      setup -91.9 ps, hold
+wires                     +11.4 ps (top-route-05)    +11.3 ps (revision-b-top-
+                                                     route-03)
 ========================= ========================== ==========================
 
 Slice utilization is held on the placed basis, as at RTL freeze: cells,
-taps and memories as placed over the core. Revision B's placed slice is laid
-out from the same netlist in its own core. Its routed figure is an estimate
-that adds revision A's growth from placement to routing, since revision B is
-placed, not routed.
+taps and memories as placed over the core, and the routed figure on the same
+footing is held to revision B's limit of 56% in both outlines. Revision B's
+slice is laid out from the same netlist in its own core, with the scan chains
+that both outlines share (see Scan and clock gating).
 
 Revision B keeps the chip's coordinates. Its die starts at y = 32.270 um of
 revision A, and its rows lie at y = 414.528, 291.264, 167.808 and 44.544 um.
@@ -782,11 +785,12 @@ and M6 pitches. ``make compare-pins`` holds every west and east pin of
 revision B to revision A's position and layer, and the south pins to revision
 A's order (run revision-b-place-01).
 
-One point is open. Routing added 2.9 points to revision A's slice, mostly
-hold buffers, and the same growth would put revision B's slice at about
-57.3%, over its limit of 56%. Fewer hold buffers in the slice (a realistic
-minimum input delay on the slice's inputs and fewer, larger delay cells on
-the SRAM inputs) are the remedy before revision B is routed.
+Routing adds 1.5 to 1.8 points to a slice, most of it hold cells. Revision
+B's slice came to 55.80% routed against 56% (run revision-b-slice-route-05),
+after three changes: the SRAMs clocked ahead of their registers, the chains
+reordered after the tree by the fuller slice, and the kit's delay cells for
+hold. Both slices pass their sign-off (slice-signoff-04 and
+revision-b-slice-signoff-03).
 
 Slice port budgets
 ------------------
