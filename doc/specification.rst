@@ -827,6 +827,24 @@ SS, on ``eg_ready`` to the egress output flip-flops, and hold at +11.3 ps
 with an ideal clock (run top-place-01, estimates). Flat timing checks these
 sums once the top is routed.
 
+The top times each slice against the slice's timing model, whose input
+constraints are scalars taken at one input slew. The slice's input paths start
+with hold cells whose delay grows with the slew that the top delivers: on the
+routed slice of slice-route-05, an input's worst setup slack at SS is 237.5 ps
+at 0 ps of input slew, 222.4 ps at 50 ps, 203.8 ps at 100 ps and 129.0 ps at
+320 ps, about 0.34 ps for each ps. On revision B's routed top
+(revision-b-top-route-04), 739 of the 3,576 slice inputs that the top drives
+saw more than 80 ps, 260 more than 100 ps and four more than the 320 ps limit,
+up to 527 ps at ``u_slice_1/cfg_key[7]``, at the far ends of long branches.
+The model therefore takes the data inputs at the largest slew it allows them:
+the slow and typical models are written with 80 ps at each data input, the
+fast one, on which the top's hold is judged, with 0 ps, and each data input
+carries a ``max_transition`` of 80 ps, which the top's repairs and the top's
+sign-off hold it to. The slow model's hold constraints, taken at 80 ps, are
+then optimistic for inputs driven faster, by up to about 15 ps; flat
+timing judges hold at SS through the slice's own netlist. These models are not
+yet in a layout run.
+
 The minimum input and output delays are 0 ps against the mean clock arrival at
 the slice's registers. The minimum input delay is derived from the routed top:
 ``make port-arrivals`` takes the earliest arrival of each input group at the
