@@ -52,7 +52,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # The slices' M6 straps meet the top's M7 straps. pdngen's default vias there
 # stand closer than the V6 spacing rule allows, hence the cut pitch.
-define_pdn_grid -name slice -voltage_domains CORE -macro -cells $slice_master -halo [lrepeat 4 $macro_halo]
+# The top's straps stop at this halo round each slice. At the placement
+# halo, the last row's rail lay 28 nm inside the strap's end, too little for
+# a via, and in revision B's top the VSS rail under the second row of slices
+# ran 162 um without one and dropped 136 mV (19.5%, run
+# revision-b-top-signoff-01). The straps now reach 1 um further.
+set strap_halo [expr {$macro_halo - 1.0}]
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells $slice_master -halo [lrepeat 4 $strap_halo]
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
 # A pin's reach runs 3 um into the die from its edge. Every strap must keep
@@ -108,6 +114,56 @@ if {$loose} {
 }
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# every row rail reaches the straps at least every three M5 pitches, ends
+# included (check_power_grid passes a rail fed only from its far ends)
+set rail_gap_limit [expr {int(3 * [dict get $strap_m5_top pitch] * $dbu)}]
+set loose_rails {}
+foreach net {VDD VSS} {
+  set rails {}
+  set rail_vias {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        set via [$wire getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$wire getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] ne "M2"} continue
+        dict lappend rail_vias [expr {([$wire yMin] + [$wire yMax]) / 2}] [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      } elseif {[[$wire getTechLayer] getName] eq "M2" && [$wire getDX] > [$wire getDY]} {
+        lappend rails [list [expr {([$wire yMin] + [$wire yMax]) / 2}] [$wire xMin] [$wire xMax]]
+      }
+    }
+  }
+  if {![llength $rails]} {
+    error "pdn: no M2 rails of $net found"
+  }
+  foreach rail $rails {
+    lassign $rail y x0 x1
+    set xs {}
+    if {[dict exists $rail_vias $y]} {
+      foreach x [dict get $rail_vias $y] {
+        if {$x >= $x0 && $x <= $x1} {
+          lappend xs $x
+        }
+      }
+    }
+    set previous $x0
+    set gap 0
+    foreach x [concat [lsort -integer $xs] [list $x1]] {
+      set gap [expr {max($gap, $x - $previous)}]
+      set previous $x
+    }
+    if {$gap > $rail_gap_limit} {
+      lappend loose_rails [format "%s rail at y %.3f um, x %.3f to %.3f um: %.1f um without a via" $net \
+        [expr {double($y) / $dbu}] [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($gap) / $dbu}]]
+    }
+  }
+}
+if {[llength $loose_rails]} {
+  error "pdn: [llength $loose_rails] rails reach no strap over more than [expr {$rail_gap_limit / $dbu}] um, first: [lindex $loose_rails 0]"
+}
 
 # every slice reached from M7, and the straps near the die edge
 # Each pin is stretched by its reach, so that a strap that starts at the core
