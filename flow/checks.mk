@@ -43,10 +43,13 @@ ir-sum-bad:
 
 .PHONY: ir-sum ir-sum-bad
 
-# pin positions of revision B against revision A
+# pin positions of revision B against revision A, on the final layouts of
+# both revisions (the floorplans, which place the pins, may be given instead)
 TOP_A_FLOORPLAN ?= $(top)/2_floorplan.odb
+TOP_A_LAYOUT ?= $(top)/6_final.odb
+TOP_B_LAYOUT ?= $(top)/revision_b/6_final.odb
 compare-pins:
-	env FLOORPLAN_A=$(TOP_A_FLOORPLAN) FLOORPLAN_B=$(top)/revision_b/2_floorplan.odb \
+	env FLOORPLAN_A=$(TOP_A_LAYOUT) FLOORPLAN_B=$(TOP_B_LAYOUT) \
 	  PIN_TABLE=$(top)/revision_b/pins.txt $(openroad) flow/compare_pins.tcl
 
 compare-pins-bad:
