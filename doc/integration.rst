@@ -9,15 +9,18 @@ west, east and south edges, one supply pair on M9 straps and two asynchronous
 clocks. What is seen at the pins is specified in the Otaru-RSE interface, and
 the floorplan and clocking in the Otaru-RSE specification.
 
-Two outlines are delivered. Revision A is routed to GDS (run top-route-04,
-mended by the ECO of run top-eco-01). Revision B gives up a strip at the south
-edge to the packet buffer next to the block; its slice is routed (run
-revision-b-slice-route-02) and its top is not. Neither revision is signed off.
-The top's sign-off run top-signoff-03 passes every check of revision A but
-``slack`` and ``electrical``, whose misses are listed under `Open items`_.
+Two outlines are delivered, both routed to GDS with their ECO: revision A
+(runs slice-route-05 and top-route-05) and revision B, which gives up a strip
+at the south edge to the packet buffer next to the block (runs
+revision-b-slice-route-05 and revision-b-top-route-04). The slices of both
+revisions are signed off (SIGNOFF PASS, runs slice-signoff-04 and
+revision-b-slice-signoff-03). Neither top is signed off: the misses of their
+sign-off runs (top-signoff-04 and revision-b-top-signoff-01) are listed under
+`Open items`_.
 
-Each figure names the run that made it. Pin positions and supply straps were
-read from the final database of run top-route-03. Figures that rest on the
+Each figure names the run that made it. Pin positions were read from the
+final database of run top-route-03 and are the same in top-route-05 (``make
+compare-pins`` holds both revisions to them). Figures that rest on the
 typical-only SRAM view, on a placed abstract or on a placement estimate of the
 wires are marked as estimates. Coordinates are in micrometres, in revision
 A's chip coordinates with the origin at its south-west corner.
@@ -41,8 +44,8 @@ height over width             1.500                             1.410
 south strip                   27.280 um                         12.290 um
 slice die                     150.228 x 116.640 um              150.228 x 112.320 um
 row south edges, row 0 first  410.112, 282.624, 154.944, 27.264 414.528, 291.264, 167.808, 44.544
-state                         routed to GDS (top-eco-01)        slice routed (revision-b-slice-
-                                                                route-02), top placed
+state                         routed to GDS (top-route-05)      routed to GDS (revision-b-top-
+                                                                route-04)
 ============================= ================================= =================================
 
 The outlines of both revisions are printed by the top's floorplan stage (runs
@@ -54,9 +57,11 @@ Revision B keeps the chip coordinates. Its die is revision A's die less a
 full-width strip of 6% of revision A's height at the south edge
 (0.06 x 537.840 = 32.270 um). The west, east and north edges stay where they
 are. Each slice gives up two height steps of 2.160 um, and the south strip
-gives up the other 14.990 um. Revision B's slice is at 54.34% utilization as
-placed and 55.74% routed, against the specification's limit of 56% (runs
-revision-b-place-01 and revision-b-slice-route-02).
+gives up the other 14.990 um. Revision B's slice is at 54.35% utilization as
+placed and 55.80% routed, against the specification's limit of 56% (run
+revision-b-slice-route-05). Both revisions' slices carry the same scan chains
+(the Otaru-RSE specification, section Scan and clock gating), so one test
+program shifts the slices of either.
 
 The hand-off abstract of revision A obstructs every layer from M1 to M9 over
 the die up to y = 535.703 um, so the chip routes no wire across the block.
@@ -253,13 +258,25 @@ M7 north of it before the nearest strap, against 24.5 um in revision A (run
 revision-b-place-01).
 
 ``make compare-pins`` holds every west and east pin of revision B to revision
-A's position and layer, and the south pins to revision A's order. On the two
-floorplans it passed with 2,320 west and 163 east pins at revision A's
-position and layer, 156 south pins in order on revision B's south edge, and
-no north pin (run revision-b-place-01). It reads the floorplan databases.
-Because revision B is not routed, the comparison is still to be run on the
-final layouts of both revisions, and its result goes with revision B's
-hand-off.
+A's position and layer, and the south pins to revision A's order. On the
+final layouts of both revisions (top-route-05 and revision-b-top-route-04) it
+passed:
+
+=================================== ================================================
+item                                result
+=================================== ================================================
+outline                             A from (0.000, 0.000) to (358.488, 537.840) um,
+                                    B from (0.000, 32.270) to (358.488, 537.840) um
+pin set                             2,639 pins in A, 2,639 in B
+west                                2,320 pins, all at A's position and layer
+east                                163 pins, all at A's position and layer
+north                               none in either revision
+south                               156 pins, order kept, all on B's south edge
+pins of A on no single edge         none
+=================================== ================================================
+
+The comparison writes the table of all 2,639 pins of revision B beside the
+layout (``pins.txt``).
 
 Supply
 ------
@@ -281,9 +298,9 @@ first pair, centres    x = 7.818 (``VSS``) and 10.218 um (``VDD``)
 last pair, centres     x = 353.418 (``VSS``) and 355.818 um (``VDD``)
 ====================== ==================================================
 
-These are the straps of the grid that run top-route-04 carries (read from
-its grid stage); run top-route-03, from which the signal pin tables come,
-had 17 pairs at 21.6 um.
+These are the straps of the grid that runs top-route-04 and top-route-05
+carry (read from their grid stage); run top-route-03, from which the signal
+pin tables come, had 17 pairs at 21.6 um.
 
 Below them, M8 straps of the same width, spacing and pitch run east to west.
 M7 pairs, 0.544 um wide at a pitch of 10.8 um, cross the slices' M6 supply
@@ -449,10 +466,11 @@ tester), on the clock of its chain or interface, with the loads of ``func``.
 The reset pins are bounded by one 10 ns period.
 
 The timing models of the hand-off are of the ``func`` mode. The ``shift``
-mode is timed with the hand-off SDC, read with ``MODE`` set to ``shift`` in
-the environment (``func`` is the default). The SDC of each level reads the
-procedure ``at_mean_arrival`` from the installed sign-off command's SDC
-library, which must be present wherever the SDC is read.
+mode is timed with the hand-off's ``LEVEL_shift.sdc``. The hand-off's SDC of
+each mode is written out whole, with the port delays already counted from the
+mean clock arrival of the final layout, and reads no other file; the flow's
+own SDC computes that reference with the procedure ``at_mean_arrival`` of the
+sign-off command's SDC library.
 
 Scan
 ----
@@ -463,18 +481,22 @@ shift every clock gate is held open, because its test enable is tied to
 chain needs a lockup latch. No chain ends on the first stage of a
 synchronizer.
 
-=========== ========================== ============ ===================== ======================== ================
-chains      ``scan_in``, ``scan_out``  clock        registers             flip-flops               run
-=========== ========================== ============ ===================== ======================== ================
-4s to 4s+3  bits 4s+3:4s               ``core_clk`` slice s               704 in each chain        slice-route-01
-32 to 34    bits 34:32                 ``core_clk`` top, core domain      1,013, 1,013 and 1,014   top-cts-01
-35 to 38    bits 38:35                 ``core_clk`` top, core domain      904, 905, 905 and 905    top-cts-01
-39          bit 39                     ``reg_clk``  top, register domain  134                      top-cts-01
-=========== ========================== ============ ===================== ======================== ================
+=========== ========================== ============ ===================== ============================ ============================
+chains      ``scan_in``, ``scan_out``  clock        registers             flip-flops, revision A       flip-flops, revision B
+=========== ========================== ============ ===================== ============================ ============================
+4s to 4s+3  bits 4s+3:4s               ``core_clk`` slice s               704 in each chain            the same chains as A
+32 to 34    bits 34:32                 ``core_clk`` top, core domain      1,012, 1,012 and 1,013       1,017, 1,018 and 1,018
+35 to 38    bits 38:35                 ``core_clk`` top, core domain      905, 906, 905 and 906        901, 902, 901 and 902
+39          bit 39                     ``reg_clk``  top, register domain  134                          134
+=========== ========================== ============ ===================== ============================ ============================
 
-The slices hold 22,528 scan flip-flops and the top 6,793. The top's chains were
-stitched in run top-cts-01, and the later runs were built on its stitched
-database.
+The slices hold 22,528 scan flip-flops and the top 6,793. Both revisions'
+slices carry the same chains, in the same order. The top's chains are
+stitched by each revision's own placement (runs top-route-05 and
+revision-b-top-route-04), so the core domain's chains differ in length and
+order between the revisions, and each revision needs its own test program for
+chains 32 to 38; ``build/otaru_rse/scan_chains.txt`` and its revision B
+counterpart list every chain's flip-flops in order.
 
 To shift the chains:
 
@@ -484,23 +506,26 @@ To shift the chains:
    no phase relation.
 #. Drive ``scan_in`` and sample ``scan_out`` within the 3 ns that the
    ``shift`` budgets leave outside the block on each side of the edge.
-#. Shift 1,014 cycles for a full load of the longest chain (chain 34), which
-   is 10.14 us at 10 ns.
+#. Shift 1,013 cycles in revision A and 1,018 in revision B for a full load
+   of the longest chain, which is about 10.2 us at 10 ns.
 
 ASAP7's SDFH cells have only an inverted output, so a bit is inverted once
 for each flip-flop that it passes through. The expected ``scan_out`` pattern
 of a chain of odd length is therefore the complement of what was shifted in.
-``make scan-shift-top`` passed on the final netlists of run top-route-03,
+``make scan-shift-top`` passed on the final netlists of run top-route-05,
 with 83 checks through all forty chains at the block's pins.
 
 Hand-off files
 --------------
 
-``make handoff`` builds the final views of both levels and collects them in
-``build/handoff``, with one folder for each level and a ``manifest.sha256`` of
-every file. It rebuilds any stage whose inputs have changed, back to
-synthesis if need be. The files of the present hand-off come from the
-layouts of runs slice-route-01 and top-route-03.
+``make handoff`` builds the final views of both levels of both outlines, side
+by side, and collects them in ``build/handoff/revision_a`` and
+``build/handoff/revision_b``, each with one folder for each level and a
+``manifest.sha256`` of every file (18 files an outline). It rebuilds any stage
+whose inputs have changed, back to synthesis if need be. The files of the
+present hand-off come from the layouts of runs slice-route-05 and
+top-route-05 (revision A) and revision-b-slice-route-05 and
+revision-b-top-route-04 (revision B).
 
 .. list-table::
    :header-rows: 1
@@ -523,12 +548,18 @@ layouts of runs slice-route-01 and top-route-03.
      - netlist with the scan chains and clock tree, without physical-only
        cells
    * - ``LEVEL.spef``
-     - parasitics of the level's own nets
-   * - ``LEVEL.sdc``
-     - constraints of both modes, chosen by ``MODE``
+     - parasitics of the level's own nets. The kit has one set of extraction
+       rules for every corner, so one SPEF serves SS, TT and FF (the sign-off
+       command reads the same wire capacitance, 22.06 pF in the slice, at all
+       three).
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode written out whole, reading no other file
 
-The hand-off covers revision A only. Revision B's views, with the pin
-comparison on the final layouts, follow once revision B is routed.
+The slice's timing models in this hand-off take their inputs at one slew of
+about 46 ps and carry no limit on it; the top drives some slice inputs far
+slower (see `Open items`_). The models' input slew of 80 ps with a matching
+``max_transition`` (the Otaru-RSE specification, section Slice port budgets)
+is in the flow but not yet in these layouts.
 
 Open items
 ----------

@@ -21,8 +21,8 @@ signoff:
 
 # One outline: the slice's sign-off runs beside the top's layout, as soon as
 # the slice's views are built (and for revision B, revision A's final slice,
-# which its frozen check compares with); then the top's sign-off and the
-# checks.
+# which its frozen check compares with); then the top's sign-off, for
+# revision B once revision A's top is finished, and the checks.
 signoff-outline:
 	@if ! $(MAKE) --no-print-directory $(slice_views_target) $(if $(revision_b),slice-finish) SLICE_CPUS=$(SLICE_CPUS); then \
 	  echo "slice_layout$(outline_suffix) fail" >> $(signoff_out)/steps.txt; exit 1; \
@@ -33,6 +33,8 @@ signoff-outline:
 	  TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS); then layout=0; else layout=1; fi; \
 	wait $$slice || true; \
 	if [ $$layout -ne 0 ]; then echo "layout$(outline_suffix) fail" >> $(signoff_out)/steps.txt; exit 1; fi
+	@$(if $(revision_b),$(MAKE) --no-print-directory top-finish $(SIGNOFF_A) || \
+	  echo "layout fail (revision A's top, which revision B's frozen check reads)" >> $(signoff_out)/steps.txt)
 	@$(MAKE) --no-print-directory signoff-steps REVISION=$(REVISION) TOP_CPUS=$(TOP_CPUS) FLAT_CPUS=$(FLAT_CPUS) \
 	  STEPS="otaru_rse$(if $(revision_b),_b) $(outline_checks)"
 
