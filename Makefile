@@ -68,7 +68,7 @@ slice_pinned := taskset -c $(SLICE_CPUS)
 define slice_after_place
 $(1)-stitch: $(1)-place $(4)
 	@$$(slice_pinned) $$(stage) $(2) 5_1_stitch 5_place $(2)/5_1_stitch.odb \
-	  "flow/scan_stitch.tcl flow/rse_slice.sdc $$(tcl_inputs) $(5)" $(3) $$(openroad) flow/scan_stitch.tcl
+	  "flow/scan_stitch.tcl flow/chain_order.tcl flow/rse_slice.sdc $$(tcl_inputs) $(5)" $(3) $$(openroad) flow/scan_stitch.tcl
 
 $(1)-cts: $(1)-stitch
 	@$$(slice_pinned) $$(stage) $(2) 5_2_cts 5_1_stitch $(2)/5_2_cts.odb \

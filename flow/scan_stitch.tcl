@@ -105,38 +105,11 @@ dict for {name members} $regions {
   dict set chains [dict get $chain_of_region $name] $order
 }
 
-# Both outlines share one set of chains, so that every register of the two
-# layouts has the same inputs (the logic kind of the frozen check) and one
-# test program shifts both. Revision A's slice takes revision B's chains, each
-# flop in its place in B's final order (see the Makefile).
+# Revision A's slice takes revision B's chains, each flop in its place in B's
+# final order (see the Makefile and flow/chain_order.tcl).
 if {[info exists ::env(CHAIN_ORDER)]} {
-  set given [dict create]
-  set file [open $::env(CHAIN_ORDER)]
-  gets $file
-  while {[gets $file line] >= 0} {
-    # names keep their escapes, so the line is split, not read as a list
-    if {![regexp {^(\d+) (\d+) (\S+)$} $line -> chain position name]} {
-      error "scan: unreadable line in the given chain order: $line"
-    }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
-      error "scan: $name of the given chain order is no scan flop here"
-    }
-    set so_far [expr {[dict exists $given $chain] ? [llength [dict get $given $chain]] : 0}]
-    if {$so_far != $position} {
-      error "scan: the given chain order lists $name out of its place"
-    }
-    dict lappend given $chain $inst
-  }
-  close $file
-  set listed [concat {*}[dict values $given]]
-  if {[llength $listed] != $total || [llength [lsort -unique $listed]] != $total
-      || [lsort [dict keys $given]] ne [lsort [dict keys $chains]]} {
-    error "scan: the given chain order has [llength $listed] flops in [dict size $given] chains,\
-      this layout $total in [dict size $chains]"
-  }
-  set chains $given
-  puts "scan: chains as given in $::env(CHAIN_ORDER)"
+  source flow/chain_order.tcl
+  set chains [given_chains $::env(CHAIN_ORDER) $block $chains]
 }
 
 proc output_net {inst pin} {

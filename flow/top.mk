@@ -55,10 +55,13 @@ top-place: top-pdn
 final_slice_views := $(slice_view_files)
 top_final_run := $(top_run)
 
+# Revision B's top takes revision A's scan chains as they are, so that both
+# tops keep the same logic.
 top-stitch: top-place
+	@$(if $(revision_b),$(MAKE) --no-print-directory top-stitch REVISION=A TOP_CPUS=$(TOP_CPUS))
 	@$(pinned) $(stage) $(top_layout) 5_1_stitch 5_place $(top_layout)/5_1_stitch.odb \
-	  "flow/top/scan_stitch.tcl flow/otaru_rse.sdc $(top_inputs) $(slice_view_files)" \
-	  $(top_run) $(openroad) flow/top/scan_stitch.tcl
+	  "flow/top/scan_stitch.tcl flow/chain_order.tcl flow/otaru_rse.sdc $(top_inputs) $(slice_view_files)$(if $(revision_b), $(top)/scan_chains.txt)" \
+	  $(top_run)$(if $(revision_b), CHAIN_ORDER=$(top)/scan_chains.txt) $(openroad) flow/top/scan_stitch.tcl
 
 top-cts: top-stitch
 	@$(pinned) $(stage) $(top_layout) 5_2_cts 5_1_stitch $(top_layout)/5_2_cts.odb \

@@ -233,6 +233,15 @@ dict for {chain order} $chains {
   dict set chains $chain [keep_synchronizers $order]
 }
 
+# Revision B's top takes revision A's chains, each flop in its place in A's
+# order (see flow/top.mk and flow/chain_order.tcl). Stitched by its own
+# placement, it gave 6,481 registers another scan input than revision A's
+# top, which the frozen check's logic kind failed (revision-b-top-signoff-01).
+if {[info exists ::env(CHAIN_ORDER)]} {
+  source flow/chain_order.tcl
+  set chains [given_chains $::env(CHAIN_ORDER) $block $chains]
+}
+
 proc output_net {inst pin} {
   global block
   set iterm [$inst findITerm $pin]
