@@ -48,7 +48,7 @@ signoff-steps:
 	    rse_slice|otaru_rse|rse_slice_b|otaru_rse_b) \
 	      command="taskset -c $(TOP_CPUS) signoff run signoff/$$step.toml --out $(signoff_out)/$$step"; log=$$step;; \
 	    *) command="$(MAKE) --no-print-directory $$step REVISION=$(REVISION) FLAT_CPUS=$(FLAT_CPUS)"; \
-	      log=$$step$(if $(revision_b),_b);; \
+	      log=$${step}$(if $(revision_b),_b);; \
 	  esac; \
 	  if $$command > $(signoff_out)/$$log.log 2>&1; then verdict=pass; else verdict=fail; fi; \
 	  case $$step in \
