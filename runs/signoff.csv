@@ -1,19 +1,19 @@
 name,figure,value
 otaru_rse,bench_chunk_latency_cycles,17
 otaru_rse,bench_elements_per_kcycle,8000
-otaru_rse,cell_area_um2,6136.55
-otaru_rse,core_area_um2,190089
-otaru_rse,die_area_um2,192809
+otaru_rse,cell_area_um2,6185.3
+otaru_rse,core_area_um2,1.9009e+05
+otaru_rse,die_area_um2,1.9281e+05
 otaru_rse,excepted_endpoints,356
 otaru_rse,exceptions,10
-otaru_rse,hold_slack_ns,-0.003793
+otaru_rse,hold_slack_ns,-0.013903
 otaru_rse,max_delays_ns,18.943
 otaru_rse,period_ns,0.943
-otaru_rse,power_mw,356.218
-otaru_rse,setup_slack_ns,-0.024661
+otaru_rse,power_mw,356.72
+otaru_rse,setup_slack_ns,-0.0102
 otaru_rse,synth_cells,17059
 otaru_rse,timed_endpoints,34776
-otaru_rse,wire_length_um,704944
+otaru_rse,wire_length_um,7.0561e+05
 otaru_rse_b,bench_chunk_latency_cycles,17
 otaru_rse_b,bench_elements_per_kcycle,8000
 otaru_rse_b,cell_area_um2,6151.1

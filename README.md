@@ -8,89 +8,77 @@ cycle. It is built in ASAP7 for a 943 ps core clock as a top level,
 `otaru_rse`, holding eight copies of the hardened partition `rse_slice`, each
 with eight `fakeram_256x64` SRAMs.
 
-![otaru_rse finished, with its eight slices and the M8 and M9 grid at 10.8 um (run top-eco-01)](runs/top-eco-01.png)
+![otaru_rse of revision A finished, with its eight slices and the M8 and M9 grid at 10.8 um (run top-route-05)](runs/top-route-05.png)
 
 ## Targets and results
 
-Figures come from the runs named in the last column, whose records in `runs/` give the commit of
-each. The slice of revision A was laid out in slice-route-02 (commit 5307c99) and signed off in
-slice-signoff-02 of the same layout. The top was laid out in top-route-04 (floorplan to clock tree
-at commit 1c2cdf7, route stage at 1924b3d), mended by the ECO stage of commit 510e405 and finished
-(run top-eco-01), and judged by the sign-off command in top-signoff-03, whose figures are recorded
-in `runs/signoff.csv`. Revision B's slice was routed again in revision-b-slice-route-02 with the
-tree stage of commit 81185a3. RTL freeze is declared on the RTL of commit 79ffa1b, and no run here
-changed it. Figures that rest on the SRAM's typical-only view or on an estimate of the wires are
-marked as estimates.
+This session's layouts were built from an empty `build/` on 2026-12-26: both slices and both tops
+by `make signoff` and, where a stage had to be run again, by the same make targets (runs
+slice-route-05, revision-b-slice-route-05, top-route-05 and revision-b-top-route-04, whose records
+in `runs/` name the commits: the slices at dfab6f8, the tops' route stages and after at d37d933).
+Their sign-off runs are slice-signoff-04, revision-b-slice-signoff-03, top-signoff-04 and
+revision-b-top-signoff-01, recorded in `runs/signoff.csv`. The flow has changed since those
+layouts (commits bf711e5, ded7cf9 and the top's shared scan chains); those changes have not run
+in a layout yet. RTL freeze is declared on the RTL of commit 79ffa1b, and no run here changed it.
+Figures that rest on the SRAM's typical-only view are estimates.
 
-| target | specification | measured | run |
+| target | specification | revision A | revision B |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | slice +25.4 ps; top -24.7 ps (43 endpoints, `eg_ready` into the egress output registers), was -139.9 ps in top-signoff-01 | slice-signoff-02, top-signoff-03 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | slice +9.2 ps; top -3.8 ps (2 endpoints, `eg_ready` into `eg_index`), was -22.4 ps | slice-signoff-02, top-signoff-03 |
-| throughput | >= 7,950 elements per 1,000 cycles | 8,000 | bench workload, slice-signoff-02 |
-| chunk latency | <= 21 cycles | 17 in the workload, 17 to 19 over both slot alignments and formats | bench workload and latency, slice-signoff-02 |
-| slice utilization | 52% at RTL freeze | 52.34% placed (the basis), 54.37% routed | slice-place-02, slice-signoff-02 |
-| die area | slice <= 17,523 um2, top <= 192,810 um2 | slice 17,522.6 um2; top 192,809 um2 | slice-signoff-02, top-signoff-03 |
-| channels between slices | <= 12 um | 8.928 to 11.040 um between rows and at the north edge, 10.908 um between the columns | top-eco-01 (make check-targets) |
-| routing layers | slice M1 to M6, top M1 to M7 | slice passes the command's top-layer check at M6; top routed on M2 to M7 | slice-signoff-02, top-signoff-03 |
-| SLVT share | <= 35% at each level | slice 16.78%; top 10.13% | slice-route-02, top-eco-01 (make check-targets) |
-| static IR drop | 3% in all: 1% slice, 2% top | slice 0.66% on VDD, 0.55% on VSS; top 1.44% on VDD and 1.38% on VSS (was 3.59% and 3.56%); both levels 2.10% and 1.93% (make ir-sum) | slice-signoff-02, top-signoff-03 |
-| cells | plan: 27,000 a slice, 18,000 the top's own, 234,000 in all; the specification's ceilings twice that | 22,223 a slice and 17,059 own at synthesis; 24,879 a slice and 38,175 the top's own routed | slice-signoff-02, top-eco-01 |
-| revision B slice utilization | <= 56% | 54.34% placed (the basis); 55.65% after the clock tree, 55.74% routed (was 56.32%) | revision-b-slice-route-02 |
-| revision B channels | <= 12 um | 8.832 to 11.136 um between rows, 10.908 um between the columns | revision-b-place-01 |
-| revision B pins | west, east and north at revision A's positions, south in order | 2,320 west and 163 east at A's position and layer, 156 south in order, none north (floorplans) | revision-b-place-01 (make compare-pins) |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | top-signoff-03, slice-signoff-02 |
-| mutants | 26 of 30 and 14 of 20 | passes at both levels | top-signoff-03, slice-signoff-02 |
+| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | slice +22.7 ps; top -10.2 ps (2 endpoints, the tracker's key into `u_slice_1`) | slice +32.8 ps; top -14.9 ps (1 endpoint, `rd_chunk[8]` into `u_slice_1`) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | slice +10.9 ps; top -13.9 ps (34 endpoints, `eg_ready` into the egress output registers) | slice +10.5 ps; top -4.0 ps (25 endpoints, `eg_ready`) |
+| slew | <= 320 ps | slice passes; top 6 pins over, worst 503.7 ps at SS | slice passes; top 1 pin, 483 ps |
+| throughput | >= 7,950 elements per 1,000 cycles | 8,000 | 8,000 |
+| chunk latency | <= 21 cycles | 17 in the workload | 17 |
+| slice utilization | 52% at RTL freeze; B <= 56% routed | 52.32% placed (the basis), 54.11% routed | 54.35% placed, 55.80% routed |
+| die area | slice <= 17,523 um2, top <= 192,810 um2 (revision A) | slice 17,523 um2; top 192,809 um2 | slice 16,874 um2; top 181,241 um2 |
+| channels between slices | <= 12 um | 8.928 to 11.040 um | 8.832 to 11.136 um |
+| SLVT share | <= 35% at each level | slice 17.11%; top 11.15% | slice 17.67%; top 12.07% |
+| static IR drop | 3% in all: 1% slice, 2% top | slice 0.54% / 0.58%; top see below | slice 0.52% / 0.55%; top VDD 1.58%, VSS 19.49% (one rail with no strap, fixed in the flow since) |
+| pins of revision B | west and east at A's place, south in order, none north | | 2,320 west and 163 east at A's position and layer, 156 south in order, none north (`make compare-pins` on both final layouts) |
+| cells | plan 27,000 a slice, 18,000 the top's own; ceilings twice that | 22,223 a slice and 17,059 own at synthesis; 24,454 a slice and 38,303 the top's own routed | 23,701 a slice and 38,149 own routed |
+| power at the workload | | slice 41.50 mW; top see below (estimates) | slice 41.32 mW; top 355.3 mW (estimates) |
+| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; mutants pass at both levels | the same |
 
 ## Status
 
-Closed: `rse_slice` in revision A: `signoff run signoff/rse_slice.toml` gives SIGNOFF PASS
-(run slice-signoff-02), with the locked limits of RTL freeze. On the top of revision A, the
-sign-off command's run top-signoff-03 ends SIGNOFF OPEN and passes every check but `slack` and
-`electrical`: among them
-`macros`, `clocks` and `ir`, which top-signoff-01 failed, and `lvs`, `equiv`, `gatesim`,
-`crossings`, `placement`, `routing` and `drc` (on the 389 of 1,944 windows that the command draws). The project's own checks on that layout: the scan shift simulation
-of all forty chains passes (83 items), the target check passes, and the IR sum passes
-(2.10% on `VDD` and 1.93% on `VSS` against 3%).
+The design is not signed off.
 
-Open, each with its figure in `signoff/pending`. The design is not signed off.
+Closed: both slices. `signoff run` gives SIGNOFF PASS on `rse_slice` (slice-signoff-04) and on
+`rse_slice_b` (revision-b-slice-signoff-03), whose frozen table holds revision B's slice to revision
+A's in ports, logic and pin order. Their first runs in `make signoff` failed only on figures not
+yet recorded (A's wire length moved 3.7% with the shared chains) and on a pending row that had
+nothing left to cover; both passed when run again on the same layouts.
 
-- Top setup -24.7 ps on 43 endpoints and hold -3.8 ps on 2 (run top-signoff-03), all on
-  `eg_ready` into the egress output registers. The ECO balanced the clock roots on the extracted
-  wires (spread 56.5 to 11.9 ps at SS) and mended setup by threshold-voltage swaps (+5.5 ps
-  before its own routing), but one of its delay cells went on the enable branch of `eg_ready`,
-  whose new wire carried no parasitics while the cell was judged, and cost 26 ps once routed. A
-  version of the ECO that judged delay cells against 30 ps of setup room and swapped once more
-  after its routing was tried on the same layout: its routing of the changed nets left 4
-  violations after six rounds, at the 79-load enable net of `eg_ready`, so it is not in the flow.
-- Slew: two scan-enable wires of 277 um on M2 and M3 round slice 2 miss the 320 ps limit (463.6
-  and 445.5 ps at SS); the ECO's buffers for them were legalised next to their loads, since the
-  wire's midpoint lies over the slice. They need a repeater on the routed path, or scan-enable
-  buffering before routing.
-- Flat timing of both levels on this layout (`make flat-timing`): 40 lines pass and 8 fail. Setup
-  at SS -133.0 ps into `u_slice_1` (103 endpoints), which the top's timing against the slice's view
-  does not show and which is not explained yet; hold -15.7 ps at FF in `func` (`scan_in[28]` into
-  `u_slice_7`), and -41.7 ps at SS and -31.5 ps at FF in `shift`.
-- Revision B: its slice is routed at 55.74% (revision-b-slice-route-02) and passes every check
-  of its sign-off run but `frozen` (revision-b-slice-signoff-01): 2,615 scan flip-flops take
-  their scan input from another register than in revision A's slice, whose chains were stitched
-  by its own placement, and `in_valid[0]` lies on the top edge past the corner instead of the
-  left edge. Its top was taken through the clock tree, and its route stage crashed twice in
-  repair_timing (runs revision-b-top-route-01 and -02, see R25 of the design review).
-  Revision A's slice has not been laid out again with the new tree stage (SRAM clock buffers and
-  reordered chains), so `make` would now rebuild it and the top after it.
-- `make signoff` from a clean build has not run to its end; no hand-off or release.
+Open, each in `signoff/pending` with its figure:
 
-The project's own checks, each with a bad-input target that shows it fails: the floorplan and
-scan target check of the placed slice (`make ci-floorplan`), the four-state reset simulation
-(`make four-state`), the scan shift simulation of the slice's chains (`make scan-shift`) and of
-all forty chains at the top's pins (`make scan-shift-top`), flat timing of both levels' final
-netlists and parasitics in `sta` (`make flat-timing`), the target check of SLVT share, channel
-widths and slice utilization (`make check-targets`), the sum of the two levels' static drops
-(`make ir-sum`) and the pin comparison of revision B against revision A (`make compare-pins`).
-`make port-arrivals` measures the earliest arrival at each slice input group on the routed top,
-from which the specification derives the slice's minimum input delay.
+- Top setup, both revisions: -10.2 ps (A) and -14.9 ps (B) on the spine's registers into the
+  north-east slice. Cause found: the slice's timing model takes its inputs at one slew of about
+  46 ps, while the top drives some slice inputs at up to 527 ps at the far end of long three-slice
+  branches, and the slice's input hold cells slow down with it (0.34 ps for each ps). Flat timing
+  shows -84.4 ps (A) and -76.4 ps (B) on these paths. The slice models now take the inputs at 80 ps
+  and carry a `max_transition` of 80 ps that the top's repairs and sign-off hold it to (commit
+  bf711e5), not yet in a layout.
+- Top hold, both revisions: -13.9 ps (A) and -4.0 ps (B) at FF from `eg_ready` into the egress
+  output registers, whose clock arrives up to 50 ps after the port reference register; the ECO
+  gives no delay cell to 18 (A) and 13 (B) of them because the enable branch has no setup room.
+- Top slew: 6 pins (A) and 1 (B) over 320 ps at the far ends of long wires; the ECO's midway
+  buffers leave new misses once routed.
+- Revision B's top: the VSS rail under its second row of slices reached no strap (19.49% drop);
+  the grid now reaches it and the grid stage checks every rail (commit ded7cf9). Its frozen logic
+  failed with 6,481 registers whose scan input differs, since its top chains were its own; it now
+  takes revision A's (flow/chain_order.tcl). Neither is in a layout yet.
+- Flat timing (`make flat-timing`): revision A 40 of 48 lines pass, revision B 42 of 48; the misses
+  are the setup into `u_slice_1` above, `eg_ready` hold, `scan_in[28]` hold into `u_slice_7` (-3.3
+  ps, A), `scan_out[1]` setup in `func` (-0.9 ps, A) and shift hold from `scan_en` into the top's
+  own registers' scan-enable pins (-35.5 ps at SS in A, -56.1 ps in B), which the sign-off's shift
+  mode, holding `scan_en` at 1, does not time.
+- `make signoff` has not run to its end in one piece: see below.
 
-Only `SIGNOFF PASS` from the `signoff` command at every level counts as sign-off.
+The project's own checks on this session's layouts: the scan shift of the slice's chains (11
+passed in each revision) and of all forty chains at the top's pins (83 passed in each), the
+four-state reset simulation (8 passed), the target check (both revisions pass), the pin comparison
+(passes), flat timing (fails, above) and the IR sum (revision A see below; revision B fails on VSS,
+20.04%).
 
 ## Layout of the repository
 
@@ -136,7 +124,18 @@ slew and hold, and detailed routing of the changed nets alone), `make top-finish
 `REVISION=B`. The top is floorplanned from its revision's routed slice views. `make handoff`
 collects, for each outline, the GDS, LEF, Liberty of each corner, netlist, SPEF and the
 constraints of each mode written out whole, and `make signoff` rebuilds both revisions at both
-levels, runs the `signoff` command on each and then the project's own checks, and lists every step
-that failed. `make signoff` has not yet run to its end: its stages ran one by one. The top's route
-stage takes about 1 h 50 min on twelve threads and the slice's about an hour on six. `build/` may
-be a link to a folder outside the checkout.
+levels side by side (revision A on cores 0 to 7 with eight route threads, revision B on cores 8 to
+14 with seven; every other stage six threads), runs the `signoff` command on each level as soon as
+its layout stands and then the project's own checks on each revision, and lists every step that
+failed in `build/signoff/steps.txt`. A stage repeats exactly at a fixed thread count.
+
+`make signoff` has not yet run to its end in one piece. This session's layouts started from an
+empty `build/` at 10:30 and were complete at 14:44 (revision B's top at 14:12); the four sign-off
+runs and the own checks ended at about 16:00. On the way, the first `make signoff` was stopped
+twice by flow changes (the shared scan chains, the slice route stage's second hold repair), one of
+its top route stages was lost to an edit of the route script under it, and revision B's top route
+stage crashed once more in repair_timing; each was started again by the same make targets. On this
+machine a slice's route stage takes about 23 minutes on six threads and a top's about 48 to 58
+minutes on seven or eight; a top's sign-off run takes about 47 minutes, DRC half of it. So a
+whole `make signoff` from an empty `build/` should take about 4.5 hours. `build/` may be a link
+to a folder outside the checkout.
