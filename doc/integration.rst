@@ -315,10 +315,12 @@ Power
 =============================================== ===================== ===================
 figure                                          value                 run
 =============================================== ===================== ===================
-the block with its slices, at the workload      356.2 mW (estimate)   top-signoff-03
-supply current at 0.7 V                         about 0.51 A          from top-signoff-03
-one slice at the workload, at TT                41.4 mW (estimate)    slice-signoff-02
-the eight SRAMs of one slice                    28.0 mW (estimate)    slice-signoff-02
+the block with its slices, at the workload      356.7 mW (estimate)   top-signoff-04
+                                                355.3 mW in B         revision-b-top-
+                                                                      signoff-01
+supply current at 0.7 V                         about 0.51 A          from top-signoff-04
+one slice at the workload, at TT                41.5 mW (estimate)    slice-signoff-04
+the eight SRAMs of one slice                    28.0 mW (estimate)    slice-signoff-04
 =============================================== ===================== ===================
 
 The workload is the testbench's sustained run, in which every contributor
@@ -339,14 +341,21 @@ share and is budgeted by the chip.
 ========== ============== ======================== ======================== ==================
 level      share          ``VDD``                  ``VSS``                  run
 ========== ============== ======================== ======================== ==================
-slice      1% (7 mV)      0.658%                   0.553%                   slice-signoff-02
-top        2% (14 mV)     1.44% (10.1 mV)          1.38% (9.7 mV)           top-signoff-03
-sum        3% (21 mV)     2.10%                    1.93%                    ``make ir-sum`` on
+slice      1% (7 mV)      0.544%                   0.578%                   slice-signoff-04
+top        2% (14 mV)     1.51% (10.6 mV)          1.64% (11.5 mV)          top-signoff-04
+sum        3% (21 mV)     2.06%                    2.22%                    ``make ir-sum`` on
                                                                             both runs
+B, slice   1% (7 mV)      0.516%                   0.549%                   revision-b-slice-
+                                                                            signoff-03
+B, top     2% (14 mV)     1.58% (11.1 mV)          19.49% (136 mV)          revision-b-top-
+                                                                            signoff-01
 ========== ============== ======================== ======================== ==================
 
-Both levels are within their shares, and the chip may take the rest of the
-drop that it budgets, up to the block's M9 pins, from its own share. The top's
+In revision A both levels are within their shares, and the chip may take the
+rest of the drop that it budgets, up to the block's M9 pins, from its own
+share. In revision B one VSS rail of the top, under the second row of slices,
+reached no strap; the grid stage now reaches and checks every rail, and
+revision B's figure is open until its top is laid out again. The top's
 figure is the sign-off command's static analysis with the supply taken at the
 33 M9 pin shapes of each rail; the slice's is the slice's own run at its M6
 pins.
@@ -374,8 +383,9 @@ hold check, so the chip needs no phase relation between them.
 M7 to a split between the second and third rows, and a branch under each row
 feeds the clock pins of its two slices and the roots of the top's registers
 of that row. Delay buffers balance the top's port registers against the
-slices' own insertion delay. The mean register latency is 653.6 ps at SS and
-431.4 ps at FF (run top-cts-02, an estimate from placement).
+slices' own insertion delay. The mean register latency is 620.8 ps at SS and
+410.7 ps at FF in revision A and 650.7 ps and 426.5 ps in revision B (runs
+top-route-05 and revision-b-top-route-03, estimates from placement).
 
 The port budgets are counted from the mean clock arrival at the port
 registers, not from the clock pin. For them to hold as given, ``core_clk``
@@ -566,9 +576,9 @@ Open items
 
 The design is not signed off. Each item below stands in the sign-off pending
 list with its figure, unless the table says otherwise. The figures are those
-of the top's sign-off run top-signoff-03, on the layout of top-route-04
-mended by the ECO of top-eco-01, and of revision B's slice run
-revision-b-slice-signoff-01.
+of the sign-off runs top-signoff-04 (revision A, on top-route-05) and
+revision-b-top-signoff-01 (revision B, on revision-b-top-route-04), and of
+``make flat-timing`` on the same layouts. Both slices are signed off.
 
 .. list-table::
    :header-rows: 1
@@ -578,44 +588,42 @@ revision-b-slice-signoff-01.
      - figure
      - run
    * - setup
-     - -24.7 ps at SS in ``func``, 43 of 17,145 endpoints, -381 ps in all, from
-       ``eg_ready`` into the egress output registers. A delay cell of the
-       ECO on the enable branch cost 26 ps once routed.
-     - top-signoff-03
+     - -10.2 ps at SS in ``func`` on 2 endpoints (A) and -14.9 ps on 1 (B),
+       from the tracker's registers in the spine into ``u_slice_1``. The
+       slice's timing model takes its inputs at one slew of about 46 ps, and
+       the top drives some slice inputs far slower; flat timing shows -84.4
+       ps (A) and -76.4 ps (B) on these paths. The models now take their
+       inputs at 80 ps and limit them to it, not yet in a layout.
+     - top-signoff-04, revision-b-top-signoff-01
    * - hold
-     - -3.8 ps at FF in both modes, 2 endpoints, from ``eg_ready`` into
-       ``eg_index``. The miss amounts to a minimum outside delay of 3.8 ps on
-       ``eg_ready``.
-     - top-signoff-03
+     - -13.9 ps at FF on 34 endpoints (A) and -4.0 ps on 25 (B), from
+       ``eg_ready`` into the egress output registers. The miss amounts to a
+       minimum outside delay of 13.9 ps on ``eg_ready``.
+     - top-signoff-04, revision-b-top-signoff-01
    * - slew
-     - 2 pins over the 320 ps limit at every corner, 463.6 ps at SS, at the
-       far ends of two scan-enable wires that run 277 um on M2 and M3 round
-       slice 2. Only ``scan_en`` switches on them, and only at the shift
-       clock's edges.
-     - top-signoff-03
+     - 6 pins over the 320 ps limit at SS (worst 503.7 ps) in A and 1 pin
+       (483 ps) in B, at the far ends of long wires inside the block.
+     - top-signoff-04, revision-b-top-signoff-01
+   * - IR drop, revision B
+     - 19.49% on ``VSS`` in one rail of the top under the second row of
+       slices, which reached no strap; the grid is mended in the flow, not
+       yet in a layout.
+     - revision-b-top-signoff-01
+   * - frozen logic, revision B's top
+     - 6,481 registers whose scan input differs from revision A's top; the
+       top's chains of revision B now follow revision A's, not yet in a
+       layout. Until then the core-domain chains 32 to 38 differ between the
+       revisions (section Scan).
+     - revision-b-top-signoff-01
    * - flat timing
-     - 40 lines pass and 8 fail. ``func`` setup at SS -133.0 ps (103
-       endpoints) into ``u_slice_1``, which the top's timing against the
-       slice's view does not show and which is not explained yet; ``func``
-       hold at FF -15.7 ps (3 endpoints, ``scan_in[28]`` into ``u_slice_7``);
-       ``shift`` hold -41.7 ps at SS (29) and -31.5 ps at FF (32).
-     - ``make flat-timing`` on top-eco-01's netlists
-   * - revision B
-     - The slice is routed within its limit (55.74%), and its sign-off run
-       fails the frozen table: 2,615 scan flip-flops whose scan input differs
-       from revision A's slice, and ``in_valid[0]`` on the top edge instead
-       of the left. Its top is not laid out: two
-       route stages crashed in repair_timing (revision-b-top-route-01 and
-       -02).
-     - revision-b-slice-signoff-01
+     - 40 of 48 lines pass in A and 42 of 48 in B: the setup and hold
+       misses above, ``scan_in[28]`` hold into ``u_slice_7`` (-3.3 ps, A),
+       ``scan_out[1]`` setup in ``func`` (-0.9 ps, A), and shift hold from
+       ``scan_en`` into the top's own scan-enable pins (-35.5 ps at SS in A,
+       -56.1 ps in B), which the sign-off's shift mode does not time.
+     - ``make flat-timing`` on both layouts
    * - DRC coverage
-     - The top's DRC ran on 389 of the die's 1,944 windows and found nothing
-       beyond the 20 rules that stock blocks break. The other windows are not
-       checked. This item is not in the pending list.
-     - top-signoff-03
-   * - pin comparison and revision B's hand-off
-     - ``make compare-pins`` is to be run on the final layouts of both
-       revisions, and ``make handoff`` builds revision A only. This item is
-       not in the pending list.
-     - revision-b-place-01 (floorplans only)
-
+     - The tops' DRC ran on 389 of 1,944 windows (A) and 368 of 1,836 (B)
+       and found nothing beyond the rules that stock blocks break. The other
+       windows are not checked. This item is not in the pending list.
+     - top-signoff-04, revision-b-top-signoff-01
