@@ -554,8 +554,9 @@ comes to 1.4 to 2.8% (estimate), so an even split of 1.5% each would leave
 the top short. The drop is computed at the workload's power, with the SRAMs
 at the power given under Memories.
 
-The routed slice drops 0.66% on ``VDD`` (4.6 mV at 41.4 mW, static, fed at
-its 21 M6 pin shapes, run slice-signoff-02), inside its 1% share. The
+The routed slice drops 0.54% on ``VDD`` and 0.58% on ``VSS`` (4.1 mV at
+41.5 mW, static, fed at its M6 pin shapes, run slice-signoff-04), inside its
+1% share. The
 slice's figure rests on the SRAMs' power and is an estimate.
 
 The top's grid is sized by its drop into the slices. The sign-off's static
@@ -580,6 +581,17 @@ M8        1.6 um, 0.8 um apart        10.8 um, horizontal
 M9        1.6 um, 0.8 um apart        10.8 um, each pair over an M7
                                       pair; the top's supply pins
 ========= =========================== =============================
+
+The top's own rows take their rails on M1 and M2 and reach the M5 straps
+through via stacks wherever a strap crosses a rail. The straps stop 1 um
+round each slice, one micrometre inside the placement halo of 2 um: stopped
+at the halo itself, they ended 28 nm short of a via on the last rail under a
+row of slices, and in revision B's top that VSS rail, fed only from the spine
+and the east strip 162 um away, dropped 136 mV (19.49%, run
+revision-b-top-signoff-01). The grid stage fails on any rail that reaches no
+strap over three M5 pitches (32.4 um). Revision A's top drops 1.51% on
+``VDD`` and 1.64% on ``VSS`` (run top-signoff-04), with the slice's 0.54% and
+0.58% 2.06% and 2.22% in all, within 3%.
 
 Floorplan
 ---------
