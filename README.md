@@ -27,16 +27,17 @@ Figures that rest on the SRAM's typical-only view are estimates.
 | core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | slice +22.7 ps; top -10.2 ps (2 endpoints, the tracker's key into `u_slice_1`) | slice +32.8 ps; top -14.9 ps (1 endpoint, `rd_chunk[8]` into `u_slice_1`) |
 | hold at FF, 8 ps uncertainty | slack >= 0 | slice +10.9 ps; top -13.9 ps (34 endpoints, `eg_ready` into the egress output registers) | slice +10.5 ps; top -4.0 ps (25 endpoints, `eg_ready`) |
 | slew | <= 320 ps | slice passes; top 6 pins over, worst 503.7 ps at SS | slice passes; top 1 pin, 483 ps |
+| sign-off verdict | SIGNOFF PASS | slice PASS; top OPEN (28 passed; slack and slew open) | slice PASS; top FAIL (slack, slew, IR, frozen; record on its first run) |
 | throughput | >= 7,950 elements per 1,000 cycles | 8,000 | 8,000 |
 | chunk latency | <= 21 cycles | 17 in the workload | 17 |
 | slice utilization | 52% at RTL freeze; B <= 56% routed | 52.32% placed (the basis), 54.11% routed | 54.35% placed, 55.80% routed |
 | die area | slice <= 17,523 um2, top <= 192,810 um2 (revision A) | slice 17,523 um2; top 192,809 um2 | slice 16,874 um2; top 181,241 um2 |
 | channels between slices | <= 12 um | 8.928 to 11.040 um | 8.832 to 11.136 um |
 | SLVT share | <= 35% at each level | slice 17.11%; top 11.15% | slice 17.67%; top 12.07% |
-| static IR drop | 3% in all: 1% slice, 2% top | slice 0.54% / 0.58%; top see below | slice 0.52% / 0.55%; top VDD 1.58%, VSS 19.49% (one rail with no strap, fixed in the flow since) |
+| static IR drop, VDD / VSS | 3% in all: 1% slice, 2% top | slice 0.54% / 0.58%; top 1.51% / 1.64%; sum 2.06% / 2.22% | slice 0.52% / 0.55%; top VDD 1.58%, VSS 19.49% (one rail with no strap, fixed in the flow since) |
 | pins of revision B | west and east at A's place, south in order, none north | | 2,320 west and 163 east at A's position and layer, 156 south in order, none north (`make compare-pins` on both final layouts) |
 | cells | plan 27,000 a slice, 18,000 the top's own; ceilings twice that | 22,223 a slice and 17,059 own at synthesis; 24,454 a slice and 38,303 the top's own routed | 23,701 a slice and 38,149 own routed |
-| power at the workload | | slice 41.50 mW; top see below (estimates) | slice 41.32 mW; top 355.3 mW (estimates) |
+| power at the workload | | slice 41.50 mW; top 356.7 mW (estimates) | slice 41.32 mW; top 355.3 mW (estimates) |
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; mutants pass at both levels | the same |
 
 ## Status
@@ -77,8 +78,8 @@ Open, each in `signoff/pending` with its figure:
 The project's own checks on this session's layouts: the scan shift of the slice's chains (11
 passed in each revision) and of all forty chains at the top's pins (83 passed in each), the
 four-state reset simulation (8 passed), the target check (both revisions pass), the pin comparison
-(passes), flat timing (fails, above) and the IR sum (revision A see below; revision B fails on VSS,
-20.04%).
+(passes), flat timing (fails, above) and the IR sum (revision A passes, 2.06% and 2.22%; revision B
+fails on VSS, 20.04%).
 
 ## Layout of the repository
 
@@ -111,8 +112,8 @@ lock,design,bench,mutants,coverage`, the slice flow through global and detailed 
 checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected
 supplies), `signoff run --early` on the placed slice and on the top's synthesized netlist, and the
 floorplan and scan target check with its bad-input test. It passed in a fresh clone at commit
-358b30e, with an empty HOME, in 1,095 s on nine cores (the sign-off items with mutants and
-coverage 458 s, the slice flow 317 s); at commit 1757137 it took 1,769 s on three.
+672b7b0, with an empty HOME, in 742 s on seven cores (the sign-off items with mutants and coverage
+385 s); at commit 358b30e it took 1,095 s on nine cores of another machine.
 
 The flow's stages are make targets that save a database each. A stage runs again when the content
 of its inputs changes, the previous stage counting by the content of its result, so a script
@@ -131,7 +132,9 @@ failed in `build/signoff/steps.txt`. A stage repeats exactly at a fixed thread c
 
 `make signoff` has not yet run to its end in one piece. This session's layouts started from an
 empty `build/` at 10:30 and were complete at 14:44 (revision B's top at 14:12); the four sign-off
-runs and the own checks ended at about 16:00. On the way, the first `make signoff` was stopped
+runs and the own checks ended at 15:50. `runs/signoff-steps-s7.txt` is the summary that the makes
+wrote (its first lines are the first `make signoff`'s, and revision B's own checks lost their
+names to a fault in the step loop that is mended since). On the way, the first `make signoff` was stopped
 twice by flow changes (the shared scan chains, the slice route stage's second hold repair), one of
 its top route stages was lost to an edit of the route script under it, and revision B's top route
 stage crashed once more in repair_timing; each was started again by the same make targets. On this
