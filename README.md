@@ -74,6 +74,8 @@ Open, each in `signoff/pending` with its figure:
   own registers' scan-enable pins (-35.5 ps at SS in A, -56.1 ps in B), which the sign-off's shift
   mode, holding `scan_en` at 1, does not time.
 - `make signoff` has not run to its end in one piece: see below.
+- Release 1.0 and `signoff run --release` are not done. `make handoff` built the hand-off of both
+  outlines from these layouts (18 files each, with their `manifest.sha256`).
 
 The project's own checks on this session's layouts: the scan shift of the slice's chains (11
 passed in each revision) and of all forty chains at the top's pins (83 passed in each), the
