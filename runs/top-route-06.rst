@@ -1,0 +1,37 @@
+top-route-06 and revision-b-top-route-05: both tops with the new slice models (to the tree stage)
+=================================================================================================
+
+``make signoff`` at commit a5cc093, started at 15:50 on the build of this
+session's earlier runs: both slices from their stitching on (the stitch
+script now reads shared chains through flow/chain_order.tcl), their views with
+the data inputs taken at 80 ps (0 ps in the fast view) and a max_transition of
+80 ps, and both tops from their floorplan with the grid's 1 um strap halo and
+rail check, revision B's top with revision A's top chains. Cores 0 to 7 for
+revision A and 8 to 14 for revision B.
+
+Slices: routed again with the same figures to within a few ps (A 54.11%,
+setup +29.9 ps, hold +5.7 ps; B 55.80%, +27.0 ps, +8.9 ps, flow's own), and
+both sign-off runs in this make passed at once: ``rse_slice pass 551 s``,
+``rse_slice_b pass 606 s``, since their figures were recorded.
+
+Tops: both grid stages passed the new rail check; revision B's
+``scan_chains.txt`` equals revision A's.
+
+=================================== ==================== ==================== ==================== ====================
+figure (flow's own)                 A, top-route-05      A, this run          B, revision-b-top-   B, this run
+                                                                              route-03/04
+=================================== ==================== ==================== ==================== ====================
+placement, setup (estimate)         -100.0 ps            -244.6 ps            -91.9 ps             -186.6 ps
+placement, spine cells and taps     15,828               18,592               15,724               18,590
+tree stage, setup at SS             +6.3 ps              +9.6 ps              +1.4 ps              -9.5 ps
+tree stage, hold at FF              -5.4 ps (-45)        -9.6 ps (-25)        +0.4 ps              -3.5 ps (-61)
+tree stage, cells                   38,225               41,522               37,939               40,924
+=================================== ==================== ==================== ==================== ====================
+
+At placement the slices' setup constraints, now taken at 80 ps, cost the far
+paths into ``u_slice_1`` about 100 to 145 ps, and the max_transition of 80
+ps on every slice input added about 2,800 buffers in the spine; the tree
+stage's repairs then brought setup back to where it was. Whether the routed
+and extracted figures follow, and whether flat timing now agrees with the
+top's timing, is for the route stage and the checks of this run, which were
+still running when this record was written.
