@@ -29,8 +29,11 @@ read_spef $out/6_final.spef
 # flat timing saw -133 ps at one such input (top-eco-01). So the slow and typical models take the data inputs at
 # the largest slew that the model allows them, view_input_slew, which each
 # data input carries as its max_transition; the fast model, which the top's
-# hold is judged on, takes them at 0 ps.
-set view_input_slew 80
+# hold is judged on, takes them at 0 ps. At 80 ps the top's repairs added
+# about 3,300 buffers, and revision A's top overflowed its global route (2,648
+# in the column channel's south half, top-route-06); 120 ps leaves the 259 of
+# 3,576 inputs that revision B's routed top drove slower than 100 ps to them.
+set view_input_slew 120
 set file [open flow/$level.sdc]
 set constraints [read $file]
 close $file
