@@ -1,5 +1,5 @@
-top-route-06 and revision-b-top-route-05: both tops with the new slice models (to the tree stage)
-=================================================================================================
+top-route-06 and revision-b-top-route-05: both tops with the new slice models, stopped at global route
+================================================================================================================
 
 ``make signoff`` at commit a5cc093, started at 15:50 on the build of this
 session's earlier runs: both slices from their stitching on (the stitch
@@ -31,7 +31,15 @@ tree stage, cells                   38,225               41,522               37
 At placement the slices' setup constraints, now taken at 80 ps, cost the far
 paths into ``u_slice_1`` about 100 to 145 ps, and the max_transition of 80
 ps on every slice input added about 2,800 buffers in the spine; the tree
-stage's repairs then brought setup back to where it was. Whether the routed
-and extracted figures follow, and whether flat timing now agrees with the
-top's timing, is for the route stage and the checks of this run, which were
-still running when this record was written.
+stage's repairs then brought setup back to where it was.
+
+Both route stages then stopped at global routing on overflow (GRT-0116), as
+the stage is written to: revision A's top with 2,648 overflows (M3 1,361, M2
+590, M5 332, M4 234, M7 112, M6 19), 2,600 of them in the column channel's
+south half and along the slices' edges beside it (x 150 to 210 um, y 0 to
+150 um), revision B's with 61 (M5 54). The extra buffers for the 80 ps limit
+crowd the narrow channels through which the spine's nets reach the east
+column's west-edge pins. The limit was raised to 120 ps (commit of the next
+record), which leaves to buffering only the inputs that revision B's routed
+top drove slower than about 100 ps (259 of 3,576); ``make signoff`` stopped
+here, with both slices signed off and no top laid out.
