@@ -567,7 +567,7 @@ revision-b-top-route-04 (revision B).
 
 The slice's timing models in this hand-off take their inputs at one slew of
 about 46 ps and carry no limit on it; the top drives some slice inputs far
-slower (see `Open items`_). The models' input slew of 80 ps with a matching
+slower (see `Open items`_). The models' input slew of 120 ps with a matching
 ``max_transition`` (the Otaru-RSE specification, section Slice port budgets)
 is in the flow but not yet in these layouts.
 
@@ -593,7 +593,7 @@ revision-b-top-signoff-01 (revision B, on revision-b-top-route-04), and of
        slice's timing model takes its inputs at one slew of about 46 ps, and
        the top drives some slice inputs far slower; flat timing shows -84.4
        ps (A) and -76.4 ps (B) on these paths. The models now take their
-       inputs at 80 ps and limit them to it, not yet in a layout.
+       inputs at 120 ps and limit them to it, not yet in a layout.
      - top-signoff-04, revision-b-top-signoff-01
    * - hold
      - -13.9 ps at FF on 34 endpoints (A) and -4.0 ps on 25 (B), from

@@ -849,13 +849,17 @@ at 0 ps of input slew, 222.4 ps at 50 ps, 203.8 ps at 100 ps and 129.0 ps at
 saw more than 80 ps, 260 more than 100 ps and four more than the 320 ps limit,
 up to 527 ps at ``u_slice_1/cfg_key[7]``, at the far ends of long branches.
 The model therefore takes the data inputs at the largest slew it allows them:
-the slow and typical models are written with 80 ps at each data input, the
+the slow and typical models are written with 120 ps at each data input, the
 fast one, on which the top's hold is judged, with 0 ps, and each data input
-carries a ``max_transition`` of 80 ps, which the top's repairs and the top's
-sign-off hold it to. The slow model's hold constraints, taken at 80 ps, are
-then optimistic for inputs driven faster, by up to about 15 ps; flat
-timing judges hold at SS through the slice's own netlist. These models are not
-yet in a layout run.
+carries a ``max_transition`` of 120 ps, which the top's repairs and the top's
+sign-off hold it to. At 80 ps the top's repairs added about 3,300 buffers,
+and revision A's top overflowed its global route in the column channel (2,648,
+run top-route-06); 120 ps leaves to buffering the inputs driven slower than
+about 100 ps (259 of 3,576 in revision B's routed top), at about 25 ps of
+setup pessimism on the inputs driven fastest. The slow model's hold
+constraints, taken at 120 ps, are optimistic for inputs driven faster, by up
+to about 20 ps; flat timing judges hold at SS through the slice's own
+netlist. The 120 ps models are not yet in a layout run.
 
 The minimum input and output delays are 0 ps against the mean clock arrival at
 the slice's registers. The minimum input delay is derived from the routed top:

@@ -56,9 +56,10 @@ Open, each in `signoff/pending` with its figure:
   north-east slice. Cause found: the slice's timing model takes its inputs at one slew of about
   46 ps, while the top drives some slice inputs at up to 527 ps at the far end of long three-slice
   branches, and the slice's input hold cells slow down with it (0.34 ps for each ps). Flat timing
-  shows -84.4 ps (A) and -76.4 ps (B) on these paths. The slice models now take the inputs at 80 ps
-  and carry a `max_transition` of 80 ps that the top's repairs and sign-off hold it to (commit
-  bf711e5), not yet in a layout.
+  shows -84.4 ps (A) and -76.4 ps (B) on these paths. The slice models now take the inputs at a
+  fixed slew and carry it as a `max_transition` that the top's repairs and sign-off hold it to. At
+  80 ps (commit bf711e5) both tops' route stages stopped on global-route overflow, revision A's in
+  the column channel (run top-route-06); the limit is now 120 ps, not yet in a layout.
 - Top hold, both revisions: -13.9 ps (A) and -4.0 ps (B) at FF from `eg_ready` into the egress
   output registers, whose clock arrives up to 50 ps after the port reference register; the ECO
   gives no delay cell to 18 (A) and 13 (B) of them because the enable branch has no setup room.
