@@ -43,3 +43,28 @@ column's west-edge pins. The limit was raised to 120 ps (commit of the next
 record), which leaves to buffering only the inputs that revision B's routed
 top drove slower than about 100 ps (259 of 3,576); ``make signoff`` stopped
 here, with both slices signed off and no top laid out.
+
+Global route with the limit at 120 ps
+-------------------------------------
+
+``make top-route`` for each revision at commit of the 120 ps models
+(cores 0 to 7 and 8 to 14), both tops again from their floorplan:
+
+=================================== ==================== ====================
+figure (flow's own)                 revision A           revision B
+=================================== ==================== ====================
+placement, setup (estimate)         -261.2 ps            -260.4 ps
+placement, spine cells and taps     18,035               18,275
+tree stage, setup / hold            +8.4 / -7.0 ps       +5.4 / -4.1 ps
+tree stage, cells                   40,380               39,986
+global route overflow               none                 374 (M3 213, M5 83,
+                                                         M2 53, M7 22, M4 3)
+=================================== ==================== ====================
+
+Revision A's route stage went on into repair and detailed routing, which had
+not ended when this record was written. Revision B's stopped on overflow
+again, 255 of its 337 congested cells in the column channel's south part and
+beside it (x 150 to 210 um, y 30 to 60 um), near the clock root and the scan
+pins; at 80 ps it had overflowed by 61 there. Its cause, the crowding of that
+channel's south end, is not settled: the limit's buffers, the clock trunk and
+the scan paths all run there.

@@ -59,7 +59,9 @@ Open, each in `signoff/pending` with its figure:
   shows -84.4 ps (A) and -76.4 ps (B) on these paths. The slice models now take the inputs at a
   fixed slew and carry it as a `max_transition` that the top's repairs and sign-off hold it to. At
   80 ps (commit bf711e5) both tops' route stages stopped on global-route overflow, revision A's in
-  the column channel (run top-route-06); the limit is now 120 ps, not yet in a layout.
+  the column channel (run top-route-06); at 120 ps revision A's top routes globally without
+  overflow and revision B's still overflows by 374 in the column channel's south end; no routed
+  layout with these models yet.
 - Top hold, both revisions: -13.9 ps (A) and -4.0 ps (B) at FF from `eg_ready` into the egress
   output registers, whose clock arrives up to 50 ps after the port reference register; the ECO
   gives no delay cell to 18 (A) and 13 (B) of them because the enable branch has no setup room.
