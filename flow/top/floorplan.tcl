@@ -122,6 +122,19 @@ set spine [snap [expr {$sides * $spine_share}] $width_step]
 set east [snap [expr {$sides - $spine}] $width_step]
 set column_channel [snap $column_channel $x_step]
 set die_width [expr {$spine + 2 * $slice_width + $column_channel + $east}]
+# Revision B widens its column channel to the plan's 12 um out of its east
+# strip, so that the die, the spine and the west column stay those of
+# revision A. Its slices carry the same lane pins on a 4% shorter west edge
+# and its south strip is 15 um lower; with the slice inputs held to 120 ps,
+# its global route overflowed by 374 at the mouths of the column channel
+# (top-route-06), where about 480 nets ran up the channel against about 500
+# tracks.
+set column_channel_width_b 12.0
+if {$revision eq "B"} {
+  set widen [expr {int(floor($column_channel_width_b * $dbu / $x_step)) * $x_step - $column_channel}]
+  set column_channel [expr {$column_channel + $widen}]
+  set east [expr {$east - $widen}]
+}
 
 # slice origins of a revision, north row first
 proc slice_origins {height} {

@@ -10,6 +10,56 @@ set_dont_use $dont_use
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 set_global_routing_layer_adjustment $top_signal_layers $layer_adjustment
 
+# The tracker's job and read registers (key, format, mask, rd_chunk, rd_word,
+# rd_valid) each drive the same pin of all eight slices, from the north row
+# to the south row. On wire length alone the placer puts such a register
+# anywhere within its loads' span and lets its input pull it: the 64 key
+# registers, fed by the staging copy in the south strip, stood at y = 33 to
+# 184 um (mean 85) in revision A, and the farthest slice pin, u_slice_1's,
+# lay about 570 um of wire away; these paths missed setup by up to 182 ps
+# once routed (top-route-07). They are set at the spine's height midway
+# between the north and south rows before global placement, held there
+# while the rest is placed round them, and only legalized after it, so that
+# no slice pin is farther than the half-height and the column's width.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set slice_boxes [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master} continue
+  $inst getBBox
+}]
+set spine_east [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box xMin}]]
+set hub_y [expr {([tcl::mathfunc::min {*}[lmap box $slice_boxes {$box yMin}]] +
+  [tcl::mathfunc::max {*}[lmap box $slice_boxes {$box yMax}]]) / 2}]
+set hub [lsort -dictionary [lmap inst [$block getInsts] {
+  if {![regexp {^u_tracker\.(key|format|mask|rd_chunk|rd_word|rd_valid)(\\?\[|\$)} [$inst getName]]} continue
+  set inst
+}]]
+if {[llength $hub] != 102} {
+  error "place: [llength $hub] tracker registers to set at the middle, expected 102"
+}
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+set row_bottom [tcl::mathfunc::min {*}[lmap row [$block getRows] {lindex [$row getOrigin] 1}]]
+set row_left [tcl::mathfunc::min {*}[lmap row [$block getRows] {lindex [$row getOrigin] 0}]]
+set hub_columns 6
+set hub_pitch_x [expr {int(2.4 * $dbu / $site_width) * $site_width}]
+set hub_x [expr {$spine_east - int(2 * $dbu) - $hub_columns * $hub_pitch_x}]
+set hub_x [expr {$row_left + ($hub_x - $row_left) / $site_width * $site_width}]
+set hub_rows [expr {([llength $hub] + $hub_columns - 1) / $hub_columns}]
+set hub_y0 [expr {$row_bottom + ($hub_y - $hub_rows * $row_height - $row_bottom) / $row_height * $row_height}]
+set index 0
+foreach inst $hub {
+  $inst setLocation [expr {$hub_x + ($index % $hub_columns) * $hub_pitch_x}] \
+    [expr {$hub_y0 + 2 * ($index / $hub_columns) * $row_height}]
+  $inst setPlacementStatus LOCKED
+  incr index
+}
+puts [format "place: %d tracker registers set at x = %.1f um, y = %.1f to %.1f um" [llength $hub] \
+  [expr {double($hub_x) / $dbu}] [expr {double($hub_y0) / $dbu}] \
+  [expr {double($hub_y0 + 2 * $hub_rows * $row_height) / $dbu}]]
+
 # global placement, the slices fixed
 # Routability mode is left off: its estimate spreads every broadcast net over
 # the whole slice array, where only M7 is free, and it inflated cells for
@@ -27,7 +77,10 @@ repair_design -max_wire_length $top_max_wire_length
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 
-# legal placement
+# legal placement, the tracker's registers with the rest
+foreach inst $hub {
+  $inst setPlacementStatus PLACED
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

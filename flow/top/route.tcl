@@ -146,7 +146,10 @@ set summary [list "scan paths: $scan_paths buffered along the column channel wit
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 set_global_routing_layer_adjustment $top_signal_layers $layer_adjustment
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $out/route_congestion.rpt -verbose
+# Revision B's column channel, 12 um wide, left 3 overflows at its south
+# mouth after 30 rounds (revision-b-top-route-06); 60 rounds cleared them,
+# and revision A converges in 25 (top-route-07).
+global_route -congestion_iterations 60 -congestion_report_file $out/route_congestion.rpt -verbose
 lappend summary "global route: no overflow"
 source flow/top/layer_rc.tcl
 # The port delays count from the register nearest the mean clock arrival,
