@@ -39,14 +39,16 @@ signoff-outline:
 	  STEPS="otaru_rse$(if $(revision_b),_b) $(outline_checks)"
 
 # Each step in turn, its verdict and wall time added to the summary; a
-# sign-off passes only on its last line SIGNOFF PASS.
+# sign-off passes only on its last line SIGNOFF PASS. Each level's sign-off
+# writes its figures to runs/signoff.csv (--record), whose record check it
+# then leaves out; a later run without --record compares with them.
 signoff-steps:
 	@mkdir -p $(signoff_out)
 	@for step in $(STEPS); do \
 	  start=$$(date +%s); \
 	  case $$step in \
 	    rse_slice|otaru_rse|rse_slice_b|otaru_rse_b) \
-	      command="taskset -c $(TOP_CPUS) signoff run signoff/$$step.toml --out $(signoff_out)/$$step"; log=$$step;; \
+	      command="taskset -c $(TOP_CPUS) signoff run signoff/$$step.toml --out $(signoff_out)/$$step --record"; log=$$step;; \
 	    *) command="$(MAKE) --no-print-directory $$step REVISION=$(REVISION) FLAT_CPUS=$(FLAT_CPUS)"; \
 	      log=$${step}$(if $(revision_b),_b);; \
 	  esac; \

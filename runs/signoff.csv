@@ -2,8 +2,8 @@ name,figure,value
 otaru_rse,bench_chunk_latency_cycles,17
 otaru_rse,bench_elements_per_kcycle,8000
 otaru_rse,cell_area_um2,6185.3
-otaru_rse,core_area_um2,1.9009e+05
-otaru_rse,die_area_um2,1.9281e+05
+otaru_rse,core_area_um2,190090
+otaru_rse,die_area_um2,192810
 otaru_rse,excepted_endpoints,356
 otaru_rse,exceptions,10
 otaru_rse,hold_slack_ns,-0.013903
@@ -13,12 +13,12 @@ otaru_rse,power_mw,356.72
 otaru_rse,setup_slack_ns,-0.0102
 otaru_rse,synth_cells,17059
 otaru_rse,timed_endpoints,34776
-otaru_rse,wire_length_um,7.0561e+05
+otaru_rse,wire_length_um,705610
 otaru_rse_b,bench_chunk_latency_cycles,17
 otaru_rse_b,bench_elements_per_kcycle,8000
 otaru_rse_b,cell_area_um2,6151.1
-otaru_rse_b,core_area_um2,1.7855e+05
-otaru_rse_b,die_area_um2,1.8124e+05
+otaru_rse_b,core_area_um2,178550
+otaru_rse_b,die_area_um2,181240
 otaru_rse_b,excepted_endpoints,356
 otaru_rse_b,exceptions,10
 otaru_rse_b,hold_slack_ns,-0.003965
@@ -28,21 +28,21 @@ otaru_rse_b,power_mw,355.3
 otaru_rse_b,setup_slack_ns,-0.014925
 otaru_rse_b,synth_cells,17059
 otaru_rse_b,timed_endpoints,34776
-otaru_rse_b,wire_length_um,7.0564e+05
+otaru_rse_b,wire_length_um,705640
 rse_slice,bench_chunk_latency_cycles,17
 rse_slice,bench_elements_per_kcycle,8000
-rse_slice,cell_area_um2,3307.6
+rse_slice,cell_area_um2,3307.58
 rse_slice,core_area_um2,16631
-rse_slice,die_area_um2,17523
+rse_slice,die_area_um2,17522.6
 rse_slice,excepted_endpoints,0
 rse_slice,exceptions,1
-rse_slice,hold_slack_ns,0.010874
+rse_slice,hold_slack_ns,0.010887
 rse_slice,period_ns,0.943
-rse_slice,power_mw,41.5
-rse_slice,setup_slack_ns,0.022653
+rse_slice,power_mw,41.4977
+rse_slice,setup_slack_ns,0.028903
 rse_slice,synth_cells,22223
 rse_slice,timed_endpoints,15357
-rse_slice,wire_length_um,1.39e+05
+rse_slice,wire_length_um,139022
 rse_slice_b,bench_chunk_latency_cycles,17
 rse_slice_b,bench_elements_per_kcycle,8000
 rse_slice_b,cell_area_um2,3234.1
@@ -56,4 +56,4 @@ rse_slice_b,power_mw,41.32
 rse_slice_b,setup_slack_ns,0.032766
 rse_slice_b,synth_cells,22223
 rse_slice_b,timed_endpoints,15357
-rse_slice_b,wire_length_um,1.309e+05
+rse_slice_b,wire_length_um,130900
