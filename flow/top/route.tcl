@@ -147,9 +147,12 @@ set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 set_global_routing_layer_adjustment $top_signal_layers $layer_adjustment
 pin_access
 # Revision B's column channel, 12 um wide, left 3 overflows at its south
-# mouth after 30 rounds (revision-b-top-route-06); 60 rounds cleared them,
-# and revision A converges in 25 (top-route-07).
-global_route -congestion_iterations 60 -congestion_report_file $out/route_congestion.rpt -verbose
+# mouth after 30 rounds (revision-b-top-route-06); 60 rounds cleared them.
+# Layers are assigned by resistance: the long top nets had lain largely on
+# M2 and M3, at 40 ohm/um against 24 on M4 and M5 and 16 on M6 and M7, and
+# single buffer stages took up to 124 ps (top-route-07). With it revision
+# A's estimate at global route went from -374.1 to -115.6 ps (top-route-08).
+global_route -congestion_iterations 60 -resistance_aware -congestion_report_file $out/route_congestion.rpt -verbose
 lappend summary "global route: no overflow"
 source flow/top/layer_rc.tcl
 # The port delays count from the register nearest the mean clock arrival,
@@ -178,7 +181,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_re
 # misses are left to the routed database.
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $out/route_congestion_repair.rpt
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
