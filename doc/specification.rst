@@ -693,13 +693,31 @@ at their scan size).
 Each channel is 11 um nominal, under the specification's limit of 12 um.
 The rows are placed on the M4 and M6 track grid, which leaves the channels
 north of the rows at 11.088, 10.848, 11.040 and 11.040 um and the column
-channel at 10.944 um. The channel north of a row carries the east slice's
+channel at 10.944 um. Revision B's column channel is 11.952 um, the widest
+on the grid under the limit, taken from its east strip (25.344 um) so that
+its die, spine and west column stay revision A's: its slices carry the same
+lane pins on a west edge 4.32 um shorter and its south strip is 15 um lower,
+and with the slice inputs held to 120 ps its global route overflowed by 374
+at the column channel's mouths, where about 480 nets ran up the channel
+against about 500 tracks (run top-route-07). The channel north of a row carries the east slice's
 inputs across the west slice (336 lane bits, 29 read bits and 73 job bits)
 and the west slice's 16 result bits, about 455 bits. Its horizontal tracks on
 M2, M4 and M6 number 11 x (1/0.036 + 1/0.048 + 1/0.064) = 707, so the traffic
 takes about two thirds of them, and the rest is left for the repeaters' local
 wiring and the grid. The channel between the columns carries the clock trunk
 on M7 and the signals that turn down into the east slices' west edges.
+
+The tracker's job and read registers (``key``, ``format``, ``mask``,
+``rd_chunk``, ``rd_word`` and ``rd_valid``, 102 flip-flops) each drive the
+same pin of all eight slices. The placement stage sets them in the spine at
+the height midway between the north and the south row before global
+placement and legalizes them after it, so that no slice pin lies farther than
+half the rows' span and the column's width: placed by wire length alone, the
+key registers followed their input, the staging copy in the south strip, to
+a mean height of 85 um, about 570 um of wire from ``u_slice_1``'s pins (run
+top-route-07). The top's global route assigns layers by resistance, so that
+these long nets lie on M4 to M7 (16 to 24 ohm/um) rather than M2 and M3 (40
+ohm/um).
 
 The spine holds ``rse_ingress`` and ``rse_tracker``, 8,120 cells at
 synthesis, and its cells and taps take 19.27% of it after placement. The east

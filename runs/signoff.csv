@@ -45,15 +45,15 @@ rse_slice,timed_endpoints,15357
 rse_slice,wire_length_um,139022
 rse_slice_b,bench_chunk_latency_cycles,17
 rse_slice_b,bench_elements_per_kcycle,8000
-rse_slice_b,cell_area_um2,3234.1
-rse_slice_b,core_area_um2,15991
-rse_slice_b,die_area_um2,16874
+rse_slice_b,cell_area_um2,3233.58
+rse_slice_b,core_area_um2,15991.3
+rse_slice_b,die_area_um2,16873.6
 rse_slice_b,excepted_endpoints,0
 rse_slice_b,exceptions,1
-rse_slice_b,hold_slack_ns,0.010485
+rse_slice_b,hold_slack_ns,0.010621
 rse_slice_b,period_ns,0.943
-rse_slice_b,power_mw,41.32
-rse_slice_b,setup_slack_ns,0.032766
+rse_slice_b,power_mw,41.3203
+rse_slice_b,setup_slack_ns,0.027035
 rse_slice_b,synth_cells,22223
 rse_slice_b,timed_endpoints,15357
-rse_slice_b,wire_length_um,130900
+rse_slice_b,wire_length_um,130975
