@@ -170,6 +170,32 @@ lappend summary "eco: $slew_buffers buffers midway on wires over the slew limit,
 # with a path of less than 25 ps more (delay_net_room, flow/top/timing.tcl).
 set delay_setup_margin 30
 set delay_net_room 25
+# A net of two or three pins, such as a delay cell's output into an AO21, is
+# routed again only locally, next to the new cell placed at its pin: there a
+# delay cell needs delay_small_margin of setup room, and the net-room rule is
+# left out. In top-route-07 the short branches of the eg_ready misses kept
+# 16 ps of setup room or less behind the tree stage's delay cells, and 38
+# endpoints were left at up to -9.5 ps.
+set delay_small_margin 10
+proc small_net {pin} {
+  set net [get_nets -of_objects [get_pins $pin]]
+  return [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 3}]
+}
+rename setup_room setup_room_large
+proc setup_room {pin} {
+  set room [setup_room_large $pin]
+  if {[small_net $pin]} {
+    set room [expr {$room + $::delay_setup_margin - $::delay_small_margin}]
+  }
+  return $room
+}
+rename net_room net_room_large
+proc net_room {pin} {
+  if {[small_net $pin]} {
+    return 1e9
+  }
+  return [net_room_large $pin]
+}
 lassign [delay_hold_paths eco_ $hold_margin] delays left
 lappend summary "eco: $delays delay cells on short branches, $left hold endpoints left in func"
 unset_case_analysis [get_ports scan_en]
