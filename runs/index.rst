@@ -31,6 +31,12 @@ top-signoff-03              sign-off  -24.7 ps  -381 ps    -3.8 ps   0        0 
 revision-b-top-route-01     route     crashed   n/a        n/a       0        n/a tree stage: 6,007 um2 (79.16% with the slices)
 revision-b-slice-route-02   GDS       +20.7 ps  0          +2.5 ps   0        0   3,224 um2 (55.74%)
 revision-b-slice-signoff-01 sign-off  +20.7 ps  0          +5.6 ps   0        0   3,224 um2 (55.74%)
+top-route-05                GDS       -10.2 ps  see record -11.4 ps  0        0   see record (ECO's extraction)
+top-signoff-04              sign-off  -10.2 ps  see record -13.9 ps  0        0   192,809 um2 die
+revision-b-top-signoff-01   sign-off  -14.9 ps  see record -4.0 ps   0        0   181,241 um2 die
+top-route-06                route     stopped   n/a        n/a       2,648    n/a A at 80 ps; 0 (A) and 374 (B) at 120 ps
+top-route-07                GDS       -152.1 ps -458 ps    -9.5 ps   0        0   6,307 um2 (77.25% with the slices)
+revision-b-top-route-06     route     stopped   n/a        n/a       3        n/a see record
 =========================== ========= ========= ========== ========= ======== === =============================
 
 Hold marked * is at the slow corner with ideal clocks. top-eco-01's figures are the ECO stage's own extraction after its routing, with the constraints read after it; revision-b-top-route-01 stands for both of revision B's route stages, which crashed before detailed routing (see its record). top-route-04's figures are the route stage's own

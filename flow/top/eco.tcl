@@ -297,6 +297,7 @@ set again [dict keys $routed]
 set bumps {}
 set neighbours {}
 set route_start [clock seconds]
+set taken_back {}
 for {set round 1} {1} {incr round} {
   write_lines $out/eco_routed_nets.txt [dict keys $routed]
   write_lines $out/eco_route_nets.txt $again
@@ -311,7 +312,45 @@ for {set round 1} {1} {incr round} {
     check: [llength $found] violations at routed nets, [dict get $result others] between untouched wires,\
     [llength $changed] held nets whose wires the router changed"
   if {![llength $found] && ![llength $changed]} break
-  if {$round == 6} {
+  # After six rounds, the new cells on the nets still in violation are taken
+  # back once and every touched net is routed again from the edits. In
+  # top-route-08 both tops' ECOs kept a spacing fault through six rounds at a
+  # delay cell among the tracker's registers, packed at the spine's middle.
+  if {$round == 6 && ![llength $taken_back] && ![llength $changed]} {
+    foreach violation $found {
+      foreach name [lindex $violation 3] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {![dict exists $before_insts [$inst getName]]} {
+            lappend taken_back [$inst getName]
+          }
+        }
+      }
+    }
+    set taken_back [lsort -unique $taken_back]
+    if {[llength $taken_back]} {
+      global_route -start_incremental
+      remove_buffers {*}$taken_back
+      foreach name [dict keys $routed] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          dict unset routed $name
+        } elseif {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+      write_db $out/5_4_eco_edits.odb
+      lappend summary "eco: [llength $taken_back] new cells taken back after six rounds: [join $taken_back {, }]"
+      set ::env(ECO_INPUT) $out/5_4_eco_edits.odb
+      set again [dict keys $routed]
+      set bumps {}
+      continue
+    }
+  }
+  if {($round == 6 && ![llength $taken_back]) || $round == 12} {
     error "eco: [llength $found] violations left at the routed nets, first: [lindex $found 0];\
       [llength $changed] held nets changed, first: [lindex $changed 0]"
   }
