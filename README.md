@@ -12,15 +12,15 @@ with eight `fakeram_256x64` SRAMs.
 
 ## Targets and results
 
-This session's layouts were built from an empty `build/` on 2026-12-26: both slices and both tops
-by `make signoff` and, where a stage had to be run again, by the same make targets (runs
-slice-route-05, revision-b-slice-route-05, top-route-05 and revision-b-top-route-04, whose records
-in `runs/` name the commits: the slices at dfab6f8, the tops' route stages and after at d37d933).
-Their sign-off runs are slice-signoff-04, revision-b-slice-signoff-03, top-signoff-04 and
-revision-b-top-signoff-01, recorded in `runs/signoff.csv`. The flow has changed since those
-layouts (commits bf711e5, ded7cf9 and the top's shared scan chains); those changes have not run
-in a layout yet. RTL freeze is declared on the RTL of commit 79ffa1b, and no run here changed it.
-Figures that rest on the SRAM's typical-only view are estimates.
+The slices' layouts are those that `make signoff` built from an empty `build/` on 2026-12-26 (their
+record is top-route-06's, commit a5cc093); both were signed off again in the evening of the same day
+by `make signoff` at commit 63c8ca6 with `--record`, and both passed `signoff run --release`
+(runs/release-01.rst). The tops were laid out again from their placement that evening by `make
+top-finish` and `make signoff` (runs top-route-08 and revision-b-top-route-07: the tracker's job and
+read registers set at the spine's middle, resistance-aware layer assignment, revision B's column
+channel at 11.952 um, the ECO of commit d43d24a). RTL freeze is declared on the RTL of commit
+79ffa1b, and no run here changed it. Figures that rest on the SRAM's typical-only view are
+estimates.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
