@@ -210,8 +210,25 @@ incr shift_delays $slow_delays
 lappend summary "eco: $slow_delays delay cells at the slow corner, $left hold endpoints left there with scan_en free"
 set_case_analysis 0 [get_ports scan_en]
 
+# Nets that the route stage's detailed router left in violation are routed
+# again with the touched ones: in top-route-08 six M6 spacing faults between
+# top wires and the west slices' east edge stayed, and sign-off's routing
+# check failed on them.
+set route_fault_nets {}
+if {[file exists $out/route_drc.rpt]} {
+  set file [open $out/route_drc.rpt]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend route_fault_nets $name
+    }
+  }
+  close $file
+}
+set route_fault_nets [lsort -unique $route_fault_nets]
+
 # with nothing to mend, the routed database passes on as it is
-if {$slew_buffers + $delays + $shift_delays == 0} {
+if {$slew_buffers + $delays + $shift_delays + [llength $route_fault_nets] == 0} {
   write_db $out/5_4_eco.odb
   file copy -force $out/5_3_route.spef $out/5_4_eco.spef
   lappend summary "eco: no edit, the routed database passes on unchanged"
@@ -274,7 +291,17 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-lappend summary "eco: $added cells added, $moved resized or moved, $rerouted nets routed again, [dict size $routed] routed in all"
+foreach name $route_fault_nets {
+  if {[dict exists $routed $name]} continue
+  dict set routed $name 1
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+lappend summary "eco: $added cells added, $moved resized or moved, $rerouted nets routed again, [dict size $routed] routed in all,\
+  [llength $route_fault_nets] of them for the route stage's violations"
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 write_db $out/5_4_eco_edits.odb
 
