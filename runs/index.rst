@@ -37,6 +37,9 @@ revision-b-top-signoff-01   sign-off  -14.9 ps  see record -4.0 ps   0        0 
 top-route-06                route     stopped   n/a        n/a       2,648    n/a A at 80 ps; 0 (A) and 374 (B) at 120 ps
 top-route-07                GDS       -152.1 ps -458 ps    -9.5 ps   0        0   6,307 um2 (77.25% with the slices)
 revision-b-top-route-06     route     stopped   n/a        n/a       3        n/a see record
+top-route-08                GDS       +5.5 ps   0          -3.2 ps   0        6   6,225 um2 (77.21% with the slices)
+revision-b-top-route-07     GDS       +6.6 ps   0          -12.0 ps  0        0   6,161 um2 (79.25% with the slices)
+top-signoff-05              sign-off  +4.0 ps   0          -3.2 ps   0        6   6,225 um2 (77.21% with the slices)
 =========================== ========= ========= ========== ========= ======== === =============================
 
 Hold marked * is at the slow corner with ideal clocks. top-eco-01's figures are the ECO stage's own extraction after its routing, with the constraints read after it; revision-b-top-route-01 stands for both of revision B's route stages, which crashed before detailed routing (see its record). top-route-04's figures are the route stage's own
@@ -49,6 +52,9 @@ extraction, in which the clock tree's trunk, feeder and delay nets had no wire
 (see its record); top-route-03's are the finish stage's extraction, and
 top-signoff-01's and top-signoff-02's the sign-off command's (top-signoff-02 is a part run on top-route-04 before any ECO, without DRC), top-signoff-01's DRC, on the 389 of 1,944
 windows that it draws, found nothing beyond the rules that stock blocks break.
+
+top-route-08's and revision-b-top-route-07's figures are the ECO stage's own after its routing, and
+their DRC the route stage's detailed router's (the ECO routes only the nets it touches).
 
 Records: slice-place-01.rst, slice-place-02.rst, slice-route-01.rst,
 slice-signoff-01.rst, top-place-01.rst, revision-b-place-01.rst,
