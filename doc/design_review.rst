@@ -9,7 +9,7 @@ severity, the fix that the Otaru-RSE specification and the Otaru-RSE interface
 now carry (or the reason for none), and the test or run that covers it. Rows
 R1 to R10 come from that check. Rows R11 to R14 are faults found later in the
 plan, and rows R15 to R18 are weaknesses found in the mutant runs of the
-sign-off bench and in the routed slice. Rows R19 to R29 come from the layout
+sign-off bench and in the routed slice. Rows R19 to R31 come from the layout
 and sign-off runs of both levels.
 
 Bench runs are named as in the testbench. Layout figures name the flow run
@@ -365,3 +365,27 @@ placed slice's abstract and Liberty.
      - Hold is repaired a second time after that step, on the new global
        routes, and legalized again.
      - Runs revision-b-slice-route-04 and -05.
+   * - R30
+     - The tracker's job and read registers each drive the same pin of all
+       eight slices, and the placer, on wire length, left the key registers
+       where their input pulled them, near the south strip: about 570 um of
+       wire from ``u_slice_1``. With the slice inputs held to 120 ps, revision
+       A's top missed setup by 182.3 ps after routing, and single buffer
+       stages on M2 and M3 took up to 124 ps.
+     - major
+     - The placement stage sets the 102 registers in the spine at the height
+       midway between the north and south rows before global placement, and
+       the global route assigns layers by resistance. Setup is met at
+       sign-off in both revisions (+4.0 and +5.0 ps).
+     - Runs top-route-07, top-route-08, top-signoff-05 and
+       revision-b-top-signoff-02.
+   * - R31
+     - Revision B's column channel, 10.944 um like revision A's, overflowed
+       its global route at its mouths once the slice inputs were held to 120
+       ps (374 overflows): revision B's slices carry the same lane pins on a
+       shorter edge and its south strip is 15 um lower.
+     - major
+     - Revision B's column channel is 11.952 um, taken from its east strip,
+       and the global route runs up to 60 rounds; it then routes without
+       overflow.
+     - Runs top-route-07 (revision B's part) and revision-b-top-route-07.

@@ -877,7 +877,11 @@ about 100 ps (259 of 3,576 in revision B's routed top), at about 25 ps of
 setup pessimism on the inputs driven fastest. The slow model's hold
 constraints, taken at 120 ps, are optimistic for inputs driven faster, by up
 to about 20 ps; flat timing judges hold at SS through the slice's own
-netlist. The 120 ps models are not yet in a layout run.
+netlist. With the 120 ps models, the tracker's registers at the middle and
+resistance-aware layers, both routed tops meet setup at sign-off (+4.0 ps in
+revision A, +5.0 ps in revision B, runs top-signoff-05 and
+revision-b-top-signoff-02), and flat timing through the slices' netlists
+meets setup in every mode and corner in revision A (+1.3 ps).
 
 The minimum input and output delays are 0 ps against the mean clock arrival at
 the slice's registers. The minimum input delay is derived from the routed top:
