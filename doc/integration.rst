@@ -565,20 +565,20 @@ revision-b-top-route-04 (revision B).
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the constraints of each mode written out whole, reading no other file
 
-The slice's timing models in this hand-off take their inputs at one slew of
-about 46 ps and carry no limit on it; the top drives some slice inputs far
-slower (see `Open items`_). The models' input slew of 120 ps with a matching
-``max_transition`` (the Otaru-RSE specification, section Slice port budgets)
-is in the flow but not yet in these layouts.
+The slice's timing models in this hand-off take each data input at a slew of
+120 ps in the slow and typical views and 0 ps in the fast view, and each data
+input carries a ``max_transition`` of 120 ps (the Otaru-RSE specification,
+section Slice port budgets), which the top's repairs and sign-off hold it to.
 
 Open items
 ----------
 
 The design is not signed off. Each item below stands in the sign-off pending
 list with its figure, unless the table says otherwise. The figures are those
-of the sign-off runs top-signoff-04 (revision A, on top-route-05) and
-revision-b-top-signoff-01 (revision B, on revision-b-top-route-04), and of
-``make flat-timing`` on the same layouts. Both slices are signed off.
+of the sign-off runs top-signoff-05 (revision A, on top-route-08) and
+revision-b-top-signoff-02 (revision B, on revision-b-top-route-07), and of
+``make flat-timing`` on the same layouts. Both slices are signed off. Setup
+is met at both levels of both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -587,43 +587,37 @@ revision-b-top-signoff-01 (revision B, on revision-b-top-route-04), and of
    * - item
      - figure
      - run
-   * - setup
-     - -10.2 ps at SS in ``func`` on 2 endpoints (A) and -14.9 ps on 1 (B),
-       from the tracker's registers in the spine into ``u_slice_1``. The
-       slice's timing model takes its inputs at one slew of about 46 ps, and
-       the top drives some slice inputs far slower; flat timing shows -84.4
-       ps (A) and -76.4 ps (B) on these paths. The models now take their
-       inputs at 120 ps and limit them to it, not yet in a layout.
-     - top-signoff-04, revision-b-top-signoff-01
    * - hold
-     - -13.9 ps at FF on 34 endpoints (A) and -4.0 ps on 25 (B), from
-       ``eg_ready`` into the egress output registers. The miss amounts to a
-       minimum outside delay of 13.9 ps on ``eg_ready``.
-     - top-signoff-04, revision-b-top-signoff-01
+     - -3.2 ps at FF on 4 endpoints in A (a scan path in the ingress, and
+       ``eg_ready`` into the egress output registers at -0.5 to -0.1 ps);
+       -10.5 ps at FF on 56 endpoints in B (``ig_valid[7]`` and
+       ``eg_ready``) and -3.6 ps at SS on one scan path (``scan_in[38]``).
+       The ``eg_ready`` misses amount to a minimum outside delay of up to
+       10.5 ps on ``eg_ready``.
+     - top-signoff-05, revision-b-top-signoff-02
    * - slew
-     - 6 pins over the 320 ps limit at SS (worst 503.7 ps) in A and 1 pin
-       (483 ps) in B, at the far ends of long wires inside the block.
-     - top-signoff-04, revision-b-top-signoff-01
-   * - IR drop, revision B
-     - 19.49% on ``VSS`` in one rail of the top under the second row of
-       slices, which reached no strap; the grid is mended in the flow, not
-       yet in a layout.
-     - revision-b-top-signoff-01
-   * - frozen logic, revision B's top
-     - 6,481 registers whose scan input differs from revision A's top; the
-       top's chains of revision B now follow revision A's, not yet in a
-       layout. Until then the core-domain chains 32 to 38 differ between the
-       revisions (section Scan).
-     - revision-b-top-signoff-01
+     - 4 pins over the 320 ps limit in A (worst 454.1 ps at SS) and 2 in B
+       (458.0 ps), on long wires inside the block.
+     - top-signoff-05, revision-b-top-signoff-02
+   * - routing, revision A
+     - 6 M6 spacing faults between top wires and the west slices' east edge,
+       which the top's routing left; the flow now routes such nets again in
+       its ECO, not yet in a layout.
+     - top-signoff-05
    * - flat timing
-     - 40 of 48 lines pass in A and 42 of 48 in B: the setup and hold
-       misses above, ``scan_in[28]`` hold into ``u_slice_7`` (-3.3 ps, A),
-       ``scan_out[1]`` setup in ``func`` (-0.9 ps, A), and shift hold from
-       ``scan_en`` into the top's own scan-enable pins (-35.5 ps at SS in A,
-       -56.1 ps in B), which the sign-off's shift mode does not time.
+     - revision A: 43 of 48 lines pass, setup met everywhere; hold misses
+       ``scan_in[28]`` into ``u_slice_7``'s scan input (-9.2 ps at FF), the
+       ingress scan path above, and in ``shift`` ``scan_en`` into the top's
+       own scan-enable pins (-44.1 ps at SS, -52.0 ps at FF), which the
+       sign-off's shift mode, holding ``scan_en`` at 1, does not time.
+       Revision B: 42 of 48 lines pass, setup met
+       everywhere (+5.0 ps); hold misses ``scan_in[30]`` into ``u_slice_7``
+       (-10.9 ps at FF), the sign-off's hold misses above, and ``scan_en``
+       in ``shift`` (-51.7 ps at SS, -45.3 ps at FF).
      - ``make flat-timing`` on both layouts
    * - DRC coverage
-     - The tops' DRC ran on 389 of 1,944 windows (A) and 368 of 1,836 (B)
-       and found nothing beyond the rules that stock blocks break. The other
-       windows are not checked. This item is not in the pending list.
-     - top-signoff-04, revision-b-top-signoff-01
+     - The tops' DRC runs on part of their windows (389 of
+       1,944 in A, 368 of 1,836 in B) and found nothing beyond the rules that
+       stock blocks break; the other windows are not checked. This item is
+       not in the pending list.
+     - top-signoff-05, revision-b-top-signoff-02

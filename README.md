@@ -8,7 +8,7 @@ cycle. It is built in ASAP7 for a 943 ps core clock as a top level,
 `otaru_rse`, holding eight copies of the hardened partition `rse_slice`, each
 with eight `fakeram_256x64` SRAMs.
 
-![otaru_rse of revision A finished, with its eight slices and the M8 and M9 grid at 10.8 um (run top-route-05)](runs/top-route-05.png)
+![otaru_rse of revision A finished: the spine west, the column channel between the two columns of slices, the east strip with the egress (run top-route-08)](runs/top-route-08.png)
 
 ## Targets and results
 
@@ -24,67 +24,73 @@ estimates.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | slice +22.7 ps; top -10.2 ps (2 endpoints, the tracker's key into `u_slice_1`) | slice +32.8 ps; top -14.9 ps (1 endpoint, `rd_chunk[8]` into `u_slice_1`) |
-| hold at FF, 8 ps uncertainty | slack >= 0 | slice +10.9 ps; top -13.9 ps (34 endpoints, `eg_ready` into the egress output registers) | slice +10.5 ps; top -4.0 ps (25 endpoints, `eg_ready`) |
-| slew | <= 320 ps | slice passes; top 6 pins over, worst 503.7 ps at SS | slice passes; top 1 pin, 483 ps |
-| sign-off verdict | SIGNOFF PASS | slice PASS; top OPEN (28 passed; slack and slew open) | slice PASS; top FAIL (slack, slew, IR, frozen; record on its first run) |
+| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | slice +28.9 ps; top +4.0 ps (top-signoff-05) | slice +27.0 ps; top +5.0 ps (revision-b-top-signoff-02) |
+| hold, 8 ps uncertainty | slack >= 0 at every corner | slice +10.9 ps; top -3.2 ps at FF (4 endpoints: a scan path in the ingress and `eg_ready`) | slice +10.6 ps; top -10.5 ps at FF (56 endpoints, `ig_valid` and `eg_ready`), -3.6 ps at SS (1, `scan_in[38]`) |
+| slew | <= 320 ps | slice passes; top 4 pins over, worst 454.1 ps at SS | slice passes; top 2 pins over, worst 458.0 ps |
+| sign-off verdict | SIGNOFF PASS | slice PASS (and `--release` PASS); top FAIL (26 passed; routing failed on 6 M6 spacing faults at the slices' edge; slack and slew open) | slice PASS (and `--release` PASS); top FAIL (26 passed; frozen and IR failed only on pending rows that nothing failed under any more, since removed, and both pass alone; slack and slew open) |
 | throughput | >= 7,950 elements per 1,000 cycles | 8,000 | 8,000 |
 | chunk latency | <= 21 cycles | 17 in the workload | 17 |
 | slice utilization | 52% at RTL freeze; B <= 56% routed | 52.32% placed (the basis), 54.11% routed | 54.35% placed, 55.80% routed |
 | die area | slice <= 17,523 um2, top <= 192,810 um2 (revision A) | slice 17,523 um2; top 192,809 um2 | slice 16,874 um2; top 181,241 um2 |
-| channels between slices | <= 12 um | 8.928 to 11.040 um | 8.832 to 11.136 um |
-| SLVT share | <= 35% at each level | slice 17.11%; top 11.15% | slice 17.67%; top 12.07% |
-| static IR drop, VDD / VSS | 3% in all: 1% slice, 2% top | slice 0.54% / 0.58%; top 1.51% / 1.64%; sum 2.06% / 2.22% | slice 0.52% / 0.55%; top VDD 1.58%, VSS 19.49% (one rail with no strap, fixed in the flow since) |
+| channels between slices | <= 12 um | 8.928 to 11.040 um | 8.832 to 11.916 um (the column channel widened to 11.952 um on the grid) |
+| SLVT share | <= 35% at each level | slice 17.11%; top 11.11% | slice 17.68%; top 10.69% |
+| static IR drop, VDD / VSS | 3% in all: 1% slice, 2% top | slice 0.55% / 0.58%; top 1.47% / 1.45%; sum 2.02% / 2.03% (`make ir-sum`) | slice 0.52% / 0.55%; top 1.36% / 1.27%; sum 1.88% / 1.82% (`make ir-sum`) |
 | pins of revision B | west and east at A's place, south in order, none north | | 2,320 west and 163 east at A's position and layer, 156 south in order, none north (`make compare-pins` on both final layouts) |
-| cells | plan 27,000 a slice, 18,000 the top's own; ceilings twice that | 22,223 a slice and 17,059 own at synthesis; 24,454 a slice and 38,303 the top's own routed | 23,701 a slice and 38,149 own routed |
-| power at the workload | | slice 41.50 mW; top 356.7 mW (estimates) | slice 41.32 mW; top 355.3 mW (estimates) |
+| cells | plan 27,000 a slice, 18,000 the top's own; ceilings twice that | 22,223 a slice and 17,059 own at synthesis; 24,454 a slice and 40,952 the top's own routed | 23,701 a slice and 40,764 own routed |
+| power at the workload | | slice 41.50 mW; top 357.0 mW (estimates) | slice 41.32 mW; top 355.6 mW (estimates) |
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; mutants pass at both levels | the same |
 
 ## Status
 
 The design is not signed off.
 
-Closed: both slices. `signoff run` gives SIGNOFF PASS on `rse_slice` (slice-signoff-04) and on
-`rse_slice_b` (revision-b-slice-signoff-03), whose frozen table holds revision B's slice to revision
-A's in ports, logic and pin order. Their first runs in `make signoff` failed only on figures not
-yet recorded (A's wire length moved 3.7% with the shared chains) and on a pending row that had
-nothing left to cover; both passed when run again on the same layouts.
+Closed: both slices. `signoff run` gives SIGNOFF PASS on `rse_slice` and on `rse_slice_b` in
+`make signoff` at commit 63c8ca6 (setup +28.9 and +27.0 ps, hold +10.9 and +10.6 ps), and both
+pass `signoff run --release` (runs/release-01.rst). Revision B's slice is held to revision A's by
+its frozen table in ports, logic and pin order.
 
 Open, each in `signoff/pending` with its figure:
 
-- Top setup, both revisions: -10.2 ps (A) and -14.9 ps (B) on the spine's registers into the
-  north-east slice. Cause found: the slice's timing model takes its inputs at one slew of about
-  46 ps, while the top drives some slice inputs at up to 527 ps at the far end of long three-slice
-  branches, and the slice's input hold cells slow down with it (0.34 ps for each ps). Flat timing
-  shows -84.4 ps (A) and -76.4 ps (B) on these paths. The slice models now take the inputs at a
-  fixed slew and carry it as a `max_transition` that the top's repairs and sign-off hold it to. At
-  80 ps (commit bf711e5) both tops' route stages stopped on global-route overflow, revision A's in
-  the column channel (run top-route-06); at 120 ps revision A's top routes globally without
-  overflow and revision B's still overflows by 374 in the column channel's south end; no routed
-  layout with these models yet.
-- Top hold, both revisions: -13.9 ps (A) and -4.0 ps (B) at FF from `eg_ready` into the egress
-  output registers, whose clock arrives up to 50 ps after the port reference register; the ECO
-  gives no delay cell to 18 (A) and 13 (B) of them because the enable branch has no setup room.
-- Top slew: 6 pins (A) and 1 (B) over 320 ps at the far ends of long wires; the ECO's midway
-  buffers leave new misses once routed.
-- Revision B's top: the VSS rail under its second row of slices reached no strap (19.49% drop);
-  the grid now reaches it and the grid stage checks every rail (commit ded7cf9). Its frozen logic
-  failed with 6,481 registers whose scan input differs, since its top chains were its own; it now
-  takes revision A's (flow/chain_order.tcl). Neither is in a layout yet.
-- Flat timing (`make flat-timing`): revision A 40 of 48 lines pass, revision B 42 of 48; the misses
-  are the setup into `u_slice_1` above, `eg_ready` hold, `scan_in[28]` hold into `u_slice_7` (-3.3
-  ps, A), `scan_out[1]` setup in `func` (-0.9 ps, A) and shift hold from `scan_en` into the top's
-  own registers' scan-enable pins (-35.5 ps at SS in A, -56.1 ps in B), which the sign-off's shift
-  mode, holding `scan_en` at 1, does not time.
-- `make signoff` has not run to its end in one piece: see below.
-- Release 1.0 and `signoff run --release` are not done. `make handoff` built the hand-off of both
-  outlines from these layouts (18 files each, with their `manifest.sha256`).
+- Top hold. Revision A: -3.2 ps at FF on 4 endpoints, a scan path in the ingress whose ECO delay cell was taken back after six routing rounds and three `eg_ready` paths at -0.5 to -0.1 ps (top-signoff-05). Revision B: -10.5 ps at FF on 56 endpoints (`ig_valid[7]` into
+  the ingress valid register and `eg_ready` into the egress output registers) and -3.6 ps at SS on
+  one scan path (`scan_in[38]`). The `eg_ready` misses come from the port method: the port delay
+  counts from the reference register's clock arrival, which sits on the same clock branch as the
+  egress output registers, and the 5% derates of one and the same clock path, which no
+  reconvergence credit removes for a port delay, take 56 to 60 ps of the hold window at FF and 92
+  ps of the setup window at SS; delay cells cost 2.7 to 3.8 times their FF delay at SS, and the
+  long branch of `eg_ready` keeps 6.6 to 7.0 ps of setup slack in revision B (run top-route-08).
+- Top slew: 4 pins (A, worst 454.1 ps) and 2 (B, 458.0 ps) over 320 ps on long top wires that the
+  ECO's midway buffers did not bring under the limit.
+- Revision A's top failed the sign-off's routing check on 6 M6 spacing faults between top wires and
+  the west slices' east edge, left by the route stage's detailed router; the ECO now routes such
+  nets again (commit d1c683d), which has not run in a layout yet.
+- Revision B's top sign-off also failed on two pending rows that nothing failed under any more (frozen logic, IR drop); they are removed, and a run of those two checks alone passes both.
+- Flat timing and the project's own checks on these layouts: scan shift of the slice's chains and of all forty chains at the top's pins pass in
+  both revisions, the four-state reset simulation passes (8), the target check passes in both
+  (SLVT, slice utilization, channels: revision B's widest 11.916 um), the IR sum passes in both
+  (2.02% / 2.03% in A, 1.88% / 1.82% in B) and the pin comparison passes. Flat timing fails: 43 of
+  48 lines pass in A and 42 of 48 in B. Setup is met in every mode and corner (+1.3 ps in A, +5.0
+  ps in B); the misses are hold: the scan inputs into `u_slice_7`'s scan inputs (-9.2 ps in A,
+  -10.9 ps in B at FF in `func`), the hold misses of the sign-off above, and in `shift` `scan_en`
+  into the top's own scan-enable pins (-44.1 / -52.0 ps in A, -51.7 / -45.3 ps in B at SS / FF),
+  which the sign-off's shift mode, holding `scan_en` at 1, does not time; the flow's own pass with
+  `scan_en` free misses them because a session with both corners loaded picks another port
+  reference register than a session with one corner, as the flat run and the sign-off do.
+- `make signoff` has not run to its end in one piece from an empty `build/`: this evening's run
+  started from the slices' layouts and the tops' placement, and was started again once after both
+  ECO stages stopped on a routing fault (see Building and testing; the step summary is
+  `runs/signoff-steps-s8.txt`).
+- Release 1.0 is not named: the tops are not signed off. Both slices pass `--release`; the tops'
+  `--release` runs were not made, since their open items fail them by definition.
 
-The project's own checks on this session's layouts: the scan shift of the slice's chains (11
-passed in each revision) and of all forty chains at the top's pins (83 passed in each), the
-four-state reset simulation (8 passed), the target check (both revisions pass), the pin comparison
-(passes), flat timing (fails, above) and the IR sum (revision A passes, 2.06% and 2.22%; revision B
-fails on VSS, 20.04%).
+Setup at the top is met in both revisions after the ECO (+4.0 ps and +5.0 ps at sign-off),
+after three changes found by reading the routed paths (runs top-route-07 and top-route-08): the
+tracker's 102 job and read registers, which each drive the same pin of all eight slices, are set
+at the spine's middle before placement (the placer had left the key registers 570 um of wire from
+`u_slice_1`); the global route assigns layers by resistance (long nets had lain on M2 and M3 at 40
+ohm/um); and revision B's column channel is 11.952 um, which its global route needed. Revision B's
+IR drop (now 1.36% / 1.27%) and frozen logic (now held) are closed by the flow changes of the last
+session, seen in a layout for the first time here.
 
 ## Layout of the repository
 
@@ -135,15 +141,14 @@ levels side by side (revision A on cores 0 to 7 with eight route threads, revisi
 its layout stands and then the project's own checks on each revision, and lists every step that
 failed in `build/signoff/steps.txt`. A stage repeats exactly at a fixed thread count.
 
-`make signoff` has not yet run to its end in one piece. This session's layouts started from an
-empty `build/` at 10:30 and were complete at 14:44 (revision B's top at 14:12); the four sign-off
-runs and the own checks ended at 15:50. `runs/signoff-steps-s7.txt` is the summary that the makes
-wrote (its first lines are the first `make signoff`'s, and revision B's own checks lost their
-names to a fault in the step loop that is mended since). On the way, the first `make signoff` was stopped
-twice by flow changes (the shared scan chains, the slice route stage's second hold repair), one of
-its top route stages was lost to an edit of the route script under it, and revision B's top route
-stage crashed once more in repair_timing; each was started again by the same make targets. On this
-machine a slice's route stage takes about 23 minutes on six threads and a top's about 48 to 58
-minutes on seven or eight; a top's sign-off run takes about 47 minutes, DRC half of it. So a
-whole `make signoff` from an empty `build/` should take about 4.5 hours. `build/` may be a link
+`make signoff` has not yet run to its end in one piece from an empty `build/`. On 2026-12-26 the
+slices and both tops were built from an empty `build/` in the day (runs top-route-05 to -06); in the
+evening both tops were laid out again from their placement by `make top-finish`, and `make signoff`
+was started at 19:45 on that build, stopped when both ECO stages failed on a routing fault, and
+started again at 21:41 at commit d43d24a, from the ECO on: the slices' sign-off runs took 670 and
+720 s, the ECO stages 29 and 38 minutes, revision A's top sign-off 2,455 s, and its own checks
+followed. Each level's sign-off run writes its figures to `runs/signoff.csv` (`--record`). On this
+machine a slice's route stage takes about 23 minutes on six threads and a top's about 50 to 70
+minutes on seven or eight; a top's sign-off run takes about 41 to 47 minutes. So a whole `make
+signoff` from an empty `build/` should take about 5 hours. `build/` may be a link
 to a folder outside the checkout.
