@@ -935,3 +935,37 @@ the routed top (run top-eco-01) the ECO also put one on the enable branch's
 pin of a register whose hold path ran there too. Its wire had no parasitics
 while it was judged, and once routed it cost 26 ps, so that setup misses by
 24.7 ps on 43 endpoints (run top-signoff-03).
+
+Timing ECO
+----------
+
+The ECO stage mends the routed top on its extracted parasitics. Its first
+pass balances the clock roots, swaps cells on setup paths to SLVT, puts a
+buffer halfway along each wire whose far end is over the slew limit and
+delay cells on the short branches of hold paths, and routes only the nets
+whose pins changed, together with those that the route stage's detailed
+router left in violation. Its edits are judged on parasitics in which the
+new wires are missing, so that after routing some misses return: after
+top-route-08, revision B's top missed hold by 12.0 ps at ``ig_valid[7]``, a
+path that had met hold when the edits were chosen, and wires behind the
+ECO's own slew buffers stayed at up to 458 ps.
+
+Two further passes therefore run the same edits on the routed and extracted
+result, each in its own session, and each stands only if setup stays met and
+hold and slew are no worse; otherwise the database before it passes on. The
+third also puts the loads of a large net that miss hold behind one buffer.
+The ``eg_ready`` misses are of this kind: their paths share the input
+buffer, an OR2 and the fan-out buffers with the enable branch, which keeps
+about 15 ps of setup slack at SS, and part only at the AND-OR gate in front
+of each egress output register, whose pin keeps about 63 ps. A single delay
+cell on one of those pins makes the router lay the whole 61-load net again,
+which cost its loads 26 ps once (run top-eco-01); one buffer before all the
+missing loads splits the net instead and unloads the enable branch's driver.
+The weakest buffer that leaves each moved pin 10 ps of setup slack stays.
+
+Two placement rules come from the routed layouts. A slew buffer goes
+halfway along the routed wire, not halfway between its ends: a slice in the
+way makes the wire run round it in the channels (264 um on M2 to M4 for a
+118 um gap in revision B), and the straight midpoint, moved off the slice,
+then lies next to the driver. A delay cell goes on no pin within 5 um of the
+core's edge, where a cell beside the input ports could not be routed.

@@ -9,6 +9,28 @@ source flow/eco_wires.tcl
 # swaps, which need no new routing, balance the clock roots and mend setup;
 # new cells mend slew and hold. Only the new cells are legalized, and only
 # the nets whose pins were added or moved are routed again.
+#
+# The edits are judged on parasitics in which the new cells' wires are still
+# missing, and the nets routed again beside them come out other than before:
+# after top-route-08's ECO, revision B's top missed hold by 12.0 ps at
+# ig_valid[7], a path that had met hold when the ECO chose its edits and
+# has 244 ps of setup room at its first pins, and four pins stayed over the
+# slew limit behind the ECO's own midway buffers. Further passes therefore
+# run this script again on the routed and extracted database that stands
+# (ECO_PASS, below), each standing only if it leaves setup met, and hold and
+# slew no worse; otherwise the database before it passes on. The third pass
+# also puts the loads of a large net that miss hold behind one buffer
+# (group_hold_loads).
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+if {$eco_pass == 1} {
+  set eco_input $out/5_3_route
+  set eco_label eco_
+  set eco_suffix ""
+} else {
+  set eco_input $out/5_4_eco_input
+  set eco_label eco${eco_pass}_
+  set eco_suffix _pass$eco_pass
+}
 
 # the routed slice's views, one Liberty a corner
 set slice_views $::env(SLICE_VIEWS)
@@ -16,7 +38,7 @@ read_corners {slow fast}
 foreach corner {slow fast} {
   read_liberty -corner $corner [slice_liberty $corner]
 }
-read_db $out/5_3_route.odb
+read_db $eco_input.odb
 set ::clock_tree_built 1
 read_constraints
 source $platform/setRC.tcl
@@ -27,13 +49,13 @@ set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 # The route stage renamed the nets named like an instance before its
 # extraction, so its SPEF serves as read.
 foreach corner {slow fast} {
-  read_spef -corner $corner $out/5_3_route.spef
+  read_spef -corner $corner $eco_input.spef
 }
 # The port delays count from the register nearest the mean clock arrival,
 # which the constraints pick when they are read: they are read again on
 # each new set of parasitics, as sign-off reads them after its extraction.
 read_constraints
-set summary [lmap line [corner_slacks] {string cat "routed, " $line}]
+set summary [lmap line [corner_slacks] {string cat [expr {$eco_pass == 1 ? "routed, " : "before this pass, "}] $line}]
 
 set block [ord::get_db_block]
 set hold_margin 4
@@ -46,11 +68,13 @@ set setup_margin 5
 # (run top-route-04), which cost the tracker's paths into the north-east
 # slice their setup. Each root's own chain of clock buffers takes another
 # flavour until the roots agree again.
-set balance [balance_roots [root_members]]
-puts [join $balance "\n"]
-lappend summary {*}$balance
-read_constraints
-lappend summary {*}[lmap line [corner_slacks] {string cat "balanced, " $line}]
+if {$eco_pass == 1} {
+  set balance [balance_roots [root_members]]
+  puts [join $balance "\n"]
+  lappend summary {*}$balance
+  read_constraints
+  lappend summary {*}[lmap line [corner_slacks] {string cat "balanced, " $line}]
+}
 
 # setup, by swaps to the fastest flavour
 set swaps [setup_vt_swaps $setup_margin $hold_margin]
@@ -106,6 +130,24 @@ proc slew_violators {} {
   }
   return [lsort -unique $pins]
 }
+# this pass's figures, which decide whether the second pass stands
+proc pass_figures {} {
+  set figures {}
+  foreach line [corner_slacks] {
+    if {[regexp {^slow setup: worst slack (\S+) ps} $line -> worst]} {
+      dict set figures setup $worst
+    } elseif {[regexp {^fast hold: worst slack \S+ ps, total negative slack (\S+) ps} $line -> total]} {
+      dict set figures hold_total $total
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  dict set figures slew [llength [slew_violators]]
+  set_case_analysis 0 [get_ports scan_en]
+  if {[dict size $figures] != 3 || [dict get $figures setup] eq "none"} {
+    error "eco: figures of pass $::eco_pass not found: $figures"
+  }
+  return $figures
+}
 set slew_buffer BUFx6f_ASAP7_75t_L
 set slew_buffers 0
 # A wire's midpoint may lie over a slice, where no cell goes: the two
@@ -138,6 +180,86 @@ proc off_slices {x y} {
   set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
   return [list $x $y]
 }
+# A wire that a slice stands in the way of runs round it in the channels, so
+# the straight midpoint, moved to the slice's nearest edge, can lie next to
+# the driver: after top-route-08's ECO, the wire from such a buffer to
+# wire26505 in revision B ran 264 um on M2 to M4 round the slice beside it,
+# and its far end stayed at 422 ps after two passes. The buffer therefore
+# goes halfway along the routed wire from the driver to the pin, where the
+# wire can be read so.
+# the point halfway along the routed wire between a net's driver and one of its
+# loads, or {} where the wire cannot be read so
+proc route_midpoint {net from to} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return {} }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set edges {}
+  set prev {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+      set prev {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$prev ne {} && $prev ne $point} {
+        set length [expr {abs([lindex $point 0] - [lindex $prev 0]) + abs([lindex $point 1] - [lindex $prev 1])}]
+        dict lappend edges $prev [list $point $length]
+        dict lappend edges $point [list $prev $length]
+      }
+      set prev $point
+    }
+  }
+  if {![dict size $edges]} { return {} }
+  # the wire's points nearest the two pins
+  set ends {}
+  foreach target [list $from $to] {
+    set best {}
+    dict for {point -} $edges {
+      set d [expr {abs([lindex $point 0] - [lindex $target 0]) + abs([lindex $point 1] - [lindex $target 1])}]
+      if {$best eq {} || $d < [lindex $best 1]} { set best [list $point $d] }
+    }
+    lappend ends [lindex $best 0]
+  }
+  lassign $ends start goal
+  # shortest path along the wire (Dijkstra over a few hundred points)
+  set dist [dict create $start 0.0]
+  set back {}
+  set open [list $start]
+  set done {}
+  while {[llength $open]} {
+    set open [lsort -command [list apply {{dist a b} {expr {[dict get $dist $a] < [dict get $dist $b] ? -1 : 1}}} $dist] $open]
+    set node [lindex $open 0]
+    set open [lrange $open 1 end]
+    if {[dict exists $done $node]} continue
+    dict set done $node 1
+    if {$node eq $goal} break
+    foreach edge [dict get $edges $node] {
+      lassign $edge next length
+      set d [expr {[dict get $dist $node] + $length}]
+      if {![dict exists $dist $next] || $d < [dict get $dist $next]} {
+        dict set dist $next $d
+        dict set back $next $node
+        lappend open $next
+      }
+    }
+  }
+  if {![dict exists $dist $goal]} { return {} }
+  set path [list $goal]
+  while {[lindex $path 0] ne $start} { set path [linsert $path 0 [dict get $back [lindex $path 0]]] }
+  set total [dict get $dist $goal]
+  set half [expr {$total / 2.0}]
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    set length [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    if {$length >= $half} {
+      set f [expr {$length > 0 ? $half / $length : 0}]
+      return [list [expr {[lindex $a 0] + $f * ([lindex $b 0] - [lindex $a 0])}] [expr {[lindex $a 1] + $f * ([lindex $b 1] - [lindex $a 1])}] $total]
+    }
+    set half [expr {$half - $length}]
+  }
+  return [concat $goal $total]
+}
 unset_case_analysis [get_ports scan_en]
 for {set round 0} {$round < 3} {incr round} {
   set pins [slew_violators]
@@ -150,9 +272,16 @@ for {set round 0} {$round < 3} {incr round} {
     lassign [[$pin getInst] getLocation] x y
     lassign [[$driver getInst] getLocation] driver_x driver_y
     set dbu [$block getDbUnitsPerMicron]
-    lassign [off_slices [expr {($x + $driver_x) / 2.0}] [expr {($y + $driver_y) / 2.0}]] x y
+    set middle [route_midpoint [$pin getNet] [list $driver_x $driver_y] [list $x $y]]
+    if {[llength $middle]} {
+      lassign $middle middle_x middle_y
+    } else {
+      set middle_x [expr {($x + $driver_x) / 2.0}]
+      set middle_y [expr {($y + $driver_y) / 2.0}]
+    }
+    lassign [off_slices $middle_x $middle_y] x y
     insert_buffer -buffer_cell $slew_buffer -load_pins [get_pins $name] \
-      -buffer_name eco_slew_$slew_buffers -net_name eco_slew_$slew_buffers \
+      -buffer_name ${eco_label}slew_$slew_buffers -net_name ${eco_label}slew_$slew_buffers \
       -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
     puts [format "eco: slew buffer for %s at %.1f %.1f" $name [expr {$x / $dbu}] [expr {$y / $dbu}]]
     incr slew_buffers
@@ -189,33 +318,142 @@ proc setup_room {pin} {
   }
   return $room
 }
+# A delay cell goes where its pin is. At the core's edge, next to the port
+# pins, it could not be routed: in a second pass on revision B's top after
+# top-route-08, the cell on ig_valid[7]'s first pin, beside the input port
+# 4 um from the die's west edge, kept M1 and M3 spacing faults through six
+# routing rounds and was taken back. Pins within edge_keepout of the core's
+# edge take no cell, so the path's next pin takes it.
+set edge_keepout 5.0
+proc near_edge {pin} {
+  global block edge_keepout
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
+  set keepout [expr {$edge_keepout * $dbu}]
+  return [expr {[$box xMin] - [$core xMin] < $keepout || [$core xMax] - [$box xMax] < $keepout ||
+    [$box yMin] - [$core yMin] < $keepout || [$core yMax] - [$box yMax] < $keepout}]
+}
 rename net_room net_room_large
 proc net_room {pin} {
+  if {[near_edge $pin]} {
+    return -1e9
+  }
   if {[small_net $pin]} {
     return 1e9
   }
   return [net_room_large $pin]
 }
-lassign [delay_hold_paths eco_ $hold_margin] delays left
+lassign [delay_hold_paths $eco_label $hold_margin] delays left
 lappend summary "eco: $delays delay cells on short branches, $left hold endpoints left in func"
 unset_case_analysis [get_ports scan_en]
-lassign [delay_hold_paths eco_shift_ $hold_margin] shift_delays left
+lassign [delay_hold_paths ${eco_label}shift_ $hold_margin] shift_delays left
 lappend summary "eco: $shift_delays delay cells on short branches, $left hold endpoints left with scan_en free"
 # With scan_en free, its own paths to the registers' SE pins also miss hold
 # at the slow corner, where the clock's spread between the port's reference
 # register and the far registers is widest (-41.7 ps in the flat timing of
 # top-eco-01), so shift is mended at both corners.
-lassign [delay_hold_paths eco_shift_slow_ $hold_margin slow] slow_delays left
+lassign [delay_hold_paths ${eco_label}shift_slow_ $hold_margin slow] slow_delays left
 incr shift_delays $slow_delays
 lappend summary "eco: $slow_delays delay cells at the slow corner, $left hold endpoints left there with scan_en free"
 set_case_analysis 0 [get_ports scan_en]
+
+# Loads of a large net behind one buffer. Most hold misses left after the
+# first two passes of top-route-08's revision B (-10.9 ps at FF, 64
+# endpoints) were eg_ready into the egress output registers: their paths
+# share eg_ready's input buffer, OR2 and fan-out buffers with the long
+# branch (15 ps of setup slack at SS), and part only at the AND-OR gate in
+# front of each register, whose pin on the 61-load net had 63 ps of setup
+# slack; the net-room rule keeps single delay cells off that net, since
+# routing it again cost its loads up to 26 ps (top-eco-01). Here the missing
+# pins of such a net, each path's first pin with setup room, go behind one
+# buffer placed among them, which splits the net and unloads the long
+# branch's driver. The weakest buffer that leaves every moved pin
+# delay_small_margin of setup slack stays: the pass as a whole stands only
+# on its routed figures, so the 30 ps that a single cell is judged against
+# are not needed here. On revision B's top after top-route-08 and a second
+# pass, a BUFx4f before 13 such loads took their hold from -10.9 to +0.6 ps
+# and left 12.7 ps of setup slack, estimated without the new wires.
+set group_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R}
+proc group_hold_loads {label hold_margin} {
+  global delay_net_room
+  set ends [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+  set misses {}
+  foreach end $ends {
+    set pins [lmap point [lrange [get_property $end points] 1 end] {get_full_name [get_property $point pin]}]
+    lappend misses [list [get_full_name [get_property $end endpoint]] $pins]
+  }
+  set groups {}
+  foreach miss $misses {
+    lassign $miss endpoint pins
+    foreach name $pins {
+      if {[get_property [get_pins $name] direction] ne "input"} continue
+      if {[near_edge $name] || [small_net $name] || [setup_room_large $name] < 0} continue
+      if {[net_room $name] >= $delay_net_room} break
+      set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+      dict set groups $net $name $endpoint
+      break
+    }
+  }
+  set inserted 0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {net members} $groups {
+    set pins [dict keys $members]
+    set endpoints [lsort -unique [dict values $members]]
+    if {[llength $pins] < 2} continue
+    set before [group_hold_slack $endpoints]
+    set x 0.0
+    set y 0.0
+    foreach name $pins {
+      set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
+    }
+    foreach cell $::group_cells {
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
+        -buffer_name hold_group_$label$inserted -net_name hold_group_$label$inserted \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+      set new [[[[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet] getFirstOutput] getInst]
+      if {[[$new getMaster] getName] ne $cell} {
+        error "group: no $cell found driving [lindex $pins 0]"
+      }
+      set room [expr {[tcl::mathfunc::min {*}[lmap name $pins {setup_room_large $name}]] \
+        + $::delay_setup_margin - $::delay_small_margin}]
+      set after [group_hold_slack $endpoints]
+      if {$room < 0 || $after <= $before} {
+        remove_buffers [$new getName]
+        continue
+      }
+      puts [format "eco: %s for %d loads of %s, hold %.1f -> %.1f ps, setup room %.1f ps" \
+        $cell [llength $pins] $net $before $after $room]
+      incr inserted
+      break
+    }
+  }
+  return $inserted
+}
+proc group_hold_slack {endpoints} {
+  set worst 1e9
+  foreach endpoint $endpoints {
+    foreach path [find_timing_paths -to [get_pins $endpoint] -path_delay min -scenes fast] {
+      set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+    }
+  }
+  return $worst
+}
+set groups 0
+if {$eco_pass >= 3} {
+  set groups [group_hold_loads $eco_label $hold_margin]
+  incr delays $groups
+  lappend summary "eco: $groups buffers each before the missing loads of one large net"
+}
 
 # Nets that the route stage's detailed router left in violation are routed
 # again with the touched ones: in top-route-08 six M6 spacing faults between
 # top wires and the west slices' east edge stayed, and sign-off's routing
 # check failed on them.
 set route_fault_nets {}
-if {[file exists $out/route_drc.rpt]} {
+if {$eco_pass == 1 && [file exists $out/route_drc.rpt]} {
   set file [open $out/route_drc.rpt]
   foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
     set net [$block findNet $name]
@@ -230,10 +468,13 @@ set route_fault_nets [lsort -unique $route_fault_nets]
 # with nothing to mend, the routed database passes on as it is
 if {$slew_buffers + $delays + $shift_delays + [llength $route_fault_nets] == 0} {
   write_db $out/5_4_eco.odb
-  file copy -force $out/5_3_route.spef $out/5_4_eco.spef
+  file copy -force $eco_input.spef $out/5_4_eco.spef
   lappend summary "eco: no edit, the routed database passes on unchanged"
   lappend summary [area_figures]
-  write_summary $out/eco_summary.txt $summary
+  if {$eco_pass > 1} {
+    write_lines $out/eco_figures$eco_suffix.txt [list [pass_figures]]
+  }
+  write_summary $out/eco_summary$eco_suffix.txt $summary
   exit
 }
 
@@ -302,7 +543,7 @@ foreach name $route_fault_nets {
 }
 lappend summary "eco: $added cells added, $moved resized or moved, $rerouted nets routed again, [dict size $routed] routed in all,\
   [llength $route_fault_nets] of them for the route stage's violations"
-global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $out/eco_congestion.rpt
 write_db $out/5_4_eco_edits.odb
 
 # Detailed route of the touched nets alone (flow/eco_wires.tcl). The router
@@ -368,7 +609,7 @@ for {set round 1} {1} {incr round} {
           odb::dbWire_destroy [$net getWire]
         }
       }
-      global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+      global_route -end_incremental -resistance_aware -congestion_report_file $out/eco_congestion.rpt
       write_db $out/5_4_eco_edits.odb
       lappend summary "eco: [llength $taken_back] new cells taken back after six rounds: [join $taken_back {, }]"
       set ::env(ECO_INPUT) $out/5_4_eco_edits.odb
@@ -452,8 +693,61 @@ if {[llength $changes]} {
 lappend summary "eco: $swaps cells swapped to SL on setup paths after routing"
 lappend summary {*}[lmap line [corner_slacks] {string cat "after eco and swaps, " $line}]
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} \
-  -digits 1 -group_path_count 5 > $out/eco_setup.txt
+  -digits 1 -group_path_count 5 > $out/eco_setup$eco_suffix.txt
 report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} \
-  -digits 1 -group_path_count 5 > $out/eco_hold.txt
+  -digits 1 -group_path_count 5 > $out/eco_hold$eco_suffix.txt
 lappend summary [area_figures]
+
+set figures [pass_figures]
+if {$eco_pass > 1} {
+  write_lines $out/eco_figures$eco_suffix.txt [list $figures]
+  write_summary $out/eco_summary$eco_suffix.txt $summary
+  exit
+}
+
+# the further passes, each on a copy of the database that stands
+foreach pass {2 3} {
+  foreach ext {odb spef} {
+    file copy -force $out/5_4_eco.$ext $out/5_4_eco_input.$ext
+  }
+  file delete $out/eco_figures_pass$pass.txt $out/eco_summary_pass$pass.txt
+  set failed [catch {exec env ECO_PASS=$pass openroad -no_init -no_splash -exit flow/top/eco.tcl \
+    > $out/5_4_eco_pass$pass.log 2>@1} message]
+  set verdict ""
+  if {!$failed && ![file exists $out/eco_figures_pass$pass.txt]} {
+    set failed 1
+    set message "no figures written"
+  }
+  if {$failed} {
+    set verdict "failed ([lindex [split $message \n] 0]; log 5_4_eco_pass$pass.log)"
+  } else {
+    set second [lindex [read_lines $out/eco_figures_pass$pass.txt] 0]
+    set reasons {}
+    if {[dict get $second setup] < min(0.0, [dict get $figures setup])} {
+      lappend reasons "setup [dict get $second setup] ps"
+    }
+    if {[dict get $second hold_total] < [dict get $figures hold_total]} {
+      lappend reasons "hold total [dict get $second hold_total] ps"
+    }
+    if {[dict get $second slew] > [dict get $figures slew]} {
+      lappend reasons "[dict get $second slew] slew pins"
+    }
+    if {[llength $reasons]} {
+      set verdict "worse than the database before it ([join $reasons {, }])"
+    }
+    set file [open $out/eco_summary_pass$pass.txt]
+    lappend summary {*}[lmap line [split [string trimright [read $file]] \n] {string cat "pass $pass, " $line}]
+    close $file
+  }
+  if {$verdict eq ""} {
+    lappend summary "eco: pass $pass stands"
+    set figures $second
+  } else {
+    foreach ext {odb spef} {
+      file copy -force $out/5_4_eco_input.$ext $out/5_4_eco.$ext
+    }
+    lappend summary "eco: pass $pass $verdict; the database before it passes on"
+  }
+}
+file delete $out/5_4_eco_input.odb $out/5_4_eco_input.spef
 write_summary $out/eco_summary.txt $summary
