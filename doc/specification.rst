@@ -967,5 +967,6 @@ Two placement rules come from the routed layouts. A slew buffer goes
 halfway along the routed wire, not halfway between its ends: a slice in the
 way makes the wire run round it in the channels (264 um on M2 to M4 for a
 118 um gap in revision B), and the straight midpoint, moved off the slice,
-then lies next to the driver. A delay cell goes on no pin within 5 um of the
-core's edge, where a cell beside the input ports could not be routed.
+then lies next to the driver. A delay cell goes on no pin of a port's own
+net: one between ``ig_valid[7]`` and its first cell, at the die's edge,
+could not be routed.

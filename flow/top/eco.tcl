@@ -318,25 +318,18 @@ proc setup_room {pin} {
   }
   return $room
 }
-# A delay cell goes where its pin is. At the core's edge, next to the port
-# pins, it could not be routed: in a second pass on revision B's top after
-# top-route-08, the cell on ig_valid[7]'s first pin, beside the input port
-# 4 um from the die's west edge, kept M1 and M3 spacing faults through six
-# routing rounds and was taken back. Pins within edge_keepout of the core's
-# edge take no cell, so the path's next pin takes it.
-set edge_keepout 5.0
-proc near_edge {pin} {
-  global block edge_keepout
-  set core [$block getCoreArea]
-  set dbu [$block getDbUnitsPerMicron]
-  set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
-  set keepout [expr {$edge_keepout * $dbu}]
-  return [expr {[$box xMin] - [$core xMin] < $keepout || [$core xMax] - [$box xMax] < $keepout ||
-    [$box yMin] - [$core yMin] < $keepout || [$core yMax] - [$box yMax] < $keepout}]
+# A delay cell goes where its pin is. On a port's own net it could not be
+# routed: in a second pass on revision B's top after top-route-08, the cell
+# between the input port ig_valid[7] and its first cell, 4 um from the die's
+# west edge, kept M1 and M3 spacing faults through six routing rounds and was
+# taken back. A pin on a port's net takes no cell, so the path's next pin
+# takes it.
+proc port_net {pin} {
+  return [expr {[llength [get_ports -quiet -of_objects [get_nets -of_objects [get_pins $pin]]]] > 0}]
 }
 rename net_room net_room_large
 proc net_room {pin} {
-  if {[near_edge $pin]} {
+  if {[port_net $pin]} {
     return -1e9
   }
   if {[small_net $pin]} {
@@ -388,7 +381,7 @@ proc group_hold_loads {label hold_margin} {
     lassign $miss endpoint pins
     foreach name $pins {
       if {[get_property [get_pins $name] direction] ne "input"} continue
-      if {[near_edge $name] || [small_net $name] || [setup_room_large $name] < 0} continue
+      if {[port_net $name] || [small_net $name] || [setup_room_large $name] < 0} continue
       if {[net_room $name] >= $delay_net_room} break
       set net [get_full_name [get_nets -of_objects [get_pins $name]]]
       dict set groups $net $name $endpoint
@@ -396,41 +389,65 @@ proc group_hold_loads {label hold_margin} {
     }
   }
   set inserted 0
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   dict for {net members} $groups {
-    set pins [dict keys $members]
-    set endpoints [lsort -unique [dict values $members]]
-    if {[llength $pins] < 2} continue
-    set before [group_hold_slack $endpoints]
-    set x 0.0
-    set y 0.0
-    foreach name $pins {
-      set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
-    }
-    foreach cell $::group_cells {
-      insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
-        -buffer_name hold_group_$label$inserted -net_name hold_group_$label$inserted \
-        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
-      set new [[[[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet] getFirstOutput] getInst]
-      if {[[$new getMaster] getName] ne $cell} {
-        error "group: no $cell found driving [lindex $pins 0]"
-      }
-      set room [expr {[tcl::mathfunc::min {*}[lmap name $pins {setup_room_large $name}]] \
-        + $::delay_setup_margin - $::delay_small_margin}]
-      set after [group_hold_slack $endpoints]
-      if {$room < 0 || $after <= $before} {
-        remove_buffers [$new getName]
-        continue
-      }
-      puts [format "eco: %s for %d loads of %s, hold %.1f -> %.1f ps, setup room %.1f ps" \
-        $cell [llength $pins] $net $before $after $room]
-      incr inserted
-      break
-    }
+    if {[dict size $members] < 2} continue
+    incr inserted [group_buffer $label $net $members $inserted]
   }
   return $inserted
+}
+# One buffer before the given loads (a dict of pin and endpoint); where none
+# leaves them their setup, each half of a group of eight or more, split
+# along its longer extent, is tried in turn. In revision B's probe a BUFx6f
+# before 32 such loads left 7.1 ps of setup slack, under the 10 ps asked.
+proc group_buffer {label net members count} {
+  set pins [dict keys $members]
+  set endpoints [lsort -unique [dict values $members]]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set before [group_hold_slack $endpoints]
+  set places {}
+  foreach name $pins {
+    set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
+    lappend places [list $name [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 2}]] / [llength $places]}]
+  foreach cell $::group_cells {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
+      -buffer_name hold_group_$label$count -net_name hold_group_$label$count \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    set new [[[[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet] getFirstOutput] getInst]
+    if {[[$new getMaster] getName] ne $cell} {
+      error "group: no $cell found driving [lindex $pins 0]"
+    }
+    set room [expr {[tcl::mathfunc::min {*}[lmap name $pins {setup_room_large $name}]] \
+      + $::delay_setup_margin - $::delay_small_margin}]
+    set after [group_hold_slack $endpoints]
+    if {$room < 0 || $after <= $before} {
+      remove_buffers [$new getName]
+      continue
+    }
+    puts [format "eco: %s for %d loads of %s, hold %.1f -> %.1f ps, setup room %.1f ps" \
+      $cell [llength $pins] $net $before $after $room]
+    return 1
+  }
+  if {[llength $pins] < 8} {
+    return 0
+  }
+  set xs [lmap place $places {lindex $place 1}]
+  set ys [lmap place $places {lindex $place 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap place [lsort -real -index $index $places] {lindex $place 0}]
+  set half [expr {[llength $sorted] / 2}]
+  set added 0
+  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    set subset {}
+    foreach name $part {
+      dict set subset $name [dict get $members $name]
+    }
+    incr added [group_buffer $label $net $subset [expr {$count + $added}]]
+  }
+  return $added
 }
 proc group_hold_slack {endpoints} {
   set worst 1e9
@@ -705,49 +722,59 @@ if {$eco_pass > 1} {
   exit
 }
 
-# the further passes, each on a copy of the database that stands
-foreach pass {2 3} {
-  foreach ext {odb spef} {
-    file copy -force $out/5_4_eco.$ext $out/5_4_eco_input.$ext
+# the further passes, each on a copy of the database that stands; a fault
+# in this bookkeeping leaves the database that stood before it
+if {[catch {
+  foreach pass {2 3} {
+    foreach ext {odb spef} {
+      file copy -force $out/5_4_eco.$ext $out/5_4_eco_input.$ext
+    }
+    file delete $out/eco_figures_pass$pass.txt $out/eco_summary_pass$pass.txt
+    set failed [catch {exec env ECO_PASS=$pass openroad -no_init -no_splash -exit flow/top/eco.tcl \
+      > $out/5_4_eco_pass$pass.log 2>@1} message]
+    set verdict ""
+    if {!$failed && ![file exists $out/eco_figures_pass$pass.txt]} {
+      set failed 1
+      set message "no figures written"
+    }
+    if {$failed} {
+      set verdict "failed ([lindex [split $message \n] 0]; log 5_4_eco_pass$pass.log)"
+    } else {
+      set second [lindex [read_lines $out/eco_figures_pass$pass.txt] 0]
+      set reasons {}
+      if {[dict get $second setup] < min(0.0, [dict get $figures setup])} {
+        lappend reasons "setup [dict get $second setup] ps"
+      }
+      if {[dict get $second hold_total] < [dict get $figures hold_total]} {
+        lappend reasons "hold total [dict get $second hold_total] ps"
+      }
+      if {[dict get $second slew] > [dict get $figures slew]} {
+        lappend reasons "[dict get $second slew] slew pins"
+      }
+      if {[llength $reasons]} {
+        set verdict "worse than the database before it ([join $reasons {, }])"
+      }
+      set file [open $out/eco_summary_pass$pass.txt]
+      lappend summary {*}[lmap line [split [string trimright [read $file]] \n] {string cat "pass $pass, " $line}]
+      close $file
+    }
+    if {$verdict eq ""} {
+      lappend summary "eco: pass $pass stands"
+      set figures $second
+    } else {
+      foreach ext {odb spef} {
+        file copy -force $out/5_4_eco_input.$ext $out/5_4_eco.$ext
+      }
+      lappend summary "eco: pass $pass $verdict; the database before it passes on"
+    }
   }
-  file delete $out/eco_figures_pass$pass.txt $out/eco_summary_pass$pass.txt
-  set failed [catch {exec env ECO_PASS=$pass openroad -no_init -no_splash -exit flow/top/eco.tcl \
-    > $out/5_4_eco_pass$pass.log 2>@1} message]
-  set verdict ""
-  if {!$failed && ![file exists $out/eco_figures_pass$pass.txt]} {
-    set failed 1
-    set message "no figures written"
-  }
-  if {$failed} {
-    set verdict "failed ([lindex [split $message \n] 0]; log 5_4_eco_pass$pass.log)"
-  } else {
-    set second [lindex [read_lines $out/eco_figures_pass$pass.txt] 0]
-    set reasons {}
-    if {[dict get $second setup] < min(0.0, [dict get $figures setup])} {
-      lappend reasons "setup [dict get $second setup] ps"
-    }
-    if {[dict get $second hold_total] < [dict get $figures hold_total]} {
-      lappend reasons "hold total [dict get $second hold_total] ps"
-    }
-    if {[dict get $second slew] > [dict get $figures slew]} {
-      lappend reasons "[dict get $second slew] slew pins"
-    }
-    if {[llength $reasons]} {
-      set verdict "worse than the database before it ([join $reasons {, }])"
-    }
-    set file [open $out/eco_summary_pass$pass.txt]
-    lappend summary {*}[lmap line [split [string trimright [read $file]] \n] {string cat "pass $pass, " $line}]
-    close $file
-  }
-  if {$verdict eq ""} {
-    lappend summary "eco: pass $pass stands"
-    set figures $second
-  } else {
+} message]} {
+  if {[file exists $out/5_4_eco_input.odb] && [file exists $out/5_4_eco_input.spef]} {
     foreach ext {odb spef} {
       file copy -force $out/5_4_eco_input.$ext $out/5_4_eco.$ext
     }
-    lappend summary "eco: pass $pass $verdict; the database before it passes on"
   }
+  lappend summary "eco: further passes stopped ([lindex [split $message \n] 0]); the database before the last of them passes on"
 }
 file delete $out/5_4_eco_input.odb $out/5_4_eco_input.spef
 write_summary $out/eco_summary.txt $summary
