@@ -191,7 +191,9 @@ proc off_slices {x y} {
 # loads, or {} where the wire cannot be read so
 proc route_midpoint {net from to} {
   set wire [$net getWire]
-  if {$wire eq "NULL"} { return {} }
+  # a wide net's wire has too many points for this search, and its far pins
+  # get the straight midpoint
+  if {$wire eq "NULL" || [llength [$net getITerms]] > 16} { return {} }
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   set edges {}
