@@ -585,7 +585,15 @@ set bumps {}
 set neighbours {}
 set route_start [clock seconds]
 set taken_back {}
+# The route stage's own faults that three rounds have not mended are left
+# to sign-off: in this session's make signoff, revision A's five M6 spacing
+# faults at the west slices' east edge (x = 170.964 um) came back in every
+# round, and the stage stopped after six.
+file delete $out/eco_tolerated_nets.txt
 for {set round 1} {1} {incr round} {
+  if {$round == 4} {
+    write_lines $out/eco_tolerated_nets.txt $route_fault_nets
+  }
   write_lines $out/eco_routed_nets.txt [dict keys $routed]
   write_lines $out/eco_route_nets.txt $again
   write_lines $out/eco_bumps.txt $bumps
@@ -595,9 +603,10 @@ for {set round 1} {1} {incr round} {
   set result [lindex [read_lines $out/eco_check.txt] 0]
   set found [dict get $result violations]
   set changed [dict get $result changed]
+  set tolerated [dict get $result tolerated]
   lappend summary "eco detailed route $round: [llength $again] nets, $markers violations;\
     check: [llength $found] violations at routed nets, [dict get $result others] between untouched wires,\
-    [llength $changed] held nets whose wires the router changed"
+    [llength $changed] held nets whose wires the router changed, [llength $tolerated] left from the route stage"
   if {![llength $found] && ![llength $changed]} break
   # After six rounds, the new cells on the nets still in violation are taken
   # back once and every touched net is routed again from the edits. In
@@ -667,6 +676,10 @@ for {set round 1} {1} {incr round} {
   set ::env(ECO_INPUT) $out/5_4_eco.odb
 }
 lappend summary "eco route: [expr {[clock seconds] - $route_start}] s"
+if {[llength $tolerated]} {
+  lappend summary "eco: [llength $tolerated] of the route stage's violations left for sign-off, first: [lindex $tolerated 0]"
+}
+file delete $out/eco_tolerated_nets.txt
 lappend summary "eco: [llength [lsort -unique $neighbours]] held nets routed again beside new cells or after the router changed them"
 lappend summary "eco: [llength [dict get $result changed]] of [dict get $result untouched] untouched nets with wires other than routed"
 lappend summary "eco antennas: [dict get $result antennas] nets, $antenna_before before"

@@ -16,11 +16,24 @@ foreach name [read_lines $out/eco_routed_nets.txt] {
   dict set routed $name 1
 }
 set boxes [wire_boxes $block [dict keys $routed] [expr {2 * $dbu}]]
+# Nets that the route stage's router had left in violation and that the
+# ECO's rounds have not mended either are tolerated once eco.tcl lists them
+# (flow/top/eco.tcl): their faults stay, counted, for sign-off to judge.
+set tolerated_nets {}
+if {[file exists $out/eco_tolerated_nets.txt]} {
+  foreach name [read_lines $out/eco_tolerated_nets.txt] {
+    dict set tolerated_nets $name 1
+  }
+}
 set own {}
+set tolerated {}
 set others 0
 foreach violation [check_boxes $boxes $out/eco_check.rpt] {
   set nets [lmap name [lindex $violation 3] {expr {[dict exists $routed $name] ? $name : [continue]}}]
-  if {[llength $nets]} {
+  set untolerated [lmap name $nets {expr {[dict exists $tolerated_nets $name] ? [continue] : $name}}]
+  if {[llength $nets] && ![llength $untolerated]} {
+    lappend tolerated $violation
+  } elseif {[llength $nets]} {
     lappend own $violation
   } else {
     incr others
@@ -66,7 +79,7 @@ while {[gets $file line] >= 0} {
 close $file
 
 set antenna_nets [check_antennas -report_file $out/eco_antenna.txt]
-set result [dict create violations $own bumps $bumps others $others boxes [llength $boxes] changed $changed untouched $untouched \
+set result [dict create violations $own tolerated $tolerated bumps $bumps others $others boxes [llength $boxes] changed $changed untouched $untouched \
   antennas $antenna_nets routed [design_is_routed]]
 
 # extraction of the database that passes
