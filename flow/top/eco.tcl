@@ -608,9 +608,8 @@ for {set round 1} {1} {incr round} {
     check: [llength $found] violations at routed nets, [dict get $result others] between untouched wires,\
     [llength $changed] held nets whose wires the router changed, [llength $tolerated] left from the route stage"
   if {![llength $found] && ![llength $changed]} break
-  # After six rounds, the new cells on the nets still in violation, or else
-  # those near the violations, are taken back once and every touched net is
-  # routed again from the edits. In
+  # After six rounds, the new cells on the nets still in violation are taken
+  # back once and every touched net is routed again from the edits. In
   # top-route-08 both tops' ECOs kept a spacing fault through six rounds at a
   # delay cell among the tracker's registers, packed at the spine's middle.
   if {$round == 6 && ![llength $taken_back] && ![llength $changed]} {
@@ -622,28 +621,6 @@ for {set round 1} {1} {incr round} {
           set inst [$iterm getInst]
           if {![dict exists $before_insts [$inst getName]]} {
             lappend taken_back [$inst getName]
-          }
-        }
-      }
-    }
-    # Where the nets in violation carry no new cell, the new cells near the
-    # violations go back: in this session's make signoff, revision B's ECO
-    # kept eight corner-spacing faults between neighbours routed again among
-    # the tracker's registers through six rounds, with no new cell on their
-    # nets, and stopped.
-    foreach radius {10 30} {
-      if {[llength $taken_back]} break
-      set reach [expr {$radius * [$block getDbUnitsPerMicron]}]
-      foreach inst [$block getInsts] {
-        if {[dict exists $before_insts [$inst getName]]} continue
-        set box [$inst getBBox]
-        foreach violation $found {
-          lassign [lindex $violation 2] x1 y1 x2 y2
-          set dx [expr {max(0, max($x1 - [$box xMax], [$box xMin] - $x2))}]
-          set dy [expr {max(0, max($y1 - [$box yMax], [$box yMin] - $y2))}]
-          if {$dx <= $reach && $dy <= $reach} {
-            lappend taken_back [$inst getName]
-            break
           }
         }
       }
