@@ -329,9 +329,41 @@ proc setup_room {pin} {
 proc port_net {pin} {
   return [expr {[llength [get_ports -quiet -of_objects [get_nets -of_objects [get_pins $pin]]]] > 0}]
 }
+# Among the tracker's job and read registers, set every second row 2.4 um
+# apart at the spine's middle (flow/top/place.tcl), a delay cell and the
+# nets routed again beside it could not be routed clean: both tops'
+# ECOs of top-route-08 needed a cell taken back there, and in this
+# session's make signoff revision B's ECO kept eight corner-spacing faults
+# between neighbours there through six rounds, and stopped; taking back the
+# cells near them then failed in global routing (GRT-0703). No delay cell
+# goes on a pin within hub_keepout of those registers' bounding box.
+set hub_keepout 10.0
+set hub_box {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_tracker\.(key|format|mask|rd_chunk|rd_word|rd_valid)(\\?\[|\$)} [$inst getName]]} continue
+  set box [$inst getBBox]
+  if {![llength $hub_box]} {
+    set hub_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    lassign $hub_box x1 y1 x2 y2
+    set hub_box [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+      [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+  }
+}
+if {![llength $hub_box]} {
+  error "eco: no tracker job or read registers found"
+}
+proc near_hub {pin} {
+  global hub_box hub_keepout block
+  set reach [expr {$hub_keepout * [$block getDbUnitsPerMicron]}]
+  set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
+  lassign $hub_box x1 y1 x2 y2
+  return [expr {[$box xMax] >= $x1 - $reach && [$box xMin] <= $x2 + $reach &&
+    [$box yMax] >= $y1 - $reach && [$box yMin] <= $y2 + $reach}]
+}
 rename net_room net_room_large
 proc net_room {pin} {
-  if {[port_net $pin]} {
+  if {[port_net $pin] || [near_hub $pin]} {
     return -1e9
   }
   if {[small_net $pin]} {
@@ -383,7 +415,7 @@ proc group_hold_loads {label hold_margin} {
     lassign $miss endpoint pins
     foreach name $pins {
       if {[get_property [get_pins $name] direction] ne "input"} continue
-      if {[port_net $name] || [small_net $name] || [setup_room_large $name] < 0} continue
+      if {[port_net $name] || [near_hub $name] || [small_net $name] || [setup_room_large $name] < 0} continue
       if {[net_room $name] >= $delay_net_room} break
       set net [get_full_name [get_nets -of_objects [get_pins $name]]]
       dict set groups $net $name $endpoint
