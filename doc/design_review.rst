@@ -9,7 +9,7 @@ severity, the fix that the Otaru-RSE specification and the Otaru-RSE interface
 now carry (or the reason for none), and the test or run that covers it. Rows
 R1 to R10 come from that check. Rows R11 to R14 are faults found later in the
 plan, and rows R15 to R18 are weaknesses found in the mutant runs of the
-sign-off bench and in the routed slice. Rows R19 to R31 come from the layout
+sign-off bench and in the routed slice. Rows R19 to R34 come from the layout
 and sign-off runs of both levels.
 
 Bench runs are named as in the testbench. Layout figures name the flow run
@@ -389,3 +389,41 @@ placed slice's abstract and Liberty.
        and the global route runs up to 60 rounds; it then routes without
        overflow.
      - Runs top-route-07 (revision B's part) and revision-b-top-route-07.
+   * - R32
+     - The ECO judged its edits on parasitics in which the new cells' wires
+       were missing, and the nets it routed again came out otherwise: after
+       top-route-08 revision B's top missed hold by 12.0 ps at
+       ``ig_valid[7]``, a path that had met hold when the edits were chosen,
+       and the wires behind the ECO's own slew buffers stayed at up to 458
+       ps, because a slice in the way made them run round it on M2 to M4 and
+       the buffer, moved off the slice, lay next to its driver.
+     - major
+     - Two further ECO passes on the routed and extracted result, each kept
+       only if setup stays met and hold and slew are no worse; slew buffers
+       halfway along the routed wire; the incremental global route assigns
+       layers by resistance; the third pass puts a large net's hold-missing
+       loads behind one buffer. Revision A's top has no slew miss at
+       sign-off; the third pass came out worse after routing and was taken
+       back, and ``eg_ready`` still misses hold by 2.6 ps.
+     - Run make-signoff-01 (top-route-09, top-signoff-06).
+   * - R33
+     - The route stage's detailed router left five M6 spacing faults between
+       top wires and the west slices' east edge; the ECO, which routes such
+       nets again, found them back in every round and stopped after six, so
+       that revision A's top had no layout.
+     - major
+     - The ECO leaves the route stage's faults that three rounds have not
+       mended to sign-off, counted in its summary. The faults stand open in
+       sign-off's routing check.
+     - Run make-signoff-01 (top-route-09, top-signoff-06).
+   * - R34
+     - Delay cells among the tracker's job and read registers, which stand
+       every second row 2.4 um apart at the spine's middle, and a delay cell
+       on an input port's own net, could not be routed clean; revision B's
+       ECO stopped after six rounds on corner-spacing faults between
+       neighbours there, and taking back the cells near them failed in
+       global routing (GRT-0703).
+     - major
+     - No delay cell within 10 um of those registers, and none on a port's
+       own net.
+     - Run make-signoff-01 (revision B's ECO, revision-b-top-route-08).

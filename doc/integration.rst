@@ -574,11 +574,12 @@ Open items
 ----------
 
 The design is not signed off. Each item below stands in the sign-off pending
-list with its figure, unless the table says otherwise. The figures are those
-of the sign-off runs top-signoff-05 (revision A, on top-route-08) and
-revision-b-top-signoff-02 (revision B, on revision-b-top-route-07), and of
-``make flat-timing`` on the same layouts. Both slices are signed off. Setup
-is met at both levels of both revisions.
+list with its figure, unless the table says otherwise. Revision A's figures
+are those of top-signoff-06 (on top-route-09, make-signoff-01) and of ``make
+flat-timing`` on that layout; revision B's top was being laid out again when
+this was written, and its figures are those of revision-b-top-signoff-02
+(on revision-b-top-route-07) until its new run ends. Both slices are signed
+off. Setup is met at both levels of both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -588,29 +589,27 @@ is met at both levels of both revisions.
      - figure
      - run
    * - hold
-     - -3.2 ps at FF on 4 endpoints in A (a scan path in the ingress, and
-       ``eg_ready`` into the egress output registers at -0.5 to -0.1 ps);
-       -10.5 ps at FF on 56 endpoints in B (``ig_valid[7]`` and
-       ``eg_ready``) and -3.6 ps at SS on one scan path (``scan_in[38]``).
-       The ``eg_ready`` misses amount to a minimum outside delay of up to
-       10.5 ps on ``eg_ready``.
-     - top-signoff-05, revision-b-top-signoff-02
+     - -2.6 ps at FF on 12 endpoints in A, all ``eg_ready`` into the egress
+       output registers; -10.5 ps at FF on 56 endpoints in B (``ig_valid[7]``
+       and ``eg_ready``) and -3.6 ps at SS on one scan path
+       (``scan_in[38]``). The ``eg_ready`` misses amount to a minimum outside
+       delay of up to 10.5 ps on ``eg_ready``.
+     - top-signoff-06, revision-b-top-signoff-02
    * - slew
-     - 4 pins over the 320 ps limit in A (worst 454.1 ps at SS) and 2 in B
-       (458.0 ps), on long wires inside the block.
-     - top-signoff-05, revision-b-top-signoff-02
+     - None in A. 2 pins over the 320 ps limit in B (458.0 ps), on long
+       wires inside the block.
+     - top-signoff-06, revision-b-top-signoff-02
    * - routing, revision A
-     - 6 M6 spacing faults between top wires and the west slices' east edge,
-       which the top's routing left; the flow now routes such nets again in
-       its ECO, not yet in a layout.
-     - top-signoff-05
+     - 5 M6 spacing faults between top wires and the west slices' east edge,
+       which the top's routing left and the ECO's rounds did not mend.
+     - top-signoff-06
    * - flat timing
-     - revision A: 43 of 48 lines pass, setup met everywhere; hold misses
-       ``scan_in[28]`` into ``u_slice_7``'s scan input (-9.2 ps at FF), the
-       ingress scan path above, and in ``shift`` ``scan_en`` into the top's
-       own scan-enable pins (-44.1 ps at SS, -52.0 ps at FF), which the
-       sign-off's shift mode, holding ``scan_en`` at 1, does not time.
-       Revision B: 42 of 48 lines pass, setup met
+     - revision A: 43 of 48 lines pass, setup met everywhere (+0.9 ps);
+       hold misses ``scan_in[28]`` into ``u_slice_7``'s scan input (-6.4 ps
+       at FF), the ``eg_ready`` misses above, and in ``shift`` ``scan_en``
+       into the top's own scan-enable pins (-56.6 ps at SS, -57.0 ps at FF),
+       which the sign-off's shift mode, holding ``scan_en`` at 1, does not
+       time. Revision B (previous layout): 42 of 48 lines pass, setup met
        everywhere (+5.0 ps); hold misses ``scan_in[30]`` into ``u_slice_7``
        (-10.9 ps at FF), the sign-off's hold misses above, and ``scan_en``
        in ``shift`` (-51.7 ps at SS, -45.3 ps at FF).
@@ -620,4 +619,4 @@ is met at both levels of both revisions.
        1,944 in A, 368 of 1,836 in B) and found nothing beyond the rules that
        stock blocks break; the other windows are not checked. This item is
        not in the pending list.
-     - top-signoff-05, revision-b-top-signoff-02
+     - top-signoff-06, revision-b-top-signoff-02

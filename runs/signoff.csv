@@ -1,19 +1,19 @@
 name,figure,value
 otaru_rse,bench_chunk_latency_cycles,17
 otaru_rse,bench_elements_per_kcycle,8000
-otaru_rse,cell_area_um2,6224.61
+otaru_rse,cell_area_um2,6237.66
 otaru_rse,core_area_um2,190089
 otaru_rse,die_area_um2,192809
 otaru_rse,excepted_endpoints,356
 otaru_rse,exceptions,10
-otaru_rse,hold_slack_ns,-0.003174
+otaru_rse,hold_slack_ns,-0.002595
 otaru_rse,max_delays_ns,18.943
 otaru_rse,period_ns,0.943
-otaru_rse,power_mw,357.009
-otaru_rse,setup_slack_ns,0.003953
+otaru_rse,power_mw,357.057
+otaru_rse,setup_slack_ns,0.002444
 otaru_rse,synth_cells,17059
 otaru_rse,timed_endpoints,34776
-otaru_rse,wire_length_um,754023
+otaru_rse,wire_length_um,756204
 otaru_rse_b,bench_chunk_latency_cycles,17
 otaru_rse_b,bench_elements_per_kcycle,8000
 otaru_rse_b,cell_area_um2,6161.13
@@ -36,13 +36,13 @@ rse_slice,core_area_um2,16631
 rse_slice,die_area_um2,17522.6
 rse_slice,excepted_endpoints,0
 rse_slice,exceptions,1
-rse_slice,hold_slack_ns,0.010887
+rse_slice,hold_slack_ns,0.010712
 rse_slice,period_ns,0.943
-rse_slice,power_mw,41.4977
-rse_slice,setup_slack_ns,0.028903
+rse_slice,power_mw,41.5
+rse_slice,setup_slack_ns,0.023964
 rse_slice,synth_cells,22223
 rse_slice,timed_endpoints,15357
-rse_slice,wire_length_um,139022
+rse_slice,wire_length_um,139017
 rse_slice_b,bench_chunk_latency_cycles,17
 rse_slice_b,bench_elements_per_kcycle,8000
 rse_slice_b,cell_area_um2,3233.58
@@ -50,10 +50,10 @@ rse_slice_b,core_area_um2,15991.3
 rse_slice_b,die_area_um2,16873.6
 rse_slice_b,excepted_endpoints,0
 rse_slice_b,exceptions,1
-rse_slice_b,hold_slack_ns,0.010621
+rse_slice_b,hold_slack_ns,0.010446
 rse_slice_b,period_ns,0.943
-rse_slice_b,power_mw,41.3203
-rse_slice_b,setup_slack_ns,0.027035
+rse_slice_b,power_mw,41.3195
+rse_slice_b,setup_slack_ns,0.034744
 rse_slice_b,synth_cells,22223
 rse_slice_b,timed_endpoints,15357
-rse_slice_b,wire_length_um,130975
+rse_slice_b,wire_length_um,130878
