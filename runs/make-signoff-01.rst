@@ -139,3 +139,39 @@ is met everywhere (+0.9 ps at SS in func); hold misses at FF in func
 endpoints), at FF in shift (-2.2 ps into the slices; -57.0 ps in all) and
 at SS in shift (-56.6 ps, ``scan_en`` into the top's own scan-enable pins).
 The pin comparison failed: revision B had no final layout when it ran.
+
+Revision B's ECO
+----------------
+
+Revision B's route stage left no violation. Its ECO stopped twice:
+
+* in the second make (commit a588500), after six rounds, on eight corner-spacing
+  faults on M2 and M3 between nets routed again among the tracker's job and
+  read registers (x = 9.8 to 15.4 um, y = 270 to 277 um), none of which
+  carried a new cell, so that nothing could be taken back;
+* at commit d641d1d, by hand, whose take-back of the new cells within 10 um of
+  such faults failed in the incremental global route (GRT-0703); the change
+  was reverted.
+
+The ECO now puts no delay cell within 10 um of the tracker's registers
+(commit 30ef6be). Run by hand at that commit (``make handoff-outline
+REVISION=B`` on cores 8 to 14, then the outline's sign-off steps), 2,288 s:
+
+=================================== ======================= =================
+ECO step                            setup at SS (TNS)       hold at FF (TNS)
+=================================== ======================= =================
+routed                              -36.5 ps (-714)         -26.8 ps (-3,322)
+roots balanced (62 clock buffers)   -10.7 ps (-11)          -14.6 ps (-629)
+4 cells to SLVT on setup paths      +5.1 ps                 -14.6 ps (-629)
+pass 1: 5 slew buffers, 47 delay    +5.0 ps                 -14.5 ps (-399)
+cells, 104 nets routed again (3
+rounds); 102 endpoints left
+pass 2: 1 delay cell, stands        +5.0 ps                 -14.5 ps (-398)
+pass 3: 11 buffers each before the  +5.0 ps                 -14.5 ps (-283)
+missing loads of one large net,
+stands
+=================================== ======================= =================
+
+No pin is over the slew limit after pass 1. Routed: 40,728 cells, 6,145.7
+um2, 79.24%. The layout pictures are top-route-09.png and
+revision-b-top-route-08.png.
