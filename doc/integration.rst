@@ -589,8 +589,9 @@ off. Setup is met at both levels of both revisions.
      - figure
      - run
    * - hold
-     - -2.6 ps at FF on 12 endpoints in A, all ``eg_ready`` into the egress
-       output registers; -10.5 ps at FF on 56 endpoints in B (``ig_valid[7]``
+     - -2.6 ps at FF on 12 endpoints in A, 11 of them ``eg_ready`` into the
+       egress output registers and one a scan path from ``scan_in[36]``
+       (-0.9 ps); -10.5 ps at FF on 56 endpoints in B (``ig_valid[7]``
        and ``eg_ready``) and -3.6 ps at SS on one scan path
        (``scan_in[38]``). The ``eg_ready`` misses amount to a minimum outside
        delay of up to 10.5 ps on ``eg_ready``.

@@ -46,6 +46,8 @@ revision-b-slice-route-06   GDS       +34.7 ps  0          +9.4 ps   0        0 
 revision-b-slice-signoff-02 sign-off  +34.7 ps  0          +10.4 ps  0        0   3,234 um2 (55.80%)
 top-route-09                GDS       +5.5 ps   0          -1.5 ps   0        5   6,238 um2 (77.22% with the slices)
 top-signoff-06              sign-off  +2.4 ps   0          -2.6 ps   0        5   6,238 um2 (77.22% with the slices)
+revision-b-top-route-08     GDS       +5.0 ps   0          -14.5 ps  0        0   6,147 um2 (79.24% with the slices)
+revision-b-top-signoff-03   sign-off  +5.0 ps   0          -14.5 ps  0        0   6,147 um2 (79.24% with the slices)
 =========================== ========= ========= ========== ========= ======== === =============================
 
 Hold marked * is at the slow corner with ideal clocks. top-eco-01's figures are the ECO stage's own extraction after its routing, with the constraints read after it; revision-b-top-route-01 stands for both of revision B's route stages, which crashed before detailed routing (see its record). top-route-04's figures are the route stage's own
@@ -61,8 +63,8 @@ windows that it draws, found nothing beyond the rules that stock blocks break.
 
 top-route-08's and revision-b-top-route-07's figures are the ECO stage's own after its routing, and
 their DRC the route stage's detailed router's (the ECO routes only the nets it touches). The
-runs of make-signoff-01 (slice-route-03 to top-signoff-06) are recorded in make-signoff-01.rst;
-top-route-09's figures are its ECO's own after its second pass, and its DRC the five faults that
+runs of make-signoff-01 (slice-route-03 to revision-b-top-signoff-03) are recorded in
+make-signoff-01.rst; top-route-09's figures are its ECO's own after its second pass (revision-b-top-route-08's after its third), and its DRC the five faults that
 the route stage left and the ECO did not mend.
 
 Records: slice-place-01.rst, slice-place-02.rst, slice-route-01.rst,

@@ -108,9 +108,10 @@ failed: electrical; open: routing, slack``.
 item                    this run                                      top-signoff-05
 ======================= ============================================= ==================
 setup, SS               +2.4 ps                                       +4.0 ps
-hold, FF                -2.6 ps, 12 of 17,130 endpoints, all          -3.2 ps, 4
+hold, FF                -2.6 ps, 12 of 17,130 endpoints: 11           -3.2 ps, 4
                         ``eg_ready`` into the egress output
-                        registers (func and shift)
+                        registers, one scan path from
+                        ``scan_in[36]`` (-0.9 ps); func and shift
 slew                    no pin over 320 ps                            4 pins, 454.1 ps
 routing                 5 M6 spacing faults at the west slices'       6
                         east edge (x = 170.981 um)
@@ -175,3 +176,27 @@ stands
 No pin is over the slew limit after pass 1. Routed: 40,728 cells, 6,145.7
 um2, 79.24%. The layout pictures are top-route-09.png and
 revision-b-top-route-08.png.
+
+Revision B's top sign-off (revision-b-top-signoff-03)
+-----------------------------------------------------
+
+``signoff run signoff/otaru_rse_b.toml --record`` on cores 8 to 14, started
+by hand after the third ECO, 05:06. Setup is met (+5.0 ps at SS) and the
+electrical check passes (no slew miss). Hold misses by 14.5 ps at FF in
+func and shift on 87 of 17,130 endpoints: 64 ``eg_ready`` into the egress
+output registers, 16 among the tracker's job and read registers (the worst,
+``u_tracker.read_chunk[5]`` into ``rd_chunk[5]``), 4 ingress port
+registers, 2 egress skid registers and the ingress valid register. The
+tracker's misses are the price of the ECO's rule that keeps delay cells
+away from those registers.
+
+Revision B's own checks, by hand beside the sign-off: scan shift of the
+slice's chains (69 s) and of all forty chains at the top's pins (411 s)
+pass; the targets pass (SLVT 17.68% and 10.92%, slice utilization 54.35%
+placed and 55.80% routed, channels 8.832 to 11.916 um); the pin comparison
+of both final layouts passes (2,320 west and 163 east pins at revision A's
+position and layer, 156 south pins in order, none north). Flat timing (864
+s) passes 43 of 48 lines: setup is met everywhere (+7.6 ps at SS in func);
+hold misses at FF in func (-14.5 ps; ``scan_in[30]`` into ``u_slice_7`` at
+-11.9 ps) and in shift (``scan_en`` into the top's scan-enable pins, -36.6 /
+-45.7 ps at SS / FF).

@@ -14,7 +14,7 @@ with eight `fakeram_256x64` SRAMs.
 
 All figures come from make-signoff-01 (runs/make-signoff-01.rst): `make signoff` from an empty
 `build/` in a clean checkout, started at commit 8e12c78 on 2026-12-26 at 23:53. Revision A's ECO
-stage ran at commit a588500 and revision B's at 30ef6be (a third run, by hand, which had not ended when this was written; the revision B column's top figures are those of the previous make signoff's layout, revision-b-top-signoff-02); every other stage's inputs are the same
+stage ran at commit a588500 and revision B's at 30ef6be (a third run, by hand); every other stage's inputs are the same
 at these commits. At the README's commit revision A's ECO would run again, since the ECO's rule
 for the tracker's registers (commit 30ef6be) came after it; it was not run again. The sign-off
 runs are slice-signoff-03, revision-b-slice-signoff-02, top-signoff-06 and
@@ -24,20 +24,20 @@ estimates.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | slice +24.0 ps; top +2.4 ps | slice +34.7 ps; top +5.0 ps in the previous make signoff's layout (revision-b-top-signoff-02); this run's was not finished |
-| hold, 8 ps uncertainty | slack >= 0 at every corner | slice +10.7 ps; top -2.6 ps at FF (12 endpoints, all `eg_ready` into the egress output registers) | slice +10.4 ps; top -10.5 ps at FF on 56 endpoints in the previous layout (revision-b-top-signoff-02) |
-| slew | <= 320 ps | slice and top pass | slice passes; top 2 pins over, worst 458.0 ps, in the previous layout |
-| sign-off verdict | SIGNOFF PASS | slice PASS (and `--release` PASS); top FAIL: 26 passed; electrical failed only on a pending row that nothing failed under any more (removed; a run of that check alone passes); routing (5 M6 spacing faults at the slices' edge) and slack open | slice PASS (and `--release` PASS); top not run on this run's layout when this was written; the previous layout's run failed on slack and slew and on two stale pending rows |
+| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | slice +24.0 ps; top +2.4 ps | slice +34.7 ps; top +5.0 ps |
+| hold, 8 ps uncertainty | slack >= 0 at every corner | slice +10.7 ps; top -2.6 ps at FF (12 endpoints: 11 `eg_ready` into the egress output registers, one scan path from `scan_in[36]` at -0.9 ps) | slice +10.4 ps; top -14.5 ps at FF (87 endpoints: 64 `eg_ready`, 16 among the tracker's registers at the spine's middle, 7 other port and egress registers) |
+| slew | <= 320 ps | slice and top pass | slice passes; top passes |
+| sign-off verdict | SIGNOFF PASS | slice PASS (and `--release` PASS); top FAIL: 26 passed; electrical failed only on a pending row that nothing failed under any more (removed; a run of that check alone passes); routing (5 M6 spacing faults at the slices' edge) and slack open | slice PASS (and `--release` PASS); top sign-off still running when this was written: 20 checks passed so far, electrical passes, slack open (hold above) |
 | throughput | >= 7,950 elements per 1,000 cycles | 8,000 | 8,000 |
 | chunk latency | <= 21 cycles | 17 in the workload | 17 |
 | slice utilization | 52% at RTL freeze; B <= 56% routed | 52.32% placed (the basis), 54.11% routed | 54.35% placed, 55.80% routed |
 | die area | slice <= 17,523 um2, top <= 192,810 um2 (revision A) | slice 17,523 um2; top 192,809 um2 | slice 16,874 um2; top 181,241 um2 |
-| channels between slices | <= 12 um | 8.928 to 11.040 um | 8.832 to 11.916 um (previous make signoff) |
-| SLVT share | <= 35% at each level | slice 17.11%; top 11.38% | slice 17.68%; top 10.69% (previous make signoff) |
-| static IR drop, VDD / VSS | 3% in all: 1% slice, 2% top | slice 0.55% / 0.58%; top 1.49% / 1.50%; sum 2.03% / 2.08% (`make ir-sum`) | slice 0.52% / 0.55%; top 1.36% / 1.27% (previous make signoff) |
-| pins of revision B | west and east at A's place, south in order, none north | | 2,320 west and 163 east at A's position and layer, 156 south in order, none north (`make compare-pins` on the previous make signoff's final layouts; this run's revision B had no final layout when the comparison ran, and it failed) |
-| cells | plan 27,000 a slice, 18,000 the top's own; ceilings twice that | 22,223 a slice and 17,059 own at synthesis; 24,454 a slice and 41,120 the top's own routed | 23,696 a slice and 40,764 (previous make signoff) own routed |
-| power at the workload | | slice 41.50 mW; top 357.1 mW (estimates) | slice 41.32 mW; top 355.6 mW (previous make signoff) (estimates) |
+| channels between slices | <= 12 um | 8.928 to 11.040 um | 8.832 to 11.916 um (the column channel widened to 11.952 um on the grid) |
+| SLVT share | <= 35% at each level | slice 17.11%; top 11.38% | slice 17.68%; top 10.92% |
+| static IR drop, VDD / VSS | 3% in all: 1% slice, 2% top | slice 0.55% / 0.58%; top 1.49% / 1.50%; sum 2.03% / 2.08% (`make ir-sum`) | not yet reported in this run (previous make signoff: slice 0.52% / 0.55%, top 1.36% / 1.27%) |
+| pins of revision B | west and east at A's place, south in order, none north | | 2,320 west and 163 east at A's position and layer, 156 south in order, none north (`make compare-pins` on both final layouts of make-signoff-01, run by hand after revision B's layout) |
+| cells | plan 27,000 a slice, 18,000 the top's own; ceilings twice that | 22,223 a slice and 17,059 own at synthesis; 24,454 a slice and 41,120 the top's own routed | 23,696 a slice and 40,740 own routed |
+| power at the workload | | slice 41.50 mW; top 357.1 mW (estimates) | slice 41.32 mW; top not yet reported (previous make signoff: 355.6 mW) (estimates) |
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; mutants pass at both levels | the same |
 
 ## Status
@@ -53,8 +53,8 @@ row that nothing failed under any more; the row is removed and a run of that che
 
 Open, each in `signoff/pending` with its figure:
 
-- Revision A's top hold: -2.6 ps at FF in `func` and `shift` on 12 endpoints, all `eg_ready` into
-  the egress output registers. The misses come from the port method: the port delay counts from
+- Revision A's top hold: -2.6 ps at FF in `func` and `shift` on 12 endpoints: 11 `eg_ready` into
+  the egress output registers and one scan path from `scan_in[36]` (-0.9 ps). The misses come from the port method: the port delay counts from
   the reference register's clock arrival, which sits on the same clock branch as the egress output
   registers, and the 5% derates of one and the same clock path, which no reconvergence credit
   removes for a port delay, take 56 to 60 ps of the hold window at FF and 92 ps of the setup window
@@ -65,7 +65,7 @@ Open, each in `signoff/pending` with its figure:
   (x = 170.981 um), which the route stage's detailed router left and which the ECO, routing those
   nets again, found back in each of three rounds. A routing blockage on M6 along the slices' edges
   for the route stage is the next step; it was not run.
-- Revision B's top: laid out again in this run; its ECO stopped twice on routing faults (the route stage's router had left none) and was started a third time by hand at commit 30ef6be, which had not ended when this was written. The previous make signoff's layout of it (revision-b-top-signoff-02) met setup (+5.0 ps) and missed hold (-10.5 ps, 56 endpoints, `ig_valid[7]` and `eg_ready`) and slew (2 pins, 458.0 ps).
+- Revision B's top: hold -14.5 ps at FF in `func` and `shift` on 87 endpoints: 64 `eg_ready` (as in revision A, and the same cause), 16 among the tracker's job and read registers at the spine's middle, where the ECO now puts no delay cell since its cells there could not be routed clean (the registers stand every second row 2.4 um apart; a looser pitch at placement is the next step, not run), 4 ingress port registers, 2 egress skid registers and the ingress valid register. Setup is met (+5.0 ps) and slew passes. Its own checks: scan shift of the slice's and of all forty chains pass, the targets pass (SLVT 17.68% and 10.92%, slice utilization 55.80% routed, channels up to 11.916 um), the pin comparison passes, the IR sum waits for the sign-off's IR figures; flat timing passes 43 of 48 lines: setup met (+7.6 ps), hold misses as at sign-off plus `scan_in[30]` into `u_slice_7` (-11.9 ps at FF) and `scan_en` in `shift` (-36.6 / -45.7 ps at SS / FF).
 - Flat timing (`make flat-timing`), revision A: 43 of 48 lines pass. Setup is met in every mode and
   corner (+0.9 ps). The misses are hold: `scan_in[28]` into `u_slice_7`'s scan input (-6.4 ps at
   FF in `func`, -2.2 ps in `shift`), the `eg_ready` misses above, and in `shift` `scan_en` into the
@@ -80,7 +80,7 @@ Open, each in `signoff/pending` with its figure:
   stopped on the route stage's faults (the flow then left them to sign-off), the make was started
   again at commit a588500 from the ECO stages on, and revision B's ECO stopped twice more on
   routing faults among the tracker's registers (the ECO now leaves those registers' surroundings
-  alone) and was run again by hand: its third ECO had not ended when this was written. The step summary is runs/signoff-steps-s9.txt.
+  alone) and was run again by hand: its third ECO (commit 30ef6be), finish, views and hand-off, its sign-off and own checks ran by hand on cores 8 to 14 (and the own checks on cores 0 to 7 beside the sign-off) and ended at (the sign-off had not ended when this was written). The step summary is runs/signoff-steps-s9.txt.
 - Release 1.0 is not named: the tops are not signed off. The tops' `--release` runs were not made,
   since their open items fail them by definition.
 
