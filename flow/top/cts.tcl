@@ -395,7 +395,11 @@ set before [corner_slacks]
 # needs a hold buffer, more than the default share of new buffers allows.
 set hold_buffer_percent 50
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# No gate cloning: in make-signoff-01 this repair cloned revision B's
+# clock-row root buffer channel_clock_row_3, and the clone, hung straight on
+# clock_south, clocked u_ingress.data_q[1003] 224 ps before the mean at SS,
+# which failed sign-off's port-skew check (revision-b-top-signoff-03).
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 repair_hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # The SI hold checks depend on scan_en, which the functional case analysis

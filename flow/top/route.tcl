@@ -173,7 +173,8 @@ lappend summary {*}[lmap line [corner_slacks] {string cat "global route, " $line
 # repair_timing crashed in it three times (runs revision-b-top-route-01 to
 # -03, in estimateSlewsAfterBufferRemoval).
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+# no gate cloning, which can take a clock-tree buffer (flow/top/cts.tcl)
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
 
 # Hold is repaired at the clock tree stage. Here, on global-route parasitics,
 # hold repair worked for over 35 minutes on 2,857 endpoints (worst -53.6 ps,
