@@ -9,7 +9,7 @@ severity, the fix that the Otaru-RSE specification and the Otaru-RSE interface
 now carry (or the reason for none), and the test or run that covers it. Rows
 R1 to R10 come from that check. Rows R11 to R14 are faults found later in the
 plan, and rows R15 to R18 are weaknesses found in the mutant runs of the
-sign-off bench and in the routed slice. Rows R19 to R34 come from the layout
+sign-off bench and in the routed slice. Rows R19 to R35 come from the layout
 and sign-off runs of both levels.
 
 Bench runs are named as in the testbench. Layout figures name the flow run
@@ -427,3 +427,13 @@ placed slice's abstract and Liberty.
      - No delay cell within 10 um of those registers, and none on a port's
        own net.
      - Run make-signoff-01 (revision B's ECO, revision-b-top-route-08).
+   * - R35
+     - The tree stage's setup repair cloned revision B's clock-row root
+       buffer ``channel_clock_row_3``; the clone, driven straight from
+       ``clock_south``, clocks ``u_ingress.data_q[1003]`` 223.8 ps before the
+       mean port-register arrival at SS, and sign-off's port-skew check
+       failed.
+     - major
+     - The tree and route stages' setup repairs clone no gates (commit
+       61ddf28). Not yet run in a layout.
+     - Run make-signoff-01 (revision-b-top-signoff-03) shows the fault.

@@ -575,11 +575,10 @@ Open items
 
 The design is not signed off. Each item below stands in the sign-off pending
 list with its figure, unless the table says otherwise. Revision A's figures
-are those of top-signoff-06 (on top-route-09, make-signoff-01) and of ``make
-flat-timing`` on that layout; revision B's top was being laid out again when
-this was written, and its figures are those of revision-b-top-signoff-02
-(on revision-b-top-route-07) until its new run ends. Both slices are signed
-off. Setup is met at both levels of both revisions.
+are those of top-signoff-06 (on top-route-09) and revision B's those of
+revision-b-top-signoff-03 (on revision-b-top-route-08), both of
+make-signoff-01, and of ``make flat-timing`` on those layouts. Both slices
+are signed off. Setup is met at both levels of both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -591,15 +590,20 @@ off. Setup is met at both levels of both revisions.
    * - hold
      - -2.6 ps at FF on 12 endpoints in A, 11 of them ``eg_ready`` into the
        egress output registers and one a scan path from ``scan_in[36]``
-       (-0.9 ps); -10.5 ps at FF on 56 endpoints in B (``ig_valid[7]``
-       and ``eg_ready``) and -3.6 ps at SS on one scan path
-       (``scan_in[38]``). The ``eg_ready`` misses amount to a minimum outside
-       delay of up to 10.5 ps on ``eg_ready``.
-     - top-signoff-06, revision-b-top-signoff-02
+       (-0.9 ps); -14.5 ps at FF on 87 endpoints in B (64 ``eg_ready``, 16
+       among the tracker's registers, 7 other port and egress registers).
+       The ``eg_ready`` misses amount to a minimum outside delay of up to
+       about 14 ps on ``eg_ready``.
+     - top-signoff-06, revision-b-top-signoff-03
+   * - clocks, revision B
+     - Port skew: one ingress register clocked 223.8 ps before the mean at
+       SS, by a copy of a clock-row root buffer that the tree stage's repair
+       made; the flow no longer clones gates there, not yet run.
+     - revision-b-top-signoff-03
    * - slew
-     - None in A. 2 pins over the 320 ps limit in B (458.0 ps), on long
-       wires inside the block.
-     - top-signoff-06, revision-b-top-signoff-02
+     - None in either revision since the ECO's second pass; this item is no
+       longer in the pending list.
+     - top-signoff-06, revision-b-top-signoff-03
    * - routing, revision A
      - 5 M6 spacing faults between top wires and the west slices' east edge,
        which the top's routing left and the ECO's rounds did not mend.
@@ -610,14 +614,14 @@ off. Setup is met at both levels of both revisions.
        at FF), the ``eg_ready`` misses above, and in ``shift`` ``scan_en``
        into the top's own scan-enable pins (-56.6 ps at SS, -57.0 ps at FF),
        which the sign-off's shift mode, holding ``scan_en`` at 1, does not
-       time. Revision B (previous layout): 42 of 48 lines pass, setup met
-       everywhere (+5.0 ps); hold misses ``scan_in[30]`` into ``u_slice_7``
-       (-10.9 ps at FF), the sign-off's hold misses above, and ``scan_en``
-       in ``shift`` (-51.7 ps at SS, -45.3 ps at FF).
+       time. Revision B: 43 of 48 lines pass, setup met everywhere (+7.6
+       ps); hold misses ``scan_in[30]`` into ``u_slice_7`` (-11.9 ps at FF),
+       the sign-off's hold misses above, and ``scan_en`` in ``shift`` (-36.6
+       ps at SS, -45.7 ps at FF).
      - ``make flat-timing`` on both layouts
    * - DRC coverage
      - The tops' DRC runs on part of their windows (389 of
        1,944 in A, 368 of 1,836 in B) and found nothing beyond the rules that
        stock blocks break; the other windows are not checked. This item is
        not in the pending list.
-     - top-signoff-06, revision-b-top-signoff-02
+     - top-signoff-06, revision-b-top-signoff-03

@@ -181,8 +181,18 @@ Revision B's top sign-off (revision-b-top-signoff-03)
 -----------------------------------------------------
 
 ``signoff run signoff/otaru_rse_b.toml --record`` on cores 8 to 14, started
-by hand after the third ECO, 05:06. Setup is met (+5.0 ps at SS) and the
-electrical check passes (no slew miss). Hold misses by 14.5 ps at FF in
+by hand after the third ECO, 05:06, 3,534 s: ``SIGNOFF FAIL otaru_rse_b
+(not signed off): 28 passed; failed: clocks; open: slack``. Setup is met
+(+5.0 ps at SS), the electrical check passes (no slew miss), routing and DRC
+pass, IR drop 1.45% / 1.50% (sum with the slice 1.96% / 2.05%, ``make ir-sum
+REVISION=B``), power 355.6 mW, cell area 6,146.9 um2, wire length 763,510 um.
+
+The clocks check failed on port skew: ``u_ingress.data_q[1003]`` is clocked
+223.8 ps before the mean port-register arrival at SS (limit 47.15 ps). Its
+clock pin hangs on ``clone_1_channel_clock_row_3``, a copy of the clock-row
+root buffer that the tree stage's setup repair made (``Cloned 2
+instances``), driven straight from ``clock_south``. The tree and route
+stages' repairs now clone no gates (commit 61ddf28), not yet run. Hold misses by 14.5 ps at FF in
 func and shift on 87 of 17,130 endpoints: 64 ``eg_ready`` into the egress
 output registers, 16 among the tracker's job and read registers (the worst,
 ``u_tracker.read_chunk[5]`` into ``rd_chunk[5]``), 4 ingress port

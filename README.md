@@ -15,8 +15,10 @@ with eight `fakeram_256x64` SRAMs.
 All figures come from make-signoff-01 (runs/make-signoff-01.rst): `make signoff` from an empty
 `build/` in a clean checkout, started at commit 8e12c78 on 2026-12-26 at 23:53. Revision A's ECO
 stage ran at commit a588500 and revision B's at 30ef6be (a third run, by hand); every other stage's inputs are the same
-at these commits. At the README's commit revision A's ECO would run again, since the ECO's rule
-for the tracker's registers (commit 30ef6be) came after it; it was not run again. The sign-off
+at these commits. At the README's commit both tops would be laid out again from their tree
+stage, whose repair no longer clones gates (commit 61ddf28, after revision B's sign-off), and
+revision A's ECO would run again under the rule for the tracker's registers (commit 30ef6be); that
+was not run. The sign-off
 runs are slice-signoff-03, revision-b-slice-signoff-02, top-signoff-06 and
 revision-b-top-signoff-03, each `signoff run ... --record`. RTL freeze is declared on the RTL of
 commit 79ffa1b, and no run here changed it. Figures that rest on the SRAM's typical-only view are
@@ -27,17 +29,17 @@ estimates.
 | core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | slice +24.0 ps; top +2.4 ps | slice +34.7 ps; top +5.0 ps |
 | hold, 8 ps uncertainty | slack >= 0 at every corner | slice +10.7 ps; top -2.6 ps at FF (12 endpoints: 11 `eg_ready` into the egress output registers, one scan path from `scan_in[36]` at -0.9 ps) | slice +10.4 ps; top -14.5 ps at FF (87 endpoints: 64 `eg_ready`, 16 among the tracker's registers at the spine's middle, 7 other port and egress registers) |
 | slew | <= 320 ps | slice and top pass | slice passes; top passes |
-| sign-off verdict | SIGNOFF PASS | slice PASS (and `--release` PASS); top FAIL: 26 passed; electrical failed only on a pending row that nothing failed under any more (removed; a run of that check alone passes); routing (5 M6 spacing faults at the slices' edge) and slack open | slice PASS (and `--release` PASS); top sign-off still running when this was written: 20 checks passed so far, electrical passes, slack open (hold above) |
+| sign-off verdict | SIGNOFF PASS | slice PASS (and `--release` PASS); top FAIL: 26 passed; electrical failed only on a pending row that nothing failed under any more (removed; a run of that check alone passes); routing (5 M6 spacing faults at the slices' edge) and slack open | slice PASS (and `--release` PASS); top FAIL: 28 passed; failed: clocks (port skew: one ingress register clocked 224 ps before the mean at SS by a clone of a clock-row root buffer, made by the tree stage's timing repair; fixed in the flow, not yet run); open: slack |
 | throughput | >= 7,950 elements per 1,000 cycles | 8,000 | 8,000 |
 | chunk latency | <= 21 cycles | 17 in the workload | 17 |
 | slice utilization | 52% at RTL freeze; B <= 56% routed | 52.32% placed (the basis), 54.11% routed | 54.35% placed, 55.80% routed |
 | die area | slice <= 17,523 um2, top <= 192,810 um2 (revision A) | slice 17,523 um2; top 192,809 um2 | slice 16,874 um2; top 181,241 um2 |
 | channels between slices | <= 12 um | 8.928 to 11.040 um | 8.832 to 11.916 um (the column channel widened to 11.952 um on the grid) |
 | SLVT share | <= 35% at each level | slice 17.11%; top 11.38% | slice 17.68%; top 10.92% |
-| static IR drop, VDD / VSS | 3% in all: 1% slice, 2% top | slice 0.55% / 0.58%; top 1.49% / 1.50%; sum 2.03% / 2.08% (`make ir-sum`) | not yet reported in this run (previous make signoff: slice 0.52% / 0.55%, top 1.36% / 1.27%) |
+| static IR drop, VDD / VSS | 3% in all: 1% slice, 2% top | slice 0.55% / 0.58%; top 1.49% / 1.50%; sum 2.03% / 2.08% (`make ir-sum`) | slice 0.52% / 0.55%; top 1.45% / 1.50%; sum 1.96% / 2.05% (`make ir-sum`) |
 | pins of revision B | west and east at A's place, south in order, none north | | 2,320 west and 163 east at A's position and layer, 156 south in order, none north (`make compare-pins` on both final layouts of make-signoff-01, run by hand after revision B's layout) |
 | cells | plan 27,000 a slice, 18,000 the top's own; ceilings twice that | 22,223 a slice and 17,059 own at synthesis; 24,454 a slice and 41,120 the top's own routed | 23,696 a slice and 40,740 own routed |
-| power at the workload | | slice 41.50 mW; top 357.1 mW (estimates) | slice 41.32 mW; top not yet reported (previous make signoff: 355.6 mW) (estimates) |
+| power at the workload | | slice 41.50 mW; top 357.1 mW (estimates) | slice 41.32 mW; top 355.6 mW (estimates) |
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; mutants pass at both levels | the same |
 
 ## Status
@@ -47,9 +49,10 @@ The design is not signed off.
 Closed: both slices. `signoff run` gives SIGNOFF PASS on `rse_slice` and on `rse_slice_b` in
 make-signoff-01 (setup +24.0 and +34.7 ps, hold +10.7 and +10.4 ps), and both pass `signoff run
 --release` on those layouts (runs/release-02.rst). Revision B's slice is held to revision A's by
-its frozen table in ports, logic and pin order. Revision A's top meets setup (+2.4 ps) and slew,
-and passes every sign-off check but slack and routing (its electrical check failed only on a pending
-row that nothing failed under any more; the row is removed and a run of that check alone passes).
+its frozen table in ports, logic and pin order. Revision A's top meets setup (+2.4 ps) and slew and passes every sign-off check but slack and
+routing (its electrical check failed only on a pending row that nothing failed under any more; the
+row is removed and a run of that check alone passes). Revision B's top meets setup (+5.0 ps) and
+slew and passes every sign-off check but clocks and slack.
 
 Open, each in `signoff/pending` with its figure:
 
@@ -65,7 +68,7 @@ Open, each in `signoff/pending` with its figure:
   (x = 170.981 um), which the route stage's detailed router left and which the ECO, routing those
   nets again, found back in each of three rounds. A routing blockage on M6 along the slices' edges
   for the route stage is the next step; it was not run.
-- Revision B's top: hold -14.5 ps at FF in `func` and `shift` on 87 endpoints: 64 `eg_ready` (as in revision A, and the same cause), 16 among the tracker's job and read registers at the spine's middle, where the ECO now puts no delay cell since its cells there could not be routed clean (the registers stand every second row 2.4 um apart; a looser pitch at placement is the next step, not run), 4 ingress port registers, 2 egress skid registers and the ingress valid register. Setup is met (+5.0 ps) and slew passes. Its own checks: scan shift of the slice's and of all forty chains pass, the targets pass (SLVT 17.68% and 10.92%, slice utilization 55.80% routed, channels up to 11.916 um), the pin comparison passes, the IR sum waits for the sign-off's IR figures; flat timing passes 43 of 48 lines: setup met (+7.6 ps), hold misses as at sign-off plus `scan_in[30]` into `u_slice_7` (-11.9 ps at FF) and `scan_en` in `shift` (-36.6 / -45.7 ps at SS / FF).
+- Revision B's top: sign-off fails on clocks: the tree stage's setup repair cloned the clock-row root buffer `channel_clock_row_3`, and the clone, hung straight on `clock_south`, clocks `u_ingress.data_q[1003]` 224 ps before the mean at SS (limit 47 ps) in sign-off's port-skew check. The tree and route stages' repairs now clone no gates (commit 61ddf28), which has not run in a layout. Hold -14.5 ps at FF in `func` and `shift` on 87 endpoints: 64 `eg_ready` (as in revision A, and the same cause), 16 among the tracker's job and read registers at the spine's middle, where the ECO now puts no delay cell since its cells there could not be routed clean (the registers stand every second row 2.4 um apart; a looser pitch at placement is the next step, not run), 4 ingress port registers, 2 egress skid registers and the ingress valid register. Setup is met (+5.0 ps) and slew passes. Its own checks: scan shift of the slice's and of all forty chains pass, the targets pass (SLVT 17.68% and 10.92%, slice utilization 55.80% routed, channels up to 11.916 um), the pin comparison passes, the IR sum passes (1.96% / 2.05%); flat timing passes 43 of 48 lines: setup met (+7.6 ps), hold misses as at sign-off plus `scan_in[30]` into `u_slice_7` (-11.9 ps at FF) and `scan_en` in `shift` (-36.6 / -45.7 ps at SS / FF).
 - Flat timing (`make flat-timing`), revision A: 43 of 48 lines pass. Setup is met in every mode and
   corner (+0.9 ps). The misses are hold: `scan_in[28]` into `u_slice_7`'s scan input (-6.4 ps at
   FF in `func`, -2.2 ps in `shift`), the `eg_ready` misses above, and in `shift` `scan_en` into the
@@ -80,7 +83,11 @@ Open, each in `signoff/pending` with its figure:
   stopped on the route stage's faults (the flow then left them to sign-off), the make was started
   again at commit a588500 from the ECO stages on, and revision B's ECO stopped twice more on
   routing faults among the tracker's registers (the ECO now leaves those registers' surroundings
-  alone) and was run again by hand: its third ECO (commit 30ef6be), finish, views and hand-off, its sign-off and own checks ran by hand on cores 8 to 14 (and the own checks on cores 0 to 7 beside the sign-off) and ended at (the sign-off had not ended when this was written). The step summary is runs/signoff-steps-s9.txt.
+  alone) and was run again by hand: its third ECO (commit 30ef6be), finish, views and hand-off, its sign-off and own checks ran by hand on cores 8 to 14 (and the own checks on cores 0 to 7 beside the sign-off) and ended at 06:05. The step summary is runs/signoff-steps-s9.txt.
+- The fix for revision B's clock failure (setup repair without gate cloning in the tree and route
+  stages, commit 61ddf28) and the rule that keeps delay cells away from the tracker's registers have
+  not run in a layout of revision A; the next `make signoff` lays both tops out again from their
+  tree stage.
 - Release 1.0 is not named: the tops are not signed off. The tops' `--release` runs were not made,
   since their open items fail them by definition.
 
