@@ -122,8 +122,9 @@ lock,design,bench,mutants,coverage`, the slice flow through global and detailed 
 checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected
 supplies), `signoff run --early` on the placed slice and on the top's synthesized netlist, and the
 floorplan and scan target check with its bad-input test. It passed in a fresh clone at commit
-672b7b0, with an empty HOME, in 742 s on seven cores (the sign-off items with mutants and coverage
-385 s); at commit 358b30e it took 1,095 s on nine cores of another machine.
+b4f61c2, with an empty HOME, in 991 s on this machine with nothing else running (its sign-off
+steps' lock check is not applicable there, since the clone has no locked limits beside it); at
+commit 672b7b0 it took 742 s on seven cores.
 
 The flow's stages are make targets that save a database each. A stage runs again when the content
 of its inputs changes, the previous stage counting by the content of its result, so a script
