@@ -139,7 +139,7 @@ constraints of each mode written out whole, and `make signoff` rebuilds both rev
 levels side by side (revision A on cores 0 to 7 with eight route threads, revision B on cores 8 to
 14 with seven; every other stage six threads), runs the `signoff` command on each level as soon as
 its layout stands and then the project's own checks on each revision, and lists every step that
-failed in `build/signoff/steps.txt`. A stage repeats exactly at a fixed thread count.
+failed in `build/signoff/steps.txt`. Thread counts are fixed so that a stage repeats; see below for a stage that did not.
 
 `make signoff` has not yet run to its end in one piece from an empty `build/`. In make-signoff-01
 it was started from an empty `build/` at 23:53 on 2026-12-26 (commit 8e12c78): the slices took 32
