@@ -28,6 +28,20 @@ check_placement -verbose
 
 rename_clashing_nets
 
+# The route stage's M6 keep-out strips along the slices' east edges served
+# the router only, and are taken out of the final database.
+set block [ord::get_db_block]
+set keepouts 0
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+    odb::dbObstruction_destroy $obstruction
+    incr keepouts
+  }
+}
+if {$keepouts != 8} {
+  error "finish: $keepouts M6 keep-out strips found, the route stage sets 8"
+}
+
 # final database, DEF and netlist
 write_db $out/6_final.odb
 write_def $out/6_final.def

@@ -43,22 +43,34 @@ set row_height [$site getHeight]
 set site_width [$site getWidth]
 set row_bottom [tcl::mathfunc::min {*}[lmap row [$block getRows] {lindex [$row getOrigin] 1}]]
 set row_left [tcl::mathfunc::min {*}[lmap row [$block getRows] {lindex [$row getOrigin] 0}]]
+# The registers stand in six columns 2.4 um apart, on every third row. On
+# every second row (top-route-08, top-route-09, revision-b-top-route-08) the
+# one free row between them held the repairs' hold cells of their own input
+# paths and of their neighbours', which the detailed router could not reach
+# clean: the ECO's delay cells there kept corner-spacing faults through six
+# rounds and stopped the stage twice, so the ECO now keeps away from them,
+# and 16 of revision B's hold misses stood among these registers. Two free
+# rows give each register's input its own row for hold cells; the block
+# grows from 9.2 to 13.8 um in height, which adds about 2.3 um to the
+# farthest slice pin's distance.
 set hub_columns 6
+set hub_row_step 3
 set hub_pitch_x [expr {int(2.4 * $dbu / $site_width) * $site_width}]
 set hub_x [expr {$spine_east - int(2 * $dbu) - $hub_columns * $hub_pitch_x}]
 set hub_x [expr {$row_left + ($hub_x - $row_left) / $site_width * $site_width}]
 set hub_rows [expr {([llength $hub] + $hub_columns - 1) / $hub_columns}]
-set hub_y0 [expr {$row_bottom + ($hub_y - $hub_rows * $row_height - $row_bottom) / $row_height * $row_height}]
+set hub_y0 [expr {$row_bottom + ($hub_y - $hub_rows * $hub_row_step * $row_height / 2 - $row_bottom) /
+  $row_height * $row_height}]
 set index 0
 foreach inst $hub {
   $inst setLocation [expr {$hub_x + ($index % $hub_columns) * $hub_pitch_x}] \
-    [expr {$hub_y0 + 2 * ($index / $hub_columns) * $row_height}]
+    [expr {$hub_y0 + $hub_row_step * ($index / $hub_columns) * $row_height}]
   $inst setPlacementStatus LOCKED
   incr index
 }
 puts [format "place: %d tracker registers set at x = %.1f um, y = %.1f to %.1f um" [llength $hub] \
   [expr {double($hub_x) / $dbu}] [expr {double($hub_y0) / $dbu}] \
-  [expr {double($hub_y0 + 2 * $hub_rows * $row_height) / $dbu}]]
+  [expr {double($hub_y0 + $hub_row_step * $hub_rows * $row_height) / $dbu}]]
 
 # global placement, the slices fixed
 # Routability mode is left off: its estimate spreads every broadcast net over

@@ -142,6 +142,28 @@ detailed_placement
 check_placement -verbose
 set summary [list "scan paths: $scan_paths buffered along the column channel with $scan_buffers buffers"]
 
+# M6 keep-out along the slices' east edges
+# The slice's M6 straps run to its east edge, and its abstract blocks M6 up
+# to that edge. The detailed router ended top wires on M6 0.016 um past the
+# edge, where the deck asks 0.072 um from a strap wider than 0.032 um: five
+# spacing faults at the west slices' east edge in revision A (x = 170.981
+# um, top-route-09), which neither the route stage's repair nor three ECO
+# rounds mended. A routing obstruction 0.1 um wide on M6 outside each
+# slice's east edge, where the slice has no pins, keeps the top's wires
+# clear; finish removes it before the final database is written.
+set m6 [[ord::get_db_tech] findLayer M6]
+set keepout_width [expr {int(0.1 * $dbu)}]
+set keepouts 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_master} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $m6 [$box xMax] [$box yMin] \
+      [expr {[$box xMax] + $keepout_width}] [$box yMax]
+    incr keepouts
+  }
+}
+lappend summary "M6 keep-out: $keepouts strips of [um $keepout_width] um along the slices' east edges"
+
 # global route, which stops the stage on any overflow
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 set_global_routing_layer_adjustment $top_signal_layers $layer_adjustment
