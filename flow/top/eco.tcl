@@ -371,9 +371,48 @@ proc net_room {pin} {
   }
   return [net_room_large $pin]
 }
+# Flat timing reads the slices' scan inputs 19 to 22 ps worse at FF than the
+# top does through the slice's fast view: in make-signoff-01, u_slice_7's
+# scan input from scan_in[28] met hold by 12.9 ps here and missed by 6.4 ps
+# flat in revision A, and scan_in[30]'s by 9.6 ps here and -11.9 ps flat in
+# revision B; the port reference register that the two-corner session
+# picks differs from the one-corner choice, and the view's model stands in
+# for the slice's own input cells. For the hold passes below, the scan input
+# ports that lead to a slice are therefore taken slice_scan_margin earlier
+# than the constraints give; the constraints are read again after routing.
+set slice_scan_margin 24
+set slice_scan_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name==$slice_master" *] \
+  -filter "direction==input"]
+set slice_scan_pins [lsearch -all -inline -glob [lmap pin $slice_scan_pins {get_full_name $pin}] */scan_in*]
+if {[llength $slice_scan_pins] != 32} {
+  error "eco: [llength $slice_scan_pins] slice scan inputs found, expected 32"
+}
+set slice_scan_ports {}
+foreach path [find_timing_paths -to [get_pins $slice_scan_pins] -path_delay min -scenes fast \
+    -group_path_count 1000 -endpoint_path_count 1] {
+  set start [get_property [get_property $path startpoint] full_name]
+  if {[llength [get_ports -quiet $start]]} {
+    lappend slice_scan_ports $start
+  }
+}
+set slice_scan_ports [lsort -unique $slice_scan_ports]
+if {[llength $slice_scan_ports] != 32} {
+  error "eco: [llength $slice_scan_ports] scan input ports lead to the slices, expected 32"
+}
+set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$slice_scan_margin}] [get_ports $slice_scan_ports]
+lappend summary "eco: [llength $slice_scan_ports] scan inputs into the slices taken $slice_scan_margin ps early for hold"
+
 lassign [delay_hold_paths $eco_label $hold_margin] delays left
 lappend summary "eco: $delays delay cells on short branches, $left hold endpoints left in func"
 unset_case_analysis [get_ports scan_en]
+# The functional constraints give scan_en no input delay, so with the case
+# analysis lifted its own paths to the registers' SE pins went untimed in
+# these passes and in the tree stage's, and flat timing of make-signoff-01
+# found them missing hold in shift by up to 57 ps (scan_en into
+# u_core_reset.rst_n_out/SE, whose clock comes 93 ps after the port
+# reference register's). The shift mode's minimum input delay on scan_en is
+# set for these passes.
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
 lassign [delay_hold_paths ${eco_label}shift_ $hold_margin] shift_delays left
 lappend summary "eco: $shift_delays delay cells on short branches, $left hold endpoints left with scan_en free"
 # With scan_en free, its own paths to the registers' SE pins also miss hold
