@@ -195,8 +195,31 @@ lappend summary {*}[lmap line [corner_slacks] {string cat "global route, " $line
 # repair_timing crashed in it three times (runs revision-b-top-route-01 to
 # -03, in estimateSlewsAfterBufferRemoval).
 repair_design
+# The nets into the tree stage's delay cells keep their wiring here. In
+# make-signoff-02, revision B's tree stage put 136 delay cells, about 40 of
+# them on the loads of eg_ready's 80-load fan-out net, and this repair's
+# rebuffering of that net found no global route to most of its pins
+# (GRT-0304) and stopped the stage (RSZ-0074, "Failed to build tree from
+# global routes", place18834/Y). Rebuffering such a net would also move the
+# hold cells' loads; its driver may still be sized.
+set held_nets {}
+foreach inst [$block getInsts] {
+  if {[string match hold_delay_tree_* [$inst getName]]} {
+    set net [[$inst findITerm A] getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set held_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $held_nets {
+  $net setDoNotTouch 1
+}
+lappend summary "setup repair: [dict size $held_nets] nets into the tree stage's delay cells held"
 # no gate cloning, which can take a clock-tree buffer (flow/top/cts.tcl)
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
+dict for {name net} $held_nets {
+  $net setDoNotTouch 0
+}
 
 # Hold is repaired at the clock tree stage. Here, on global-route parasitics,
 # hold repair worked for over 35 minutes on 2,857 endpoints (worst -53.6 ps,
