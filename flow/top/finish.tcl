@@ -38,8 +38,8 @@ foreach obstruction [$block getObstructions] {
     incr keepouts
   }
 }
-if {$keepouts != 8} {
-  error "finish: $keepouts M6 keep-out strips found, the route stage sets 8"
+if {$keepouts != 16} {
+  error "finish: $keepouts M6 keep-out strips found, the route stage sets 16"
 }
 
 # final database, DEF and netlist

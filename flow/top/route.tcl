@@ -143,26 +143,53 @@ check_placement -verbose
 set summary [list "scan paths: $scan_paths buffered along the column channel with $scan_buffers buffers"]
 
 # M6 keep-out along the slices' east edges
-# The slice's M6 straps run to its east edge, and its abstract blocks M6 up
-# to that edge. The detailed router ended top wires on M6 0.016 um past the
-# edge, where the deck asks 0.072 um from a strap wider than 0.032 um: five
-# spacing faults at the west slices' east edge in revision A (x = 170.981
-# um, top-route-09), which neither the route stage's repair nor three ECO
-# rounds mended. A routing obstruction 0.1 um wide on M6 outside each
-# slice's east edge, where the slice has no pins, keeps the top's wires
-# clear; finish removes it before the final database is written.
+# The slice's abstract blocks M6 up to its edge. The detailed router ended
+# top wires on M6 0.016 um past the east edge, where the deck asks 0.072 um
+# from a shape wider than 0.032 um: five spacing faults at the west slices'
+# east edge in revision A (x = 170.981 um, top-route-09), which neither the
+# route stage's repair nor three ECO rounds mended. A routing obstruction 0.1
+# um wide on M6 outside each slice's east edge keeps the top's wires clear.
+# It leaves out the span of the east edge's pins (the result bits, on M4 and
+# M6) and 1 um on either side: laid along the whole edge it kept the router
+# from leaving those pins upward, and 170 spacing faults on M4 to M6 stood at
+# them after 28 rounds (first run of make-signoff-02). Finish removes it
+# before the final database is written.
 set m6 [[ord::get_db_tech] findLayer M6]
 set keepout_width [expr {int(0.1 * $dbu)}]
+set keepout_gap [expr {int(1.0 * $dbu)}]
 set keepouts 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $slice_master} {
-    set box [$inst getBBox]
-    odb::dbObstruction_create $block $m6 [$box xMax] [$box yMin] \
-      [expr {[$box xMax] + $keepout_width}] [$box yMax]
+  set master [$inst getMaster]
+  if {[$master getName] ne $slice_master} continue
+  if {[$inst getOrient] ne "R0"} {
+    error "route: [$inst getName] stands [$inst getOrient]; the keep-out takes R0"
+  }
+  set pin_low ""
+  set pin_high ""
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape xMax] != [$master getWidth]} continue
+        set pin_low [expr {$pin_low eq "" ? [$shape yMin] : min($pin_low, [$shape yMin])}]
+        set pin_high [expr {$pin_high eq "" ? [$shape yMax] : max($pin_high, [$shape yMax])}]
+      }
+    }
+  }
+  if {$pin_low eq ""} {
+    error "route: no pins found on the east edge of $slice_master"
+  }
+  set box [$inst getBBox]
+  set origin_y [lindex [$inst getLocation] 1]
+  set spans [list [list [$box yMin] [expr {$origin_y + $pin_low - $keepout_gap}]] \
+    [list [expr {$origin_y + $pin_high + $keepout_gap}] [$box yMax]]]
+  foreach span $spans {
+    lassign $span y1 y2
+    odb::dbObstruction_create $block $m6 [$box xMax] $y1 [expr {[$box xMax] + $keepout_width}] $y2
     incr keepouts
   }
 }
-lappend summary "M6 keep-out: $keepouts strips of [um $keepout_width] um along the slices' east edges"
+lappend summary "M6 keep-out: $keepouts strips of [um $keepout_width] um along the slices' east edges,\
+  clear of the east pins' span, [um $pin_low] to [um $pin_high] um in the slice, and [um $keepout_gap] um more"
 
 # global route, which stops the stage on any overflow
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
@@ -216,7 +243,11 @@ dict for {name net} $held_nets {
 }
 lappend summary "setup repair: [dict size $held_nets] nets into the tree stage's delay cells held"
 # no gate cloning, which can take a clock-tree buffer (flow/top/cts.tcl)
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
+# Pin swaps are left out with them: the resizer's pin swap disconnects an
+# input from a held net without asking (ODB-0372 at _18524_/A1 on revision
+# B's eg_ready fan-out net, second run of make-signoff-02).
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_gate_cloning \
+  -skip_pin_swap
 dict for {name net} $held_nets {
   $net setDoNotTouch 0
 }
