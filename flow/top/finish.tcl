@@ -38,8 +38,10 @@ foreach obstruction [$block getObstructions] {
     incr keepouts
   }
 }
-if {$keepouts != 16} {
-  error "finish: $keepouts M6 keep-out strips found, the route stage sets 16"
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "A"}]
+set expected [expr {$revision eq "A" ? 16 : 0}]
+if {$keepouts != $expected} {
+  error "finish: $keepouts M6 keep-out strips found, the route stage sets $expected in revision $revision"
 }
 
 # final database, DEF and netlist

@@ -154,11 +154,17 @@ set summary [list "scan paths: $scan_paths buffered along the column channel wit
 # from leaving those pins upward, and 170 spacing faults on M4 to M6 stood at
 # them after 28 rounds (first run of make-signoff-02). Finish removes it
 # before the final database is written.
+# Revision B's top takes none: it had no such fault (revision-b-top-signoff-03),
+# and with the strips its repair's incremental global route stopped on a
+# net in the column channel (GRT-0183, heap underflow in the maze route of
+# net26127, third run of make-signoff-02).
+set keepout_revisions {A}
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "A"}]
 set m6 [[ord::get_db_tech] findLayer M6]
 set keepout_width [expr {int(0.1 * $dbu)}]
 set keepout_gap [expr {int(1.0 * $dbu)}]
 set keepouts 0
-foreach inst [$block getInsts] {
+foreach inst [expr {$revision in $keepout_revisions ? [$block getInsts] : {}}] {
   set master [$inst getMaster]
   if {[$master getName] ne $slice_master} continue
   if {[$inst getOrient] ne "R0"} {
@@ -188,8 +194,12 @@ foreach inst [$block getInsts] {
     incr keepouts
   }
 }
-lappend summary "M6 keep-out: $keepouts strips of [um $keepout_width] um along the slices' east edges,\
-  clear of the east pins' span, [um $pin_low] to [um $pin_high] um in the slice, and [um $keepout_gap] um more"
+if {$keepouts} {
+  lappend summary "M6 keep-out: $keepouts strips of [um $keepout_width] um along the slices' east edges,\
+    clear of the east pins' span, [um $pin_low] to [um $pin_high] um in the slice, and [um $keepout_gap] um more"
+} else {
+  lappend summary "M6 keep-out: none in revision $revision"
+}
 
 # global route, which stops the stage on any overflow
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
