@@ -717,9 +717,19 @@ for {set round 1} {1} {incr round} {
       continue
     }
   }
+  # Faults that six rounds (twelve after a take-back) have not mended are
+  # left to sign-off's routing check, which lists them, and the stage goes
+  # on: in make-signoff-02 revision B's ECO stopped here on one M3
+  # corner-spacing fault between two nets that it had routed again beside
+  # its cells (_07672_ and _11264_, at x = 6.9 um), with no new cell on
+  # either, so that the whole outline had no layout.
   if {($round == 6 && ![llength $taken_back]) || $round == 12} {
-    error "eco: [llength $found] violations left at the routed nets, first: [lindex $found 0];\
-      [llength $changed] held nets changed, first: [lindex $changed 0]"
+    if {[llength $changed]} {
+      error "eco: [llength $changed] held nets changed, first: [lindex $changed 0]"
+    }
+    lappend summary "eco: [llength $found] violations at the routed nets left for sign-off after $round rounds,\
+      first: [lindex $found 0]"
+    break
   }
   # A held net whose wire came back changed (once, on top-route-04, with no
   # violation at the routed nets) is routed and checked again as a routed net.
