@@ -9,7 +9,7 @@ severity, the fix that the Otaru-RSE specification and the Otaru-RSE interface
 now carry (or the reason for none), and the test or run that covers it. Rows
 R1 to R10 come from that check. Rows R11 to R14 are faults found later in the
 plan, and rows R15 to R18 are weaknesses found in the mutant runs of the
-sign-off bench and in the routed slice. Rows R19 to R35 come from the layout
+sign-off bench and in the routed slice. Rows R19 to R40 come from the layout
 and sign-off runs of both levels.
 
 Bench runs are named as in the testbench. Layout figures name the flow run
@@ -437,3 +437,54 @@ placed slice's abstract and Liberty.
      - The tree and route stages' setup repairs clone no gates (commit
        61ddf28). Not yet run in a layout.
      - Run make-signoff-01 (revision-b-top-signoff-03) shows the fault.
+   * - R36
+     - The tracker's job and read registers stood every second row at the
+       spine's middle, so that the one free row between them had to take
+       their own hold cells and their neighbours'; the ECO's delay cells there
+       could not be routed clean, and 16 of revision B's hold misses stood
+       among them (revision-b-top-signoff-03).
+     - major
+     - The registers stand on every third row (13.8 um high in place of 9.2
+       um); the ECO's 10 um keep-out around them stays.
+     - Run make-signoff-02 (top-route-11): 5 of revision A's 6 hold misses at sign-off are scan hops among these registers, inside the ECO's keep-out, which has not been narrowed.
+   * - R37
+     - Revision A's top kept five M6 spacing faults between top wires and the
+       west slices' east edge, where the slice's abstract blocks M6 to the
+       edge and the deck asks 0.072 um from a wide shape.
+     - major
+     - A routing obstruction 0.1 um wide on M6 outside each slice's east
+       edge, clear of the east pins' span and 1 um either side, for the route
+       stage and the ECO; finish removes it. Laid along the whole edge it
+       kept the router from leaving the result pins upward (170 faults after
+       28 rounds, top-route-10). Revision B takes none (see R40).
+     - Run make-signoff-02 (top-route-11, top-signoff-07): 3 faults after the route stage, 2 at sign-off, both within 1 um of the east pins' span.
+   * - R38
+     - The functional constraints give ``scan_en`` no input delay, so with
+       its case analysis lifted its own paths to the registers' scan-enable
+       pins went untimed in the flow's hold passes, and flat timing found
+       them missing hold in ``shift`` by up to 57 ps (make-signoff-01).
+     - major
+     - The ECO's passes with ``scan_en`` free set the ``shift`` mode's
+       minimum input delay on it.
+     - Run make-signoff-02, revision A: flat timing meets hold in ``shift`` at SS by 4.7 ps (was -56.6 ps).
+   * - R39
+     - Flat timing reads the slices' scan inputs 19 to 22 ps worse at FF than
+       the top does through the slice's fast view; ``u_slice_7``'s first scan
+       input missed hold flat by 6.4 ps (A) and 11.9 ps (B) in
+       make-signoff-01.
+     - major
+     - The ECO's hold passes take the 32 scan inputs that lead to a slice 24
+       ps earlier than the constraints do.
+     - Run make-signoff-02, revision A: the slices' scan inputs meet hold flat by 19.1 ps at FF (was -6.4 ps).
+   * - R40
+     - Revision B's route stage stopped three times in make-signoff-02: the
+       setup repair's rebuffering of ``eg_ready``'s fan-out net, which
+       carries about 40 of the tree stage's delay cells, found no global
+       route to its pins (RSZ-0074); with that net held, the repair's pin
+       swap disconnected a pin from it (ODB-0372); and with the M6 keep-out
+       of R37, the electrical repair's incremental global route stopped on a
+       net in the column channel (GRT-0183).
+     - major
+     - The nets into the tree stage's delay cells are held during the setup
+       repair, which swaps no pins; revision B's top takes no M6 keep-out.
+     - Run make-signoff-02: revision B's route stage (revision-b-top-route-12) ran through, with no violation after detailed routing.

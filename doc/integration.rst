@@ -575,10 +575,10 @@ Open items
 
 The design is not signed off. Each item below stands in the sign-off pending
 list with its figure, unless the table says otherwise. Revision A's figures
-are those of top-signoff-06 (on top-route-09) and revision B's those of
-revision-b-top-signoff-03 (on revision-b-top-route-08), both of
-make-signoff-01, and of ``make flat-timing`` on those layouts. Both slices
-are signed off. Setup is met at both levels of both revisions.
+are those of top-signoff-07 (on top-route-11, make-signoff-02) and revision
+B's those of revision-b-top-signoff-03 (on revision-b-top-route-08,
+make-signoff-01), and of ``make flat-timing`` on those layouts. Both slices
+are signed off.
 
 .. list-table::
    :header-rows: 1
@@ -587,14 +587,15 @@ are signed off. Setup is met at both levels of both revisions.
    * - item
      - figure
      - run
-   * - hold
-     - -2.6 ps at FF on 12 endpoints in A, 11 of them ``eg_ready`` into the
-       egress output registers and one a scan path from ``scan_in[36]``
-       (-0.9 ps); -14.5 ps at FF on 87 endpoints in B (64 ``eg_ready``, 16
-       among the tracker's registers, 7 other port and egress registers).
-       The ``eg_ready`` misses amount to a minimum outside delay of up to
-       about 14 ps on ``eg_ready``.
-     - top-signoff-06, revision-b-top-signoff-03
+   * - setup and hold
+     - Revision A: setup -2.9 ps at SS on 7 endpoints, all ``eg_ready`` into
+       the egress output registers; hold -4.4 ps at FF on 6 endpoints, 5 of
+       them scan hops among the tracker's registers and one ``eg_ready``
+       path (-0.8 ps). Revision B: setup met (+5.0 ps); hold -14.5 ps at FF
+       on 87 endpoints (64 ``eg_ready``, 16 among the tracker's registers, 7
+       other port and egress registers). ``eg_ready``'s window for the
+       chip's outside delay is a few picoseconds either way of the budget.
+     - top-signoff-07, revision-b-top-signoff-03
    * - clocks, revision B
      - Port skew: one ingress register clocked 223.8 ps before the mean at
        SS, by a copy of a clock-row root buffer that the tree stage's repair
@@ -603,18 +604,15 @@ are signed off. Setup is met at both levels of both revisions.
    * - slew
      - None in either revision since the ECO's second pass; this item is no
        longer in the pending list.
-     - top-signoff-06, revision-b-top-signoff-03
+     - top-signoff-07, revision-b-top-signoff-03
    * - routing, revision A
-     - 5 M6 spacing faults between top wires and the west slices' east edge,
-       which the top's routing left and the ECO's rounds did not mend.
-     - top-signoff-06
+     - 2 M6 spacing faults between top wires and the west slices' east edge,
+       within 1 um of the slices' east pins, which the route stage's M6
+       keep-out leaves clear, and which the ECO's rounds did not mend.
+     - top-signoff-07
    * - flat timing
-     - revision A: 43 of 48 lines pass, setup met everywhere (+0.9 ps);
-       hold misses ``scan_in[28]`` into ``u_slice_7``'s scan input (-6.4 ps
-       at FF), the ``eg_ready`` misses above, and in ``shift`` ``scan_en``
-       into the top's own scan-enable pins (-56.6 ps at SS, -57.0 ps at FF),
-       which the sign-off's shift mode, holding ``scan_en`` at 1, does not
-       time. Revision B: 43 of 48 lines pass, setup met everywhere (+7.6
+     - revision A: 45 of 48 lines pass; the three misses are the sign-off's
+       setup and hold misses above. Revision B (make-signoff-01): 43 of 48 lines pass, setup met everywhere (+7.6
        ps); hold misses ``scan_in[30]`` into ``u_slice_7`` (-11.9 ps at FF),
        the sign-off's hold misses above, and ``scan_en`` in ``shift`` (-36.6
        ps at SS, -45.7 ps at FF).
@@ -624,4 +622,4 @@ are signed off. Setup is met at both levels of both revisions.
        1,944 in A, 368 of 1,836 in B) and found nothing beyond the rules that
        stock blocks break; the other windows are not checked. This item is
        not in the pending list.
-     - top-signoff-06, revision-b-top-signoff-03
+     - top-signoff-07, revision-b-top-signoff-03

@@ -715,9 +715,12 @@ placement and legalizes them after it, so that no slice pin lies farther than
 half the rows' span and the column's width: placed by wire length alone, the
 key registers followed their input, the staging copy in the south strip, to
 a mean height of 85 um, about 570 um of wire from ``u_slice_1``'s pins (run
-top-route-07). The top's global route assigns layers by resistance, so that
-these long nets lie on M4 to M7 (16 to 24 ohm/um) rather than M2 and M3 (40
-ohm/um).
+top-route-07). They stand in six columns 2.4 um apart on every third row,
+13.8 um high: on every second row, the one free row between them had to take
+the hold cells of their own inputs and their neighbours', and the ECO's delay
+cells there could not be routed clean (top-route-08, make-signoff-01). The
+top's global route assigns layers by resistance, so that these long nets lie
+on M4 to M7 (16 to 24 ohm/um) rather than M2 and M3 (40 ohm/um).
 
 The spine holds ``rse_ingress`` and ``rse_tracker``, 8,120 cells at
 synthesis, and its cells and taps take 19.27% of it after placement. The east
@@ -936,6 +939,18 @@ pin of a register whose hold path ran there too. Its wire had no parasitics
 while it was judged, and once routed it cost 26 ps, so that setup misses by
 24.7 ps on 43 endpoints (run top-signoff-03).
 
+Top routing
+-----------
+
+The slice's M6 straps run to its east edge, and its abstract blocks M6 to
+that edge. The top's detailed router ended wires on M6 0.016 um past it,
+where the deck asks 0.072 um from a strap wider than 0.032 um: five spacing
+faults at the west slices' east edge in revision A (top-route-09), which
+neither the router's own repair nor the ECO's rounds mended. The route stage
+therefore sets a routing obstruction 0.1 um wide on M6 outside each slice's
+east edge, where the slice has no pins, and finish takes it out of the final
+database.
+
 Timing ECO
 ----------
 
@@ -970,3 +985,17 @@ way makes the wire run round it in the channels (264 um on M2 to M4 for a
 then lies next to the driver. A delay cell goes on no pin of a port's own
 net: one between ``ig_valid[7]`` and its first cell, at the die's edge,
 could not be routed.
+
+Two margins of the hold passes come from flat timing. The functional
+constraints give ``scan_en`` no input delay, so with its case analysis
+lifted its own paths to the registers' scan-enable pins were untimed in the
+flow's passes, and flat timing in ``shift`` found them missing hold by up to
+57 ps (make-signoff-01): the ECO's passes with ``scan_en`` free set the
+``shift`` mode's minimum input delay on it. And flat timing reads the
+slices' scan inputs 19 to 22 ps worse at FF than the top does through the
+slice's fast view (``u_slice_7``'s first scan input: +12.9 ps in the view
+and -6.4 ps flat in revision A, +9.6 and -11.9 ps in revision B), from the
+other choice of port reference register in a one-corner session and the
+model that stands for the slice's input cells; the ECO's hold passes take
+the 32 scan inputs that lead to a slice 24 ps earlier than the constraints
+do.

@@ -8,86 +8,93 @@ cycle. It is built in ASAP7 for a 943 ps core clock as a top level,
 `otaru_rse`, holding eight copies of the hardened partition `rse_slice`, each
 with eight `fakeram_256x64` SRAMs.
 
-![otaru_rse of revision A finished: the spine west, the column channel between the two columns of slices, the east strip with the egress (run top-route-09)](runs/top-route-09.png)
+![otaru_rse of revision A finished: the spine west, the column channel between the two columns of slices, the east strip with the egress (run top-route-11)](runs/top-route-11.png)
 
 ## Targets and results
 
-All figures come from make-signoff-01 (runs/make-signoff-01.rst): `make signoff` from an empty
-`build/` in a clean checkout, started at commit 8e12c78 on 2026-12-26 at 23:53. Revision A's ECO
-stage ran at commit a588500 and revision B's at 30ef6be (a third run, by hand); every other stage's inputs are the same
-at these commits. At the README's commit both tops would be laid out again from their tree
-stage, whose repair no longer clones gates (commit 61ddf28, after revision B's sign-off), and
-revision A's ECO would run again under the rule for the tracker's registers (commit 30ef6be); that
-was not run. The sign-off
-runs are slice-signoff-03, revision-b-slice-signoff-02, top-signoff-06 and
-revision-b-top-signoff-03, each `signoff run ... --record`. RTL freeze is declared on the RTL of
-commit 79ffa1b, and no run here changed it. Figures that rest on the SRAM's typical-only view are
-estimates.
+The slices' figures come from make-signoff-01 (runs/make-signoff-01.rst): `make signoff` from an
+empty `build/` in a clean checkout, started at commit 8e12c78 on 2026-12-26 at 23:53 (sign-off runs
+slice-signoff-03 and revision-b-slice-signoff-02, each `signoff run ... --record`; both were run
+again on the same layouts in make-signoff-02 and passed with the same figures). Revision A's top
+comes from make-signoff-02 (runs/make-signoff-02.rst): both tops laid out again from placement on
+those slices, started at 06:44 on 2026-12-27 at commit 309a46b; revision A's top ran its route
+stage at commit 2b55097 and its ECO at af8aa0d, and was signed off in top-signoff-07. Revision B's top figures still come from make-signoff-01 (revision-b-top-signoff-03, its ECO at commit 30ef6be): its layout of make-signoff-02 stopped three times in the route stage and once in the ECO, each fixed at its cause, and its ECO was running again at commit af05e27 when this was written.
+At the README's commit, revision A's route and ECO stages would run again, since their scripts
+changed after they ran (the switch that leaves revision B without the M6 keep-out, and the ECO's
+rule that leaves faults to sign-off instead of stopping); that was not run. RTL freeze is declared
+on the RTL of commit 79ffa1b, and no run here changed it. Figures that rest on the SRAM's
+typical-only view are estimates.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | slice +24.0 ps; top +2.4 ps | slice +34.7 ps; top +5.0 ps |
-| hold, 8 ps uncertainty | slack >= 0 at every corner | slice +10.7 ps; top -2.6 ps at FF (12 endpoints: 11 `eg_ready` into the egress output registers, one scan path from `scan_in[36]` at -0.9 ps) | slice +10.4 ps; top -14.5 ps at FF (87 endpoints: 64 `eg_ready`, 16 among the tracker's registers at the spine's middle, 7 other port and egress registers) |
+| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | slice +24.0 ps; top -2.9 ps (7 endpoints, all `eg_ready` into the egress output registers; +2.4 ps in make-signoff-01) | slice +34.7 ps; top +5.0 ps |
+| hold, 8 ps uncertainty | slack >= 0 at every corner | slice +10.7 ps; top -4.4 ps at FF (6 endpoints: 5 scan hops among the tracker's registers at the spine's middle, one `eg_ready` path at -0.8 ps) | slice +10.4 ps; top -14.5 ps at FF (87 endpoints: 64 `eg_ready`, 16 among the tracker's registers at the spine's middle, 7 other port and egress registers) |
 | slew | <= 320 ps | slice and top pass | slice passes; top passes |
-| sign-off verdict | SIGNOFF PASS | slice PASS (and `--release` PASS); top FAIL: 26 passed; electrical failed only on a pending row that nothing failed under any more (removed; a run of that check alone passes); routing (5 M6 spacing faults at the slices' edge) and slack open | slice PASS (and `--release` PASS); top FAIL: 28 passed; failed: clocks (port skew: one ingress register clocked 224 ps before the mean at SS by a clone of a clock-row root buffer, made by the tree stage's timing repair; fixed in the flow, not yet run); open: slack |
+| sign-off verdict | SIGNOFF PASS | slice PASS (and `--release` PASS); top OPEN (not signed off): 27 passed; open: routing (2 M6 spacing faults at the west slices' east edge; 5 in make-signoff-01) and slack; nothing failed | slice PASS (and `--release` PASS); top FAIL: 28 passed; failed: clocks (port skew: one ingress register clocked 224 ps before the mean at SS by a clone of a clock-row root buffer, made by the tree stage's timing repair; fixed in the flow, not yet run); open: slack |
 | throughput | >= 7,950 elements per 1,000 cycles | 8,000 | 8,000 |
 | chunk latency | <= 21 cycles | 17 in the workload | 17 |
 | slice utilization | 52% at RTL freeze; B <= 56% routed | 52.32% placed (the basis), 54.11% routed | 54.35% placed, 55.80% routed |
 | die area | slice <= 17,523 um2, top <= 192,810 um2 (revision A) | slice 17,523 um2; top 192,809 um2 | slice 16,874 um2; top 181,241 um2 |
 | channels between slices | <= 12 um | 8.928 to 11.040 um | 8.832 to 11.916 um (the column channel widened to 11.952 um on the grid) |
-| SLVT share | <= 35% at each level | slice 17.11%; top 11.38% | slice 17.68%; top 10.92% |
-| static IR drop, VDD / VSS | 3% in all: 1% slice, 2% top | slice 0.55% / 0.58%; top 1.49% / 1.50%; sum 2.03% / 2.08% (`make ir-sum`) | slice 0.52% / 0.55%; top 1.45% / 1.50%; sum 1.96% / 2.05% (`make ir-sum`) |
+| SLVT share | <= 35% at each level | slice 17.11%; top 11.22% | slice 17.68%; top 10.92% |
+| static IR drop, VDD / VSS | 3% in all: 1% slice, 2% top | slice 0.55% / 0.58%; top 1.42% / 1.49%; sum 1.96% / 2.07% (`make ir-sum`) | slice 0.52% / 0.55%; top 1.45% / 1.50%; sum 1.96% / 2.05% (`make ir-sum`) |
 | pins of revision B | west and east at A's place, south in order, none north | | 2,320 west and 163 east at A's position and layer, 156 south in order, none north (`make compare-pins` on both final layouts of make-signoff-01, run by hand after revision B's layout) |
-| cells | plan 27,000 a slice, 18,000 the top's own; ceilings twice that | 22,223 a slice and 17,059 own at synthesis; 24,454 a slice and 41,120 the top's own routed | 23,696 a slice and 40,740 own routed |
-| power at the workload | | slice 41.50 mW; top 357.1 mW (estimates) | slice 41.32 mW; top 355.6 mW (estimates) |
+| cells | plan 27,000 a slice, 18,000 the top's own; ceilings twice that | 22,223 a slice and 17,059 own at synthesis; 24,454 a slice and 40,975 the top's own routed | 23,696 a slice and 40,740 own routed |
+| power at the workload | | slice 41.50 mW; top 357.0 mW (estimates) | slice 41.32 mW; top 355.6 mW (estimates) |
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; mutants pass at both levels | the same |
 
 ## Status
 
 The design is not signed off.
 
-Closed: both slices. `signoff run` gives SIGNOFF PASS on `rse_slice` and on `rse_slice_b` in
-make-signoff-01 (setup +24.0 and +34.7 ps, hold +10.7 and +10.4 ps), and both pass `signoff run
---release` on those layouts (runs/release-02.rst). Revision B's slice is held to revision A's by
-its frozen table in ports, logic and pin order. Revision A's top meets setup (+2.4 ps) and slew and passes every sign-off check but slack and
-routing (its electrical check failed only on a pending row that nothing failed under any more; the
-row is removed and a run of that check alone passes). Revision B's top meets setup (+5.0 ps) and
-slew and passes every sign-off check but clocks and slack.
+Closed: both slices. `signoff run` gives SIGNOFF PASS on `rse_slice` and on `rse_slice_b`
+(make-signoff-01, and again on the same layouts in make-signoff-02: setup +24.0 and +34.7 ps, hold
++10.7 and +10.4 ps), and both pass `signoff run --release` on those layouts (runs/release-02.rst).
+Revision B's slice is held to revision A's by its frozen table in ports, logic and pin order.
 
-Open, each in `signoff/pending` with its figure:
+Revision A's top (top-signoff-07, make-signoff-02): SIGNOFF OPEN, 27 checks passed, none failed,
+two open:
 
-- Revision A's top hold: -2.6 ps at FF in `func` and `shift` on 12 endpoints: 11 `eg_ready` into
-  the egress output registers and one scan path from `scan_in[36]` (-0.9 ps). The misses come from the port method: the port delay counts from
-  the reference register's clock arrival, which sits on the same clock branch as the egress output
-  registers, and the 5% derates of one and the same clock path, which no reconvergence credit
-  removes for a port delay, take 56 to 60 ps of the hold window at FF and 92 ps of the setup window
-  at SS, while the enable branch keeps about 15 ps of setup slack. Four attempts are recorded; the
-  last, one buffer before the missing loads of the fan-out net (the ECO's third pass), came out
-  worse after routing and was taken back.
-- Revision A's top routing: 5 M6 spacing faults between top wires and the west slices' east edge
-  (x = 170.981 um), which the route stage's detailed router left and which the ECO, routing those
-  nets again, found back in each of three rounds. A routing blockage on M6 along the slices' edges
-  for the route stage is the next step; it was not run.
-- Revision B's top: sign-off fails on clocks: the tree stage's setup repair cloned the clock-row root buffer `channel_clock_row_3`, and the clone, hung straight on `clock_south`, clocks `u_ingress.data_q[1003]` 224 ps before the mean at SS (limit 47 ps) in sign-off's port-skew check. The tree and route stages' repairs now clone no gates (commit 61ddf28), which has not run in a layout. Hold -14.5 ps at FF in `func` and `shift` on 87 endpoints: 64 `eg_ready` (as in revision A, and the same cause), 16 among the tracker's job and read registers at the spine's middle, where the ECO now puts no delay cell since its cells there could not be routed clean (the registers stand every second row 2.4 um apart; a looser pitch at placement is the next step, not run), 4 ingress port registers, 2 egress skid registers and the ingress valid register. Setup is met (+5.0 ps) and slew passes. Its own checks: scan shift of the slice's and of all forty chains pass, the targets pass (SLVT 17.68% and 10.92%, slice utilization 55.80% routed, channels up to 11.916 um), the pin comparison passes, the IR sum passes (1.96% / 2.05%); flat timing passes 43 of 48 lines: setup met (+7.6 ps), hold misses as at sign-off plus `scan_in[30]` into `u_slice_7` (-11.9 ps at FF) and `scan_en` in `shift` (-36.6 / -45.7 ps at SS / FF).
-- Flat timing (`make flat-timing`), revision A: 43 of 48 lines pass. Setup is met in every mode and
-  corner (+0.9 ps). The misses are hold: `scan_in[28]` into `u_slice_7`'s scan input (-6.4 ps at
-  FF in `func`, -2.2 ps in `shift`), the `eg_ready` misses above, and in `shift` `scan_en` into the
-  top's own scan-enable pins (-56.6 / -57.0 ps at SS / FF), which the sign-off's shift mode,
-  holding `scan_en` at 1, does not time; the flow's own pass with `scan_en` free misses them
-  because a session with both corners loaded picks another port reference register than a session
-  with one corner, as the flat run and the sign-off do. The other own checks pass on revision A:
-  scan shift of the slice's chains and of all forty chains at the top's pins, the four-state reset
-  simulation (8 of 8), the targets (SLVT 17.11% and 11.38%, slice utilization 54.11% routed,
-  channels up to 11.040 um) and the IR sum (2.03% / 2.08%).
-- `make signoff` did not run to its end in one piece from the empty `build/`: revision A's ECO
-  stopped on the route stage's faults (the flow then left them to sign-off), the make was started
-  again at commit a588500 from the ECO stages on, and revision B's ECO stopped twice more on
-  routing faults among the tracker's registers (the ECO now leaves those registers' surroundings
-  alone) and was run again by hand: its third ECO (commit 30ef6be), finish, views and hand-off, its sign-off and own checks ran by hand on cores 8 to 14 (and the own checks on cores 0 to 7 beside the sign-off) and ended at 06:05. The step summary is runs/signoff-steps-s9.txt.
-- The fix for revision B's clock failure (setup repair without gate cloning in the tree and route
-  stages, commit 61ddf28) and the rule that keeps delay cells away from the tracker's registers have
-  not run in a layout of revision A; the next `make signoff` lays both tops out again from their
-  tree stage.
+- Slack: setup -2.9 ps at SS on 7 endpoints, all `eg_ready` into the egress output registers, and
+  hold -4.4 ps at FF (`func` and `shift`) on 6 endpoints: five scan hops between the tracker's job
+  and read registers at the spine's middle (`u_tracker.mask[5]` into `key[30]`'s scan input the
+  worst) and one `eg_ready` path (-0.8 ps). `eg_ready`'s window is a few picoseconds either way: the
+  port delay counts from the reference register, and the 5% derates of its clock path and of the
+  egress registers' take 56 to 60 ps of the hold window at FF and 92 ps of the setup window at SS;
+  make-signoff-01 met setup by 2.4 ps and missed hold by 2.6 ps on the same paths. Four attempts
+  are recorded. The tracker's registers now stand on every third row, and the ECO still keeps its
+  delay cells 10 um away from them, so their own scan hops keep their misses; narrowing that
+  keep-out is the next step, not run.
+- Routing: 2 M6 spacing faults between top wires and the west slices' east edge, both within 1 um
+  of the slices' east pins, which the route stage's new M6 keep-out along the east edges leaves
+  clear (5 faults in make-signoff-01; the keep-out along the whole edge gave 170 at those pins and
+  was changed, top-route-10).
+
+Revision A's own checks (make-signoff-02): scan shift of the slice's chains and of all forty chains
+at the top's pins pass; flat timing (`make flat-timing`) passes 45 of 48 lines, and its three misses are the sign-off's (setup -2.9 ps in `func` at SS, hold -4.4 ps at FF in `func` and `shift`): the misses of make-signoff-01 at the slices' scan inputs (-6.4 ps) and on `scan_en` in `shift` (-57 ps) are gone, the first by a 24 ps hold margin on the scan inputs into the slices in the ECO and the second by timing `scan_en`'s own paths in the ECO's passes with it free, which they had left untimed (the slices' scan inputs now meet hold by 19.1 ps flat, and `shift` at SS by 4.7 ps); the targets pass (SLVT 17.11% in the slice and 11.22% at the top, slice utilization 52.32% placed and 54.11% routed, channels 8.928 to 11.040 um); the IR sum passes (VDD 0.545% + 1.419% = 1.964%, VSS 0.579% + 1.491% = 2.069%). The four-state reset simulation passes 8 of 8 (run by hand after
+revision A's checks).
+
+Revision B's top as signed off in make-signoff-01 (revision-b-top-signoff-03, its ECO at commit
+30ef6be): SIGNOFF FAIL, 28 passed. Clocks failed on port skew: the tree stage's setup repair cloned
+the clock-row root buffer `channel_clock_row_3`, and the clone clocked `u_ingress.data_q[1003]` 224
+ps before the mean at SS (limit 47 ps); the tree and route stages now clone no gates, and in
+make-signoff-02 neither tree stage cloned one. Hold -14.5 ps at FF on 87 endpoints (64 `eg_ready`,
+16 among the tracker's registers, 7 other port and egress registers); setup +5.0 ps; slew, routing,
+DRC and IR pass (sum 1.96% / 2.05%); its own checks as in make-signoff-01 (flat timing 43 of 48).
+Its layout of make-signoff-02 (route stage at commit cb0f313: no violation after detailed routing)
+was in its ECO again at commit af05e27 when this was written.
+
+Open, each in `signoff/pending` with its figure: revision A's slack and routing as above,
+revision B's top as above, flat timing, and `make signoff` in one piece (below).
+
+- `make signoff` has not run to its end in one piece. In make-signoff-02, revision B's route stage
+  stopped three times (RSZ-0074 in setup repair on `eg_ready`'s fan-out net, which carries about 40
+  of the tree stage's delay cells; ODB-0372 when that net was held and the repair swapped a pin on
+  it; GRT-0183 in the electrical repair's incremental global route once the M6 keep-out was in),
+  revision A's route stage was stopped by hand at 168 violations at the slices' east pins (the first
+  form of the keep-out), and revision B's ECO stopped on one corner-spacing fault. Each was fixed at
+  its cause in the flow and the outline's stages were run again by hand; the record lists the
+  commits. At the README's commit, revision A's route and ECO stages would run again.
 - Release 1.0 is not named: the tops are not signed off. The tops' `--release` runs were not made,
   since their open items fail them by definition.
 
@@ -122,7 +129,8 @@ lock,design,bench,mutants,coverage`, the slice flow through global and detailed 
 checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected
 supplies), `signoff run --early` on the placed slice and on the top's synthesized netlist, and the
 floorplan and scan target check with its bad-input test. It passed in a fresh clone at commit
-b4f61c2, with an empty HOME, in 991 s on this machine with nothing else running (its sign-off
+14fc140, with an empty HOME, in 1,068 s on cores 9 to 14 beside two route stages (and at b4f61c2
+in 991 s with nothing else running) (its sign-off
 steps' lock check is not applicable there, since the clone has no locked limits beside it); at
 commit 672b7b0 it took 742 s on seven cores.
 
