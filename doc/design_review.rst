@@ -9,7 +9,7 @@ severity, the fix that the Otaru-RSE specification and the Otaru-RSE interface
 now carry (or the reason for none), and the test or run that covers it. Rows
 R1 to R10 come from that check. Rows R11 to R14 are faults found later in the
 plan, and rows R15 to R18 are weaknesses found in the mutant runs of the
-sign-off bench and in the routed slice. Rows R19 to R40 come from the layout
+sign-off bench and in the routed slice. Rows R19 to R42 come from the layout
 and sign-off runs of both levels.
 
 Bench runs are named as in the testbench. Layout figures name the flow run
@@ -488,3 +488,22 @@ placed slice's abstract and Liberty.
      - The nets into the tree stage's delay cells are held during the setup
        repair, which swaps no pins; revision B's top takes no M6 keep-out.
      - Run make-signoff-02: revision B's route stage (revision-b-top-route-12) ran through, with no violation after detailed routing.
+   * - R41
+     - Revision B's ECO stopped on one M3 corner-spacing fault between two
+       nets that it had routed again beside its cells, with no new cell on
+       either, so that the outline had no layout.
+     - major
+     - The ECO leaves faults that six rounds (twelve after a take-back) have
+       not mended to sign-off's routing check, which lists them.
+     - Run make-signoff-02 (revision-b-top-route-12): the fault stands open
+       at sign-off.
+   * - R42
+     - The ECO's slew step puts a buffer on each load pin over the slew
+       limit. After revision B's first ECO pass in make-signoff-02, 85 pins
+       in the egress were over the limit, and the second pass put 161
+       buffers at nearly one spot in three rounds without converging; it
+       was stopped by hand.
+     - major
+     - None yet: one buffer for each missing net, before its missing loads,
+       is the next step. The slew misses stand open.
+     - Run make-signoff-02 (revision-b-top-route-12).

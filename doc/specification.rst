@@ -942,14 +942,25 @@ while it was judged, and once routed it cost 26 ps, so that setup misses by
 Top routing
 -----------
 
-The slice's M6 straps run to its east edge, and its abstract blocks M6 to
-that edge. The top's detailed router ended wires on M6 0.016 um past it,
-where the deck asks 0.072 um from a strap wider than 0.032 um: five spacing
-faults at the west slices' east edge in revision A (top-route-09), which
-neither the router's own repair nor the ECO's rounds mended. The route stage
-therefore sets a routing obstruction 0.1 um wide on M6 outside each slice's
-east edge, where the slice has no pins, and finish takes it out of the final
-database.
+The slice's abstract blocks M6 up to its edge. The top's detailed router
+ended wires on M6 0.016 um past the east edge, where the deck asks 0.072 um
+from a shape wider than 0.032 um: five spacing faults at the west slices'
+east edge in revision A (top-route-09), which neither the router's own
+repair nor the ECO's rounds mended. In revision A the route stage therefore
+sets a routing obstruction 0.1 um wide on M6 outside each slice's east edge,
+except over the span of the east edge's pins (the result bits, 50.752 to
+65.888 um up the slice) and 1 um either side, and finish takes it out of the
+final database. Laid along the whole edge, it kept the router from leaving
+those pins upward (170 faults at them, top-route-10); with the gap, two
+faults stand, both within the gap (top-route-11). Revision B takes none: its
+top had no such fault, and with the strips its electrical repair's
+incremental global route stopped (GRT-0183, make-signoff-02).
+
+The route stage's setup repair holds the nets into the tree stage's delay
+cells, and swaps no pins: in revision B, about 40 of those cells stand on
+``eg_ready``'s 80-load fan-out net, and the repair's rebuffering of that net
+found no global route to its pins and stopped the stage (RSZ-0074); with the
+net held, its pin swap disconnected a pin from it (ODB-0372).
 
 Timing ECO
 ----------
@@ -999,3 +1010,10 @@ other choice of port reference register in a one-corner session and the
 model that stands for the slice's input cells; the ECO's hold passes take
 the 32 scan inputs that lead to a slice 24 ps earlier than the constraints
 do.
+
+The ECO routes its nets in rounds. Faults that the route stage left, and
+faults that six rounds of its own (twelve after it has taken new cells
+back) have not mended, are left to sign-off's routing check, which lists
+them; the stage goes on, so that a single fault no longer leaves an outline
+without a layout (revision B's ECO in make-signoff-02 stopped on one M3
+corner-spacing fault between two nets that it had routed again).
