@@ -498,12 +498,13 @@ placed slice's abstract and Liberty.
      - Run make-signoff-02 (revision-b-top-route-12): the fault stands open
        at sign-off.
    * - R42
-     - The ECO's slew step puts a buffer on each load pin over the slew
-       limit. After revision B's first ECO pass in make-signoff-02, 85 pins
-       in the egress were over the limit, and the second pass put 161
-       buffers at nearly one spot in three rounds without converging; it
-       was stopped by hand.
+     - The ECO's slew step puts a buffer before each load pin over the slew
+       limit, and the router then lays the pin's whole net again. In
+       revision B's first ECO pass of make-signoff-02 one such buffer on a
+       117-load net in the spine left 85 of its loads over the limit (up to
+       420.8 ps), and the second pass put 161 buffers in three rounds
+       without converging; it was stopped by hand.
      - major
-     - None yet: one buffer for each missing net, before its missing loads,
-       is the next step. The slew misses stand open.
+     - None yet: one buffer for each missing net, placed so that a large
+       net keeps its wires, is the next step. The slew misses stand open.
      - Run make-signoff-02 (revision-b-top-route-12).

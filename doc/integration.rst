@@ -259,8 +259,9 @@ revision-b-place-01).
 
 ``make compare-pins`` holds every west and east pin of revision B to revision
 A's position and layer, and the south pins to revision A's order. On the
-final layouts of both revisions (top-route-05 and revision-b-top-route-04) it
-passed:
+final layouts of both revisions it passed in every run since (top-route-05 and
+revision-b-top-route-04 first; top-route-11 and revision-b-top-route-12 of
+make-signoff-02 last), with the same table:
 
 =================================== ================================================
 item                                result
@@ -575,9 +576,9 @@ Open items
 
 The design is not signed off. Each item below stands in the sign-off pending
 list with its figure, unless the table says otherwise. Revision A's figures
-are those of top-signoff-07 (on top-route-11, make-signoff-02) and revision
-B's those of revision-b-top-signoff-03 (on revision-b-top-route-08,
-make-signoff-01), and of ``make flat-timing`` on those layouts. Both slices
+are those of top-signoff-07 (on top-route-11) and revision B's those of
+revision-b-top-signoff-04 (on revision-b-top-route-12), both of
+make-signoff-02, and of ``make flat-timing`` on those layouts. Both slices
 are signed off.
 
 .. list-table::
@@ -591,35 +592,31 @@ are signed off.
      - Revision A: setup -2.9 ps at SS on 7 endpoints, all ``eg_ready`` into
        the egress output registers; hold -4.4 ps at FF on 6 endpoints, 5 of
        them scan hops among the tracker's registers and one ``eg_ready``
-       path (-0.8 ps). Revision B: setup met (+5.0 ps); hold -14.5 ps at FF
-       on 87 endpoints (64 ``eg_ready``, 16 among the tracker's registers, 7
-       other port and egress registers). ``eg_ready``'s window for the
-       chip's outside delay is a few picoseconds either way of the budget.
-     - top-signoff-07, revision-b-top-signoff-03
-   * - clocks, revision B
-     - Port skew: one ingress register clocked 223.8 ps before the mean at
-       SS, by a copy of a clock-row root buffer that the tree stage's repair
-       made; the flow no longer clones gates there, not yet run.
-     - revision-b-top-signoff-03
+       path (-0.8 ps). Revision B: setup -30.0 ps at SS on 38 endpoints, all
+       from the core reset register through a 117-load net that the ECO laid
+       again; hold -4.8 ps at FF on 33 endpoints (29 ``eg_ready``, 3 ingress
+       port registers, one scan hop). ``eg_ready``'s window for the chip's
+       outside delay is a few picoseconds either way of the budget.
+     - top-signoff-07, revision-b-top-signoff-04
    * - slew
-     - None in either revision since the ECO's second pass; this item is no
-       longer in the pending list.
-     - top-signoff-07, revision-b-top-signoff-03
-   * - routing, revision A
-     - 2 M6 spacing faults between top wires and the west slices' east edge,
-       within 1 um of the slices' east pins, which the route stage's M6
-       keep-out leaves clear, and which the ECO's rounds did not mend.
-     - top-signoff-07
+     - None in revision A. Revision B: 85 pins over the limit at FF (68 at
+       SS), up to 420.8 ps, the loads of the 117-load reset net above.
+     - top-signoff-07, revision-b-top-signoff-04
+   * - routing
+     - Revision A: 2 M6 spacing faults between top wires and the west
+       slices' east edge, within 1 um of the slices' east pins, which the
+       route stage's M6 keep-out leaves clear. Revision B: 1 M3
+       corner-spacing fault between two nets in the spine that the ECO
+       routed again. The ECO's rounds did not mend them.
+     - top-signoff-07, revision-b-top-signoff-04
    * - flat timing
-     - revision A: 45 of 48 lines pass; the three misses are the sign-off's
-       setup and hold misses above. Revision B (make-signoff-01): 43 of 48 lines pass, setup met everywhere (+7.6
-       ps); hold misses ``scan_in[30]`` into ``u_slice_7`` (-11.9 ps at FF),
-       the sign-off's hold misses above, and ``scan_en`` in ``shift`` (-36.6
-       ps at SS, -45.7 ps at FF).
+     - 45 of 48 lines pass in each revision; the three misses in each are
+       the sign-off's setup and hold misses above. The slices' scan inputs
+       and ``scan_en``'s own paths in ``shift`` now meet hold.
      - ``make flat-timing`` on both layouts
    * - DRC coverage
      - The tops' DRC runs on part of their windows (389 of
        1,944 in A, 368 of 1,836 in B) and found nothing beyond the rules that
        stock blocks break; the other windows are not checked. This item is
        not in the pending list.
-     - top-signoff-07, revision-b-top-signoff-03
+     - top-signoff-07, revision-b-top-signoff-04
