@@ -176,5 +176,86 @@ M3 corner-spacing fault between two nets that it had routed again beside
 its cells (``_07672_`` and ``_11264_``, at x = 6.9 um, y = 263.9 um), with
 no new cell on either. The ECO now leaves such faults to sign-off's routing
 check after six rounds (commit af05e27), and revision B's outline was run
-again from its ECO at that commit; its ECO, sign-off and own checks were
-still running when this record was first written.
+again from its ECO at that commit (``make handoff-outline REVISION=B`` on
+cores 8 to 14), 3,447 s:
+
+=================================== ======================= =================
+ECO step                            setup at SS (TNS)       hold at FF (TNS)
+=================================== ======================= =================
+routed                              -32.5 ps (-499)         -28.1 ps (-725)
+roots balanced (44 clock buffers)   -25.3 ps (-475)         -21.7 ps (-110)
+104 cells to SLVT on setup paths    +5.1 ps                 -21.7 ps (-98)
+pass 1: 37 slew buffers, 37 delay   +16.6 ps                -36.9 ps (-582)
+cells (16 in func, 20 with
+``scan_en`` free, 1 at SS), 97 nets
+routed again in six rounds; one
+fault left for sign-off
+passes 2 and 3: stopped by hand     n/a                     n/a
+=================================== ======================= =================
+
+After pass 1 the routed and extracted top missed hold by 36.9 ps on the
+top's own scan inputs into the egress result registers (``scan_in[33]`` to
+``scan_in[36]``), which had met hold before it, and 85 pins were over the
+slew limit (up to 420.8 ps at SS, finish's report; the ECO's own count with
+``scan_en`` free was 95). The worst are loads of a 117-load net in the spine
+(``net13100``, driven by ``place13101``, x = 5 to 10 um, y = 253 to 264
+um): pass 1 put a slew buffer before one of its loads (``eco_slew_937392``),
+so that the router laid the whole net again, and its new wiring is slower.
+Pass 2 then put a slew buffer before each missing load pin, 161 buffers in
+its three rounds, and was routing them at 12:20 when it was stopped by hand;
+pass 3, which would have started from the same database with the same step,
+was stopped as it began. The ECO passed pass 1's database on, as its rule
+for a failed pass says. The cause of the scan inputs' hold misses was not
+looked into.
+
+Revision B's top sign-off (revision-b-top-signoff-04)
+-----------------------------------------------------
+
+``signoff run signoff/otaru_rse_b.toml --record`` on cores 8 to 14, started
+at 12:31 by the outline's steps: ``SIGNOFF FAIL otaru_rse_b (not signed off): 26 passed; failed: drc; open:
+routing, slack, electrical; not applicable: antenna, rebuilt, faults,
+record``, about 3,770 s.
+
+======================= ============================================= ==================
+item                    this run                                      revision-b-top-signoff-03
+======================= ============================================= ==================
+setup, SS               -30.0 ps, 38 endpoints, all from              +5.0 ps
+                        ``u_core_reset.rst_n_out`` through the slow
+                        117-load net into ingress registers, TNS
+                        -397.5 ps
+hold, FF                -4.8 ps, 33 of 17,130 endpoints in func: 29   -14.5 ps, 87
+                        ``eg_ready`` into the egress output
+                        registers, 3 ingress port registers, one
+                        scan hop among the tracker's registers
+                        (``read_chunk[3]`` into
+                        ``port[1].credits[6]/SI``, the worst)
+slew                    85 pins over 320 ps at FF (68 at SS), up to   none
+                        420.8 ps, the loads of ``net13100``
+clocks                  passed (no cloned root buffer)                failed (port skew)
+routing                 1 M3 corner-spacing fault (``_07672_``,       passed
+                        ``_11264_``)
+DRC                     failed: 1 M3.S.6 corner-to-corner spacing at    passed
+                        (6.87, 263.86) um, the routing fault
+IR drop, VDD / VSS      1.45% / 1.36%                                 1.45% / 1.50%
+power                   355.5 mW                                      355.6 mW
+cell area               6,155.7 um2                                   6,146.9 um2
+wire length             766,936 um                                    763,512 um
+======================= ============================================= ==================
+
+Finish's own extraction gave the same setup and hold (-30.0 and -4.8 ps);
+the ECO's own figures after its first pass were +16.6 and -36.9 ps, and the
+difference was not looked into.
+
+Revision B's own checks (on cores 0 to 7 beside its sign-off, by hand):
+the pin comparison of both final layouts of this run passes (10 s), scan
+shift of the slice's chains (73 s) and of all forty chains at the top's
+pins (400 s) pass, flat timing (751 s) passes 45 of 48 lines with the
+sign-off's misses (setup -30.0 ps in func at SS; hold -4.8 ps at FF in func
+and shift), and the slices' scan inputs meet hold by 12.0 ps at FF and
+shift at SS by 3.8 ps (-11.9 and -36.6 ps in make-signoff-01). The
+targets pass (SLVT 17.68% and 11.02%, channels up to 11.916 um) and the IR
+sum passes (VDD 0.516% + 1.454% = 1.970%, VSS 0.549% + 1.355% = 1.903%).
+The outline's sequential steps after its sign-off were stopped by hand,
+since these checks had run beside it; the sign-off's own line is missing
+from the step summary for that reason.
+The layout picture is revision-b-top-route-12.png.

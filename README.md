@@ -18,8 +18,7 @@ slice-signoff-03 and revision-b-slice-signoff-02, each `signoff run ... --record
 again on the same layouts in make-signoff-02 and passed with the same figures). Revision A's top
 comes from make-signoff-02 (runs/make-signoff-02.rst): both tops laid out again from placement on
 those slices, started at 06:44 on 2026-12-27 at commit 309a46b; revision A's top ran its route
-stage at commit 2b55097 and its ECO at af8aa0d, and was signed off in top-signoff-07. Revision B's top figures still come from make-signoff-01 (revision-b-top-signoff-03, its ECO at commit 30ef6be): its layout of make-signoff-02 stopped three times in the route stage and once in the ECO, each fixed at its cause, and its ECO was running again at commit af05e27 when this was written.
-At the README's commit, revision A's route and ECO stages would run again, since their scripts
+stage at commit 2b55097 and its ECO at af8aa0d, and was signed off in top-signoff-07. Revision B's top comes from make-signoff-02 too: its route stage ran at commit cb0f313 and its ECO at af05e27 (its second and third passes stopped by hand), and it was signed off in revision-b-top-signoff-04. At the README's commit, revision A's route and ECO stages would run again, since their scripts
 changed after they ran (the switch that leaves revision B without the M6 keep-out, and the ECO's
 rule that leaves faults to sign-off instead of stopping); that was not run. RTL freeze is declared
 on the RTL of commit 79ffa1b, and no run here changed it. Figures that rest on the SRAM's
@@ -27,20 +26,20 @@ typical-only view are estimates.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | slice +24.0 ps; top -2.9 ps (7 endpoints, all `eg_ready` into the egress output registers; +2.4 ps in make-signoff-01) | slice +34.7 ps; top +5.0 ps |
-| hold, 8 ps uncertainty | slack >= 0 at every corner | slice +10.7 ps; top -4.4 ps at FF (6 endpoints: 5 scan hops among the tracker's registers at the spine's middle, one `eg_ready` path at -0.8 ps) | slice +10.4 ps; top -14.5 ps at FF (87 endpoints: 64 `eg_ready`, 16 among the tracker's registers at the spine's middle, 7 other port and egress registers) |
-| slew | <= 320 ps | slice and top pass | slice passes; top passes |
-| sign-off verdict | SIGNOFF PASS | slice PASS (and `--release` PASS); top OPEN (not signed off): 27 passed; open: routing (2 M6 spacing faults at the west slices' east edge; 5 in make-signoff-01) and slack; nothing failed | slice PASS (and `--release` PASS); top FAIL: 28 passed; failed: clocks (port skew: one ingress register clocked 224 ps before the mean at SS by a clone of a clock-row root buffer, made by the tree stage's timing repair; fixed in the flow, not yet run); open: slack |
+| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | slice +24.0 ps; top -2.9 ps (7 endpoints, all `eg_ready` into the egress output registers; +2.4 ps in make-signoff-01) | slice +34.7 ps; top -30.0 ps (38 endpoints, all from the core reset register through a 117-load net that the ECO laid again; +5.0 ps in make-signoff-01) |
+| hold, 8 ps uncertainty | slack >= 0 at every corner | slice +10.7 ps; top -4.4 ps at FF (6 endpoints: 5 scan hops among the tracker's registers at the spine's middle, one `eg_ready` path at -0.8 ps) | slice +10.4 ps; top -4.8 ps at FF (33 endpoints: 29 `eg_ready`, 3 ingress port registers, one scan hop among the tracker's registers; -14.5 ps on 87 in make-signoff-01) |
+| slew | <= 320 ps | slice and top pass | slice passes; top 85 pins over (up to 420.8 ps at FF), the loads of that net |
+| sign-off verdict | SIGNOFF PASS | slice PASS (and `--release` PASS); top OPEN (not signed off): 27 passed; open: routing (2 M6 spacing faults at the west slices' east edge; 5 in make-signoff-01) and slack; nothing failed | slice PASS (and `--release` PASS); top FAIL (not signed off): 26 passed; failed: drc (one M3 corner-spacing fault, the routing fault below); open: routing, slack, electrical (85 slew pins); clocks pass (failed in make-signoff-01) |
 | throughput | >= 7,950 elements per 1,000 cycles | 8,000 | 8,000 |
 | chunk latency | <= 21 cycles | 17 in the workload | 17 |
 | slice utilization | 52% at RTL freeze; B <= 56% routed | 52.32% placed (the basis), 54.11% routed | 54.35% placed, 55.80% routed |
 | die area | slice <= 17,523 um2, top <= 192,810 um2 (revision A) | slice 17,523 um2; top 192,809 um2 | slice 16,874 um2; top 181,241 um2 |
 | channels between slices | <= 12 um | 8.928 to 11.040 um | 8.832 to 11.916 um (the column channel widened to 11.952 um on the grid) |
-| SLVT share | <= 35% at each level | slice 17.11%; top 11.22% | slice 17.68%; top 10.92% |
-| static IR drop, VDD / VSS | 3% in all: 1% slice, 2% top | slice 0.55% / 0.58%; top 1.42% / 1.49%; sum 1.96% / 2.07% (`make ir-sum`) | slice 0.52% / 0.55%; top 1.45% / 1.50%; sum 1.96% / 2.05% (`make ir-sum`) |
-| pins of revision B | west and east at A's place, south in order, none north | | 2,320 west and 163 east at A's position and layer, 156 south in order, none north (`make compare-pins` on both final layouts of make-signoff-01, run by hand after revision B's layout) |
-| cells | plan 27,000 a slice, 18,000 the top's own; ceilings twice that | 22,223 a slice and 17,059 own at synthesis; 24,454 a slice and 40,975 the top's own routed | 23,696 a slice and 40,740 own routed |
-| power at the workload | | slice 41.50 mW; top 357.0 mW (estimates) | slice 41.32 mW; top 355.6 mW (estimates) |
+| SLVT share | <= 35% at each level | slice 17.11%; top 11.22% | slice 17.68%; top 11.02% |
+| static IR drop, VDD / VSS | 3% in all: 1% slice, 2% top | slice 0.55% / 0.58%; top 1.42% / 1.49%; sum 1.96% / 2.07% (`make ir-sum`) | slice 0.52% / 0.55%; top 1.45% / 1.36%; sum 1.97% / 1.90% (`make ir-sum`) |
+| pins of revision B | west and east at A's place, south in order, none north | | 2,320 west and 163 east at A's position and layer, 156 south in order, none north (`make compare-pins` on both final layouts of make-signoff-02) |
+| cells | plan 27,000 a slice, 18,000 the top's own; ceilings twice that | 22,223 a slice and 17,059 own at synthesis; 24,454 a slice and 40,975 the top's own routed | 23,696 a slice and 40,759 own routed |
+| power at the workload | | slice 41.50 mW; top 357.0 mW (estimates) | slice 41.32 mW; top 355.5 mW (estimates) |
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; mutants pass at both levels | the same |
 
 ## Status
@@ -74,18 +73,31 @@ Revision A's own checks (make-signoff-02): scan shift of the slice's chains and 
 at the top's pins pass; flat timing (`make flat-timing`) passes 45 of 48 lines, and its three misses are the sign-off's (setup -2.9 ps in `func` at SS, hold -4.4 ps at FF in `func` and `shift`): the misses of make-signoff-01 at the slices' scan inputs (-6.4 ps) and on `scan_en` in `shift` (-57 ps) are gone, the first by a 24 ps hold margin on the scan inputs into the slices in the ECO and the second by timing `scan_en`'s own paths in the ECO's passes with it free, which they had left untimed (the slices' scan inputs now meet hold by 19.1 ps flat, and `shift` at SS by 4.7 ps); the targets pass (SLVT 17.11% in the slice and 11.22% at the top, slice utilization 52.32% placed and 54.11% routed, channels 8.928 to 11.040 um); the IR sum passes (VDD 0.545% + 1.419% = 1.964%, VSS 0.579% + 1.491% = 2.069%). The four-state reset simulation passes 8 of 8 (run by hand after
 revision A's checks).
 
-Revision B's top as signed off in make-signoff-01 (revision-b-top-signoff-03, its ECO at commit
-30ef6be): SIGNOFF FAIL, 28 passed. Clocks failed on port skew: the tree stage's setup repair cloned
-the clock-row root buffer `channel_clock_row_3`, and the clone clocked `u_ingress.data_q[1003]` 224
-ps before the mean at SS (limit 47 ps); the tree and route stages now clone no gates, and in
-make-signoff-02 neither tree stage cloned one. Hold -14.5 ps at FF on 87 endpoints (64 `eg_ready`,
-16 among the tracker's registers, 7 other port and egress registers); setup +5.0 ps; slew, routing,
-DRC and IR pass (sum 1.96% / 2.05%); its own checks as in make-signoff-01 (flat timing 43 of 48).
-Its layout of make-signoff-02 (route stage at commit cb0f313: no violation after detailed routing)
-was in its ECO again at commit af05e27 when this was written.
+Revision B's top (revision-b-top-signoff-04, make-signoff-02): SIGNOFF FAIL, 26 checks passed; failed: drc (one M3 corner-to-corner spacing fault, the routing fault below, 20 nm rule); open: routing, slack, electrical. Clocks now pass:
+neither tree stage cloned a gate, so the clone of a clock-row root buffer that failed port skew in
+make-signoff-01 is gone. Open:
 
-Open, each in `signoff/pending` with its figure: revision A's slack and routing as above,
-revision B's top as above, flat timing, and `make signoff` in one piece (below).
+- Slack: setup -30.0 ps at SS on 38 endpoints, all from `u_core_reset.rst_n_out` into ingress
+  registers through a 117-load net in the spine (`net13100`, driven by `place13101`), and hold
+  -4.8 ps at FF on 33 endpoints (29 `eg_ready`, 3 ingress port registers, one scan hop among the
+  tracker's registers). The ECO's first pass put a slew buffer before one load of that net, so that
+  the router laid the whole net again, and its new wiring is slower.
+- Electrical: 85 pins over the 320 ps slew limit at FF (68 at SS), up to 420.8 ps, the loads of
+  that net. The ECO's second pass, which put a buffer before each missing load pin (161 in three
+  rounds), did not converge and was stopped by hand, and the third with it; one buffer for each
+  missing net, placed so that a large net keeps its wires, is the next step, not run.
+- Routing: one M3 corner-spacing fault between two nets in the spine that the ECO routed again
+  (`_07672_` and `_11264_`); its first ECO had stopped on it, and the ECO now leaves such faults
+  to sign-off.
+
+Revision B's own checks (make-signoff-02): the pin comparison of both final layouts passes, scan
+shift of the slice's chains and of all forty chains passes, flat timing passes 45 of 48 lines with
+the sign-off's misses (the misses of make-signoff-01 at the slices' scan inputs and on `scan_en`
+are gone); the targets pass (SLVT 17.68% in the slice and 11.02% at the top, slice utilization 54.35% placed and 55.80% routed, channels up to 11.916 um); the IR sum passes (VDD 0.516% + 1.454% = 1.970%, VSS 0.549% + 1.355% = 1.903%).
+
+Open, each in `signoff/pending` with its figure: revision A's slack and routing, revision B's
+slack, slew, routing and DRC as above, flat timing (its misses are the sign-off's), and `make
+signoff` in one piece (below).
 
 - `make signoff` has not run to its end in one piece. In make-signoff-02, revision B's route stage
   stopped three times (RSZ-0074 in setup repair on `eg_ready`'s fan-out net, which carries about 40
@@ -94,7 +106,9 @@ revision B's top as above, flat timing, and `make signoff` in one piece (below).
   revision A's route stage was stopped by hand at 168 violations at the slices' east pins (the first
   form of the keep-out), and revision B's ECO stopped on one corner-spacing fault. Each was fixed at
   its cause in the flow and the outline's stages were run again by hand; the record lists the
-  commits. At the README's commit, revision A's route and ECO stages would run again.
+  commits. Revision B's ECO's second and third passes were then stopped by hand when their slew
+  buffering did not converge. At the README's commit, revision A's route and ECO stages would run
+  again.
 - Release 1.0 is not named: the tops are not signed off. The tops' `--release` runs were not made,
   since their open items fail them by definition.
 
@@ -149,7 +163,9 @@ levels side by side (revision A on cores 0 to 7 with eight route threads, revisi
 its layout stands and then the project's own checks on each revision, and lists every step that
 failed in `build/signoff/steps.txt`. Thread counts are fixed so that a stage repeats; see below for a stage that did not.
 
-`make signoff` has not yet run to its end in one piece from an empty `build/`. In make-signoff-01
+`make signoff` has not yet run to its end in one piece from an empty `build/`. In make-signoff-02
+(started at 06:44 on 2026-12-27 on the slices of make-signoff-01) the tops' route stages took 83
+and 100 minutes and the ECOs 32 and 57 minutes; the stops and reruns are in its record. In make-signoff-01
 it was started from an empty `build/` at 23:53 on 2026-12-26 (commit 8e12c78): the slices took 32
 and 38 minutes to their views and signed off in 11 and 15 minutes beside the tops; the tops' route
 stages took 89 and 110 minutes. Revision A's ECO stopped after six rounds at 02:42; `make signoff`
