@@ -143,8 +143,8 @@ lock,design,bench,mutants,coverage`, the slice flow through global and detailed 
 checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected
 supplies), `signoff run --early` on the placed slice and on the top's synthesized netlist, and the
 floorplan and scan target check with its bad-input test. It passed in a fresh clone at commit
-14fc140, with an empty HOME, in 1,068 s on cores 9 to 14 beside two route stages (and at b4f61c2
-in 991 s with nothing else running) (its sign-off
+08c47fc, with an empty HOME, in 1,047 s with nothing else running (and at 14fc140 in 1,068 s on
+cores 9 to 14 beside two route stages) (its sign-off
 steps' lock check is not applicable there, since the clone has no locked limits beside it); at
 commit 672b7b0 it took 742 s on seven cores.
 
