@@ -70,7 +70,7 @@ top-cts: top-stitch
 
 top-route: top-cts
 	@$(pinned) $(stage) $(top_layout) 5_3_route 5_2_cts $(top_layout)/5_3_route.odb \
-	  "flow/top/route.tcl flow/top/layer_rc.tcl flow/top/timing.tcl flow/corners.tcl flow/otaru_rse.sdc $(top_inputs) $(final_slice_views)" \
+	  "flow/top/route.tcl flow/top/keepout.tcl flow/top/layer_rc.tcl flow/top/timing.tcl flow/corners.tcl flow/otaru_rse.sdc $(top_inputs) $(final_slice_views)" \
 	  $(top_final_run) ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(openroad) flow/top/route.tcl
 
 # timing ECO on the routed database
@@ -81,7 +81,7 @@ top-eco: top-route
 
 top-finish: top-eco
 	@$(pinned) $(stage) $(top_layout) 6_final 5_4_eco $(top_layout)/6_final.gds \
-	  "flow/top/finish.tcl flow/top/timing.tcl flow/corners.tcl flow/otaru_rse.sdc $(top_inputs) $(final_slice_views) $(slice_layout)/6_final.sha256" \
+	  "flow/top/finish.tcl flow/top/keepout.tcl flow/top/timing.tcl flow/corners.tcl flow/otaru_rse.sdc $(top_inputs) $(final_slice_views) $(slice_layout)/6_final.sha256" \
 	  $(top_final_run) SLICE_DIR=$(slice_layout) $(openroad) flow/top/finish.tcl
 
 .PHONY: top-stitch top-cts top-route top-eco top-finish

@@ -262,36 +262,102 @@ proc route_midpoint {net from to} {
   }
   return [concat $goal $total]
 }
+# A net with several pins over the limit gets one buffer before its far
+# loads, not one before each missing pin: in make-signoff-02, revision B's
+# reset net net13100 (a BUFx24 at the north end of 117 loads strung 40 um
+# along the die's west edge) had 33 far pins over the limit after routing;
+# the first pass put a buffer before each, the net gained 33 pins and was
+# laid again as a whole, and sign-off found 85 of its pins at up to 420.8 ps
+# and its paths 30 ps short of setup (revision-b-top-signoff-04). Here the
+# loads at least three quarters as far from the driver as the nearest
+# missing pin go behind one buffer, or one for each slew_group_size of them
+# along the group's longer extent, at their centre; the net keeps its near
+# loads and gains one pin for each group.
+set slew_group_size 40
+proc slew_group_cell {loads} {
+  return [expr {$loads <= 8 ? $::slew_buffer : ($loads <= 24 ? "BUFx12f_ASAP7_75t_L" : "BUFx16f_ASAP7_75t_L")}]
+}
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+proc insert_slew_buffer {cell names x y} {
+  global block eco_label slew_buffers
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [off_slices $x $y] x y
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $names] \
+    -buffer_name ${eco_label}slew_$slew_buffers -net_name ${eco_label}slew_$slew_buffers \
+    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  puts [format "eco: slew buffer %s for %d loads (first %s) at %.1f %.1f" $cell [llength $names] \
+    [lindex $names 0] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  incr slew_buffers
+}
+set slew_groups 0
 unset_case_analysis [get_ports scan_en]
 for {set round 0} {$round < 3} {incr round} {
   set pins [slew_violators]
   if {![llength $pins]} break
+  set by_net {}
   foreach name $pins {
     set pin [sta::sta_to_db_pin [get_pins $name]]
     if {$pin eq "NULL" || ![$pin isInputSignal]} continue
-    set driver [[$pin getNet] getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [[$pin getInst] getLocation] x y
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    set dbu [$block getDbUnitsPerMicron]
-    set middle [route_midpoint [$pin getNet] [list $driver_x $driver_y] [list $x $y]]
-    if {[llength $middle]} {
-      lassign $middle middle_x middle_y
-    } else {
-      set middle_x [expr {($x + $driver_x) / 2.0}]
-      set middle_y [expr {($y + $driver_y) / 2.0}]
+    set net [$pin getNet]
+    if {[$net getFirstOutput] eq "NULL"} continue
+    dict lappend by_net [$net getName] $name
+  }
+  dict for {net_name names} $by_net {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    lassign [pin_point $driver] driver_x driver_y
+    if {[llength $names] == 1} {
+      set name [lindex $names 0]
+      set pin [sta::sta_to_db_pin [get_pins $name]]
+      lassign [[$pin getInst] getLocation] x y
+      lassign [[$driver getInst] getLocation] inst_x inst_y
+      set middle [route_midpoint $net [list $inst_x $inst_y] [list $x $y]]
+      if {[llength $middle]} {
+        lassign $middle middle_x middle_y
+      } else {
+        set middle_x [expr {($x + $inst_x) / 2.0}]
+        set middle_y [expr {($y + $inst_y) / 2.0}]
+      }
+      insert_slew_buffer $slew_buffer $names $middle_x $middle_y
+      continue
     }
-    lassign [off_slices $middle_x $middle_y] x y
-    insert_buffer -buffer_cell $slew_buffer -load_pins [get_pins $name] \
-      -buffer_name ${eco_label}slew_$slew_buffers -net_name ${eco_label}slew_$slew_buffers \
-      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
-    puts [format "eco: slew buffer for %s at %.1f %.1f" $name [expr {$x / $dbu}] [expr {$y / $dbu}]]
-    incr slew_buffers
+    set nearest ""
+    foreach name $names {
+      lassign [pin_point [sta::sta_to_db_pin [get_pins $name]]] x y
+      set d [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      set nearest [expr {$nearest eq "" ? $d : min($nearest, $d)}]
+    }
+    set far {}
+    foreach sta_pin [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $names 0]]] -filter "direction==input"] {
+      set iterm [sta::sta_to_db_pin $sta_pin]
+      if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+      lassign [pin_point $iterm] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) >= 0.75 * $nearest} {
+        lappend far [list [get_full_name $sta_pin] $x $y]
+      }
+    }
+    set xs [lmap place $far {lindex $place 1}]
+    set ys [lmap place $far {lindex $place 2}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set far [lsort -real -index $index $far]
+    set parts [expr {([llength $far] + $slew_group_size - 1) / $slew_group_size}]
+    set size [expr {([llength $far] + $parts - 1) / $parts}]
+    for {set first 0} {$first < [llength $far]} {incr first $size} {
+      set part [lrange $far $first [expr {$first + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap place $part {lindex $place 1}]] / [llength $part]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap place $part {lindex $place 2}]] / [llength $part]}]
+      insert_slew_buffer [slew_group_cell [llength $part]] [lmap place $part {lindex $place 0}] $x $y
+      incr slew_groups
+    }
   }
 }
 set left [llength [slew_violators]]
 set_case_analysis 0 [get_ports scan_en]
-lappend summary "eco: $slew_buffers buffers midway on wires over the slew limit, $left pins left over it"
+lappend summary "eco: $slew_buffers buffers on wires over the slew limit ($slew_groups of them before a net's far loads), $left pins left over it"
 
 # The new cells' wires carry no parasitics until they are routed, and a net
 # that gains a pin is routed again as a whole beside wires that stay. With a
@@ -336,7 +402,12 @@ proc port_net {pin} {
 # session's make signoff revision B's ECO kept eight corner-spacing faults
 # between neighbours there through six rounds, and stopped; taking back the
 # cells near them then failed in global routing (GRT-0703). No delay cell
-# goes on a pin within hub_keepout of those registers' bounding box.
+# goes on a pin within hub_keepout of those registers' bounding box, except
+# on a net of two or three pins: since make-signoff-02 the registers stand
+# every third row (flow/top/place.tcl), and there sign-off's last hold
+# misses in revision A were five scan hops among them (u_tracker.mask[5]
+# into key[30] at -4.4 ps, top-signoff-07), each already behind a hold cell
+# whose own output net has one load.
 set hub_keepout 10.0
 set hub_box {}
 foreach inst [$block getInsts] {
@@ -363,7 +434,7 @@ proc near_hub {pin} {
 }
 rename net_room net_room_large
 proc net_room {pin} {
-  if {[port_net $pin] || [near_hub $pin]} {
+  if {[port_net $pin] || ([near_hub $pin] && ![small_net $pin])} {
     return -1e9
   }
   if {[small_net $pin]} {

@@ -1,5 +1,6 @@
 source flow/open.tcl
 source flow/top/settings.tcl
+source flow/top/keepout.tcl
 source flow/corners.tcl
 
 # the routed slice's views, one Liberty a corner
@@ -39,7 +40,14 @@ foreach obstruction [$block getObstructions] {
   }
 }
 set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "A"}]
-set expected [expr {$revision eq "A" ? 16 : 0}]
+set expected 0
+if {$revision in $east_keepout_revisions} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $slice_master} {
+      incr expected [llength [east_keepout_spans [$inst getMaster]]]
+    }
+  }
+}
 if {$keepouts != $expected} {
   error "finish: $keepouts M6 keep-out strips found, the route stage sets $expected in revision $revision"
 }

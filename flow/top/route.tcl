@@ -4,6 +4,7 @@ source flow/open.tcl
 # or the fixed count that make gives when both outlines run side by side.
 set_thread_count $::env(ROUTE_THREADS)
 source flow/top/settings.tcl
+source flow/top/keepout.tcl
 source flow/corners.tcl
 source flow/top/timing.tcl
 
@@ -147,56 +148,46 @@ set summary [list "scan paths: $scan_paths buffered along the column channel wit
 # top wires on M6 0.016 um past the east edge, where the deck asks 0.072 um
 # from a shape wider than 0.032 um: five spacing faults at the west slices'
 # east edge in revision A (x = 170.981 um, top-route-09), which neither the
-# route stage's repair nor three ECO rounds mended. A routing obstruction 0.1
-# um wide on M6 outside each slice's east edge keeps the top's wires clear.
-# It leaves out the span of the east edge's pins (the result bits, on M4 and
-# M6) and 1 um on either side: laid along the whole edge it kept the router
-# from leaving those pins upward, and 170 spacing faults on M4 to M6 stood at
-# them after 28 rounds (first run of make-signoff-02). Finish removes it
-# before the final database is written.
+# route stage's repair nor three ECO rounds mended. They are the M6 ends of
+# VIA67s dropped from the first M7 track outside the edge (x = 171.024 um).
+# A routing obstruction 0.1 um wide on M6 outside each slice's east edge
+# keeps the top's wires clear. Laid along the whole edge it kept the router
+# from reaching the east pins (the result bits, on M4 and M6), and 170
+# spacing faults on M4 to M6 stood at them after 28 rounds (first run of
+# make-signoff-02). Leaving out the pins' whole span and 1 um either side,
+# two faults stayed there (top-route-11): u_slice_6's 0.08 um below the M4
+# pin res_data[11] and u_slice_2's 0.62 um below the lowest pin, both such
+# via ends. The strips therefore now leave out only each east pin and
+# east_keepout_margin either side (flow/top/keepout.tcl), so that a wire
+# can reach a pin on its own track and no via lands between pins.
+# Finish removes the strips before the final database is written.
 # Revision B's top takes none: it had no such fault (revision-b-top-signoff-03),
 # and with the strips its repair's incremental global route stopped on a
 # net in the column channel (GRT-0183, heap underflow in the maze route of
 # net26127, third run of make-signoff-02).
-set keepout_revisions {A}
 set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "A"}]
 set m6 [[ord::get_db_tech] findLayer M6]
 set keepout_width [expr {int(0.1 * $dbu)}]
-set keepout_gap [expr {int(1.0 * $dbu)}]
 set keepouts 0
-foreach inst [expr {$revision in $keepout_revisions ? [$block getInsts] : {}}] {
+foreach inst [expr {$revision in $east_keepout_revisions ? [$block getInsts] : {}}] {
   set master [$inst getMaster]
   if {[$master getName] ne $slice_master} continue
   if {[$inst getOrient] ne "R0"} {
     error "route: [$inst getName] stands [$inst getOrient]; the keep-out takes R0"
   }
-  set pin_low ""
-  set pin_high ""
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach shape [$mpin getGeometry] {
-        if {[$shape xMax] != [$master getWidth]} continue
-        set pin_low [expr {$pin_low eq "" ? [$shape yMin] : min($pin_low, [$shape yMin])}]
-        set pin_high [expr {$pin_high eq "" ? [$shape yMax] : max($pin_high, [$shape yMax])}]
-      }
-    }
-  }
-  if {$pin_low eq ""} {
-    error "route: no pins found on the east edge of $slice_master"
-  }
   set box [$inst getBBox]
   set origin_y [lindex [$inst getLocation] 1]
-  set spans [list [list [$box yMin] [expr {$origin_y + $pin_low - $keepout_gap}]] \
-    [list [expr {$origin_y + $pin_high + $keepout_gap}] [$box yMax]]]
+  set spans [east_keepout_spans $master]
   foreach span $spans {
     lassign $span y1 y2
-    odb::dbObstruction_create $block $m6 [$box xMax] $y1 [expr {[$box xMax] + $keepout_width}] $y2
+    odb::dbObstruction_create $block $m6 [$box xMax] [expr {$origin_y + $y1}] \
+      [expr {[$box xMax] + $keepout_width}] [expr {$origin_y + $y2}]
     incr keepouts
   }
 }
 if {$keepouts} {
   lappend summary "M6 keep-out: $keepouts strips of [um $keepout_width] um along the slices' east edges,\
-    clear of the east pins' span, [um $pin_low] to [um $pin_high] um in the slice, and [um $keepout_gap] um more"
+    clear of each east pin and $east_keepout_margin um either side"
 } else {
   lappend summary "M6 keep-out: none in revision $revision"
 }
