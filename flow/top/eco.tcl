@@ -46,10 +46,25 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 
+# A SPEF that names an instance or net missing from the database was written
+# for another one, and stops the stage.
+proc read_spef_checked {corner file} {
+  sta::redirect_string_begin
+  set failed [catch {read_spef -corner $corner $file} message]
+  set log [sta::redirect_string_end]
+  puts -nonewline $log
+  if {$failed} {
+    error "eco: $file could not be read: $message"
+  }
+  set misses [regexp -all {\[WARNING STA-16(48|50|51)\]} $log]
+  if {$misses} {
+    error "eco: $file names $misses instances, pins or nets that the database lacks"
+  }
+}
 # The route stage renamed the nets named like an instance before its
 # extraction, so its SPEF serves as read.
 foreach corner {slow fast} {
-  read_spef -corner $corner $eco_input.spef
+  read_spef_checked $corner $eco_input.spef
 }
 # The port delays count from the register nearest the mean clock arrival,
 # which the constraints pick when they are read: they are read again on
@@ -732,6 +747,14 @@ set taken_back {}
 # faults at the west slices' east edge (x = 170.964 um) came back in every
 # round, and the stage stopped after six.
 file delete $out/eco_tolerated_nets.txt
+# The SPEF of the routed result comes from the last round's check, or from
+# its own extraction where faults are left; none from an earlier run may
+# stand in for it. Until make-signoff-02 the rounds that left faults wrote
+# none, and the figures after routing, and the further passes, read the
+# SPEF of an earlier run: revision B's pass 2 then put slew buffers on about
+# 40 slice inputs whose wires the stale SPEF gave (first run of this
+# stage at 33b5fb9, stopped by hand).
+file delete $out/5_4_eco.spef
 for {set round 1} {1} {incr round} {
   if {$round == 4} {
     write_lines $out/eco_tolerated_nets.txt $route_fault_nets
@@ -800,6 +823,7 @@ for {set round 1} {1} {incr round} {
     }
     lappend summary "eco: [llength $found] violations at the routed nets left for sign-off after $round rounds,\
       first: [lindex $found 0]"
+    exec openroad -no_init -no_splash -exit flow/top/eco_extract.tcl > $out/5_4_eco_extract.log 2>@1
     break
   }
   # A held net whose wire came back changed (once, on top-route-04, with no
@@ -846,8 +870,11 @@ if {![dict get $result routed]} {
 }
 file delete $out/5_4_eco_edits.odb $out/eco_held_wires.txt
 
+if {![file exists $out/5_4_eco.spef]} {
+  error "eco: no SPEF of the routed result"
+}
 foreach corner {slow fast} {
-  read_spef -corner $corner $out/5_4_eco.spef
+  read_spef_checked $corner $out/5_4_eco.spef
 }
 read_constraints
 lappend summary {*}[lmap line [corner_slacks] {string cat "after eco, " $line}]
