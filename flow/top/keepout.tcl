@@ -1,9 +1,13 @@
 # The M6 keep-out along a slice's east edge (flow/top/route.tcl), as spans
 # of y in the slice's own frame: the whole edge except each east signal pin
 # (M4 and M6) and east_keepout_margin either side of it, merged where they
-# meet. Revision A takes it, revision B none.
+# meet. Revision A takes it, revision B none. The strip is a wide shape
+# (0.1 um), from which the deck asks 0.072 um on M6: at a margin of 0.05 um
+# the wires to the M6 pins themselves broke that rule, 98 faults at 30
+# rounds (first route of this keep-out, stopped by hand), so the margin is
+# 0.08 um, which also keeps the neighbouring tracks' wires off the edge.
 set east_keepout_revisions {A}
-set east_keepout_margin 0.05
+set east_keepout_margin 0.08
 proc east_keepout_spans {master} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set margin [expr {int(round($::east_keepout_margin * $dbu))}]

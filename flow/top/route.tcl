@@ -158,8 +158,8 @@ set summary [list "scan paths: $scan_paths buffered along the column channel wit
 # two faults stayed there (top-route-11): u_slice_6's 0.08 um below the M4
 # pin res_data[11] and u_slice_2's 0.62 um below the lowest pin, both such
 # via ends. The strips therefore now leave out only each east pin and
-# east_keepout_margin either side (flow/top/keepout.tcl), so that a wire
-# can reach a pin on its own track and no via lands between pins.
+# east_keepout_margin (0.08 um) either side (flow/top/keepout.tcl), so that
+# a wire can reach a pin on its own track and no via lands between pins.
 # Finish removes the strips before the final database is written.
 # Revision B's top takes none: it had no such fault (revision-b-top-signoff-03),
 # and with the strips its repair's incremental global route stopped on a
