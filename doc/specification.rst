@@ -946,15 +946,21 @@ The slice's abstract blocks M6 up to its edge. The top's detailed router
 ended wires on M6 0.016 um past the east edge, where the deck asks 0.072 um
 from a shape wider than 0.032 um: five spacing faults at the west slices'
 east edge in revision A (top-route-09), which neither the router's own
-repair nor the ECO's rounds mended. In revision A the route stage therefore
-sets a routing obstruction 0.1 um wide on M6 outside each slice's east edge,
-except over the span of the east edge's pins (the result bits, 50.752 to
-65.888 um up the slice) and 1 um either side, and finish takes it out of the
-final database. Laid along the whole edge, it kept the router from leaving
-those pins upward (170 faults at them, top-route-10); with the gap, two
-faults stand, both within the gap (top-route-11). Revision B takes none: its
-top had no such fault, and with the strips its electrical repair's
-incremental global route stopped (GRT-0183, make-signoff-02).
+repair nor the ECO's rounds mended. They are the M6 ends of VIA67s dropped
+from the first M7 track outside the edge (x = 171.024 um). In revision A the
+route stage therefore sets a routing obstruction 0.1 um wide on M6 outside
+each slice's east edge, and finish takes it out of the final database. The
+strip leaves out each east pin (the result bits, on M4 and M6) and 0.08 um
+either side of it, eighteen strips a slice, so that a wire reaches each pin
+on the pin's own track and no via lands between pins. The margin follows
+from the deck: the strip is itself a wide shape, so a wire on a pin's track
+needs 0.072 um from it (at 0.05 um, 98 faults stood at 30 rounds). Earlier
+forms of the strip are recorded in the runs: laid along the whole edge it
+kept the router from the pins (170 faults, top-route-10); leaving out the
+pins' whole span and 1 um either side, two faults stood, one between two
+pins and one 0.62 um below the lowest (top-route-11). Revision B takes
+none: its top had no such fault, and with the strips its electrical
+repair's incremental global route stopped (GRT-0183, make-signoff-02).
 
 The route stage's setup repair holds the nets into the tree stage's delay
 cells, and swaps no pins: in revision B, about 40 of those cells stand on
@@ -989,13 +995,42 @@ which cost its loads 26 ps once (run top-eco-01); one buffer before all the
 missing loads splits the net instead and unloads the enable branch's driver.
 The weakest buffer that leaves each moved pin 10 ps of setup slack stays.
 
-Two placement rules come from the routed layouts. A slew buffer goes
-halfway along the routed wire, not halfway between its ends: a slice in the
-way makes the wire run round it in the channels (264 um on M2 to M4 for a
-118 um gap in revision B), and the straight midpoint, moved off the slice,
-then lies next to the driver. A delay cell goes on no pin of a port's own
-net: one between ``ig_valid[7]`` and its first cell, at the die's edge,
-could not be routed.
+Two placement rules come from the routed layouts. A slew buffer for a
+single pin goes halfway along the routed wire, not halfway between its
+ends: a slice in the way makes the wire run round it in the channels (264
+um on M2 to M4 for a 118 um gap in revision B), and the straight midpoint,
+moved off the slice, then lies next to the driver. A delay cell goes on no
+pin of a port's own net: one between ``ig_valid[7]`` and its first cell, at
+the die's edge, could not be routed.
+
+A net with several pins over the slew limit gets one buffer before its far
+loads, not one before each missing pin. In revision B of make-signoff-02,
+the core reset's 117-load net (a BUFx24 at the north end of loads strung 40
+um along the die's west edge) had 33 far pins over the limit after
+routing; a buffer before each gave the net 33 more pins, the router laid it
+again as a whole, and sign-off found 85 of its pins at up to 420.8 ps and
+its paths 30 ps short of setup. The loads at least three quarters as far
+from the driver as the nearest missing pin now go behind one buffer at
+their centre (BUFx12f up to 24 loads, BUFx16f above), or one for each 40
+along the group's longer extent.
+
+Among the tracker's job and read registers at the spine's middle, the ECO
+puts no delay cell within 10 um, since with the registers on every second
+row such cells could not be routed clean. Since make-signoff-02 the
+registers stand on every third row, and the hold misses left there were
+scan hops, each behind a hold cell whose output net has a single load; a
+delay cell on a net of two or three pins is now allowed there.
+
+The routed result is timed on its own extraction. Where the rounds leave
+faults for sign-off, a session of its own extracts it, and a SPEF that
+names instances or nets that the database lacks stops the stage. Before
+this, such rounds wrote no SPEF, and the figures after routing and the
+further passes read an earlier run's. In revision B's ECO of
+make-signoff-02, pass 2's log lists 1,001 instances of the SPEF that it
+read (the one pass 1 had timed its result on) missing from the database:
+the gap between the ECO's figures after pass 1 (+16.6 ps setup, -36.9 ps
+hold) and finish's (-30.0 and -4.8 ps), and pass 2's 161 slew buffers,
+come from that.
 
 Two margins of the hold passes come from flat timing. The functional
 constraints give ``scan_en`` no input delay, so with its case analysis
