@@ -9,7 +9,7 @@ severity, the fix that the Otaru-RSE specification and the Otaru-RSE interface
 now carry (or the reason for none), and the test or run that covers it. Rows
 R1 to R10 come from that check. Rows R11 to R14 are faults found later in the
 plan, and rows R15 to R18 are weaknesses found in the mutant runs of the
-sign-off bench and in the routed slice. Rows R19 to R42 come from the layout
+sign-off bench and in the routed slice. Rows R19 to R43 come from the layout
 and sign-off runs of both levels.
 
 Bench runs are named as in the testbench. Layout figures name the flow run
@@ -500,11 +500,31 @@ placed slice's abstract and Liberty.
    * - R42
      - The ECO's slew step puts a buffer before each load pin over the slew
        limit, and the router then lays the pin's whole net again. In
-       revision B's first ECO pass of make-signoff-02 one such buffer on a
-       117-load net in the spine left 85 of its loads over the limit (up to
-       420.8 ps), and the second pass put 161 buffers in three rounds
-       without converging; it was stopped by hand.
+       revision B's first ECO pass of make-signoff-02, 33 such buffers on
+       the core reset's 117-load net at the die's west edge gave the net 33
+       more pins; once laid again, 85 of its pins stood at up to 420.8 ps,
+       and its paths missed setup by 30.0 ps.
      - major
-     - None yet: one buffer for each missing net, placed so that a large
-       net keeps its wires, is the next step. The slew misses stand open.
-     - Run make-signoff-02 (revision-b-top-route-12).
+     - A net with several pins over the limit gets one buffer before its
+       far loads (those at least three quarters as far from the driver as
+       the nearest missing pin), BUFx12f or BUFx16f by their count, one for
+       each 40 of them.
+     - Run revision-b-top-eco-01: two BUFx16f before 33 and 32 far loads,
+       one taken back after six routing rounds; no slew miss at sign-off,
+       setup +4.8 ps (revision-b-top-signoff-05). One M3 corner-spacing
+       fault on that net stands open.
+   * - R43
+     - The ECO's routing rounds wrote the SPEF of the routed result only when
+       they left no fault; since the ECO leaves faults to sign-off (R41),
+       the figures after routing and the further passes read an earlier
+       run's SPEF. Revision B's pass 2 of make-signoff-02 and of the first
+       run of revision-b-top-eco-01 read one with 1,001 instances missing
+       from the database, and put slew buffers on wires that it
+       misdescribed (161 in make-signoff-02).
+     - major
+     - Where faults are left, a session of its own extracts the routed
+       result; any older SPEF is deleted before routing, and a SPEF that
+       names instances or nets the database lacks stops the stage.
+     - Run revision-b-top-eco-01: the ECO's figures after routing (+5.0 ps
+       setup, -4.4 ps hold) equal finish's, and pass 2 found nothing to
+       mend.

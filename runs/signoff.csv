@@ -16,19 +16,19 @@ otaru_rse,timed_endpoints,34776
 otaru_rse,wire_length_um,753050
 otaru_rse_b,bench_chunk_latency_cycles,17
 otaru_rse_b,bench_elements_per_kcycle,8000
-otaru_rse_b,cell_area_um2,6155.73
+otaru_rse_b,cell_area_um2,6151.3
 otaru_rse_b,core_area_um2,178545
 otaru_rse_b,die_area_um2,181241
 otaru_rse_b,excepted_endpoints,356
 otaru_rse_b,exceptions,10
-otaru_rse_b,hold_slack_ns,-0.004846
+otaru_rse_b,hold_slack_ns,-0.004351
 otaru_rse_b,max_delays_ns,18.943
 otaru_rse_b,period_ns,0.943
 otaru_rse_b,power_mw,355.508
-otaru_rse_b,setup_slack_ns,-0.029981
+otaru_rse_b,setup_slack_ns,0.004774
 otaru_rse_b,synth_cells,17059
 otaru_rse_b,timed_endpoints,34776
-otaru_rse_b,wire_length_um,766936
+otaru_rse_b,wire_length_um,766407
 rse_slice,bench_chunk_latency_cycles,17
 rse_slice,bench_elements_per_kcycle,8000
 rse_slice,cell_area_um2,3307.58
