@@ -150,16 +150,17 @@ set summary [list "scan paths: $scan_paths buffered along the column channel wit
 # east edge in revision A (x = 170.981 um, top-route-09), which neither the
 # route stage's repair nor three ECO rounds mended. They are the M6 ends of
 # VIA67s dropped from the first M7 track outside the edge (x = 171.024 um).
-# A routing obstruction 0.1 um wide on M6 outside each slice's east edge
-# keeps the top's wires clear. Laid along the whole edge it kept the router
+# A routing obstruction on M6 outside each slice's east edge keeps the
+# top's wires clear (0.1 um wide in its first forms, now 0.032 um,
+# flow/top/keepout.tcl). Laid along the whole edge it kept the router
 # from reaching the east pins (the result bits, on M4 and M6), and 170
 # spacing faults on M4 to M6 stood at them after 28 rounds (first run of
 # make-signoff-02). Leaving out the pins' whole span and 1 um either side,
 # two faults stayed there (top-route-11): u_slice_6's 0.08 um below the M4
 # pin res_data[11] and u_slice_2's 0.62 um below the lowest pin, both such
 # via ends. The strips therefore now leave out only each east pin and
-# east_keepout_margin (0.08 um) either side (flow/top/keepout.tcl), so that
-# a wire can reach a pin on its own track and no via lands between pins.
+# east_keepout_margin either side (flow/top/keepout.tcl), so that a wire can
+# reach a pin on its own track and no via lands between pins.
 # Finish removes the strips before the final database is written.
 # Revision B's top takes none: it had no such fault (revision-b-top-signoff-03),
 # and with the strips its repair's incremental global route stopped on a
@@ -167,7 +168,8 @@ set summary [list "scan paths: $scan_paths buffered along the column channel wit
 # net26127, third run of make-signoff-02).
 set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "A"}]
 set m6 [[ord::get_db_tech] findLayer M6]
-set keepout_width [expr {int(0.1 * $dbu)}]
+set keepout_offset [expr {int(round($east_keepout_offset * $dbu))}]
+set keepout_width [expr {int(round($east_keepout_width * $dbu))}]
 set keepouts 0
 foreach inst [expr {$revision in $east_keepout_revisions ? [$block getInsts] : {}}] {
   set master [$inst getMaster]
@@ -180,13 +182,13 @@ foreach inst [expr {$revision in $east_keepout_revisions ? [$block getInsts] : {
   set spans [east_keepout_spans $master]
   foreach span $spans {
     lassign $span y1 y2
-    odb::dbObstruction_create $block $m6 [$box xMax] [expr {$origin_y + $y1}] \
-      [expr {[$box xMax] + $keepout_width}] [expr {$origin_y + $y2}]
+    odb::dbObstruction_create $block $m6 [expr {[$box xMax] + $keepout_offset}] [expr {$origin_y + $y1}] \
+      [expr {[$box xMax] + $keepout_offset + $keepout_width}] [expr {$origin_y + $y2}]
     incr keepouts
   }
 }
 if {$keepouts} {
-  lappend summary "M6 keep-out: $keepouts strips of [um $keepout_width] um along the slices' east edges,\
+  lappend summary "M6 keep-out: $keepouts strips of [um $keepout_width] um, [um $keepout_offset] um off the slices' east edges,\
     clear of each east pin and $east_keepout_margin um either side"
 } else {
   lappend summary "M6 keep-out: none in revision $revision"
