@@ -9,7 +9,7 @@ severity, the fix that the Otaru-RSE specification and the Otaru-RSE interface
 now carry (or the reason for none), and the test or run that covers it. Rows
 R1 to R10 come from that check. Rows R11 to R14 are faults found later in the
 plan, and rows R15 to R18 are weaknesses found in the mutant runs of the
-sign-off bench and in the routed slice. Rows R19 to R43 come from the layout
+sign-off bench and in the routed slice. Rows R19 to R45 come from the layout
 and sign-off runs of both levels.
 
 Bench runs are named as in the testbench. Layout figures name the flow run
@@ -528,3 +528,29 @@ placed slice's abstract and Liberty.
      - Run revision-b-top-eco-01: the ECO's figures after routing (+5.0 ps
        setup, -4.4 ps hold) equal finish's, and pass 2 found nothing to
        mend.
+   * - R44
+     - Revision A's M6 faults at the west slices' east edge are the M6 ends
+       of VIA67s dropped from the first M7 track outside the edge, and two
+       stood beside the east pins that the keep-out of R37 leaves clear
+       (top-route-11).
+     - major
+     - The keep-out strips leave out each east pin and a margin either side
+       in place of the pins' whole span. With a 0.1 um strip, a wide shape
+       that asks 0.072 um, the margin had to be 0.08 um (at 0.05 um, 98
+       faults against the strip), and that gap let the next track's via in;
+       the strip is now 0.032 um wide, 0.008 um off the edge, with 0.032 um
+       beside each pin (commit 04b0e94).
+     - Run top-route-12 (0.08 um gaps): one fault at sign-off
+       (top-signoff-08). The 0.032 um strip runs as top-route-13, not
+       finished at this row's commit.
+   * - R45
+     - Five of revision A's six hold misses of make-signoff-02 were scan
+       hops among the tracker's registers, each behind a hold cell whose
+       output net has one load, where the ECO put no delay cell within 10
+       um (R36).
+     - minor
+     - Delay cells are allowed on nets of two or three pins among the
+       tracker's registers, which now stand on every third row.
+     - Run top-route-12: no scan hop among them misses hold at sign-off
+       (top-signoff-08). Revision B's one such miss (revision-b-top-eco-01)
+       took no cell; why was not looked into.

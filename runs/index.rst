@@ -58,6 +58,8 @@ revision-b-top-route-12     GDS       -30.0 ps  -398 ps    -4.8 ps   0        1 
 revision-b-top-signoff-04   sign-off  -30.0 ps  -398 ps    -4.8 ps   0        1   6,156 um2 (79.24% with the slices)
 revision-b-top-eco-01       GDS       +5.0 ps   0          -4.4 ps   0        1   6,151 um2 (79.24% with the slices)
 revision-b-top-signoff-05   sign-off  +4.8 ps   0          -4.4 ps   0        1   6,151 um2 (79.24% with the slices)
+top-route-12                GDS       +6.4 ps   0          -12.4 ps  0        1   6,228 um2 (77.21% with the slices)
+top-signoff-08              sign-off  +7.6 ps   0          -12.4 ps  0        1   6,228 um2 (77.21% with the slices)
 =========================== ========= ========= ========== ========= ======== === =============================
 
 Hold marked * is at the slow corner with ideal clocks. top-eco-01's figures are the ECO stage's own extraction after its routing, with the constraints read after it; revision-b-top-route-01 stands for both of revision B's route stages, which crashed before detailed routing (see its record). top-route-04's figures are the route stage's own
@@ -80,7 +82,10 @@ make-signoff-02.rst; top-route-11's figures are its ECO's own after its second p
 two faults that the route stage left and the ECO did not mend; revision-b-top-route-12's are finish's
 own extraction, and its DRC the one fault that the ECO left. revision-b-top-eco-01 (the ECO, finish and
 sign-off again on revision-b-top-route-12's routed database) is recorded in revision-b-top-eco-01.rst;
-its figures are finish's own extraction, and its DRC the one fault that the ECO left.
+its figures are finish's own extraction, and its DRC the one fault that the ECO left. top-route-12
+(revision A's top routed again with the M6 keep-out by pin, and its ECO) is recorded in
+top-route-12.rst, with the first route of that keep-out, stopped by hand at 98 faults; its figures are
+finish's own extraction, and its DRC the one fault that the route stage left and the ECO did not mend.
 
 Records: slice-place-01.rst, slice-place-02.rst, slice-route-01.rst,
 slice-signoff-01.rst, top-place-01.rst, revision-b-place-01.rst,

@@ -8,107 +8,115 @@ cycle. It is built in ASAP7 for a 943 ps core clock as a top level,
 `otaru_rse`, holding eight copies of the hardened partition `rse_slice`, each
 with eight `fakeram_256x64` SRAMs.
 
-![otaru_rse of revision A finished: the spine west, the column channel between the two columns of slices, the east strip with the egress (run top-route-11)](runs/top-route-11.png)
+![otaru_rse of revision A finished: the spine west, the column channel between the two columns of slices, the east strip with the egress (run top-route-12)](runs/top-route-12.png)
 
 ## Targets and results
 
 The slices' figures come from make-signoff-01 (runs/make-signoff-01.rst): `make signoff` from an
 empty `build/` in a clean checkout, started at commit 8e12c78 on 2026-12-26 at 23:53 (sign-off runs
 slice-signoff-03 and revision-b-slice-signoff-02, each `signoff run ... --record`; both were run
-again on the same layouts in make-signoff-02 and passed with the same figures). Revision A's top
-comes from make-signoff-02 (runs/make-signoff-02.rst): both tops laid out again from placement on
-those slices, started at 06:44 on 2026-12-27 at commit 309a46b; revision A's top ran its route
-stage at commit 2b55097 and its ECO at af8aa0d, and was signed off in top-signoff-07. Revision B's top comes from make-signoff-02 too: its route stage ran at commit cb0f313 and its ECO at af05e27 (its second and third passes stopped by hand), and it was signed off in revision-b-top-signoff-04. At the README's commit, revision A's route and ECO stages would run again, since their scripts
-changed after they ran (the switch that leaves revision B without the M6 keep-out, and the ECO's
-rule that leaves faults to sign-off instead of stopping); that was not run. RTL freeze is declared
-on the RTL of commit 79ffa1b, and no run here changed it. Figures that rest on the SRAM's
-typical-only view are estimates.
+again on the same layouts in make-signoff-02 and passed with the same figures). The tops' figures
+come from runs of 2026-12-27, each by the make targets of its stages on the slices of make-signoff-01:
+revision A's top from top-route-12 (runs/top-route-12.rst: route stage at commit 2faefe4, ECO at
+7538989, sign-off top-signoff-08), revision B's from revision-b-top-eco-01
+(runs/revision-b-top-eco-01.rst: the route stage of make-signoff-02 at commit cb0f313, the ECO
+again at 7538989, sign-off revision-b-top-signoff-05). At the README's commit, revision A's route
+stage would run again, since its keep-out changed after top-route-12 (commit 04b0e94), and revision
+B's route stage too, since its script changed for revision A only. RTL freeze is declared on the
+RTL of commit 79ffa1b, and no run here changed it. Figures that rest on the SRAM's typical-only
+view are estimates.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | slice +24.0 ps; top -2.9 ps (7 endpoints, all `eg_ready` into the egress output registers; +2.4 ps in make-signoff-01) | slice +34.7 ps; top -30.0 ps (38 endpoints, all from the core reset register through a 117-load net that the ECO laid again; +5.0 ps in make-signoff-01) |
-| hold, 8 ps uncertainty | slack >= 0 at every corner | slice +10.7 ps; top -4.4 ps at FF (6 endpoints: 5 scan hops among the tracker's registers at the spine's middle, one `eg_ready` path at -0.8 ps) | slice +10.4 ps; top -4.8 ps at FF (33 endpoints: 29 `eg_ready`, 3 ingress port registers, one scan hop among the tracker's registers; -14.5 ps on 87 in make-signoff-01) |
-| slew | <= 320 ps | slice and top pass | slice passes; top 85 pins over (up to 420.8 ps at FF), the loads of that net |
-| sign-off verdict | SIGNOFF PASS | slice PASS (and `--release` PASS); top OPEN (not signed off): 27 passed; open: routing (2 M6 spacing faults at the west slices' east edge; 5 in make-signoff-01) and slack; nothing failed | slice PASS (and `--release` PASS); top FAIL (not signed off): 26 passed; failed: drc (one M3 corner-spacing fault, the routing fault below); open: routing, slack, electrical (85 slew pins); clocks pass (failed in make-signoff-01) |
+| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | slice +24.0 ps; top +7.6 ps | slice +34.7 ps; top +4.8 ps |
+| hold, 8 ps uncertainty | slack >= 0 at every corner | slice +10.7 ps; top -12.4 ps at FF (48 endpoints, all `eg_ready` into the egress output registers; also -1.2 ps at SS and -2.1 ps at TT) | slice +10.4 ps; top -4.4 ps at FF (30 endpoints: one scan hop among the tracker's registers, 29 `eg_ready`) |
+| slew | <= 320 ps | slice and top pass | slice and top pass (85 pins over in make-signoff-02) |
+| sign-off verdict | SIGNOFF PASS | slice PASS (and `--release` PASS); top OPEN (not signed off): 27 passed; open: routing (1 M6 spacing fault at a west slice's east edge), slack; nothing failed | slice PASS (and `--release` PASS); top OPEN (not signed off): 27 passed; open: routing and drc (1 M3 corner-spacing fault), slack; nothing failed (FAIL in make-signoff-02) |
 | throughput | >= 7,950 elements per 1,000 cycles | 8,000 | 8,000 |
 | chunk latency | <= 21 cycles | 17 in the workload | 17 |
 | slice utilization | 52% at RTL freeze; B <= 56% routed | 52.32% placed (the basis), 54.11% routed | 54.35% placed, 55.80% routed |
 | die area | slice <= 17,523 um2, top <= 192,810 um2 (revision A) | slice 17,523 um2; top 192,809 um2 | slice 16,874 um2; top 181,241 um2 |
 | channels between slices | <= 12 um | 8.928 to 11.040 um | 8.832 to 11.916 um (the column channel widened to 11.952 um on the grid) |
-| SLVT share | <= 35% at each level | slice 17.11%; top 11.22% | slice 17.68%; top 11.02% |
-| static IR drop, VDD / VSS | 3% in all: 1% slice, 2% top | slice 0.55% / 0.58%; top 1.42% / 1.49%; sum 1.96% / 2.07% (`make ir-sum`) | slice 0.52% / 0.55%; top 1.45% / 1.36%; sum 1.97% / 1.90% (`make ir-sum`) |
-| pins of revision B | west and east at A's place, south in order, none north | | 2,320 west and 163 east at A's position and layer, 156 south in order, none north (`make compare-pins` on both final layouts of make-signoff-02) |
-| cells | plan 27,000 a slice, 18,000 the top's own; ceilings twice that | 22,223 a slice and 17,059 own at synthesis; 24,454 a slice and 40,975 the top's own routed | 23,696 a slice and 40,759 own routed |
+| SLVT share | <= 35% at each level | slice 17.11%; top 11.19% | slice 17.68%; top 11.04% |
+| static IR drop, VDD / VSS | 3% in all: 1% slice, 2% top | slice 0.55% / 0.58%; top 1.41% / 1.49%; sum 1.96% / 2.07% (`make ir-sum`) | slice 0.52% / 0.55%; top 1.45% / 1.35%; sum 1.97% / 1.90% (`make ir-sum`) |
+| pins of revision B | west and east at A's place, south in order, none north | | 2,320 west and 163 east at A's position and layer, 156 south in order, none north (`make compare-pins` on the final layouts of top-route-12 and revision-b-top-eco-01) |
+| cells | plan 27,000 a slice, 18,000 the top's own; ceilings twice that | 22,223 a slice and 17,059 own at synthesis; 24,454 a slice and 41,001 the top's own routed | 23,696 a slice and 40,728 own routed |
 | power at the workload | | slice 41.50 mW; top 357.0 mW (estimates) | slice 41.32 mW; top 355.5 mW (estimates) |
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; mutants pass at both levels | the same |
 
 ## Status
 
-The design is not signed off.
+The design is not signed off. Neither top has a failed check; both are open.
 
 Closed: both slices. `signoff run` gives SIGNOFF PASS on `rse_slice` and on `rse_slice_b`
 (make-signoff-01, and again on the same layouts in make-signoff-02: setup +24.0 and +34.7 ps, hold
 +10.7 and +10.4 ps), and both pass `signoff run --release` on those layouts (runs/release-02.rst).
 Revision B's slice is held to revision A's by its frozen table in ports, logic and pin order.
 
-Revision A's top (top-signoff-07, make-signoff-02): SIGNOFF OPEN, 27 checks passed, none failed,
-two open:
+Revision A's top (top-signoff-08, top-route-12): SIGNOFF OPEN, 27 checks passed, none failed, two
+open:
 
-- Slack: setup -2.9 ps at SS on 7 endpoints, all `eg_ready` into the egress output registers, and
-  hold -4.4 ps at FF (`func` and `shift`) on 6 endpoints: five scan hops between the tracker's job
-  and read registers at the spine's middle (`u_tracker.mask[5]` into `key[30]`'s scan input the
-  worst) and one `eg_ready` path (-0.8 ps). `eg_ready`'s window is a few picoseconds either way: the
-  port delay counts from the reference register, and the 5% derates of its clock path and of the
-  egress registers' take 56 to 60 ps of the hold window at FF and 92 ps of the setup window at SS;
-  make-signoff-01 met setup by 2.4 ps and missed hold by 2.6 ps on the same paths. Four attempts
-  are recorded. The tracker's registers now stand on every third row, and the ECO still keeps its
-  delay cells 10 um away from them, so their own scan hops keep their misses; narrowing that
-  keep-out is the next step, not run.
-- Routing: 2 M6 spacing faults between top wires and the west slices' east edge, both within 1 um
-  of the slices' east pins, which the route stage's new M6 keep-out along the east edges leaves
-  clear (5 faults in make-signoff-01; the keep-out along the whole edge gave 170 at those pins and
-  was changed, top-route-10).
+- Slack: hold -12.4 ps at FF (`func` and `shift`) on 48 endpoints, all `eg_ready` into the egress
+  output registers; setup is met (+7.6 ps). `eg_ready`'s window has no room left at the worst
+  endpoints: `eg_data[27]` has 20.5 ps of setup slack at SS and misses hold by 12.4 ps at FF, and a
+  delay cell costs about twice at SS what it gives at FF. The port delay counts from the reference
+  register, whose clock shares only the trunk with the egress registers', and the 5% derates of the
+  rest take 56 to 60 ps of the hold window at FF and 92 ps of the setup window at SS. Each layout
+  lands a few picoseconds to one side (make-signoff-02: setup -2.9 ps, hold -0.8 ps on these paths).
+  Five attempts are recorded in the pending row. The tracker's scan hops, which missed hold by 4.4
+  ps in make-signoff-02, now meet it: the ECO puts delay cells on nets of two or three pins among
+  the tracker's registers.
+- Routing: 1 M6 spacing fault at `u_slice_2`'s east edge (2 in make-signoff-02, 5 before): a via
+  from the first M7 track outside the edge lands on the track next to the pin `res_data[2]`, in the
+  gap that the route stage's M6 keep-out leaves beside each east pin. The keep-out's strip, 0.1 um
+  wide, is a wide shape that asks 0.072 um of room, so its gap beside a pin lets the next track's
+  via in; a strip 0.032 um wide, 0.008 um off the edge and 0.032 um clear of each pin (commit 04b0e94)
+  is the next attempt, started at 17:38 as top-route-13 (route stage on cores 8 to 14, eight threads) and not finished at the README's commit.
 
-Revision A's own checks (make-signoff-02): scan shift of the slice's chains and of all forty chains
-at the top's pins pass; flat timing (`make flat-timing`) passes 45 of 48 lines, and its three misses are the sign-off's (setup -2.9 ps in `func` at SS, hold -4.4 ps at FF in `func` and `shift`): the misses of make-signoff-01 at the slices' scan inputs (-6.4 ps) and on `scan_en` in `shift` (-57 ps) are gone, the first by a 24 ps hold margin on the scan inputs into the slices in the ECO and the second by timing `scan_en`'s own paths in the ECO's passes with it free, which they had left untimed (the slices' scan inputs now meet hold by 19.1 ps flat, and `shift` at SS by 4.7 ps); the targets pass (SLVT 17.11% in the slice and 11.22% at the top, slice utilization 52.32% placed and 54.11% routed, channels 8.928 to 11.040 um); the IR sum passes (VDD 0.545% + 1.419% = 1.964%, VSS 0.579% + 1.491% = 2.069%). The four-state reset simulation passes 8 of 8 (run by hand after
-revision A's checks).
+Revision A's own checks (top-route-12): scan shift of the slice's chains (11 of 11) and of all
+forty chains at the top's pins (83 of 83) passes; flat timing passes 44 of 48 lines, and every miss
+is an `eg_ready` path: in `func` -1.2 ps at SS and -12.4 ps at FF, as the sign-off's, and in `shift`
+-5.1 ps at SS and -4.7 ps at FF on 8 endpoints, where the flat one-corner sessions take other port
+reference registers than the sign-off's (`u_ingress.data_q[1406]` against `u_ingress.data_q[637]`
+at SS); the slices' scan inputs meet hold flat by 13.2 ps at FF; the targets pass (SLVT 17.11% in
+the slice and 11.19% at the top, slice utilization 52.32% placed and 54.11% routed, channels 8.928
+to 11.040 um); the IR sum passes (VDD 0.545% + 1.412% = 1.957%, VSS 0.579% + 1.489% = 2.068%).
 
-Revision B's top (revision-b-top-signoff-04, make-signoff-02): SIGNOFF FAIL, 26 checks passed; failed: drc (one M3 corner-to-corner spacing fault, the routing fault below, 20 nm rule); open: routing, slack, electrical. Clocks now pass:
-neither tree stage cloned a gate, so the clone of a clock-row root buffer that failed port skew in
-make-signoff-01 is gone. Open:
+Revision B's top (revision-b-top-signoff-05, revision-b-top-eco-01): SIGNOFF OPEN, 27 checks passed,
+none failed, three open (make-signoff-02: FAIL, with setup -30.0 ps and 85 slew pins):
 
-- Slack: setup -30.0 ps at SS on 38 endpoints, all from `u_core_reset.rst_n_out` into ingress
-  registers through a 117-load net in the spine (`net13100`, driven by `place13101`), and hold
-  -4.8 ps at FF on 33 endpoints (29 `eg_ready`, 3 ingress port registers, one scan hop among the
-  tracker's registers). The ECO's first pass put a slew buffer before one load of that net, so that
-  the router laid the whole net again, and its new wiring is slower.
-- Electrical: 85 pins over the 320 ps slew limit at FF (68 at SS), up to 420.8 ps, the loads of
-  that net. The ECO's second pass, which put a buffer before each missing load pin (161 in three
-  rounds), did not converge and was stopped by hand, and the third with it; one buffer for each
-  missing net, placed so that a large net keeps its wires, is the next step, not run.
-- Routing: one M3 corner-spacing fault between two nets in the spine that the ECO routed again
-  (`_07672_` and `_11264_`); its first ECO had stopped on it, and the ECO now leaves such faults
-  to sign-off.
+- Slack: hold -4.4 ps at FF (`func` and `shift`) on 30 endpoints: one scan hop among the tracker's
+  registers (`u_tracker.read_chunk[3]` into `port[1].credits[6]`'s scan input), on which the ECO put
+  no cell, why not being unread, and 29 `eg_ready` paths (-4.3 ps and less), as in revision A. Setup
+  is met (+4.8 ps), and the slew limit too: the ECO now puts one buffer before the far loads of a net
+  with several pins over the limit, where it had put one before each, which laid the core reset's
+  117-load net again and slowed it.
+- Routing and DRC: one M3 corner-spacing fault (the deck's M3.S.6) between that reset net and a
+  neighbour at the die's west edge (x = 4.6 um), which twelve ECO rounds did not mend. Buffering the
+  net in the route stage, before detailed routing, so that the ECO need not lay it again in that
+  crowded strip, is the next step, not run.
 
-Revision B's own checks (make-signoff-02): the pin comparison of both final layouts passes, scan
-shift of the slice's chains and of all forty chains passes, flat timing passes 45 of 48 lines with
-the sign-off's misses (the misses of make-signoff-01 at the slices' scan inputs and on `scan_en`
-are gone); the targets pass (SLVT 17.68% in the slice and 11.02% at the top, slice utilization 54.35% placed and 55.80% routed, channels up to 11.916 um); the IR sum passes (VDD 0.516% + 1.454% = 1.970%, VSS 0.549% + 1.355% = 1.903%).
+Revision B's own checks (revision-b-top-eco-01): the pin comparison of the final layouts of both
+revisions passes, scan shift of the slice's chains and of all forty chains passes, flat timing
+passes 46 of 48 lines with the sign-off's misses (hold -4.4 ps at FF in `func` and `shift`); the
+targets pass (SLVT 17.68% in the slice and 11.04% at the top, slice utilization 54.35% placed and
+55.80% routed, channels up to 11.916 um); the IR sum passes (VDD 0.516% + 1.454% = 1.970%, VSS
+0.549% + 1.355% = 1.903%). The four-state reset simulation passes 8 of 8.
+
+The ECO's own figures after routing are now true: until this session the ECO timed a routed result
+whose rounds had left faults on an earlier run's SPEF, and in make-signoff-02 revision B's further
+passes worked from it (the 161 slew buffers of its pass 2). It now extracts such a result in a
+session of its own and stops on a SPEF that does not match its database.
 
 Open, each in `signoff/pending` with its figure: revision A's slack and routing, revision B's
-slack, slew, routing and DRC as above, flat timing (its misses are the sign-off's), and `make
-signoff` in one piece (below).
+slack, routing and DRC as above, flat timing (its misses are the sign-off's), and `make signoff` in
+one piece (below).
 
-- `make signoff` has not run to its end in one piece. In make-signoff-02, revision B's route stage
-  stopped three times (RSZ-0074 in setup repair on `eg_ready`'s fan-out net, which carries about 40
-  of the tree stage's delay cells; ODB-0372 when that net was held and the repair swapped a pin on
-  it; GRT-0183 in the electrical repair's incremental global route once the M6 keep-out was in),
-  revision A's route stage was stopped by hand at 168 violations at the slices' east pins (the first
-  form of the keep-out), and revision B's ECO stopped on one corner-spacing fault. Each was fixed at
-  its cause in the flow and the outline's stages were run again by hand; the record lists the
-  commits. Revision B's ECO's second and third passes were then stopped by hand when their slew
-  buffering did not converge. At the README's commit, revision A's route and ECO stages would run
-  again.
+- `make signoff` has not run to its end in one piece. The runs of this session were made stage by
+  stage with the make targets (revision B's ECO, finish and views by hand with the commands that make
+  gives, since its route stage, whose script changed for revision A only, would have run again); its
+  last full run, make-signoff-02, stopped four times and was completed by hand (its record lists
+  the causes, each fixed in the flow).
 - Release 1.0 is not named: the tops are not signed off. The tops' `--release` runs were not made,
   since their open items fail them by definition.
 
@@ -143,8 +151,9 @@ lock,design,bench,mutants,coverage`, the slice flow through global and detailed 
 checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected
 supplies), `signoff run --early` on the placed slice and on the top's synthesized netlist, and the
 floorplan and scan target check with its bad-input test. It passed in a fresh clone at commit
-08c47fc, with an empty HOME, in 1,047 s with nothing else running (and at 14fc140 in 1,068 s on
-cores 9 to 14 beside two route stages) (its sign-off
+f3a631f, with an empty HOME, in 661 s on cores 8 to 14 beside revision A's top sign-off; at 08c47fc
+in 1,047 s with nothing else running (and at 14fc140 in 1,068 s on cores 9 to 14 beside two route
+stages) (its sign-off
 steps' lock check is not applicable there, since the clone has no locked limits beside it); at
 commit 672b7b0 it took 742 s on seven cores.
 
