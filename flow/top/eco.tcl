@@ -422,8 +422,13 @@ proc port_net {pin} {
 # every third row (flow/top/place.tcl), and there sign-off's last hold
 # misses in revision A were five scan hops among them (u_tracker.mask[5]
 # into key[30] at -4.4 ps, top-signoff-07), each already behind a hold cell
-# whose own output net has one load.
-set hub_keepout 10.0
+# whose own output net has one load. With such cells among the registers,
+# top-route-12's ECO routed clean there. The keep-out was 10 um beyond the
+# registers' box until then, and kept revision B's last scan-hop miss
+# (u_tracker.read_chunk[3] into port[1].credits[6]/SI, -4.4 ps in
+# revision-b-top-signoff-05) without a cell: its pin lies 7 um below the
+# box, on a net of six pins. It is now the box itself.
+set hub_keepout 0.0
 set hub_box {}
 foreach inst [$block getInsts] {
   if {![regexp {^u_tracker\.(key|format|mask|rd_chunk|rd_word|rd_valid)(\\?\[|\$)} [$inst getName]]} continue
