@@ -553,4 +553,6 @@ placed slice's abstract and Liberty.
        tracker's registers, which now stand on every third row.
      - Run top-route-12: no scan hop among them misses hold at sign-off
        (top-signoff-08). Revision B's one such miss (revision-b-top-eco-01)
-       took no cell; why was not looked into.
+       took no cell: its pin lies 7 um below the registers' box on a six-pin
+       net. The keep-out is now the box itself (commit 29de5cf), which
+       revision-b-top-eco-02 and top-route-13 run.

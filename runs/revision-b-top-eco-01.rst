@@ -132,7 +132,10 @@ tables)::
        -3.9 ps  eg_ready -> u_egress.eg_index[19]$_DFFE_PP_/D
        -3.8 ps  eg_ready -> u_egress.eg_data[69]$_DFFE_PP_/D
 
-What was not looked into: why none of the ECO's three passes put a delay
-cell on the tracker's scan hop (its pin may lie within the keep-out round
-the tracker's registers on a net of more than three pins, but this was not
-read out).
+Why none of the ECO's three passes put a delay cell on the tracker's scan
+hop, read out afterwards from the final DEF: its pin
+(``u_tracker.port[1].credits[6]/SI`` at y = 271.4 um) lies 7 um below the
+box of the tracker's job and read registers (x = 4.4 to 17.5 um, y = 278.4
+to 292.8 um), inside the ECO's 10 um keep-out round it, on the six-pin net
+of ``u_tracker.read_chunk[3]/QN``, which the exception for nets of two or
+three pins does not cover.
