@@ -87,7 +87,9 @@ none failed, three open (make-signoff-02: FAIL, with setup -30.0 ps and 85 slew 
 
 - Slack: hold -4.4 ps at FF (`func` and `shift`) on 30 endpoints: one scan hop among the tracker's
   registers (`u_tracker.read_chunk[3]` into `port[1].credits[6]`'s scan input), on which the ECO put
-  no cell, why not being unread, and 29 `eg_ready` paths (-4.3 ps and less), as in revision A. Setup
+  no cell because its pin lies 7 um below the registers' box, inside the ECO's 10 um keep-out round
+  them (now cut to the box itself, commit 29de5cf, not yet run to sign-off), and 29 `eg_ready` paths
+  (-4.3 ps and less), as in revision A. Setup
   is met (+4.8 ps), and the slew limit too: the ECO now puts one buffer before the far loads of a net
   with several pins over the limit, where it had put one before each, which laid the core reset's
   117-load net again and slowed it.
