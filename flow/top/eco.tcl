@@ -895,6 +895,73 @@ foreach inst [$block getInsts] {
   dict set swapped [$inst getName] [[$inst getMaster] getName]
 }
 set swaps [setup_vt_swaps $setup_margin $hold_margin]
+# Hold, by swaps to a slower flavour, on the routed and extracted database:
+# a swap needs no routing, so the extraction stays valid and the figures
+# are exact. After top-route-13's ECO one endpoint stayed: eg_ready into
+# u_egress.eg_data[64] at -6.4 ps, with 28.9 ps of setup slack at SS (the
+# sign-off's figures), where no delay cell fitted (a delay cell takes 2.2
+# times its fast delay in setup room) and the AND-OR gate in front of the
+# register was SLVT. Along each path that misses hold, from its endpoint
+# back, each cell goes one flavour slower (SL, L, R) while the endpoint's
+# hold improves and every path through the cell keeps setup_margin of setup
+# slack at the slow corner; a cell shared with tight setup paths stays.
+proc setup_through {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    foreach path [find_timing_paths -through [get_pins $pin] -path_delay max -scenes slow] {
+      set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+    }
+  }
+  return $worst
+}
+proc hold_vt_swaps {setup_margin} {
+  set swaps 0
+  set ends [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+  # the paths are read out first: an edit frees the timer's path objects
+  set misses {}
+  foreach end $ends {
+    set points [get_property $end points]
+    set endpoint [get_property [lindex $points end] pin]
+    set insts {}
+    foreach point [lreverse $points] {
+      set pin [sta::sta_to_db_pin [get_property $point pin]]
+      if {$pin eq "NULL"} continue
+      set inst [$pin getInst]
+      if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} continue
+      if {[lsearch -exact $insts $inst] < 0} {
+        lappend insts $inst
+      }
+    }
+    lappend misses [list $endpoint $insts]
+  }
+  foreach miss $misses {
+    lassign $miss endpoint insts
+    foreach inst $insts {
+      set hold [worst_slack_at $endpoint min fast]
+      if {$hold >= 0} break
+      set old [lindex [flavour_of [[$inst getMaster] getName]] 1]
+      if {$old eq ""} continue
+      foreach tag [lrange {SL L R} [expr {[lsearch -exact {SL L R} $old] + 1}] end] {
+        swap_flavour $inst $tag
+        set after [worst_slack_at $endpoint min fast]
+        if {$after > $hold && [setup_through $inst] >= $setup_margin} {
+          puts [format "eco: %s to %s, hold at %s %.1f -> %.1f ps" [$inst getName] $tag \
+            [get_full_name $endpoint] $hold $after]
+          set old $tag
+          set hold $after
+          incr swaps
+        } else {
+          swap_flavour $inst $old
+          break
+        }
+      }
+    }
+  }
+  return $swaps
+}
+set hold_swaps [hold_vt_swaps $setup_margin]
 set changes {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -907,6 +974,7 @@ if {[llength $changes]} {
   exec openroad -no_init -no_splash -exit flow/top/eco_swap.tcl > $out/5_4_eco_swap.log 2>@1
 }
 lappend summary "eco: $swaps cells swapped to SL on setup paths after routing"
+lappend summary "eco: $hold_swaps swaps to a slower flavour on hold paths after routing"
 lappend summary {*}[lmap line [corner_slacks] {string cat "after eco and swaps, " $line}]
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} \
   -digits 1 -group_path_count 5 > $out/eco_setup$eco_suffix.txt
