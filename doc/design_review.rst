@@ -9,7 +9,7 @@ severity, the fix that the Otaru-RSE specification and the Otaru-RSE interface
 now carry (or the reason for none), and the test or run that covers it. Rows
 R1 to R10 come from that check. Rows R11 to R14 are faults found later in the
 plan, and rows R15 to R18 are weaknesses found in the mutant runs of the
-sign-off bench and in the routed slice. Rows R19 to R45 come from the layout
+sign-off bench and in the routed slice. Rows R19 to R46 come from the layout
 and sign-off runs of both levels.
 
 Bench runs are named as in the testbench. Layout figures name the flow run
@@ -541,8 +541,8 @@ placed slice's abstract and Liberty.
        the strip is now 0.032 um wide, 0.008 um off the edge, with 0.032 um
        beside each pin (commit 04b0e94).
      - Run top-route-12 (0.08 um gaps): one fault at sign-off
-       (top-signoff-08). The 0.032 um strip runs as top-route-13, not
-       finished at this row's commit.
+       (top-signoff-08). Run top-route-13 (0.032 um strip): no fault after
+       detailed routing, routing and DRC pass at sign-off (top-signoff-09).
    * - R45
      - Five of revision A's six hold misses of make-signoff-02 were scan
        hops among the tracker's registers, each behind a hold cell whose
@@ -556,3 +556,15 @@ placed slice's abstract and Liberty.
        took no cell: its pin lies 7 um below the registers' box on a six-pin
        net. The keep-out is now the box itself (commit 29de5cf), which
        revision-b-top-eco-02 and top-route-13 run.
+   * - R46
+     - An ``eg_ready`` endpoint can miss hold with setup room that no delay
+       cell fits, since the ECO asks 2.2 times a delay cell's fast delay in
+       setup room: ``u_egress.eg_data[64]`` missed by 5.7 ps at FF with
+       28.9 ps of setup slack at SS (top-signoff-09).
+     - major
+     - After routing, the ECO swaps the cells on such a path to a slower
+       flavour, endpoint back, while the endpoint gains and every path
+       through the cell keeps 5 ps of setup; no wire changes.
+     - Run top-eco-02: five swaps, hold +0.7 ps in finish's figures and
+       +1.3 ps at sign-off, SIGNOFF PASS (top-signoff-10); flat timing
+       passes 48 of 48.

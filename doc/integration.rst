@@ -10,14 +10,15 @@ clocks. What is seen at the pins is specified in the Otaru-RSE interface, and
 the floorplan and clocking in the Otaru-RSE specification.
 
 Two outlines are delivered, both routed to GDS with their ECO: revision A
-(slices of make-signoff-01, top of top-route-12) and revision B, which gives
-up a strip at the south edge to the packet buffer next to the block (slices
-of make-signoff-01, top of revision-b-top-eco-01). The slices of both
-revisions are signed off (SIGNOFF PASS, runs slice-signoff-03 and
+(slices of make-signoff-01, top of top-eco-02 on top-route-13) and revision
+B, which gives up a strip at the south edge to the packet buffer next to the
+block (slices of make-signoff-01, top of revision-b-top-eco-02). The slices
+of both revisions are signed off (SIGNOFF PASS, runs slice-signoff-03 and
 revision-b-slice-signoff-02 of make-signoff-01, again on the same layouts in
-make-signoff-02). Neither top is signed off: the misses of their sign-off
-runs (top-signoff-08 and revision-b-top-signoff-05, both SIGNOFF OPEN with
-no check failed) are listed under `Open items`_.
+make-signoff-02), and so is revision A's top (SIGNOFF PASS, run
+top-signoff-10). Revision B's top is not: the misses of its sign-off run
+(revision-b-top-signoff-06, SIGNOFF OPEN with no check failed) are listed
+under `Open items`_.
 
 Each figure names the run that made it. Pin positions were read from the
 final database of run top-route-03 and are the same in top-route-05 (``make
@@ -261,7 +262,7 @@ revision-b-place-01).
 ``make compare-pins`` holds every west and east pin of revision B to revision
 A's position and layer, and the south pins to revision A's order. On the
 final layouts of both revisions it passed in every run since (top-route-05 and
-revision-b-top-route-04 first; top-route-12 and revision-b-top-eco-01
+revision-b-top-route-04 first; top-eco-02 and revision-b-top-eco-02
 last), with the same table:
 
 =================================== ================================================
@@ -575,11 +576,12 @@ section Slice port budgets), which the top's repairs and sign-off hold it to.
 Open items
 ----------
 
-The design is not signed off. Each item below stands in the sign-off pending
-list with its figure, unless the table says otherwise. Revision A's figures
-are those of top-signoff-08 (on top-route-12) and revision B's those of
-revision-b-top-signoff-05 (on revision-b-top-eco-01), and of ``make
-flat-timing`` on those layouts. Both slices are signed off.
+Revision B's top is not signed off. Each item below stands in the sign-off
+pending list with its figure, unless the table says otherwise. Revision A's
+figures are those of top-signoff-10 (on top-eco-02) and revision B's those
+of revision-b-top-signoff-06 (on revision-b-top-eco-02), and of ``make
+flat-timing`` on those layouts. Both slices and revision A's top are signed
+off.
 
 .. list-table::
    :header-rows: 1
@@ -589,39 +591,28 @@ flat-timing`` on those layouts. Both slices are signed off.
      - figure
      - run
    * - setup and hold
-     - Setup is met in both revisions (+7.6 ps in A, +4.8 ps in B). Revision
-       A: hold -12.4 ps at FF on 48 endpoints, all ``eg_ready`` into the
-       egress output registers (also -1.2 ps at SS and -2.1 ps at TT).
-       Revision B: hold -4.4 ps at FF on 30 endpoints, 29 of them
-       ``eg_ready`` paths and one scan hop among the tracker's registers.
-       ``eg_ready``'s window for the chip's outside delay has no room left
-       at the worst endpoints: the 5% derates of the clock paths that the
-       port's reference register and the egress registers do not share take
-       most of it, and each layout lands a few picoseconds to one side of
-       the budget (make-signoff-02 missed setup there by 2.9 ps).
-     - top-signoff-08, revision-b-top-signoff-05
-   * - slew
-     - None in either revision (85 pins over in revision B of
-       make-signoff-02).
-     - top-signoff-08, revision-b-top-signoff-05
+     - Revision A meets both (setup +8.3 ps, hold +1.3 ps). Revision B:
+       setup +6.0 ps; hold -4.3 ps at FF on 29 endpoints, all ``eg_ready``
+       into the egress output registers. ``eg_ready``'s window for the
+       chip's outside delay has only a few picoseconds: the 5% derates of
+       the clock paths that the port's reference register and the egress
+       registers do not share take most of it. Revision A's top met it by
+       swaps of the cells on its last missing path to slower flavours.
+     - top-signoff-10, revision-b-top-signoff-06
    * - routing
-     - Revision A: 1 M6 spacing fault between a top wire and ``u_slice_2``'s
-       east edge, a via beside the pin ``res_data[2]``. Revision B: 1 M3
-       corner-spacing fault between the core reset's fan-out net and a
-       neighbour at the die's west edge, which the deck reads as M3.S.6 (the
-       drc check is open on it). The ECO's rounds did not mend them.
-     - top-signoff-08, revision-b-top-signoff-05
+     - Revision A: none. Revision B: 1 M3 corner-spacing fault between the
+       core reset's fan-out net and a neighbour at the die's west edge,
+       which the deck reads as M3.S.6 (the drc check is open on it). The
+       ECO's rounds did not mend it.
+     - top-signoff-10, revision-b-top-signoff-06
    * - flat timing
-     - Revision A: 44 of 48 lines pass, every miss an ``eg_ready`` hold
-       path (in ``func`` the sign-off's; in ``shift`` -5.1 ps at SS and -4.7
-       ps at FF, where the flat sessions take other port reference
-       registers). Revision B: 46 of 48, its misses the sign-off's. The
-       slices' scan inputs and ``scan_en``'s own paths in ``shift`` meet
-       hold.
+     - Revision A: 48 of 48 lines pass. Revision B: 46 of 48, its misses
+       the sign-off's ``eg_ready`` hold misses. The slices' scan inputs and
+       ``scan_en``'s own paths in ``shift`` meet hold.
      - ``make flat-timing`` on both layouts
    * - DRC coverage
      - The tops' DRC runs on part of their windows (389 of 1,944 in A, 368
        of 1,836 in B); beyond the rules that stock blocks break it found
        nothing in A and the one M3.S.6 fault above in B; the other windows
        are not checked. This item is not in the pending list.
-     - top-signoff-08, revision-b-top-signoff-05
+     - top-signoff-10, revision-b-top-signoff-06

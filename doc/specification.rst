@@ -950,15 +950,19 @@ repair nor the ECO's rounds mended. They are the M6 ends of VIA67s dropped
 from the first M7 track outside the edge (x = 171.024 um). In revision A the
 route stage therefore sets a routing obstruction 0.1 um wide on M6 outside
 each slice's east edge, and finish takes it out of the final database. The
-strip leaves out each east pin (the result bits, on M4 and M6) and 0.08 um
-either side of it, eighteen strips a slice, so that a wire reaches each pin
-on the pin's own track and no via lands between pins. The margin follows
-from the deck: the strip is itself a wide shape, so a wire on a pin's track
-needs 0.072 um from it (at 0.05 um, 98 faults stood at 30 rounds). Earlier
-forms of the strip are recorded in the runs: laid along the whole edge it
-kept the router from the pins (170 faults, top-route-10); leaving out the
-pins' whole span and 1 um either side, two faults stood, one between two
-pins and one 0.62 um below the lowest (top-route-11). Revision B takes
+strip is 0.032 um wide, the width of an M6 wire, and stands 0.008 um off
+the edge; it leaves out each east pin (the result bits, on M4 and M6) and
+0.032 um either side of it, eighteen strips a slice. The figures follow
+from the deck: a strip no wider than a wire asks 0.032 um of room, so a
+wire on a pin's own track passes and the next track's wire or via touches
+the strip, and whatever keeps 0.032 um east of the strip lies 0.072 um from
+the slice's own wide shapes. Earlier forms are recorded in the runs: laid
+along the whole edge it kept the router from the pins (170 faults,
+top-route-10); leaving out the pins' whole span and 1 um either side, two
+faults stood (top-route-11); a strip 0.1 um wide is a wide shape that asks
+0.072 um, so that 0.05 um beside each pin gave 98 faults against the strip
+and 0.08 um let the next track's via into the gap (one fault,
+top-route-12). The 0.032 um strip routed without a fault (top-route-13). Revision B takes
 none: its top had no such fault, and with the strips its electrical
 repair's incremental global route stopped (GRT-0183, make-signoff-02).
 
@@ -1020,6 +1024,15 @@ row such cells could not be routed clean. Since make-signoff-02 the
 registers stand on every third row, and the hold misses left there were
 scan hops, each behind a hold cell whose output net has a single load; a
 delay cell on a net of two or three pins is now allowed there.
+
+After routing, cells on a path that still misses hold go to a slower
+flavour (SL, then L, then R), from the endpoint back, while the endpoint's
+hold improves and every path through the cell keeps 5 ps of setup slack at
+SS; a flavour is drawn like the others, so no wire changes. This reaches
+endpoints where a delay cell does not fit: after top-route-13's ECO,
+``eg_ready`` into ``u_egress.eg_data[64]`` missed hold by 6.4 ps with 28.9
+ps of setup slack at SS, and the register's AND-OR gate and its fan-out
+buffer, both SLVT after the setup swaps, went to RVT (top-eco-02).
 
 The routed result is timed on its own extraction. Where the rounds leave
 faults for sign-off, a session of its own extracts it, and a SPEF that

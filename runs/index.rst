@@ -60,6 +60,12 @@ revision-b-top-eco-01       GDS       +5.0 ps   0          -4.4 ps   0        1 
 revision-b-top-signoff-05   sign-off  +4.8 ps   0          -4.4 ps   0        1   6,151 um2 (79.24% with the slices)
 top-route-12                GDS       +6.4 ps   0          -12.4 ps  0        1   6,228 um2 (77.21% with the slices)
 top-signoff-08              sign-off  +7.6 ps   0          -12.4 ps  0        1   6,228 um2 (77.21% with the slices)
+top-route-13                GDS       +7.7 ps   0          -6.4 ps   0        0   6,224 um2 (77.21% with the slices)
+top-signoff-09              sign-off  +8.3 ps   0          -5.7 ps   0        0   6,224 um2 (77.21% with the slices)
+revision-b-top-eco-02       GDS       +5.0 ps   0          -3.3 ps   0        1   6,151 um2 (79.24% with the slices)
+revision-b-top-signoff-06   sign-off  +6.0 ps   0          -4.3 ps   0        1   6,151 um2 (79.24% with the slices)
+top-eco-02                  GDS       +7.7 ps   0          +0.7 ps   0        0   6,224 um2 (77.21% with the slices)
+top-signoff-10              sign-off  +8.3 ps   0          +1.3 ps   0        0   6,224 um2 (77.21% with the slices)
 =========================== ========= ========= ========== ========= ======== === =============================
 
 Hold marked * is at the slow corner with ideal clocks. top-eco-01's figures are the ECO stage's own extraction after its routing, with the constraints read after it; revision-b-top-route-01 stands for both of revision B's route stages, which crashed before detailed routing (see its record). top-route-04's figures are the route stage's own
@@ -86,6 +92,10 @@ its figures are finish's own extraction, and its DRC the one fault that the ECO 
 (revision A's top routed again with the M6 keep-out by pin, and its ECO) is recorded in
 top-route-12.rst, with the first route of that keep-out, stopped by hand at 98 faults; its figures are
 finish's own extraction, and its DRC the one fault that the route stage left and the ECO did not mend.
+top-route-13 (the thin M6 keep-out), revision-b-top-eco-02 (revision B's ECO again with the keep-out
+round the tracker's registers cut to their box) and top-eco-02 (revision A's ECO again on
+top-route-13's routed database, with hold swaps) are recorded in top-route-13.rst,
+revision-b-top-eco-02.rst and top-eco-02.rst; their figures are finish's own extraction.
 
 Records: slice-place-01.rst, slice-place-02.rst, slice-route-01.rst,
 slice-signoff-01.rst, top-place-01.rst, revision-b-place-01.rst,

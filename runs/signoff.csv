@@ -1,34 +1,34 @@
 name,figure,value
 otaru_rse,bench_chunk_latency_cycles,17
 otaru_rse,bench_elements_per_kcycle,8000
-otaru_rse,cell_area_um2,6228.07
+otaru_rse,cell_area_um2,6224.36
 otaru_rse,core_area_um2,190089
 otaru_rse,die_area_um2,192809
 otaru_rse,excepted_endpoints,356
 otaru_rse,exceptions,10
-otaru_rse,hold_slack_ns,-0.012376
+otaru_rse,hold_slack_ns,0.001296
 otaru_rse,max_delays_ns,18.943
 otaru_rse,period_ns,0.943
-otaru_rse,power_mw,357.001
-otaru_rse,setup_slack_ns,0.007602
+otaru_rse,power_mw,357.003
+otaru_rse,setup_slack_ns,0.00831
 otaru_rse,synth_cells,17059
 otaru_rse,timed_endpoints,34776
-otaru_rse,wire_length_um,754032
+otaru_rse,wire_length_um,754026
 otaru_rse_b,bench_chunk_latency_cycles,17
 otaru_rse_b,bench_elements_per_kcycle,8000
-otaru_rse_b,cell_area_um2,6151.3
+otaru_rse_b,cell_area_um2,6151.36
 otaru_rse_b,core_area_um2,178545
 otaru_rse_b,die_area_um2,181241
 otaru_rse_b,excepted_endpoints,356
 otaru_rse_b,exceptions,10
-otaru_rse_b,hold_slack_ns,-0.004351
+otaru_rse_b,hold_slack_ns,-0.004297
 otaru_rse_b,max_delays_ns,18.943
 otaru_rse_b,period_ns,0.943
 otaru_rse_b,power_mw,355.508
-otaru_rse_b,setup_slack_ns,0.004774
+otaru_rse_b,setup_slack_ns,0.005977
 otaru_rse_b,synth_cells,17059
 otaru_rse_b,timed_endpoints,34776
-otaru_rse_b,wire_length_um,766407
+otaru_rse_b,wire_length_um,766409
 rse_slice,bench_chunk_latency_cycles,17
 rse_slice,bench_elements_per_kcycle,8000
 rse_slice,cell_area_um2,3307.58

@@ -8,7 +8,7 @@ cycle. It is built in ASAP7 for a 943 ps core clock as a top level,
 `otaru_rse`, holding eight copies of the hardened partition `rse_slice`, each
 with eight `fakeram_256x64` SRAMs.
 
-![otaru_rse of revision A finished: the spine west, the column channel between the two columns of slices, the east strip with the egress (run top-route-12)](runs/top-route-12.png)
+![otaru_rse of revision A finished: the spine west, the column channel between the two columns of slices, the east strip with the egress (run top-eco-02)](runs/top-eco-02.png)
 
 ## Targets and results
 
@@ -17,110 +17,87 @@ empty `build/` in a clean checkout, started at commit 8e12c78 on 2026-12-26 at 2
 slice-signoff-03 and revision-b-slice-signoff-02, each `signoff run ... --record`; both were run
 again on the same layouts in make-signoff-02 and passed with the same figures). The tops' figures
 come from runs of 2026-12-27, each by the make targets of its stages on the slices of make-signoff-01:
-revision A's top from top-route-12 (runs/top-route-12.rst: route stage at commit 2faefe4, ECO at
-7538989, sign-off top-signoff-08), revision B's from revision-b-top-eco-01
-(runs/revision-b-top-eco-01.rst: the route stage of make-signoff-02 at commit cb0f313, the ECO
-again at 7538989, sign-off revision-b-top-signoff-05). At the README's commit, revision A's route
-stage would run again, since its keep-out changed after top-route-12 (commit 04b0e94), and revision
-B's route stage too, since its script changed for revision A only. RTL freeze is declared on the
-RTL of commit 79ffa1b, and no run here changed it. Figures that rest on the SRAM's typical-only
+revision A's top from top-eco-02 (runs/top-route-13.rst and runs/top-eco-02.rst: route stage at
+commit 04b0e94, ECO at 277af51, sign-off top-signoff-10), revision B's from revision-b-top-eco-02
+(runs/revision-b-top-eco-02.rst: the route stage of make-signoff-02 at commit cb0f313, the ECO
+again at 29de5cf, sign-off revision-b-top-signoff-06). At the README's commit revision A's stages
+are up to date by content; revision B's route and ECO stages would run again, since their scripts
+changed after they ran (revision A's keep-out, and the ECO's hold swaps). RTL freeze is declared on
+the RTL of commit 79ffa1b, and no run here changed it. Figures that rest on the SRAM's typical-only
 view are estimates.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | slice +24.0 ps; top +7.6 ps | slice +34.7 ps; top +4.8 ps |
-| hold, 8 ps uncertainty | slack >= 0 at every corner | slice +10.7 ps; top -12.4 ps at FF (48 endpoints, all `eg_ready` into the egress output registers; also -1.2 ps at SS and -2.1 ps at TT) | slice +10.4 ps; top -4.4 ps at FF (30 endpoints: one scan hop among the tracker's registers, 29 `eg_ready`) |
+| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | slice +24.0 ps; top +8.3 ps | slice +34.7 ps; top +6.0 ps |
+| hold, 8 ps uncertainty | slack >= 0 at every corner | slice +10.7 ps; top +1.3 ps | slice +10.4 ps; top -4.3 ps at FF (29 endpoints, all `eg_ready` into the egress output registers) |
 | slew | <= 320 ps | slice and top pass | slice and top pass (85 pins over in make-signoff-02) |
-| sign-off verdict | SIGNOFF PASS | slice PASS (and `--release` PASS); top OPEN (not signed off): 27 passed; open: routing (1 M6 spacing fault at a west slice's east edge), slack; nothing failed | slice PASS (and `--release` PASS); top OPEN (not signed off): 27 passed; open: routing and drc (1 M3 corner-spacing fault), slack; nothing failed (FAIL in make-signoff-02) |
+| sign-off verdict | SIGNOFF PASS | slice PASS (and `--release` PASS); top PASS (top-signoff-10: 29 passed) | slice PASS (and `--release` PASS); top OPEN (not signed off): 27 passed; open: slack, routing and drc (1 M3 corner-spacing fault); nothing failed |
 | throughput | >= 7,950 elements per 1,000 cycles | 8,000 | 8,000 |
 | chunk latency | <= 21 cycles | 17 in the workload | 17 |
 | slice utilization | 52% at RTL freeze; B <= 56% routed | 52.32% placed (the basis), 54.11% routed | 54.35% placed, 55.80% routed |
 | die area | slice <= 17,523 um2, top <= 192,810 um2 (revision A) | slice 17,523 um2; top 192,809 um2 | slice 16,874 um2; top 181,241 um2 |
 | channels between slices | <= 12 um | 8.928 to 11.040 um | 8.832 to 11.916 um (the column channel widened to 11.952 um on the grid) |
-| SLVT share | <= 35% at each level | slice 17.11%; top 11.19% | slice 17.68%; top 11.04% |
-| static IR drop, VDD / VSS | 3% in all: 1% slice, 2% top | slice 0.55% / 0.58%; top 1.41% / 1.49%; sum 1.96% / 2.07% (`make ir-sum`) | slice 0.52% / 0.55%; top 1.45% / 1.35%; sum 1.97% / 1.90% (`make ir-sum`) |
-| pins of revision B | west and east at A's place, south in order, none north | | 2,320 west and 163 east at A's position and layer, 156 south in order, none north (`make compare-pins` on the final layouts of top-route-12 and revision-b-top-eco-01) |
-| cells | plan 27,000 a slice, 18,000 the top's own; ceilings twice that | 22,223 a slice and 17,059 own at synthesis; 24,454 a slice and 41,001 the top's own routed | 23,696 a slice and 40,728 own routed |
+| SLVT share | <= 35% at each level | slice 17.11%; top 11.20% | slice 17.68%; top 11.04% |
+| static IR drop, VDD / VSS | 3% in all: 1% slice, 2% top | slice 0.55% / 0.58%; top 1.42% / 1.49%; sum 1.97% / 2.07% (`make ir-sum`) | slice 0.52% / 0.55%; top 1.45% / 1.35%; sum 1.97% / 1.90% (`make ir-sum`) |
+| pins of revision B | west and east at A's place, south in order, none north | | 2,320 west and 163 east at A's position and layer, 156 south in order, none north (`make compare-pins` on the final layouts of top-eco-02 and revision-b-top-eco-02) |
+| cells | plan 27,000 a slice, 18,000 the top's own; ceilings twice that | 22,223 a slice and 17,059 own at synthesis; 24,454 a slice and 40,974 the top's own routed | 23,696 a slice and 40,729 own routed |
 | power at the workload | | slice 41.50 mW; top 357.0 mW (estimates) | slice 41.32 mW; top 355.5 mW (estimates) |
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; mutants pass at both levels | the same |
 
 ## Status
 
-The design is not signed off. Neither top has a failed check; both are open.
+Revision A is signed off at both levels, by separate runs; revision B is not. The design as a whole
+is not signed off, and release 1.0 is not named.
 
-Closed: both slices. `signoff run` gives SIGNOFF PASS on `rse_slice` and on `rse_slice_b`
-(make-signoff-01, and again on the same layouts in make-signoff-02: setup +24.0 and +34.7 ps, hold
-+10.7 and +10.4 ps), and both pass `signoff run --release` on those layouts (runs/release-02.rst).
-Revision B's slice is held to revision A's by its frozen table in ports, logic and pin order.
+Closed:
 
-Revision A's top (top-signoff-08, top-route-12): SIGNOFF OPEN, 27 checks passed, none failed, two
-open:
+- Both slices. `signoff run` gives SIGNOFF PASS on `rse_slice` and on `rse_slice_b`
+  (make-signoff-01, and again on the same layouts in make-signoff-02: setup +24.0 and +34.7 ps,
+  hold +10.7 and +10.4 ps), and both pass `signoff run --release` on those layouts
+  (runs/release-02.rst). Revision B's slice is held to revision A's by its frozen table in ports,
+  logic and pin order.
+- Revision A's top: SIGNOFF PASS in top-signoff-10 (29 checks passed, none open) on top-eco-02,
+  with setup +8.3 ps and hold +1.3 ps. Its own checks pass: scan shift of the slice's chains and of
+  all forty chains at the top's pins, flat timing in every mode and corner (48 of 48 lines; setup
+  +1.5 ps at SS, hold +1.3 ps at FF), the targets (SLVT 17.11% and 11.20%, slice utilization 52.32%
+  placed and 54.11% routed, channels 8.928 to 11.040 um), the IR sum (VDD 0.545% + 1.421% = 1.966%,
+  VSS 0.579% + 1.490% = 2.069%), the pin comparison with revision B and the four-state reset
+  simulation. Three flow changes of this session closed it: the ECO's slew buffers by net, the M6
+  keep-out at the slices' east edges as thin strips that leave each pin's own track clear (no
+  routing fault, the first time at the top), and, for the last `eg_ready` hold miss (-5.7 ps with
+  28.9 ps of setup room, where no delay cell fitted), swaps of the cells on the missing path to
+  slower flavours after routing. A `--release` run on it was started at 20:58 (below).
 
-- Slack: hold -12.4 ps at FF (`func` and `shift`) on 48 endpoints, all `eg_ready` into the egress
-  output registers; setup is met (+7.6 ps). `eg_ready`'s window has no room left at the worst
-  endpoints: `eg_data[27]` has 20.5 ps of setup slack at SS and misses hold by 12.4 ps at FF, and a
-  delay cell costs about twice at SS what it gives at FF. The port delay counts from the reference
-  register, whose clock shares only the trunk with the egress registers', and the 5% derates of the
-  rest take 56 to 60 ps of the hold window at FF and 92 ps of the setup window at SS. Each layout
-  lands a few picoseconds to one side (make-signoff-02: setup -2.9 ps, hold -0.8 ps on these paths).
-  Five attempts are recorded in the pending row. The tracker's scan hops, which missed hold by 4.4
-  ps in make-signoff-02, now meet it: the ECO puts delay cells on nets of two or three pins among
-  the tracker's registers.
-- Routing: 1 M6 spacing fault at `u_slice_2`'s east edge (2 in make-signoff-02, 5 before): a via
-  from the first M7 track outside the edge lands on the track next to the pin `res_data[2]`, in the
-  gap that the route stage's M6 keep-out leaves beside each east pin. The keep-out's strip, 0.1 um
-  wide, is a wide shape that asks 0.072 um of room, so its gap beside a pin lets the next track's
-  via in; a strip 0.032 um wide, 0.008 um off the edge and 0.032 um clear of each pin (commit 04b0e94)
-  is the next attempt, started at 17:38 as top-route-13 (route stage on cores 8 to 14, eight threads) and not finished at the README's commit.
+Open, each in `signoff/pending` with its figure:
 
-Revision A's own checks (top-route-12): scan shift of the slice's chains (11 of 11) and of all
-forty chains at the top's pins (83 of 83) passes; flat timing passes 44 of 48 lines, and every miss
-is an `eg_ready` path: in `func` -1.2 ps at SS and -12.4 ps at FF, as the sign-off's, and in `shift`
--5.1 ps at SS and -4.7 ps at FF on 8 endpoints, where the flat one-corner sessions take other port
-reference registers than the sign-off's (`u_ingress.data_q[1406]` against `u_ingress.data_q[637]`
-at SS); the slices' scan inputs meet hold flat by 13.2 ps at FF; the targets pass (SLVT 17.11% in
-the slice and 11.19% at the top, slice utilization 52.32% placed and 54.11% routed, channels 8.928
-to 11.040 um); the IR sum passes (VDD 0.545% + 1.412% = 1.957%, VSS 0.579% + 1.489% = 2.068%).
-
-Revision B's top (revision-b-top-signoff-05, revision-b-top-eco-01): SIGNOFF OPEN, 27 checks passed,
-none failed, three open (make-signoff-02: FAIL, with setup -30.0 ps and 85 slew pins):
-
-- Slack: hold -4.4 ps at FF (`func` and `shift`) on 30 endpoints: one scan hop among the tracker's
-  registers (`u_tracker.read_chunk[3]` into `port[1].credits[6]`'s scan input), on which the ECO put
-  no cell because its pin lies 7 um below the registers' box, inside the ECO's 10 um keep-out round
-  them (now cut to the box itself, commit 29de5cf, not yet run to sign-off), and 29 `eg_ready` paths
-  (-4.3 ps and less), as in revision A. Setup
-  is met (+4.8 ps), and the slew limit too: the ECO now puts one buffer before the far loads of a net
-  with several pins over the limit, where it had put one before each, which laid the core reset's
-  117-load net again and slowed it.
-- Routing and DRC: one M3 corner-spacing fault (the deck's M3.S.6) between that reset net and a
-  neighbour at the die's west edge (x = 4.6 um), which twelve ECO rounds did not mend. Buffering the
-  net in the route stage, before detailed routing, so that the ECO need not lay it again in that
-  crowded strip, is the next step, not run.
-
-Revision B's own checks (revision-b-top-eco-01): the pin comparison of the final layouts of both
-revisions passes, scan shift of the slice's chains and of all forty chains passes, flat timing
-passes 46 of 48 lines with the sign-off's misses (hold -4.4 ps at FF in `func` and `shift`); the
-targets pass (SLVT 17.68% in the slice and 11.04% at the top, slice utilization 54.35% placed and
-55.80% routed, channels up to 11.916 um); the IR sum passes (VDD 0.516% + 1.454% = 1.970%, VSS
-0.549% + 1.355% = 1.903%). The four-state reset simulation passes 8 of 8.
+- Revision B's top (revision-b-top-signoff-06 on revision-b-top-eco-02): SIGNOFF OPEN, 27 checks
+  passed, none failed. Slack: hold -4.3 ps at FF (`func` and `shift`) on 29 endpoints, all
+  `eg_ready` into the egress output registers; setup +6.0 ps. `eg_ready`'s window has only a few
+  picoseconds: the port delay counts from the reference register, whose clock shares only the trunk
+  with the egress registers', and the 5% derates of the rest take 56 to 60 ps of the hold window at
+  FF and 92 ps of the setup window at SS, so each layout lands a few picoseconds to one side. The
+  ECO's hold swaps, which closed revision A, have not run on revision B; its worst endpoint has
+  11.3 ps of setup room for a 4.3 ps miss. Routing and DRC: one M3 corner-spacing fault (the deck's
+  M3.S.6) between the core reset's 117-load fan-out net and a neighbour at the die's west edge (x =
+  4.6 um), which twelve ECO rounds did not mend; buffering that net in the route stage, before
+  detailed routing, so that the ECO need not lay it again in that crowded strip, is the next step.
+  Revision B's own checks: the pin comparison, scan shift of the slice's chains and of all forty
+  chains, the targets (SLVT 17.68% and 11.04%, slice utilization 54.35% placed and 55.80% routed,
+  channels up to 11.916 um), the IR sum (1.970% / 1.903%) and the four-state simulation pass; flat
+  timing passes 46 of 48 lines, its misses the sign-off's.
+- `make signoff` has not run to its end in one piece. The runs of this session were made stage by
+  stage with the make targets (revision B's ECO, finish and views by hand with the commands that
+  make gives, since its route stage, whose script changed for revision A only, would have run
+  again); its last full run, make-signoff-02, stopped four times and was completed by hand (its
+  record lists the causes, each fixed in the flow).
+- Release 1.0 is not named: revision B's top is not signed off, and `make signoff` has not run in
+  one piece. The `--release` run on revision A's top is recorded in runs/top-eco-02.rst if it ended
+  before the README's commit; revision B's top has open items, which fail `--release` by definition.
 
 The ECO's own figures after routing are now true: until this session the ECO timed a routed result
 whose rounds had left faults on an earlier run's SPEF, and in make-signoff-02 revision B's further
 passes worked from it (the 161 slew buffers of its pass 2). It now extracts such a result in a
 session of its own and stops on a SPEF that does not match its database.
-
-Open, each in `signoff/pending` with its figure: revision A's slack and routing, revision B's
-slack, routing and DRC as above, flat timing (its misses are the sign-off's), and `make signoff` in
-one piece (below).
-
-- `make signoff` has not run to its end in one piece. The runs of this session were made stage by
-  stage with the make targets (revision B's ECO, finish and views by hand with the commands that make
-  gives, since its route stage, whose script changed for revision A only, would have run again); its
-  last full run, make-signoff-02, stopped four times and was completed by hand (its record lists
-  the causes, each fixed in the flow).
-- Release 1.0 is not named: the tops are not signed off. The tops' `--release` runs were not made,
-  since their open items fail them by definition.
 
 ## Layout of the repository
 
