@@ -130,7 +130,8 @@ lock,design,bench,mutants,coverage`, the slice flow through global and detailed 
 checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected
 supplies), `signoff run --early` on the placed slice and on the top's synthesized netlist, and the
 floorplan and scan target check with its bad-input test. It passed in a fresh clone at commit
-f3a631f, with an empty HOME, in 661 s on cores 8 to 14 beside revision A's top sign-off; at 08c47fc
+0a7d7ad, with an empty HOME, in 611 s on cores 0 to 7 beside a sign-off run (and at f3a631f in
+661 s on cores 8 to 14 beside another); at 08c47fc
 in 1,047 s with nothing else running (and at 14fc140 in 1,068 s on cores 9 to 14 beside two route
 stages) (its sign-off
 steps' lock check is not applicable there, since the clone has no locked limits beside it); at
