@@ -88,4 +88,10 @@ make-signoff-01 (slice-signoff-03, again in make-signoff-02) and the top
 here. This is not the single ``make signoff`` from an empty ``build/`` that
 release 1.0 asks for.
 
+``signoff run signoff/otaru_rse.toml --release --out
+build/signoff/otaru_rse_release`` on the same layout, on cores 8 to 14,
+started at 20:58, about 2,550 s: ``SIGNOFF PASS otaru_rse: 30 passed; not
+applicable: frozen, antenna, rebuilt, faults``, the record check comparing
+with top-signoff-10's figures in runs/signoff.csv.
+
 The layout picture is top-eco-02.png.

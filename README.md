@@ -31,7 +31,7 @@ view are estimates.
 | core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | slice +24.0 ps; top +8.3 ps | slice +34.7 ps; top +6.0 ps |
 | hold, 8 ps uncertainty | slack >= 0 at every corner | slice +10.7 ps; top +1.3 ps | slice +10.4 ps; top -4.3 ps at FF (29 endpoints, all `eg_ready` into the egress output registers) |
 | slew | <= 320 ps | slice and top pass | slice and top pass (85 pins over in make-signoff-02) |
-| sign-off verdict | SIGNOFF PASS | slice PASS (and `--release` PASS); top PASS (top-signoff-10: 29 passed) | slice PASS (and `--release` PASS); top OPEN (not signed off): 27 passed; open: slack, routing and drc (1 M3 corner-spacing fault); nothing failed |
+| sign-off verdict | SIGNOFF PASS | slice PASS (and `--release` PASS); top PASS (top-signoff-10: 29 passed; and `--release` PASS) | slice PASS (and `--release` PASS); top OPEN (not signed off): 27 passed; open: slack, routing and drc (1 M3 corner-spacing fault); nothing failed |
 | throughput | >= 7,950 elements per 1,000 cycles | 8,000 | 8,000 |
 | chunk latency | <= 21 cycles | 17 in the workload | 17 |
 | slice utilization | 52% at RTL freeze; B <= 56% routed | 52.32% placed (the basis), 54.11% routed | 54.35% placed, 55.80% routed |
@@ -66,7 +66,8 @@ Closed:
   keep-out at the slices' east edges as thin strips that leave each pin's own track clear (no
   routing fault, the first time at the top), and, for the last `eg_ready` hold miss (-5.7 ps with
   28.9 ps of setup room, where no delay cell fitted), swaps of the cells on the missing path to
-  slower flavours after routing. A `--release` run on it was started at 20:58 (below).
+  slower flavours after routing. `signoff run --release` on it passes too (SIGNOFF PASS, 30
+  passed, runs/top-eco-02.rst).
 
 Open, each in `signoff/pending` with its figure:
 
@@ -91,8 +92,8 @@ Open, each in `signoff/pending` with its figure:
   again); its last full run, make-signoff-02, stopped four times and was completed by hand (its
   record lists the causes, each fixed in the flow).
 - Release 1.0 is not named: revision B's top is not signed off, and `make signoff` has not run in
-  one piece. The `--release` run on revision A's top is recorded in runs/top-eco-02.rst if it ended
-  before the README's commit; revision B's top has open items, which fail `--release` by definition.
+  one piece. `signoff run --release` passes on both slices and on revision A's top; revision B's top
+  has open items, which fail `--release` by definition.
 
 The ECO's own figures after routing are now true: until this session the ECO timed a routed result
 whose rounds had left faults on an earlier run's SPEF, and in make-signoff-02 revision B's further
