@@ -224,6 +224,25 @@ lappend summary {*}[lmap line [corner_slacks] {string cat "global route, " $line
 # -285.8 ps with nets whose guides the repairs could not restore (GRT-0304),
 # repair_timing crashed in it three times (runs revision-b-top-route-01 to
 # -03, in estimateSlewsAfterBufferRemoval).
+# A net of more than route_max_fanout loads is split here, before detailed
+# routing. The detailed router flags such nets (DRT-0120: seen at 106 and
+# 117 pins, not at 97). In revision-b-top-route-12 the placement's repair
+# had left the core reset's gating (net13100) with 116 loads on one BUFx24
+# along the die's west edge; its global-route estimate stayed within the
+# 320 ps slew limit, routed it reached 362.6 ps, and the ECO's buffer before
+# its far loads laid it again in the crowded strip there, with an M3 corner
+# fault that twelve rounds did not mend (revision-b-top-eco-01 and -02).
+# Revision A's largest signal net has 97 loads. The limit is the stage's own
+# and not the constraints', which set no fan-out limit.
+set route_max_fanout 100
+set_max_fanout $route_max_fanout [current_design]
+set fanout_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > $route_max_fanout + 1} {
+    incr fanout_nets
+  }
+}
+lappend summary "fan-out: $fanout_nets nets over $route_max_fanout loads split before repair"
 repair_design
 # The nets into the tree stage's delay cells keep their wiring here. In
 # make-signoff-02, revision B's tree stage put 136 delay cells, about 40 of
