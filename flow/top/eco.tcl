@@ -905,6 +905,10 @@ set swaps [setup_vt_swaps $setup_margin $hold_margin]
 # back, each cell goes one flavour slower (SL, L, R) while the endpoint's
 # hold improves and every path through the cell keeps setup_margin of setup
 # slack at the slow corner; a cell shared with tight setup paths stays.
+# The swaps aim at hold_margin, as the delay cells do, and not at 0: in
+# make-signoff-03 they aimed at 0, the ECO read revision A's last
+# eg_ready endpoint (u_egress.eg_index[14]) at 0.0 ps and swapped nothing,
+# and sign-off read it at -0.6 ps.
 proc setup_through {inst} {
   set worst 1e9
   foreach iterm [$inst getITerms] {
@@ -916,9 +920,10 @@ proc setup_through {inst} {
   }
   return $worst
 }
-proc hold_vt_swaps {setup_margin} {
+proc hold_vt_swaps {setup_margin hold_target} {
   set swaps 0
-  set ends [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+  set ends [find_timing_paths -path_delay min -scenes fast -slack_max $hold_target -group_path_count 100000 \
+    -endpoint_path_count 1]
   # the paths are read out first: an edit frees the timer's path objects
   set misses {}
   foreach end $ends {
@@ -940,7 +945,7 @@ proc hold_vt_swaps {setup_margin} {
     lassign $miss endpoint insts
     foreach inst $insts {
       set hold [worst_slack_at $endpoint min fast]
-      if {$hold >= 0} break
+      if {$hold >= $hold_target} break
       set old [lindex [flavour_of [[$inst getMaster] getName]] 1]
       if {$old eq ""} continue
       foreach tag [lrange {SL L R} [expr {[lsearch -exact {SL L R} $old] + 1}] end] {
@@ -961,7 +966,7 @@ proc hold_vt_swaps {setup_margin} {
   }
   return $swaps
 }
-set hold_swaps [hold_vt_swaps $setup_margin]
+set hold_swaps [hold_vt_swaps $setup_margin $hold_margin]
 set changes {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
