@@ -9,7 +9,7 @@ severity, the fix that the Otaru-RSE specification and the Otaru-RSE interface
 now carry (or the reason for none), and the test or run that covers it. Rows
 R1 to R10 come from that check. Rows R11 to R14 are faults found later in the
 plan, and rows R15 to R18 are weaknesses found in the mutant runs of the
-sign-off bench and in the routed slice. Rows R19 to R46 come from the layout
+sign-off bench and in the routed slice. Rows R19 to R48 come from the layout
 and sign-off runs of both levels.
 
 Bench runs are named as in the testbench. Layout figures name the flow run
@@ -568,3 +568,28 @@ placed slice's abstract and Liberty.
      - Run top-eco-02: five swaps, hold +0.7 ps in finish's figures and
        +1.3 ps at sign-off, SIGNOFF PASS (top-signoff-10); flat timing
        passes 48 of 48.
+   * - R47
+     - Revision B's placement left the core reset's gating with 116 loads on
+       one BUFx24 along the die's west edge. Its global-route estimate kept
+       within the slew limit, it routed at 362.6 ps, and the ECO's buffer
+       before its far loads laid it again in that crowded strip with an M3
+       corner fault that twelve ECO rounds did not mend
+       (revision-b-top-eco-01 and -02).
+     - major
+     - The route stage splits every net of more than 100 loads before its
+       repair (commit e64291f); the detailed router flags such nets
+       (DRT-0120). Revision A's largest net has 97 loads.
+     - Run make-signoff-03: revision B's route stage split that net, the ECO
+       did not touch it, and routing and DRC pass at sign-off.
+   * - R48
+     - The ECO's hold swaps aimed at 0 ps, and the ECO's extraction differs
+       from sign-off's by a fraction of a picosecond: in make-signoff-03 the
+       ECO read revision A's last ``eg_ready`` endpoint
+       (``u_egress.eg_index[14]``) at 0.0 ps and swapped nothing, and
+       sign-off read -0.6 ps.
+     - major
+     - The swaps aim at the ECO's 4 ps hold margin, as its delay cells do
+       (commit 062a3c6).
+     - The second make of make-signoff-03 (stopped before its sign-off):
+       revision A's ECO swapped the cells of the ``eg_ready`` paths under
+       4 ps. Sign-off: make-signoff-04.

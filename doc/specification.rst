@@ -972,6 +972,17 @@ cells, and swaps no pins: in revision B, about 40 of those cells stand on
 found no global route to its pins and stopped the stage (RSZ-0074); with the
 net held, its pin swap disconnected a pin from it (ODB-0372).
 
+Before that repair, a net of more than 100 loads is split: the detailed
+router flags such nets (DRT-0120, at 106 and 117 pins), and the constraints
+set no fan-out limit. In revision B of make-signoff-02 the placement's
+repair had left the core reset's gating with 116 loads on one BUFx24 along
+the die's west edge. Its global-route estimate kept within the 320 ps slew
+limit, it routed at 362.6 ps, and the ECO's buffer before its far loads laid
+it again in that crowded strip with an M3 corner fault that twelve rounds
+did not mend (revision-b-top-eco-01 and -02). Split here, it routed clean,
+and the ECO did not touch it (make-signoff-03). Revision A's largest net has
+97 loads.
+
 Timing ECO
 ----------
 
@@ -1032,7 +1043,11 @@ SS; a flavour is drawn like the others, so no wire changes. This reaches
 endpoints where a delay cell does not fit: after top-route-13's ECO,
 ``eg_ready`` into ``u_egress.eg_data[64]`` missed hold by 6.4 ps with 28.9
 ps of setup slack at SS, and the register's AND-OR gate and its fan-out
-buffer, both SLVT after the setup swaps, went to RVT (top-eco-02).
+buffer, both SLVT after the setup swaps, went to RVT (top-eco-02). The
+swaps aim at the 4 ps hold margin of the delay cells, not at 0: the ECO's
+extraction and sign-off's differ by a fraction of a picosecond, and in
+make-signoff-03 the ECO read revision A's last ``eg_ready`` endpoint at
+0.0 ps and swapped nothing where sign-off read -0.6 ps.
 
 The routed result is timed on its own extraction. Where the rounds leave
 faults for sign-off, a session of its own extracts it, and a SPEF that

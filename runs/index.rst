@@ -66,6 +66,8 @@ revision-b-top-eco-02       GDS       +5.0 ps   0          -3.3 ps   0        1 
 revision-b-top-signoff-06   sign-off  +6.0 ps   0          -4.3 ps   0        1   6,151 um2 (79.24% with the slices)
 top-eco-02                  GDS       +7.7 ps   0          +0.7 ps   0        0   6,224 um2 (77.21% with the slices)
 top-signoff-10              sign-off  +8.3 ps   0          +1.3 ps   0        0   6,224 um2 (77.21% with the slices)
+make-signoff-03 A           sign-off  +3.5 ps   0          -0.6 ps   0        0   6,259 um2 (77.23% with the slices)
+make-signoff-03 B           sign-off  +6.3 ps   0          -2.5 ps   0        0   6,133 um2 (79.23% with the slices)
 =========================== ========= ========= ========== ========= ======== === =============================
 
 Hold marked * is at the slow corner with ideal clocks. top-eco-01's figures are the ECO stage's own extraction after its routing, with the constraints read after it; revision-b-top-route-01 stands for both of revision B's route stages, which crashed before detailed routing (see its record). top-route-04's figures are the route stage's own
@@ -96,6 +98,9 @@ top-route-13 (the thin M6 keep-out), revision-b-top-eco-02 (revision B's ECO aga
 round the tracker's registers cut to their box) and top-eco-02 (revision A's ECO again on
 top-route-13's routed database, with hold swaps) are recorded in top-route-13.rst,
 revision-b-top-eco-02.rst and top-eco-02.rst; their figures are finish's own extraction.
+make-signoff-03 (both revisions from an empty ``build/``, with their slices: rse_slice +22.7 / +10.1 ps
+and rse_slice_b +31.0 / +10.5 ps, SIGNOFF PASS) is recorded in make-signoff-03.rst; its rows are the
+sign-off command's figures.
 
 Records: slice-place-01.rst, slice-place-02.rst, slice-route-01.rst,
 slice-signoff-01.rst, top-place-01.rst, revision-b-place-01.rst,
