@@ -49,6 +49,15 @@ view are estimates.
 Revision A is signed off at both levels, by separate runs; revision B is not. The design as a whole
 is not signed off, and release 1.0 is not named.
 
+Latest run: make-signoff-03 (runs/make-signoff-03.rst), `make signoff` from an empty `build/` in a
+fresh clone at commit e64291f, ran to its end in one piece in 2 h 56 min with both revisions side by
+side. Both slices gave SIGNOFF PASS; both tops gave SIGNOFF FAIL on hold alone, at `eg_ready` into
+the egress registers (revision A -0.6 ps on one endpoint, revision B -2.5 ps at `skid_valid` and
+under 1 ps on four more), with setup met (+3.5 and +6.3 ps) and every other check passed, revision
+B's routing and DRC included. The figures in the table above are still those of the earlier runs
+named there. Since then the ECO's hold swaps aim at its 4 ps hold margin (commit 062a3c6), and
+make-signoff-04, from an empty `build/` at that commit, is the run that follows.
+
 Closed:
 
 - Both slices. `signoff run` gives SIGNOFF PASS on `rse_slice` and on `rse_slice_b`
@@ -81,12 +90,16 @@ Open, each in `signoff/pending` with its figure:
   11.3 ps of setup room for a 4.3 ps miss. Routing and DRC: one M3 corner-spacing fault (the deck's
   M3.S.6) between the core reset's 117-load fan-out net and a neighbour at the die's west edge (x =
   4.6 um), which twelve ECO rounds did not mend; buffering that net in the route stage, before
-  detailed routing, so that the ECO need not lay it again in that crowded strip, is the next step.
+  detailed routing, so that the ECO need not lay it again in that crowded strip, was the next step:
+  the route stage now splits every net of more than 100 loads before its repair (commit e64291f),
+  and in make-signoff-03 revision B's routing and DRC passed. `signoff/pending` now holds only the
+  hold miss at `skid_valid` for revision B (make-signoff-03's figure).
   Revision B's own checks: the pin comparison, scan shift of the slice's chains and of all forty
   chains, the targets (SLVT 17.68% and 11.04%, slice utilization 54.35% placed and 55.80% routed,
   channels up to 11.916 um), the IR sum (1.970% / 1.903%) and the four-state simulation pass; flat
   timing passes 46 of 48 lines, its misses the sign-off's.
-- `make signoff` has not run to its end in one piece. The runs of this session were made stage by
+- `make signoff` ran to its end in one piece from an empty `build/` in make-signoff-03, but its
+  tops missed hold (above). Before it, the runs of the previous session were made stage by
   stage with the make targets (revision B's ECO, finish and views by hand with the commands that
   make gives, since its route stage, whose script changed for revision A only, would have run
   again); its last full run, make-signoff-02, stopped four times and was completed by hand (its
