@@ -590,6 +590,8 @@ placed slice's abstract and Liberty.
      - major
      - The swaps aim at the ECO's 4 ps hold margin, as its delay cells do
        (commit 062a3c6).
-     - The second make of make-signoff-03 (stopped before its sign-off):
-       revision A's ECO swapped the cells of the ``eg_ready`` paths under
-       4 ps. Sign-off: make-signoff-04.
+     - Run make-signoff-04: revision A's ECO made eight swaps after
+       routing (``u_egress.eg_index[14]`` from 1.9 to 6.0 ps in its
+       figures); sign-off hold +2.6 ps, SIGNOFF PASS, and flat timing passes
+       48 of 48 lines. Revision B's layout of that run left 114 endpoints
+       that neither a delay cell nor a swap reached (its ECO's figures).

@@ -9,16 +9,15 @@ west, east and south edges, one supply pair on M9 straps and two asynchronous
 clocks. What is seen at the pins is specified in the Otaru-RSE interface, and
 the floorplan and clocking in the Otaru-RSE specification.
 
-Two outlines are delivered, both routed to GDS with their ECO: revision A
-(slices of make-signoff-01, top of top-eco-02 on top-route-13) and revision
-B, which gives up a strip at the south edge to the packet buffer next to the
-block (slices of make-signoff-01, top of revision-b-top-eco-02). The slices
-of both revisions are signed off (SIGNOFF PASS, runs slice-signoff-03 and
-revision-b-slice-signoff-02 of make-signoff-01, again on the same layouts in
-make-signoff-02), and so is revision A's top (SIGNOFF PASS, run
-top-signoff-10). Revision B's top is not: the misses of its sign-off run
-(revision-b-top-signoff-06, SIGNOFF OPEN with no check failed) are listed
-under `Open items`_.
+Two outlines are delivered, both routed to GDS with their ECO by one
+``make signoff`` from an empty ``build/`` (run make-signoff-04): revision A, and revision B, which gives up a strip at the south
+edge to the packet buffer next to the block. The slices of both revisions
+and revision A's top are signed off (SIGNOFF PASS in make-signoff-04, and
+``signoff run --release`` passes on each). Revision B's top is not:
+its layout of make-signoff-04, from which its hand-off views come, left the
+ECO with hold, setup and routing misses, and its last finished sign-off
+(make-signoff-03, on the layout of the same flow before the ECO's swap
+margin) missed hold on ``eg_ready`` by 2.5 ps; see `Open items`_.
 
 Each figure names the run that made it. Pin positions were read from the
 final database of run top-route-03 and are the same in top-route-05 (``make
@@ -46,8 +45,7 @@ height over width             1.500                             1.410
 south strip                   27.280 um                         12.290 um
 slice die                     150.228 x 116.640 um              150.228 x 112.320 um
 row south edges, row 0 first  410.112, 282.624, 154.944, 27.264 414.528, 291.264, 167.808, 44.544
-state                         routed to GDS (top-route-05)      routed to GDS (revision-b-top-
-                                                                route-04)
+state                         routed to GDS (make-signoff-04)   routed to GDS (make-signoff-04)
 ============================= ================================= =================================
 
 The outlines of both revisions are printed by the top's floorplan stage (runs
@@ -318,12 +316,11 @@ Power
 =============================================== ===================== ===================
 figure                                          value                 run
 =============================================== ===================== ===================
-the block with its slices, at the workload      356.7 mW (estimate)   top-signoff-04
-                                                355.3 mW in B         revision-b-top-
-                                                                      signoff-01
-supply current at 0.7 V                         about 0.51 A          from top-signoff-04
-one slice at the workload, at TT                41.5 mW (estimate)    slice-signoff-04
-the eight SRAMs of one slice                    28.0 mW (estimate)    slice-signoff-04
+the block with its slices, at the workload      357.0 mW (estimate)   make-signoff-04
+                                                355.6 mW in B         make-signoff-03
+supply current at 0.7 V                         about 0.51 A          from the above
+one slice at the workload, at TT                41.50 mW (estimate)   make-signoff-04
+the eight SRAMs of one slice                    28.0 mW (estimate)    make-signoff-04
 =============================================== ===================== ===================
 
 The workload is the testbench's sustained run, in which every contributor
@@ -344,24 +341,19 @@ share and is budgeted by the chip.
 ========== ============== ======================== ======================== ==================
 level      share          ``VDD``                  ``VSS``                  run
 ========== ============== ======================== ======================== ==================
-slice      1% (7 mV)      0.544%                   0.578%                   slice-signoff-04
-top        2% (14 mV)     1.51% (10.6 mV)          1.64% (11.5 mV)          top-signoff-04
-sum        3% (21 mV)     2.06%                    2.22%                    ``make ir-sum`` on
-                                                                            both runs
-B, slice   1% (7 mV)      0.516%                   0.549%                   revision-b-slice-
-                                                                            signoff-03
-B, top     2% (14 mV)     1.58% (11.1 mV)          19.49% (136 mV)          revision-b-top-
-                                                                            signoff-01
+slice      1% (7 mV)      0.544%                   0.578%                   make-signoff-04
+top        2% (14 mV)     1.486%                   1.328%                   make-signoff-04
+sum        3% (21 mV)     2.031%                   1.906%                   ``make ir-sum``
+B, slice   1% (7 mV)      0.516%                   0.549%                   make-signoff-03
+B, top     2% (14 mV)     1.487%                   1.443%                   make-signoff-03
+B, sum     3% (21 mV)     2.003%                   1.992%                   ``make ir-sum``
 ========== ============== ======================== ======================== ==================
 
-In revision A both levels are within their shares, and the chip may take the
-rest of the drop that it budgets, up to the block's M9 pins, from its own
-share. In revision B one VSS rail of the top, under the second row of slices,
-reached no strap; the grid stage now reaches and checks every rail, and
-revision B's figure is open until its top is laid out again. The top's
-figure is the sign-off command's static analysis with the supply taken at the
-33 M9 pin shapes of each rail; the slice's is the slice's own run at its M6
-pins.
+In both revisions both levels are within their shares, and the chip may
+take the rest of the drop that it budgets, up to the block's M9 pins, from
+its own share. The top's figure is the sign-off command's static analysis
+with the supply taken at the 33 M9 pin shapes of each rail; the slice's is
+the slice's own run at its M6 pins.
 
 Clocks and resets
 -----------------
@@ -536,9 +528,7 @@ by side, and collects them in ``build/handoff/revision_a`` and
 ``build/handoff/revision_b``, each with one folder for each level and a
 ``manifest.sha256`` of every file (18 files an outline). It rebuilds any stage
 whose inputs have changed, back to synthesis if need be. The files of the
-present hand-off come from the layouts of runs slice-route-05 and
-top-route-05 (revision A) and revision-b-slice-route-05 and
-revision-b-top-route-04 (revision B).
+present hand-off come from the layouts of make-signoff-04, both outlines.
 
 .. list-table::
    :header-rows: 1
@@ -578,10 +568,9 @@ Open items
 
 Revision B's top is not signed off. Each item below stands in the sign-off
 pending list with its figure, unless the table says otherwise. Revision A's
-figures are those of top-signoff-10 (on top-eco-02) and revision B's those
-of revision-b-top-signoff-06 (on revision-b-top-eco-02), and of ``make
-flat-timing`` on those layouts. Both slices and revision A's top are signed
-off.
+figures are those of make-signoff-04 and revision B's top's those of
+make-signoff-03: their sign-off runs and ``make flat-timing`` on their
+layouts. Both slices and revision A's top are signed off.
 
 .. list-table::
    :header-rows: 1
@@ -591,28 +580,32 @@ off.
      - figure
      - run
    * - setup and hold
-     - Revision A meets both (setup +8.3 ps, hold +1.3 ps). Revision B:
-       setup +6.0 ps; hold -4.3 ps at FF on 29 endpoints, all ``eg_ready``
-       into the egress output registers. ``eg_ready``'s window for the
-       chip's outside delay has only a few picoseconds: the 5% derates of
-       the clock paths that the port's reference register and the egress
-       registers do not share take most of it. Revision A's top met it by
-       swaps of the cells on its last missing path to slower flavours.
-     - top-signoff-10, revision-b-top-signoff-06
-   * - routing
-     - Revision A: none. Revision B: 1 M3 corner-spacing fault between the
-       core reset's fan-out net and a neighbour at the die's west edge,
-       which the deck reads as M3.S.6 (the drc check is open on it). The
-       ECO's rounds did not mend it.
-     - top-signoff-10, revision-b-top-signoff-06
+     - Revision A meets both (setup +11.3 ps, hold +2.6 ps).
+       Revision B: setup +6.3 ps; hold -2.5 ps at FF at
+       5 endpoints, all ``eg_ready`` into the egress registers, ``skid_valid``
+       the worst. ``eg_ready``'s window for the chip's outside delay
+       has only a few picoseconds: the 5% derates of the clock paths that
+       the port's reference register and the egress registers do not share
+       take most of it. The ECO meets it in revision A by swaps of the
+       cells on the missing paths to slower flavours; in revision B the
+       missing path's own cells are the slowest flavour already and no
+       delay cell fits its setup room.
+     - make-signoff-04, make-signoff-03
+   * - revision B's layout of make-signoff-04
+     - The ECO's own figures: setup -0.2 ps, hold -16.4 ps (TNS -808 ps),
+       one pin over the slew limit and five routing faults (an M5 spacing
+       fault at x = 179.6 um, y = 264.4 um in the column channel). Its
+       sign-off had not finished when these notes were written, and this
+       item is not in the pending list.
+     - make-signoff-04
    * - flat timing
-     - Revision A: 48 of 48 lines pass. Revision B: 46 of 48, its misses
-       the sign-off's ``eg_ready`` hold misses. The slices' scan inputs and
-       ``scan_en``'s own paths in ``shift`` meet hold.
+     - Revision A: 48 of 48 lines. Revision B: 47 of 48 lines in
+       make-signoff-03.
      - ``make flat-timing`` on both layouts
    * - DRC coverage
-     - The tops' DRC runs on part of their windows (389 of 1,944 in A, 368
-       of 1,836 in B); beyond the rules that stock blocks break it found
-       nothing in A and the one M3.S.6 fault above in B; the other windows
-       are not checked. This item is not in the pending list.
-     - top-signoff-10, revision-b-top-signoff-06
+     - The tops' DRC runs on part of their windows (389 of 1,944 in
+       revision A); beyond the rules that stock blocks break it found
+       nothing in revision A (make-signoff-04) or in revision B
+       (make-signoff-03); the other windows are not checked. This item is
+       not in the pending list.
+     - make-signoff-04

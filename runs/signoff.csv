@@ -1,19 +1,19 @@
 name,figure,value
 otaru_rse,bench_chunk_latency_cycles,17
 otaru_rse,bench_elements_per_kcycle,8000
-otaru_rse,cell_area_um2,6224.36
+otaru_rse,cell_area_um2,6216.87
 otaru_rse,core_area_um2,190089
 otaru_rse,die_area_um2,192809
 otaru_rse,excepted_endpoints,356
 otaru_rse,exceptions,10
-otaru_rse,hold_slack_ns,0.001296
+otaru_rse,hold_slack_ns,0.0026
 otaru_rse,max_delays_ns,18.943
 otaru_rse,period_ns,0.943
-otaru_rse,power_mw,357.003
-otaru_rse,setup_slack_ns,0.00831
+otaru_rse,power_mw,356.972
+otaru_rse,setup_slack_ns,0.011272
 otaru_rse,synth_cells,17059
 otaru_rse,timed_endpoints,34776
-otaru_rse,wire_length_um,754026
+otaru_rse,wire_length_um,752160
 otaru_rse_b,bench_chunk_latency_cycles,17
 otaru_rse_b,bench_elements_per_kcycle,8000
 otaru_rse_b,cell_area_um2,6151.36
@@ -36,24 +36,24 @@ rse_slice,core_area_um2,16631
 rse_slice,die_area_um2,17522.6
 rse_slice,excepted_endpoints,0
 rse_slice,exceptions,1
-rse_slice,hold_slack_ns,0.010712
+rse_slice,hold_slack_ns,0.010679
 rse_slice,period_ns,0.943
-rse_slice,power_mw,41.5
-rse_slice,setup_slack_ns,0.023964
+rse_slice,power_mw,41.5006
+rse_slice,setup_slack_ns,0.018529
 rse_slice,synth_cells,22223
 rse_slice,timed_endpoints,15357
-rse_slice,wire_length_um,139017
+rse_slice,wire_length_um,138988
 rse_slice_b,bench_chunk_latency_cycles,17
 rse_slice_b,bench_elements_per_kcycle,8000
-rse_slice_b,cell_area_um2,3233.58
+rse_slice_b,cell_area_um2,3234.09
 rse_slice_b,core_area_um2,15991.3
 rse_slice_b,die_area_um2,16873.6
 rse_slice_b,excepted_endpoints,0
 rse_slice_b,exceptions,1
-rse_slice_b,hold_slack_ns,0.010446
+rse_slice_b,hold_slack_ns,0.010645
 rse_slice_b,period_ns,0.943
-rse_slice_b,power_mw,41.3195
-rse_slice_b,setup_slack_ns,0.034744
+rse_slice_b,power_mw,41.3225
+rse_slice_b,setup_slack_ns,0.032237
 rse_slice_b,synth_cells,22223
 rse_slice_b,timed_endpoints,15357
-rse_slice_b,wire_length_um,130878
+rse_slice_b,wire_length_um,130912

@@ -8,110 +8,106 @@ cycle. It is built in ASAP7 for a 943 ps core clock as a top level,
 `otaru_rse`, holding eight copies of the hardened partition `rse_slice`, each
 with eight `fakeram_256x64` SRAMs.
 
-![otaru_rse of revision A finished: the spine west, the column channel between the two columns of slices, the east strip with the egress (run top-eco-02)](runs/top-eco-02.png)
+![otaru_rse of revision A finished: the spine west, the column channel between the two columns of slices, the east strip with the egress (run make-signoff-04)](runs/make-signoff-04.png)
+
+## Sign-off state
+
+**Revision A is signed off at both levels, from one `make signoff` in a fresh clone with an empty
+`build/` (make-signoff-04, runs/make-signoff-04.rst): `rse_slice` and `otaru_rse` give SIGNOFF PASS
+and pass `signoff run --release`, and every project check passes on its layouts. Revision B's slice
+is signed off; revision B's top is not, so the design as a whole is not signed off, and release 1.0
+is not named.**
+
+make-signoff-04 started at 01:10 on 2026-12-28 at commit 062a3c6 and built both revisions side by
+side, revision A on cores 0 to 7 (eight route threads) and revision B on cores 8 to 14 (seven),
+every other stage on six threads. Revision A's levels were signed off 2 h 51 min after the start;
+revision B's top is described under Status. The flow files of the README's commit are those of
+062a3c6, so every stage is up to date by content here.
+
+| level | `signoff run` (make-signoff-04) | `signoff run --release` on the same layout |
+|---|---|---|
+| `rse_slice` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
+| `rse_slice_b` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
+| `otaru_rse` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
+| `otaru_rse_b` | not finished at this commit (its ECO left hold and routing misses, see Status); in make-signoff-03: SIGNOFF FAIL, 29 passed, failed: slack (hold -2.5 ps) | not run (its top is not signed off, and `--release` fails while an item is open) |
 
 ## Targets and results
 
-The slices' figures come from make-signoff-01 (runs/make-signoff-01.rst): `make signoff` from an
-empty `build/` in a clean checkout, started at commit 8e12c78 on 2026-12-26 at 23:53 (sign-off runs
-slice-signoff-03 and revision-b-slice-signoff-02, each `signoff run ... --record`; both were run
-again on the same layouts in make-signoff-02 and passed with the same figures). The tops' figures
-come from runs of 2026-12-27, each by the make targets of its stages on the slices of make-signoff-01:
-revision A's top from top-eco-02 (runs/top-route-13.rst and runs/top-eco-02.rst: route stage at
-commit 04b0e94, ECO at 277af51, sign-off top-signoff-10), revision B's from revision-b-top-eco-02
-(runs/revision-b-top-eco-02.rst: the route stage of make-signoff-02 at commit cb0f313, the ECO
-again at 29de5cf, sign-off revision-b-top-signoff-06). At the README's commit revision A's stages
-are up to date by content; revision B's route and ECO stages would run again, since their scripts
-changed after they ran (revision A's keep-out, and the ECO's hold swaps). RTL freeze is declared on
-the RTL of commit 79ffa1b, and no run here changed it. Figures that rest on the SRAM's typical-only
-view are estimates.
+Revision A's figures and revision B's slice's sign-off figures are make-signoff-04's; revision B's
+top's figures, its IR sum and its other own checks are make-signoff-03's, its last finished
+sign-off. They come from the sign-off command's reports and the project's own checks on the
+layouts. RTL freeze is declared on the RTL of commit 79ffa1b, and no run changed it.
+Figures that rest on the SRAM's typical-only view are estimates.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | slice +24.0 ps; top +8.3 ps | slice +34.7 ps; top +6.0 ps |
-| hold, 8 ps uncertainty | slack >= 0 at every corner | slice +10.7 ps; top +1.3 ps | slice +10.4 ps; top -4.3 ps at FF (29 endpoints, all `eg_ready` into the egress output registers) |
-| slew | <= 320 ps | slice and top pass | slice and top pass (85 pins over in make-signoff-02) |
-| sign-off verdict | SIGNOFF PASS | slice PASS (and `--release` PASS); top PASS (top-signoff-10: 29 passed; and `--release` PASS) | slice PASS (and `--release` PASS); top OPEN (not signed off): 27 passed; open: slack, routing and drc (1 M3 corner-spacing fault); nothing failed |
+| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | slice +18.5 ps; top +11.3 ps | slice +32.2 ps; top +6.3 ps |
+| hold, 8 ps uncertainty | slack >= 0 at every corner | slice +10.7 ps; top +2.6 ps | slice +10.6 ps; top -2.5 ps at FF (5 endpoints, all `eg_ready` into the egress registers, `skid_valid` the worst) |
+| slew | <= 320 ps | slice and top pass | slice and top pass |
+| routing and DRC | no fault | slice and top pass | slice and top pass |
 | throughput | >= 7,950 elements per 1,000 cycles | 8,000 | 8,000 |
 | chunk latency | <= 21 cycles | 17 in the workload | 17 |
 | slice utilization | 52% at RTL freeze; B <= 56% routed | 52.32% placed (the basis), 54.11% routed | 54.35% placed, 55.80% routed |
 | die area | slice <= 17,523 um2, top <= 192,810 um2 (revision A) | slice 17,523 um2; top 192,809 um2 | slice 16,874 um2; top 181,241 um2 |
-| channels between slices | <= 12 um | 8.928 to 11.040 um | 8.832 to 11.916 um (the column channel widened to 11.952 um on the grid) |
-| SLVT share | <= 35% at each level | slice 17.11%; top 11.20% | slice 17.68%; top 11.04% |
-| static IR drop, VDD / VSS | 3% in all: 1% slice, 2% top | slice 0.55% / 0.58%; top 1.42% / 1.49%; sum 1.97% / 2.07% (`make ir-sum`) | slice 0.52% / 0.55%; top 1.45% / 1.35%; sum 1.97% / 1.90% (`make ir-sum`) |
-| pins of revision B | west and east at A's place, south in order, none north | | 2,320 west and 163 east at A's position and layer, 156 south in order, none north (`make compare-pins` on the final layouts of top-eco-02 and revision-b-top-eco-02) |
-| cells | plan 27,000 a slice, 18,000 the top's own; ceilings twice that | 22,223 a slice and 17,059 own at synthesis; 24,454 a slice and 40,974 the top's own routed | 23,696 a slice and 40,729 own routed |
-| power at the workload | | slice 41.50 mW; top 357.0 mW (estimates) | slice 41.32 mW; top 355.5 mW (estimates) |
+| channels between slices | <= 12 um | up to 11.040 um | up to 11.916 um (the column channel widened to 11.952 um on the grid) |
+| SLVT share | <= 35% at each level | slice 17.11%; top 10.71% | slice 17.67%; top 10.87% |
+| static IR drop, VDD / VSS | 3% in all: 1% slice, 2% top | slice 0.544% / 0.578%; top 1.486% / 1.328%; sum 2.031% / 1.906% (`make ir-sum`) | slice 0.516% / 0.549%; top 1.487% / 1.443%; sum 2.003% / 1.992% (`make ir-sum`) |
+| pins of revision B | west and east at A's place, south in order, none north | | 2,320 west and 163 east at A's position and layer, 156 south in order, none north (`make compare-pins` on the final layouts of make-signoff-04) |
+| cells | plan 27,000 a slice, 18,000 the top's own; ceilings twice that | 22,223 a slice and 17,059 own at synthesis; 24,454 a slice and 40,961 the top's own routed | 23,701 a slice and 40,698 own routed |
+| power at the workload | | slice 41.50 mW; top 357.0 mW (estimates) | slice 41.32 mW; top 355.6 mW (estimates) |
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; mutants pass at both levels | the same |
 
 ## Status
 
-Revision A is signed off at both levels, by separate runs; revision B is not. The design as a whole
-is not signed off, and release 1.0 is not named.
-
-Latest run: make-signoff-03 (runs/make-signoff-03.rst), `make signoff` from an empty `build/` in a
-fresh clone at commit e64291f, ran to its end in one piece in 2 h 56 min with both revisions side by
-side. Both slices gave SIGNOFF PASS; both tops gave SIGNOFF FAIL on hold alone, at `eg_ready` into
-the egress registers (revision A -0.6 ps on one endpoint, revision B -2.5 ps at `skid_valid` and
-under 1 ps on four more), with setup met (+3.5 and +6.3 ps) and every other check passed, revision
-B's routing and DRC included. The figures in the table above are still those of the earlier runs
-named there. Since then the ECO's hold swaps aim at its 4 ps hold margin (commit 062a3c6), and
-make-signoff-04, from an empty `build/` at that commit, is the run that follows.
-
 Closed:
 
-- Both slices. `signoff run` gives SIGNOFF PASS on `rse_slice` and on `rse_slice_b`
-  (make-signoff-01, and again on the same layouts in make-signoff-02: setup +24.0 and +34.7 ps,
-  hold +10.7 and +10.4 ps), and both pass `signoff run --release` on those layouts
-  (runs/release-02.rst). Revision B's slice is held to revision A's by its frozen table in ports,
-  logic and pin order.
-- Revision A's top: SIGNOFF PASS in top-signoff-10 (29 checks passed, none open) on top-eco-02,
-  with setup +8.3 ps and hold +1.3 ps. Its own checks pass: scan shift of the slice's chains and of
-  all forty chains at the top's pins, flat timing in every mode and corner (48 of 48 lines; setup
-  +1.5 ps at SS, hold +1.3 ps at FF), the targets (SLVT 17.11% and 11.20%, slice utilization 52.32%
-  placed and 54.11% routed, channels 8.928 to 11.040 um), the IR sum (VDD 0.545% + 1.421% = 1.966%,
-  VSS 0.579% + 1.490% = 2.069%), the pin comparison with revision B and the four-state reset
-  simulation. Three flow changes of this session closed it: the ECO's slew buffers by net, the M6
-  keep-out at the slices' east edges as thin strips that leave each pin's own track clear (no
-  routing fault, the first time at the top), and, for the last `eg_ready` hold miss (-5.7 ps with
-  28.9 ps of setup room, where no delay cell fitted), swaps of the cells on the missing path to
-  slower flavours after routing. `signoff run --release` on it passes too (SIGNOFF PASS, 30
-  passed, runs/top-eco-02.rst).
+- Revision A at both levels, from one `make signoff` from an empty `build/` (make-signoff-04).
+  `rse_slice`: SIGNOFF PASS (setup +18.5 ps, hold +10.7 ps), and `--release` passes. `otaru_rse`:
+  SIGNOFF PASS, 29 checks passed (setup +11.3 ps, hold +2.6 ps, routing and DRC clean), and
+  `--release` passes (30 passed). Its own checks pass on those layouts: scan shift of the slice's chains
+  and of all forty chains at the top's pins, flat timing in every mode and corner (48 of 48 lines;
+  setup +13.0 ps at SS, hold +2.6 ps at FF), the targets and the IR sum; the four-state reset
+  simulation and the pin comparison with revision B's layout of the same run pass too (`make
+  four-state` and `make compare-pins` on these layouts, run by hand ahead of the make's own last
+  steps, which wait for revision B's sign-off).
+- Revision B's slice: SIGNOFF PASS in make-signoff-04 (setup +32.2 ps, hold +10.6 ps), and
+  `--release` passes. It is held to revision A's slice by its frozen table in ports, logic and pin
+  order.
+- `make signoff` runs from an empty `build/` to its end in one piece with both revisions side by
+  side, in under three hours (make-signoff-03 at e64291f in 2 h 56 min).
+- The M3 corner-spacing fault of revision B's earlier layouts: the route stage now splits any net of
+  more than 100 loads before its repair (revision B's placement had left the core reset's gating
+  with 116 loads on one BUFx24 at the die's west edge, which routed at 362.6 ps of slew and which the
+  ECO laid again with the fault). In make-signoff-03 revision B's routing and DRC passed.
 
-Open, each in `signoff/pending` with its figure:
+Open:
 
-- Revision B's top (revision-b-top-signoff-06 on revision-b-top-eco-02): SIGNOFF OPEN, 27 checks
-  passed, none failed. Slack: hold -4.3 ps at FF (`func` and `shift`) on 29 endpoints, all
-  `eg_ready` into the egress output registers; setup +6.0 ps. `eg_ready`'s window has only a few
-  picoseconds: the port delay counts from the reference register, whose clock shares only the trunk
-  with the egress registers', and the 5% derates of the rest take 56 to 60 ps of the hold window at
-  FF and 92 ps of the setup window at SS, so each layout lands a few picoseconds to one side. The
-  ECO's hold swaps, which closed revision A, have not run on revision B; its worst endpoint has
-  11.3 ps of setup room for a 4.3 ps miss. Routing and DRC: one M3 corner-spacing fault (the deck's
-  M3.S.6) between the core reset's 117-load fan-out net and a neighbour at the die's west edge (x =
-  4.6 um), which twelve ECO rounds did not mend; buffering that net in the route stage, before
-  detailed routing, so that the ECO need not lay it again in that crowded strip, was the next step:
-  the route stage now splits every net of more than 100 loads before its repair (commit e64291f),
-  and in make-signoff-03 revision B's routing and DRC passed. `signoff/pending` now holds only the
-  hold miss at `skid_valid` for revision B (make-signoff-03's figure).
-  Revision B's own checks: the pin comparison, scan shift of the slice's chains and of all forty
-  chains, the targets (SLVT 17.68% and 11.04%, slice utilization 54.35% placed and 55.80% routed,
-  channels up to 11.916 um), the IR sum (1.970% / 1.903%) and the four-state simulation pass; flat
-  timing passes 46 of 48 lines, its misses the sign-off's.
-- `make signoff` ran to its end in one piece from an empty `build/` in make-signoff-03, but its
-  tops missed hold (above). Before it, the runs of the previous session were made stage by
-  stage with the make targets (revision B's ECO, finish and views by hand with the commands that
-  make gives, since its route stage, whose script changed for revision A only, would have run
-  again); its last full run, make-signoff-02, stopped four times and was completed by hand (its
-  record lists the causes, each fixed in the flow).
-- Release 1.0 is not named: revision B's top is not signed off, and `make signoff` has not run in
-  one piece. `signoff run --release` passes on both slices and on revision A's top; revision B's top
-  has open items, which fail `--release` by definition.
+- Revision B's top is not signed off. In make-signoff-04 its layout came out worse than in
+  make-signoff-03: routed and extracted, hold missed by 29.3 ps (TNS -3,752 ps, against -20.2 and
+  -1,165 ps there), the ECO found no delay cell that fitted 114 of the endpoints, and it ended with
+  setup -0.2 ps, hold -16.4 ps (TNS -808 ps), one pin over the slew limit and five routing faults
+  that twelve rounds did not mend (an M5 spacing fault on a slew buffer's net at x = 179.6 um, y =
+  264.4 um, in the column channel), in its own figures. Its sign-off, which the make runs after
+  revision A's, had not finished at this commit, and its figures are not in this README. Revision
+  B's best layout is make-signoff-03's: SIGNOFF FAIL on slack alone (hold -2.5 ps at `skid_valid`,
+  below), every other check passed, routing and DRC included; its own checks passed except flat
+  timing (47 of 48 lines, the same miss).
+- `eg_ready`'s hold window is only a few picoseconds wide in both revisions: the port delay counts
+  from the reference register, whose clock shares only the trunk with the egress registers', and
+  the 5% derates of the rest take most of it. The ECO meets it in revision A by swaps to slower
+  flavours on the missing paths; in revision B's make-signoff-03 layout `skid_valid` missed by
+  2.5 ps with 29.4 ps of setup room, its own cells already the slowest flavour, the cells before it
+  shared with `eg_ready` paths of 5 ps setup slack, and the smallest delay cell asking 26.4 ps of
+  setup room against the 19.4 ps that the ECO's rule leaves (`signoff/pending`).
+- Release 1.0 is not named: revision B's top is not signed off.
 
-The ECO's own figures after routing are now true: until this session the ECO timed a routed result
-whose rounds had left faults on an earlier run's SPEF, and in make-signoff-02 revision B's further
-passes worked from it (the 161 slew buffers of its pass 2). It now extracts such a result in a
-session of its own and stops on a SPEF that does not match its database.
+Known weaknesses, not in the pending list: a stage does not always repeat its result at a fixed
+thread count. The scan stitching writes a database whose bytes differ from run to run while its DEF
+is the same, the tree stage's detailed placement then mirrors 7,780 or 7,781 cells, and the layouts
+after it differ: the slices met setup by +24.0, +22.7 and +18.5 ps in make-signoff-01, -03 and -04,
+and the net over 100 loads that the route stage split was revision B's in make-signoff-03 and
+revision A's in make-signoff-04. The cause was not looked into. A future layout of revision A may
+therefore miss the `eg_ready` window again.
 
 ## Layout of the repository
 
@@ -144,12 +140,9 @@ lock,design,bench,mutants,coverage`, the slice flow through global and detailed 
 checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected
 supplies), `signoff run --early` on the placed slice and on the top's synthesized netlist, and the
 floorplan and scan target check with its bad-input test. It passed in a fresh clone at commit
-0a7d7ad, with an empty HOME, in 611 s on cores 0 to 7 beside a sign-off run (and at f3a631f in
-661 s on cores 8 to 14 beside another); at 08c47fc
-in 1,047 s with nothing else running (and at 14fc140 in 1,068 s on cores 9 to 14 beside two route
-stages) (its sign-off
-steps' lock check is not applicable there, since the clone has no locked limits beside it); at
-commit 672b7b0 it took 742 s on seven cores.
+59fbb7e, with an empty HOME, in 646 s at the lowest priority beside a `make signoff` (and at 0a7d7ad
+in 611 s on cores 0 to 7 beside a sign-off run; at 08c47fc in 1,047 s with nothing else running; at 672b7b0 in 742 s on seven cores). Its sign-off steps' lock check
+is not applicable there, since the clone has no locked limits beside it.
 
 The flow's stages are make targets that save a database each. A stage runs again when the content
 of its inputs changes, the previous stage counting by the content of its result, so a script
@@ -166,17 +159,13 @@ levels side by side (revision A on cores 0 to 7 with eight route threads, revisi
 its layout stands and then the project's own checks on each revision, and lists every step that
 failed in `build/signoff/steps.txt`. Thread counts are fixed so that a stage repeats; see below for a stage that did not.
 
-`make signoff` has not yet run to its end in one piece from an empty `build/`. In make-signoff-02
-(started at 06:44 on 2026-12-27 on the slices of make-signoff-01) the tops' route stages took 83
-and 100 minutes and the ECOs 32 and 57 minutes; the stops and reruns are in its record. In make-signoff-01
-it was started from an empty `build/` at 23:53 on 2026-12-26 (commit 8e12c78): the slices took 32
-and 38 minutes to their views and signed off in 11 and 15 minutes beside the tops; the tops' route
-stages took 89 and 110 minutes. Revision A's ECO stopped after six rounds at 02:42; `make signoff`
-was started again at commit a588500, found every earlier stage up to date by content, ran
-revision A's ECO (41 minutes, three passes), finish, views and hand-off, its sign-off (51 minutes)
-and own checks, and ended at 04:45, 4 hours 51 minutes after the first start. Revision B's ECO
-stopped twice and was run again by hand (see Status). A stage's result did not always repeat at a
-fixed thread count: the slices' placement and tree repeated those of an earlier run exactly, their
-detailed route did not (revision A's slice +26.4 ps extracted against +29.9 ps). Each level's
-sign-off run writes its figures to `runs/signoff.csv` (`--record`). `build/` may be a link to a
-folder outside the checkout.
+`make signoff` runs to its end in one piece from an empty `build/` on this 15-core machine,
+revision A on cores 0 to 7 (eight route threads) and revision B on cores 8 to 14 (seven), every
+other stage on six threads: make-signoff-03 at commit e64291f took 2 h 56 min. In make-signoff-04
+(commit 062a3c6, started at 01:10 on 2026-12-28) the slices took 25 minutes to their views and
+signed off in 509 and 591 s beside the tops; the tops' route stages took 55 and 63 minutes;
+revision A's ECO took 17 minutes, and its top was signed off (2,188 s) and its own checks ended
+2 h 51 min after the start. Revision B's ECO took 91 minutes (three passes of twelve routing
+rounds each), and its sign-off had not finished at this commit. A stage's result does not always repeat at a fixed thread count
+(see Status). Each level's sign-off run writes its figures to `runs/signoff.csv` (`--record`).
+`build/` may be a link to a folder outside the checkout.
