@@ -83,14 +83,21 @@ top, which is not signed off.
 ========================= =================================== ===================================
 item                      revision A (otaru_rse)              revision B (otaru_rse_b)
 ========================= =================================== ===================================
-verdict                   SIGNOFF PASS, 29 passed             not finished when this record
-                                                              was written
-setup, SS                 +11.3 ps                            see below
-hold, FF                  +2.6 ps                             see below
-routing, DRC              passed (DRC on 389 of 1,944         see below
-                          windows)
-IR drop, VDD / VSS        1.486% / 1.328%                     see below
-power at the workload     357.0 mW                            see below
+verdict                   SIGNOFF PASS, 29 passed             DRC not finished when this
+                                                              record was written; electrical
+                                                              failed, slack open
+setup, SS                 +11.3 ps                            +4.8 ps
+hold, FF                  +2.6 ps                             -13.2 ps, 97 of 17,130
+                                                              endpoints, all ``eg_ready``
+                                                              into the egress registers
+                                                              (-0.5 ps at SS on one)
+routing, DRC              passed (DRC on 389 of 1,944         routing passed; DRC not
+                          windows)                            finished
+slew                      passed                              1 pin over:
+                                                              ``u_slice_5/in_pos[15]``,
+                                                              201 ps against 120 ps at SS
+IR drop, VDD / VSS        1.486% / 1.328%                     passed
+power at the workload     357.0 mW                            see the report
 cells, utilization        40,961, 77.21%                      40,798, 79.24% (finish's)
 ========================= =================================== ===================================
 
@@ -101,7 +108,8 @@ passes, each with twelve routing rounds, it left setup -0.2 ps, hold
 -16.4 ps (TNS -808 ps), one pin over the slew limit and five routing faults
 (an M5 spacing fault on a slew buffer's net, ``net23206``, at x = 179.6 um,
 y = 264.4 um in the column channel), in its own figures. Its sign-off ran
-after revision A's top was finished.
+after revision A's top was finished; sign-off's routing check passed on the
+faults that the ECO's own, stricter check left.
 
 The project's own checks on revision A's layouts: scan shift of the slice's
 chains and of all forty chains at the top's pins pass; flat timing
