@@ -595,10 +595,9 @@ layouts. Both slices and revision A's top are signed off.
      - The ECO's own figures: setup -0.2 ps, hold -16.4 ps (TNS -808 ps),
        one pin over the slew limit and five routing faults (an M5 spacing
        fault at x = 179.6 um, y = 264.4 um in the column channel). Its
-       sign-off, without its DRC, which had not finished when these notes
-       were written: setup +4.8 ps, hold -13.2 ps at FF on 97 ``eg_ready``
+       sign-off gave SIGNOFF FAIL: setup +4.8 ps, hold -13.2 ps at FF on 97 ``eg_ready``
        endpoints, one slice input over its 120 ps slew limit
-       (``u_slice_5/in_pos[15]``, 201 ps at SS), routing passed. Only the
+       (``u_slice_5/in_pos[15]``, 201 ps at SS), routing and DRC passed. Only the
        hold miss is in the pending list.
      - make-signoff-04
    * - flat timing

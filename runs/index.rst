@@ -69,7 +69,7 @@ top-signoff-10              sign-off  +8.3 ps   0          +1.3 ps   0        0 
 make-signoff-03 A           sign-off  +3.5 ps   0          -0.6 ps   0        0   6,259 um2 (77.23% with the slices)
 make-signoff-03 B           sign-off  +6.3 ps   0          -2.5 ps   0        0   6,133 um2 (79.23% with the slices)
 make-signoff-04 A           sign-off  +11.3 ps  0          +2.6 ps   0        0   6,217 um2 (77.21% with the slices)
-make-signoff-04 B           sign-off  +4.8 ps   0          -13.2 ps  0        n/a 6,149 um2 (79.24% with the slices)
+make-signoff-04 B           sign-off  +4.8 ps   0          -13.2 ps  0        0   6,149 um2 (79.24% with the slices)
 =========================== ========= ========= ========== ========= ======== === =============================
 
 Hold marked * is at the slow corner with ideal clocks. top-eco-01's figures are the ECO stage's own extraction after its routing, with the constraints read after it; revision-b-top-route-01 stands for both of revision B's route stages, which crashed before detailed routing (see its record). top-route-04's figures are the route stage's own
@@ -105,8 +105,8 @@ and rse_slice_b +31.0 / +10.5 ps, SIGNOFF PASS) is recorded in make-signoff-03.r
 sign-off command's figures.
 make-signoff-04 (both revisions from an empty ``build/`` at 062a3c6: rse_slice +18.5 / +10.7 ps and
 rse_slice_b +32.2 / +10.6 ps, SIGNOFF PASS) is recorded in make-signoff-04.rst; revision A's row is the
-sign-off command's figures, revision B's the sign-off command's without its DRC, which had not finished when the record was
-written (the ECO's own check left five faults; sign-off's routing check passed).
+sign-off command's figures, revision B's the sign-off command's too (the ECO's own check left five faults; sign-off's routing
+and DRC checks passed).
 
 Records: slice-place-01.rst, slice-place-02.rst, slice-route-01.rst,
 slice-signoff-01.rst, top-place-01.rst, revision-b-place-01.rst,

@@ -83,16 +83,16 @@ top, which is not signed off.
 ========================= =================================== ===================================
 item                      revision A (otaru_rse)              revision B (otaru_rse_b)
 ========================= =================================== ===================================
-verdict                   SIGNOFF PASS, 29 passed             DRC not finished when this
-                                                              record was written; electrical
-                                                              failed, slack open
+verdict                   SIGNOFF PASS, 29 passed             SIGNOFF FAIL, 28 passed;
+                                                              failed: electrical; open:
+                                                              slack
 setup, SS                 +11.3 ps                            +4.8 ps
 hold, FF                  +2.6 ps                             -13.2 ps, 97 of 17,130
                                                               endpoints, all ``eg_ready``
                                                               into the egress registers
                                                               (-0.5 ps at SS on one)
-routing, DRC              passed (DRC on 389 of 1,944         routing passed; DRC not
-                          windows)                            finished
+routing, DRC              passed (DRC on 389 of 1,944         passed
+                          windows)
 slew                      passed                              1 pin over:
                                                               ``u_slice_5/in_pos[15]``,
                                                               201 ps against 120 ps at SS

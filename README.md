@@ -29,7 +29,7 @@ revision B's top is described under Status. The flow files of the README's commi
 | `rse_slice` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
 | `rse_slice_b` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
 | `otaru_rse` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
-| `otaru_rse_b` | make-signoff-04: slack open and electrical failed (below; DRC had not finished at this commit); make-signoff-03: SIGNOFF FAIL, 29 passed, failed: slack (hold -2.5 ps) | not run (its top is not signed off, and `--release` fails while an item is open) |
+| `otaru_rse_b` | make-signoff-04: SIGNOFF FAIL, 28 passed; failed: electrical; open: slack (below); make-signoff-03: SIGNOFF FAIL, 29 passed, failed: slack (hold -2.5 ps) | not run (its top is not signed off, and `--release` fails while an item is open) |
 
 ## Targets and results
 
@@ -88,11 +88,11 @@ Open:
   setup -0.2 ps, hold -16.4 ps (TNS -808 ps), one pin over the slew limit and five routing faults
   that twelve rounds did not mend (an M5 spacing fault on a slew buffer's net at x = 179.6 um, y =
   264.4 um, in the column channel), in its own figures. Its sign-off, which the make runs after
-  revision A's, had run every check but DRC at this commit: hold -13.2 ps at FF on 97 endpoints,
+  revision A's, gave SIGNOFF FAIL (28 passed; failed: electrical; open: slack): hold -13.2 ps at FF on 97 endpoints,
   all `eg_ready` into the egress registers (`eg_data[21]` the worst; -0.5 ps at SS on one),
   setup +4.8 ps, one pin over the slew limit (`u_slice_5/in_pos[15]`, 201 ps against its 120 ps
   limit at SS), routing passed (the ECO's five faults are its own stricter reading), and every
-  other check but DRC passed. Its own checks had not run at this commit. Revision
+  other check passed, DRC included. Its own checks had not run at this commit. Revision
   B's best layout is make-signoff-03's: SIGNOFF FAIL on slack alone (hold -2.5 ps at `skid_valid`,
   below), every other check passed, routing and DRC included; its own checks passed except flat
   timing (47 of 48 lines, the same miss).
@@ -171,6 +171,6 @@ other stage on six threads: make-signoff-03 at commit e64291f took 2 h 56 min. I
 signed off in 509 and 591 s beside the tops; the tops' route stages took 55 and 63 minutes;
 revision A's ECO took 17 minutes, and its top was signed off (2,188 s) and its own checks ended
 2 h 51 min after the start. Revision B's ECO took 91 minutes (three passes of twelve routing
-rounds each), and its sign-off had run every check but DRC 36 minutes after it began. A stage's result does not always repeat at a fixed thread count
+rounds each), and its sign-off ended with SIGNOFF FAIL 41 minutes after it began. A stage's result does not always repeat at a fixed thread count
 (see Status). Each level's sign-off run writes its figures to `runs/signoff.csv` (`--record`).
 `build/` may be a link to a folder outside the checkout.
