@@ -8,7 +8,8 @@ on six threads. The only flow change since make-signoff-03 is the ECO's hold
 swaps, which now aim at the ECO's 4 ps hold margin. The make ran without a
 stop or a stage run by hand. Revision A's levels and own checks were done
 2 h 51 min after the start; revision B's ECO ran until 04:25 and its
-sign-off after it, which had not finished when this record was written.
+sign-off after it, until 05:08. Revision B's own checks and the make's last
+steps had not run when this record was written.
 
 Slices
 ------
