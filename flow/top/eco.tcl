@@ -382,6 +382,19 @@ lappend summary "eco: $slew_buffers buffers on wires over the slew limit ($slew_
 # with a path of less than 25 ps more (delay_net_room, flow/top/timing.tcl).
 set delay_setup_margin 30
 set delay_net_room 25
+# The ECO's delay cells are the SLVT ones. Hold is judged at FF and setup at
+# SS, and the kit's SLVT delay cells slow down least between the two: at 10 ps
+# of input slew and 2.9 fF, HB1xp67 takes 10.9 ps at FF and 18.4 ps at SS in
+# SLVT, 14.8 and 28.3 ps in RVT (ratio 1.66 against 1.93; 1.83 and 2.13 with
+# the derates), so that a ps of setup room buys about a seventh more hold.
+# In make-signoff-03, revision B's last hold miss (-2.5 ps at
+# u_egress.skid_valid, 29.4 ps of setup room at SS) stayed because the
+# smallest RVT cell needed 26.4 ps of room against 19.4 ps left after the
+# margins; the SLVT HB1xp67 needs 20.9 ps at a ratio of 1.9, still 1.5 ps
+# over. The hold swaps after routing take a cell with setup to spare to a
+# slower flavour.
+set delay_cells {HB1xp67_ASAP7_75t_SL 11 HB2xp67_ASAP7_75t_SL 16 HB3xp67_ASAP7_75t_SL 22 HB4xp67_ASAP7_75t_SL 28}
+set delay_cell_ratio 1.9
 # A net of two or three pins, such as a delay cell's output into an AO21, is
 # routed again only locally, next to the new cell placed at its pin: there a
 # delay cell needs delay_small_margin of setup room, and the net-room rule is
@@ -495,6 +508,12 @@ lappend summary "eco: [llength $slice_scan_ports] scan inputs into the slices ta
 
 lassign [delay_hold_paths $eco_label $hold_margin] delays left
 lappend summary "eco: $delays delay cells on short branches, $left hold endpoints left in func"
+# Sign-off reads hold at every corner: make-signoff-04's revision B top missed
+# it at SS too (-0.5 ps at u_egress.eg_data[96] in func), where the ECO had
+# looked only at FF in func.
+lassign [delay_hold_paths ${eco_label}slow_ $hold_margin slow] slow_func_delays left
+incr delays $slow_func_delays
+lappend summary "eco: $slow_func_delays delay cells at the slow corner, $left hold endpoints left there in func"
 unset_case_analysis [get_ports scan_en]
 # The functional constraints give scan_en no input delay, so with the case
 # analysis lifted its own paths to the registers' SE pins went untimed in
@@ -760,6 +779,18 @@ file delete $out/eco_tolerated_nets.txt
 # 40 slice inputs whose wires the stale SPEF gave (first run of this
 # stage at 33b5fb9, stopped by hand).
 file delete $out/5_4_eco.spef
+# A round whose check finds the very violations of the round before has not
+# moved: in make-signoff-04, revision B's ECO checked five violations, the
+# first an M5 spacing fault on net23206 (x = 179.6, y = 264.4 um), in the
+# last two to five rounds before and after each take-back, in all three
+# passes, at about three minutes a round (76 minutes of routing in all).
+# Three rounds alike count as six rounds, before a take-back and after it.
+set last_found {}
+set stuck 0
+set take_back_tried 0
+set round_limit 6
+# a new cell goes back only where a violation lies this near it, in um
+set take_back_reach 10
 for {set round 1} {1} {incr round} {
   if {$round == 4} {
     write_lines $out/eco_tolerated_nets.txt $route_fault_nets
@@ -778,18 +809,33 @@ for {set round 1} {1} {incr round} {
     check: [llength $found] violations at routed nets, [dict get $result others] between untouched wires,\
     [llength $changed] held nets whose wires the router changed, [llength $tolerated] left from the route stage"
   if {![llength $found] && ![llength $changed]} break
+  # the check lists the same violations in varying order
+  set stuck [expr {[lsort $found] eq $last_found ? $stuck + 1 : 0}]
+  set last_found [lsort $found]
+  set stalled [expr {$round >= $round_limit || ($stuck >= 2 && ![llength $changed])}]
   # After six rounds, the new cells on the nets still in violation are taken
   # back once and every touched net is routed again from the edits. In
   # top-route-08 both tops' ECOs kept a spacing fault through six rounds at a
   # delay cell among the tracker's registers, packed at the spine's middle.
-  if {$round == 6 && ![llength $taken_back] && ![llength $changed]} {
+  # Only a cell within take_back_reach of a violation goes: in
+  # make-signoff-04, revision B's ECO took back in each pass the slew buffer
+  # before u_slice_5/in_pos[15], 40 um from the faults on its input net,
+  # which stayed; sign-off then read that slice input at 201 ps against its
+  # 120 ps limit.
+  if {$stalled && !$take_back_tried && ![llength $changed]} {
+    set take_back_tried 1
+    set reach [expr {$take_back_reach * [$block getDbUnitsPerMicron]}]
     foreach violation $found {
+      lassign [lindex $violation 2] x1 y1 x2 y2
       foreach name [lindex $violation 3] {
         set net [$block findNet $name]
         if {$net eq "NULL"} continue
         foreach iterm [$net getITerms] {
           set inst [$iterm getInst]
-          if {![dict exists $before_insts [$inst getName]]} {
+          if {[dict exists $before_insts [$inst getName]]} continue
+          set box [$inst getBBox]
+          if {[$box xMin] - $reach <= $x2 && [$box xMax] + $reach >= $x1 &&
+              [$box yMin] - $reach <= $y2 && [$box yMax] + $reach >= $y1} {
             lappend taken_back [$inst getName]
           }
         }
@@ -809,20 +855,24 @@ for {set round 1} {1} {incr round} {
       }
       global_route -end_incremental -resistance_aware -congestion_report_file $out/eco_congestion.rpt
       write_db $out/5_4_eco_edits.odb
-      lappend summary "eco: [llength $taken_back] new cells taken back after six rounds: [join $taken_back {, }]"
+      lappend summary "eco: [llength $taken_back] new cells taken back after $round rounds: [join $taken_back {, }]"
       set ::env(ECO_INPUT) $out/5_4_eco_edits.odb
       set again [dict keys $routed]
       set bumps {}
+      set last_found {}
+      set stuck 0
+      set round_limit [expr {min(12, $round + 6)}]
       continue
     }
   }
-  # Faults that six rounds (twelve after a take-back) have not mended are
+  # Faults that six rounds, or three alike (and as many after a take-back),
+  # have not mended are
   # left to sign-off's routing check, which lists them, and the stage goes
   # on: in make-signoff-02 revision B's ECO stopped here on one M3
   # corner-spacing fault between two nets that it had routed again beside
   # its cells (_07672_ and _11264_, at x = 6.9 um), with no new cell on
   # either, so that the whole outline had no layout.
-  if {($round == 6 && ![llength $taken_back]) || $round == 12} {
+  if {($stalled && $take_back_tried) || $round >= 12} {
     if {[llength $changed]} {
       error "eco: [llength $changed] held nets changed, first: [lindex $changed 0]"
     }

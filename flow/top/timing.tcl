@@ -29,6 +29,10 @@ proc corner_slacks {} {
 # take the cell's slow delay, so that one cell serves every endpoint behind it.
 set delay_setup_margin 5
 set delay_cells {HB1xp67_ASAP7_75t_R 12 HB2xp67_ASAP7_75t_R 18 HB3xp67_ASAP7_75t_R 26 HB4xp67_ASAP7_75t_R 34}
+# A delay cell takes delay_cell_ratio times its fast delay in setup room: the
+# kit's RVT delay cells are about 1.9 times slower at SS than at FF, and the
+# derates (late 1.05, early 0.95) add a tenth.
+set delay_cell_ratio 2.2
 proc setup_room {pin} {
   global delay_setup_margin
   set paths [find_timing_paths -through [get_pins $pin] -path_delay max -scenes slow]
@@ -90,7 +94,7 @@ proc delay_hold_paths {label hold_margin {scene fast}} {
         if {$::delay_net_room ne "" && [net_room $name] < $::delay_net_room} continue
         set placed 0
         foreach {cell fast} $candidates {
-          if {$room < 2.2 * $fast} continue
+          if {$room < $::delay_cell_ratio * $fast} continue
           set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
           set x [expr {([$box xMin] + [$box xMax]) / 2}]
           set y [expr {([$box yMin] + [$box yMax]) / 2}]
