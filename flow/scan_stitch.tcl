@@ -177,7 +177,12 @@ close $file
 
 # ties left without a load
 set removed 0
-foreach net [lsort -unique $dropped_nets] {
+# The nets go in the order of their names: sorted as objects, they went in
+# the order of their addresses in memory, which differs from run to run, and
+# the database's free lists, the ids of the repair's new cells and every
+# stage after this one with them (make-signoff-03 and -04: the slices' tree
+# stage mirrored 7,780 and 7,781 cells).
+foreach net [lmap name [lsort -unique [lmap net $dropped_nets {$net getName}]] {$block findNet $name}] {
   set loads 0
   set ties {}
   foreach iterm [$net getITerms] {
