@@ -595,3 +595,42 @@ placed slice's abstract and Liberty.
        figures); sign-off hold +2.6 ps, SIGNOFF PASS, and flat timing passes
        48 of 48 lines. Revision B's layout of that run left 114 endpoints
        that neither a delay cell nor a swap reached (its ECO's figures).
+   * - R49
+     - After six routing rounds the ECO took back every new cell on a net in
+       violation, however far from the fault: in make-signoff-04 it took
+       back, in each of its three passes, the slew buffer before
+       ``u_slice_5/in_pos[15]``, 40 um from an M5 fault on its input net
+       that stayed, and sign-off failed on that slice input's slew (201 ps
+       against 120 ps). The rounds also ran to twelve on faults that no
+       round changed (76 minutes of routing).
+     - major
+     - A new cell goes back only within 10 um of a violation, and three
+       rounds that find the same violations count as stalled (commit
+       2e762db).
+     - Run make-signoff-05: electrical passes at both tops; revision B's
+       ECO took 23 minutes. The stall rule did not act there, since every
+       pass mended its faults within four rounds.
+   * - R50
+     - The ECO's delay cells were RVT, which slow down most from FF to SS,
+       and the ECO looked at hold at FF alone, while sign-off read
+       make-signoff-04's revision B at -0.5 ps at SS.
+     - minor
+     - SLVT delay cells, judged at 1.9 times their fast delay in setup room,
+       and a hold pass at SS in ``func`` (commit 2e762db).
+     - Run make-signoff-05: hold met at SS and TT at both tops. On
+       make-signoff-04's routed revision B, the first pass left hold at
+       -18.7 ps against -18.4 ps with RVT cells: 105 of the 110 missing
+       endpoints had no pin with room for any cell, so the cells do not
+       close revision B's ``eg_ready`` window (pending list).
+   * - R51
+     - The scan stitching removed the tie nets that it freed in the order
+       of their addresses in memory, so that its database, and every stage
+       after it, differed from run to run on the same input (the slices'
+       setup +24.0, +22.7 and +18.5 ps in three runs).
+     - major
+     - The nets go in the order of their names (commit 6c51ca9).
+     - Three stitchings of one placement gave one database bit for bit, and
+       a stitching in a scratch checkout the same as make-signoff-05's; the
+       slice's tree stage repeated it when pinned to the same cores, and
+       its route stage wrote the same extraction again. The tops' stages
+       were not run twice.

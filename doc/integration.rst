@@ -10,14 +10,13 @@ clocks. What is seen at the pins is specified in the Otaru-RSE interface, and
 the floorplan and clocking in the Otaru-RSE specification.
 
 Two outlines are delivered, both routed to GDS with their ECO by one
-``make signoff`` from an empty ``build/`` (run make-signoff-04): revision A, and revision B, which gives up a strip at the south
-edge to the packet buffer next to the block. The slices of both revisions
-and revision A's top are signed off (SIGNOFF PASS in make-signoff-04, and
-``signoff run --release`` passes on each). Revision B's top is not:
-its layout of make-signoff-04, from which its hand-off views come, left the
-ECO with hold, setup and routing misses, and its last finished sign-off
-(make-signoff-03, on the layout of the same flow before the ECO's swap
-margin) missed hold on ``eg_ready`` by 2.5 ps; see `Open items`_.
+``make signoff`` from an empty ``build/`` (run make-signoff-05, release
+1.0): revision A, and revision B, which gives up a strip at the south edge
+to the packet buffer next to the block. The slices of both revisions and
+revision A's top are signed off (SIGNOFF PASS in make-signoff-05, and
+``signoff run --release`` passes on each). Revision B's top is not: its
+sign-off leaves hold on ``eg_ready`` open by 9.3 ps at FF on 19 endpoints,
+every other check passed; see `Open items`_.
 
 Each figure names the run that made it. Pin positions were read from the
 final database of run top-route-03 and are the same in top-route-05 (``make
@@ -45,7 +44,7 @@ height over width             1.500                             1.410
 south strip                   27.280 um                         12.290 um
 slice die                     150.228 x 116.640 um              150.228 x 112.320 um
 row south edges, row 0 first  410.112, 282.624, 154.944, 27.264 414.528, 291.264, 167.808, 44.544
-state                         routed to GDS (make-signoff-04)   routed to GDS (make-signoff-04)
+state                         routed to GDS (make-signoff-05)   routed to GDS (make-signoff-05)
 ============================= ================================= =================================
 
 The outlines of both revisions are printed by the top's floorplan stage (runs
@@ -316,11 +315,11 @@ Power
 =============================================== ===================== ===================
 figure                                          value                 run
 =============================================== ===================== ===================
-the block with its slices, at the workload      357.0 mW (estimate)   make-signoff-04
-                                                355.6 mW in B         make-signoff-03
+the block with its slices, at the workload      356.9 mW (estimate)   make-signoff-05
+                                                355.5 mW in B         make-signoff-05
 supply current at 0.7 V                         about 0.51 A          from the above
-one slice at the workload, at TT                41.50 mW (estimate)   make-signoff-04
-the eight SRAMs of one slice                    28.0 mW (estimate)    make-signoff-04
+one slice at the workload, at TT                41.50 mW (estimate)   make-signoff-05
+the eight SRAMs of one slice                    28.0 mW (estimate)    make-signoff-05
 =============================================== ===================== ===================
 
 The workload is the testbench's sustained run, in which every contributor
@@ -341,12 +340,12 @@ share and is budgeted by the chip.
 ========== ============== ======================== ======================== ==================
 level      share          ``VDD``                  ``VSS``                  run
 ========== ============== ======================== ======================== ==================
-slice      1% (7 mV)      0.544%                   0.578%                   make-signoff-04
-top        2% (14 mV)     1.486%                   1.328%                   make-signoff-04
-sum        3% (21 mV)     2.031%                   1.906%                   ``make ir-sum``
-B, slice   1% (7 mV)      0.516%                   0.549%                   make-signoff-03
-B, top     2% (14 mV)     1.487%                   1.443%                   make-signoff-03
-B, sum     3% (21 mV)     2.003%                   1.992%                   ``make ir-sum``
+slice      1% (7 mV)      0.545%                   0.578%                   make-signoff-05
+top        2% (14 mV)     1.380%                   1.213%                   make-signoff-05
+sum        3% (21 mV)     1.925%                   1.792%                   ``make ir-sum``
+B, slice   1% (7 mV)      0.516%                   0.549%                   make-signoff-05
+B, top     2% (14 mV)     1.392%                   1.465%                   make-signoff-05
+B, sum     3% (21 mV)     1.908%                   2.014%                   ``make ir-sum``
 ========== ============== ======================== ======================== ==================
 
 In both revisions both levels are within their shares, and the chip may
@@ -528,7 +527,7 @@ by side, and collects them in ``build/handoff/revision_a`` and
 ``build/handoff/revision_b``, each with one folder for each level and a
 ``manifest.sha256`` of every file (18 files an outline). It rebuilds any stage
 whose inputs have changed, back to synthesis if need be. The files of the
-present hand-off come from the layouts of make-signoff-04, both outlines.
+present hand-off come from the layouts of make-signoff-05, both outlines.
 
 .. list-table::
    :header-rows: 1
@@ -567,10 +566,9 @@ Open items
 ----------
 
 Revision B's top is not signed off. Each item below stands in the sign-off
-pending list with its figure, unless the table says otherwise. Revision A's
-figures are those of make-signoff-04 and revision B's top's those of
-make-signoff-03: their sign-off runs and ``make flat-timing`` on their
-layouts. Both slices and revision A's top are signed off.
+pending list with its figure, unless the table says otherwise. The figures
+are those of make-signoff-05: its sign-off runs and ``make flat-timing`` on
+its layouts. Both slices and revision A's top are signed off.
 
 .. list-table::
    :header-rows: 1
@@ -580,34 +578,31 @@ layouts. Both slices and revision A's top are signed off.
      - figure
      - run
    * - setup and hold
-     - Revision A meets both (setup +11.3 ps, hold +2.6 ps).
-       Revision B: setup +6.3 ps; hold -2.5 ps at FF at
-       5 endpoints, all ``eg_ready`` into the egress registers, ``skid_valid``
-       the worst. ``eg_ready``'s window for the chip's outside delay
-       has only a few picoseconds: the 5% derates of the clock paths that
-       the port's reference register and the egress registers do not share
-       take most of it. The ECO meets it in revision A by swaps of the
-       cells on the missing paths to slower flavours; in revision B the
-       missing path's own cells are the slowest flavour already and no
-       delay cell fits its setup room.
-     - make-signoff-04, make-signoff-03
-   * - revision B's layout of make-signoff-04
-     - The ECO's own figures: setup -0.2 ps, hold -16.4 ps (TNS -808 ps),
-       one pin over the slew limit and five routing faults (an M5 spacing
-       fault at x = 179.6 um, y = 264.4 um in the column channel). Its
-       sign-off gave SIGNOFF FAIL: setup +4.8 ps, hold -13.2 ps at FF on 97 ``eg_ready``
-       endpoints, one slice input over its 120 ps slew limit
-       (``u_slice_5/in_pos[15]``, 201 ps at SS), routing and DRC passed. Only the
-       hold miss is in the pending list.
-     - make-signoff-04
+     - Revision A meets both (setup +3.9 ps, hold +1.7 ps).
+       Revision B: setup +3.3 ps; hold -9.3 ps at FF in ``func`` and
+       ``shift`` at 19 endpoints, all ``eg_ready`` into the egress
+       registers (``eg_index[3]`` the worst), met at SS and TT. The two
+       runs before missed it too (-2.5 ps in make-signoff-03, the best
+       figure; -13.2 ps in make-signoff-04). ``eg_ready``'s window for the
+       chip's outside delay has only a few picoseconds: the port's delays
+       count from the register nearest the mean clock arrival, whose clock
+       shares only the trunk with the egress registers', and the 5% derates
+       of the rest and the clock roots' spread between corners take most of
+       it. A chip that drives ``eg_ready`` from a register whose clock
+       arrives 10 ps after the block's mean, or with 10 ps more of its own
+       minimum delay, clears revision B's miss; this is an estimate from the
+       sign-off's figures, not a run.
+     - make-signoff-05, make-signoff-03, make-signoff-04
    * - flat timing
-     - Revision A: 48 of 48 lines. Revision B: 47 of 48 lines in
-       make-signoff-03.
+     - Revision A: 46 of 48 lines; ``func`` setup -7.4 ps at SS at
+       ``scan_out[5]`` from a slice's last scan register (sign-off, which
+       times the slice by its view, meets it; make-signoff-04's layout
+       passed all 48 lines). Revision B: 46 of 48 lines, the hold miss
+       above and ``shift`` hold -3.1 ps on 3 endpoints.
      - ``make flat-timing`` on both layouts
    * - DRC coverage
      - The tops' DRC runs on part of their windows (389 of 1,944 in
-       revision A); beyond the rules that stock blocks break it found
-       nothing in revision A (make-signoff-04) or in revision B
-       (make-signoff-03); the other windows are not checked. This item is
-       not in the pending list.
-     - make-signoff-04
+       revision A, 368 of 1,836 in revision B); beyond the rules that stock
+       blocks break it found nothing in either; the other windows are not
+       checked. This item is not in the pending list.
+     - make-signoff-05

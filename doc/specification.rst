@@ -516,6 +516,13 @@ slice takes them as they are. Kept the other way round, revision A's chains
 needed 1,541 hold cells at revision B's tree stage, where B's own need 1,108,
 and put B's routed slice at 56.04% (run revision-b-slice-route-03).
 
+The stitching removes the tie nets that the chains free in the order of
+their names. Removed in the order of their addresses in memory, as until
+commit 6c51ca9, they left the database's free lists, and with them the ids
+of the later repairs' cells, different from run to run, and every stage
+after the stitching gave another layout (the slices' setup +24.0, +22.7 and
++18.5 ps in make-signoff-01, -03 and -04).
+
 The top's core registers are split between the west and the east half of
 the die in proportion to their count, and each half is cut into chains of
 equal length from the south. Each core chain starts and ends on a register
@@ -1009,6 +1016,24 @@ cell on one of those pins makes the router lay the whole 61-load net again,
 which cost its loads 26 ps once (run top-eco-01); one buffer before all the
 missing loads splits the net instead and unloads the enable branch's driver.
 The weakest buffer that leaves each moved pin 10 ps of setup slack stays.
+
+The ECO's delay cells are the kit's SLVT ones (HB1xp67 to HB4xp67), which
+slow down least from FF to SS (1.66 times at 10 ps of input slew and
+2.9 fF, against 1.93 for RVT), and a cell must find 1.9 times its fast delay
+in setup room at SS; a hold pass at SS in ``func`` follows the one at FF.
+The window at the egress registers is nevertheless often closed before any
+cell goes in: in make-signoff-04's revision B, 105 of the 110 endpoints
+that missed hold after the first pass had no pin on their path with the
+room that a covering cell needs, and revision B's top stays open on
+``eg_ready`` hold (the sign-off pending list).
+
+The routing rounds stop early where they do not move: three rounds whose
+check finds the same violations count as the six after which new cells on
+the nets in violation are taken back, and as the end of the rounds after a
+take-back. A cell goes back only within 10 um of a violation; in
+make-signoff-04 a slew buffer 40 um from an M5 fault on its input net went
+back in each pass, the fault stayed, and sign-off read that slice input at
+201 ps against its 120 ps limit.
 
 Two placement rules come from the routed layouts. A slew buffer for a
 single pin goes halfway along the routed wire, not halfway between its

@@ -70,6 +70,8 @@ make-signoff-03 A           sign-off  +3.5 ps   0          -0.6 ps   0        0 
 make-signoff-03 B           sign-off  +6.3 ps   0          -2.5 ps   0        0   6,133 um2 (79.23% with the slices)
 make-signoff-04 A           sign-off  +11.3 ps  0          +2.6 ps   0        0   6,217 um2 (77.21% with the slices)
 make-signoff-04 B           sign-off  +4.8 ps   0          -13.2 ps  0        0   6,149 um2 (79.24% with the slices)
+make-signoff-05 A           sign-off  +3.9 ps   0          +1.7 ps   0        0   6,209 um2 (77.20% with the slices)
+make-signoff-05 B           sign-off  +3.3 ps   0          -9.3 ps   0        0   6,151 um2 (79.24% with the slices)
 =========================== ========= ========= ========== ========= ======== === =============================
 
 Hold marked * is at the slow corner with ideal clocks. top-eco-01's figures are the ECO stage's own extraction after its routing, with the constraints read after it; revision-b-top-route-01 stands for both of revision B's route stages, which crashed before detailed routing (see its record). top-route-04's figures are the route stage's own
@@ -107,6 +109,10 @@ make-signoff-04 (both revisions from an empty ``build/`` at 062a3c6: rse_slice +
 rse_slice_b +32.2 / +10.6 ps, SIGNOFF PASS) is recorded in make-signoff-04.rst; revision A's row is the
 sign-off command's figures, revision B's the sign-off command's too (the ECO's own check left five faults; sign-off's routing
 and DRC checks passed).
+make-signoff-05 (both revisions from an empty ``build/`` at 6c51ca9, release 1.0: rse_slice +24.9 /
++10.5 ps and rse_slice_b +33.6 / +10.2 ps, SIGNOFF PASS) is recorded in make-signoff-05.rst; both rows
+are the sign-off command's figures, revision B's from its sign-off run again by hand on the same layout
+after the make's was killed for memory.
 
 Records: slice-place-01.rst, slice-place-02.rst, slice-route-01.rst,
 slice-signoff-01.rst, top-place-01.rst, revision-b-place-01.rst,

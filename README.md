@@ -8,41 +8,44 @@ cycle. It is built in ASAP7 for a 943 ps core clock as a top level,
 `otaru_rse`, holding eight copies of the hardened partition `rse_slice`, each
 with eight `fakeram_256x64` SRAMs.
 
-![otaru_rse of revision A finished: the spine west, the column channel between the two columns of slices, the east strip with the egress (run make-signoff-04)](runs/make-signoff-04.png)
+![otaru_rse of revision A finished: the spine west, the column channel between the two columns of slices, the east strip with the egress (run make-signoff-05)](runs/make-signoff-05.png)
 
 ## Sign-off state
 
-**Revision A is signed off at both levels, from one `make signoff` in a fresh clone with an empty
-`build/` (make-signoff-04, runs/make-signoff-04.rst): `rse_slice` and `otaru_rse` give SIGNOFF PASS
-and pass `signoff run --release`, and every project check passes on its layouts. Revision B's slice
-is signed off; revision B's top is not, so the design as a whole is not signed off, and release 1.0
-is not named.**
+**Release 1.0 is the tag `release-1.0`: the layouts that make-signoff-05 built from commit 6c51ca9,
+both revisions at both levels in one `make signoff` in a fresh clone with an empty `build/`
+(runs/make-signoff-05.rst), and the documents and records of the tagged commit, whose flow files
+are those of 6c51ca9. The design is not signed off as a whole: revision A's `rse_slice` and
+`otaru_rse` and revision B's `rse_slice_b` give SIGNOFF PASS and pass `signoff run --release`;
+revision B's top, `otaru_rse_b`, gives SIGNOFF OPEN (not signed off) on one item, hold on
+`eg_ready` (-9.3 ps at FF on 19 endpoints), which stands in `signoff/pending` after three
+well-founded attempts with its best figure (-2.5 ps, make-signoff-03) and its cause.**
 
-make-signoff-04 started at 01:10 on 2026-12-28 at commit 062a3c6 and built both revisions side by
-side, revision A on cores 0 to 7 (eight route threads) and revision B on cores 8 to 14 (seven),
-every other stage on six threads. Revision A's levels were signed off 2 h 51 min after the start;
-revision B's top is described under Status. The flow files of the README's commit are those of
-062a3c6, so every stage is up to date by content here.
+make-signoff-05 started at 06:01 on 2026-12-28 at commit 6c51ca9 and built both revisions side
+by side, revision A on cores 0 to 7 (eight route threads) and revision B on cores 8 to 14 (seven),
+every other stage on six threads. Revision A's levels were signed off 2 h 38 min after the start
+and the make ended after 2 h 53 min. Revision B's top's sign-off in the make was killed by the
+kernel for memory, when two `--release` runs of the slices were started by hand beside it; the same
+command was run again by hand on the same layout (the record says how). The flow files of the
+README's commit are those of 6c51ca9, so every stage is up to date by content here.
 
-| level | `signoff run` (make-signoff-04) | `signoff run --release` on the same layout |
+| level | `signoff run` (make-signoff-05) | `signoff run --release` on the same layout |
 |---|---|---|
 | `rse_slice` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
 | `rse_slice_b` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
 | `otaru_rse` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
-| `otaru_rse_b` | make-signoff-04: SIGNOFF FAIL, 28 passed; failed: electrical; open: slack (below); make-signoff-03: SIGNOFF FAIL, 29 passed, failed: slack (hold -2.5 ps) | not run (its top is not signed off, and `--release` fails while an item is open) |
+| `otaru_rse_b` | SIGNOFF OPEN (not signed off), 29 passed; open: slack | SIGNOFF FAIL (not signed off), 30 passed; failed: slack (a release does not take the pending row) |
 
 ## Targets and results
 
-Revision A's figures and revision B's slice's sign-off figures are make-signoff-04's; revision B's
-top's figures, its IR sum and its other own checks are make-signoff-03's, its last finished
-sign-off. They come from the sign-off command's reports and the project's own checks on the
-layouts. RTL freeze is declared on the RTL of commit 79ffa1b, and no run changed it.
-Figures that rest on the SRAM's typical-only view are estimates.
+Every figure is make-signoff-05's (commit 6c51ca9), from the sign-off command's reports and the
+project's own checks on the layouts of that run. RTL freeze is declared on the RTL of commit
+79ffa1b, and no run changed it. Figures that rest on the SRAM's typical-only view are estimates.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | slice +18.5 ps; top +11.3 ps | slice +32.2 ps; top +6.3 ps |
-| hold, 8 ps uncertainty | slack >= 0 at every corner | slice +10.7 ps; top +2.6 ps | slice +10.6 ps; top -2.5 ps at FF (5 endpoints, all `eg_ready` into the egress registers, `skid_valid` the worst) |
+| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | slice +24.9 ps; top +3.9 ps | slice +33.6 ps; top +3.3 ps |
+| hold, 8 ps uncertainty | slack >= 0 at every corner | slice +10.5 ps; top +1.7 ps | slice +10.2 ps; top -9.3 ps at FF (19 endpoints, all `eg_ready` into the egress registers; met at SS and TT) |
 | slew | <= 320 ps | slice and top pass | slice and top pass |
 | routing and DRC | no fault | slice and top pass | slice and top pass |
 | throughput | >= 7,950 elements per 1,000 cycles | 8,000 | 8,000 |
@@ -50,68 +53,65 @@ Figures that rest on the SRAM's typical-only view are estimates.
 | slice utilization | 52% at RTL freeze; B <= 56% routed | 52.32% placed (the basis), 54.11% routed | 54.35% placed, 55.80% routed |
 | die area | slice <= 17,523 um2, top <= 192,810 um2 (revision A) | slice 17,523 um2; top 192,809 um2 | slice 16,874 um2; top 181,241 um2 |
 | channels between slices | <= 12 um | up to 11.040 um | up to 11.916 um (the column channel widened to 11.952 um on the grid) |
-| SLVT share | <= 35% at each level | slice 17.11%; top 10.71% | slice 17.67%; top 10.87% |
-| static IR drop, VDD / VSS | 3% in all: 1% slice, 2% top | slice 0.544% / 0.578%; top 1.486% / 1.328%; sum 2.031% / 1.906% (`make ir-sum`) | slice 0.516% / 0.549%; top 1.487% / 1.443%; sum 2.003% / 1.992% (`make ir-sum`) |
-| pins of revision B | west and east at A's place, south in order, none north | | 2,320 west and 163 east at A's position and layer, 156 south in order, none north (`make compare-pins` on the final layouts of make-signoff-04) |
-| cells | plan 27,000 a slice, 18,000 the top's own; ceilings twice that | 22,223 a slice and 17,059 own at synthesis; 24,454 a slice and 40,961 the top's own routed | 23,701 a slice and 40,698 own routed |
-| power at the workload | | slice 41.50 mW; top 357.0 mW (estimates) | slice 41.32 mW; top 355.6 mW (estimates) |
+| SLVT share | <= 35% at each level | slice 17.11%; top 10.77% | slice 17.67%; top 10.85% |
+| static IR drop, VDD / VSS | 3% in all: 1% slice, 2% top | slice 0.545% / 0.578%; top 1.380% / 1.213%; sum 1.925% / 1.792% (`make ir-sum`) | slice 0.516% / 0.549%; top 1.392% / 1.465%; sum 1.908% / 2.014% (`make ir-sum`) |
+| pins of revision B | west and east at A's place, south in order, none north | | 2,320 west and 163 east at A's position and layer, 156 south in order, none north (`make compare-pins` on the final layouts of make-signoff-05) |
+| cells | plan 27,000 a slice, 18,000 the top's own; ceilings twice that | 22,223 a slice and 17,059 own at synthesis; 24,453 a slice and 40,892 the top's own routed | 23,701 a slice and 40,625 own routed |
+| power at the workload | | slice 41.50 mW; top 356.9 mW (estimates) | slice 41.32 mW; top 355.5 mW (estimates) |
+| flat timing (`make flat-timing`) | every line | 46 of 48: func setup -7.4 ps at `scan_out[5]` | 46 of 48: the hold miss above, shift hold -3.1 ps |
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; mutants pass at both levels | the same |
 
 ## Status
 
 Closed:
 
-- Revision A at both levels, from one `make signoff` from an empty `build/` (make-signoff-04).
-  `rse_slice`: SIGNOFF PASS (setup +18.5 ps, hold +10.7 ps), and `--release` passes. `otaru_rse`:
-  SIGNOFF PASS, 29 checks passed (setup +11.3 ps, hold +2.6 ps, routing and DRC clean), and
-  `--release` passes (30 passed). Its own checks pass on those layouts: scan shift of the slice's chains
-  and of all forty chains at the top's pins, flat timing in every mode and corner (48 of 48 lines;
-  setup +13.0 ps at SS, hold +2.6 ps at FF), the targets and the IR sum; the four-state reset
-  simulation and the pin comparison with revision B's layout of the same run pass too (`make
-  four-state` and `make compare-pins` on these layouts, run by hand ahead of the make's own last
-  steps, which wait for revision B's sign-off).
-- Revision B's slice: SIGNOFF PASS in make-signoff-04 (setup +32.2 ps, hold +10.6 ps), and
+- Revision A at both levels, from one `make signoff` from an empty `build/` (make-signoff-05).
+  `rse_slice`: SIGNOFF PASS (setup +24.9 ps, hold +10.5 ps), and `--release` passes. `otaru_rse`:
+  SIGNOFF PASS, 29 checks passed (setup +3.9 ps, hold +1.7 ps, routing and DRC clean), and
+  `--release` passes (30 passed). Its own checks pass on those layouts except flat timing (below):
+  scan shift of the slice's chains and of all forty chains at the top's pins, the targets, the IR
+  sum, the four-state reset simulation and the pin comparison with revision B.
+- Revision B's slice: SIGNOFF PASS in make-signoff-05 (setup +33.6 ps, hold +10.2 ps), and
   `--release` passes. It is held to revision A's slice by its frozen table in ports, logic and pin
   order.
+- Revision B's top passes every sign-off check but slack, electrical, routing and DRC included, and
+  its own checks pass except flat timing (its miss the same hold miss).
 - `make signoff` runs from an empty `build/` to its end in one piece with both revisions side by
-  side, in under three hours (make-signoff-03 at e64291f in 2 h 56 min).
-- The M3 corner-spacing fault of revision B's earlier layouts: the route stage now splits any net of
-  more than 100 loads before its repair (revision B's placement had left the core reset's gating
-  with 116 loads on one BUFx24 at the die's west edge, which routed at 362.6 ps of slew and which the
-  ECO laid again with the fault). In make-signoff-03 revision B's routing and DRC passed.
+  side in under three hours (make-signoff-05 in 2 h 53 min).
+- The ECO no longer takes back a needed cell far from a routing fault: make-signoff-04's revision
+  B failed sign-off's electrical check on a slice input whose slew buffer it had taken back, 40 um
+  from the fault; in make-signoff-05 electrical passes at both tops.
 
 Open:
 
-- Revision B's top is not signed off. In make-signoff-04 its layout came out worse than in
-  make-signoff-03: routed and extracted, hold missed by 29.3 ps (TNS -3,752 ps, against -20.2 and
-  -1,165 ps there), the ECO found no delay cell that fitted 114 of the endpoints, and it ended with
-  setup -0.2 ps, hold -16.4 ps (TNS -808 ps), one pin over the slew limit and five routing faults
-  that twelve rounds did not mend (an M5 spacing fault on a slew buffer's net at x = 179.6 um, y =
-  264.4 um, in the column channel), in its own figures. Its sign-off, which the make runs after
-  revision A's, gave SIGNOFF FAIL (28 passed; failed: electrical; open: slack): hold -13.2 ps at FF on 97 endpoints,
-  all `eg_ready` into the egress registers (`eg_data[21]` the worst; -0.5 ps at SS on one),
-  setup +4.8 ps, one pin over the slew limit (`u_slice_5/in_pos[15]`, 201 ps against its 120 ps
-  limit at SS), routing passed (the ECO's five faults are its own stricter reading), and every
-  other check passed, DRC included. Its own checks had not run at this commit. Revision
-  B's best layout is make-signoff-03's: SIGNOFF FAIL on slack alone (hold -2.5 ps at `skid_valid`,
-  below), every other check passed, routing and DRC included; its own checks passed except flat
-  timing (47 of 48 lines, the same miss).
-- `eg_ready`'s hold window is only a few picoseconds wide in both revisions: the port delay counts
-  from the reference register, whose clock shares only the trunk with the egress registers', and
-  the 5% derates of the rest take most of it. The ECO meets it in revision A by swaps to slower
-  flavours on the missing paths; in revision B's make-signoff-03 layout `skid_valid` missed by
-  2.5 ps with 29.4 ps of setup room, its own cells already the slowest flavour, the cells before it
-  shared with `eg_ready` paths of 5 ps setup slack, and the smallest delay cell asking 26.4 ps of
-  setup room against the 19.4 ps that the ECO's rule leaves (`signoff/pending`).
-- Release 1.0 is not named: revision B's top is not signed off.
+- Revision B's top is not signed off: hold -9.3 ps at FF in `func` and `shift` on 19 endpoints,
+  all `eg_ready` into the egress registers (TNS -67.3 ps). This is the third whole run with a
+  different, well-founded remedy that misses it (make-signoff-03: -2.5 ps at `skid_valid`, the
+  best figure; make-signoff-04: -13.2 ps on 97 endpoints). The port delay counts from the register
+  nearest the mean clock arrival, whose clock shares only the trunk with the egress registers', so
+  the 5% derates of the rest and the spread of the clock roots between corners leave most missing
+  endpoints less setup room at SS than any delay cell needs; a tree balanced at each corner on its
+  own is not built (`signoff/pending`, otaru_rse_b:slack).
+- Flat timing: revision A misses one `func` setup line by 7.4 ps (a slice's last scan register to
+  `scan_out[5]`, whose `func` output delay is the 100 ps scan budget: sign-off, which times the
+  slice by its view, meets it; flat timing reads the slice's clock-to-output 7.4 ps longer), and
+  revision B the sign-off's hold miss and a shift hold miss of -3.1 ps on 3 endpoints
+  (`signoff/pending`, flat_timing). In make-signoff-04 revision A's layout passed all 48 lines.
 
-Known weaknesses, not in the pending list: a stage does not always repeat its result at a fixed
-thread count. The scan stitching writes a database whose bytes differ from run to run while its DEF
-is the same, the tree stage's detailed placement then mirrors 7,780 or 7,781 cells, and the layouts
-after it differ: the slices met setup by +24.0, +22.7 and +18.5 ps in make-signoff-01, -03 and -04,
-and the net over 100 loads that the route stage split was revision B's in make-signoff-03 and
-revision A's in make-signoff-04. The cause was not looked into. A future layout of revision A may
-therefore miss the `eg_ready` window again.
+Known weaknesses, not in the pending list: until commit 6c51ca9 a stage did not always repeat its
+result. The scan stitching removed the tie nets that it freed in the order of their addresses in
+memory, so that its database differed from run to run and every stage after it with it (the
+slices met setup by +24.0, +22.7 and +18.5 ps in make-signoff-01, -03 and -04). It now removes
+them in the order of their names: the slice's stitching gave the same database bit for bit in
+three runs on one placement, and in a scratch checkout on another core the same database as
+make-signoff-05's; the top's stitching twice the same on revision A's placement of
+make-signoff-04; the slice's tree stage on make-signoff-05's stitched slice the same database as
+that run's when pinned to the same cores (0 to 7), but another one on a single core, so a result
+also depends on the cores that a stage is pinned to, which `make signoff` fixes. The slice's route stage, run again on cores 0 to 7 from
+make-signoff-05's tree-stage database, wrote the same extraction (its SPEF differs only in its date
+line) and the same timing reports, though its database differs in its bytes (not looked into). The
+tops' stages were not run twice on one input, so whether a whole `make signoff` repeats is not
+known.
 
 ## Layout of the repository
 
@@ -166,11 +166,13 @@ failed in `build/signoff/steps.txt`. Thread counts are fixed so that a stage rep
 
 `make signoff` runs to its end in one piece from an empty `build/` on this 15-core machine,
 revision A on cores 0 to 7 (eight route threads) and revision B on cores 8 to 14 (seven), every
-other stage on six threads: make-signoff-03 at commit e64291f took 2 h 56 min. In make-signoff-04
-(commit 062a3c6, started at 01:10 on 2026-12-28) the slices took 25 minutes to their views and
-signed off in 509 and 591 s beside the tops; the tops' route stages took 55 and 63 minutes;
-revision A's ECO took 17 minutes, and its top was signed off (2,188 s) and its own checks ended
-2 h 51 min after the start. Revision B's ECO took 91 minutes (three passes of twelve routing
-rounds each), and its sign-off ended with SIGNOFF FAIL 41 minutes after it began. A stage's result does not always repeat at a fixed thread count
-(see Status). Each level's sign-off run writes its figures to `runs/signoff.csv` (`--record`).
+other stage on six threads. In make-signoff-05 (commit 6c51ca9, started at 06:01 on 2026-12-28)
+the slices took 25 minutes to their views and signed off in 479 and 559 s beside the tops; the
+tops' route stages took 52 and 66 minutes and their ECOs 22 and 23 minutes; revision A's top was
+signed off (2,529 s) 2 h 38 min after the start, and the make ended after 2 h 53 min. Each top's
+sign-off took 9 to 11 GB of memory; with both side by side and two more sign-off runs started
+beside them by hand, the machine's 47 GB ran out and the kernel killed one (a sign-off killed so
+counts as failed in `build/signoff/steps.txt`). A stage repeats its result at fixed thread counts and cores since
+6c51ca9 as far as checked (see Status). Each level's sign-off run writes its figures to
+`runs/signoff.csv` (`--record`).
 `build/` may be a link to a folder outside the checkout.
