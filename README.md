@@ -144,10 +144,11 @@ lock,design,bench,mutants,coverage`, the slice flow through global and detailed 
 checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected
 supplies), `signoff run --early` on the placed slice and on the top's synthesized netlist, and the
 floorplan and scan target check with its bad-input test. It passed in a fresh clone at commit
-083e15e, with an empty HOME, in 651 s at the lowest priority beside a sign-off run (at 59fbb7e in
-646 s beside a `make signoff`; at 0a7d7ad
-in 611 s on cores 0 to 7 beside a sign-off run; at 08c47fc in 1,047 s with nothing else running; at 672b7b0 in 742 s on seven cores). Its sign-off steps' lock check
-is not applicable there, since the clone has no locked limits beside it.
+67aff37, with an empty HOME, in 621 s on cores 0 to 7 with nothing else running (at 083e15e in
+651 s at the lowest priority beside a sign-off run; at 59fbb7e in 646 s beside a `make signoff`;
+at 08c47fc in 1,047 s with nothing else running). Its sign-off steps' lock check ran at 67aff37
+(the clone had the locked limits beside it) and passed; in a clone without them it is not
+applicable.
 
 The flow's stages are make targets that save a database each. A stage runs again when the content
 of its inputs changes, the previous stage counting by the content of its result, so a script
