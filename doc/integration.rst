@@ -464,10 +464,13 @@ north row run about 450 um to the south pins.
 ``shift``
 ~~~~~~~~~
 
-Both clocks run at 10 ns, and ``scan_en`` is held at 1. Every signal port,
-``scan_en`` included, has a budget of 3 ns each way (30% of the period for the
-tester), on the clock of its chain or interface, with the loads of ``func``.
-The reset pins are bounded by one 10 ns period.
+Both clocks run at 10 ns. ``scan_en`` is left free, not held at 1, so that
+the registers behind the clock gates (the egress FIFO's entries on chains 32
+to 38) are timed too: with a constant 1 on an ICG cell's test enable, OpenSTA
+passes no clock through it. Every signal port, ``scan_en`` included, has a
+budget of 3 ns each way (30% of the period for the tester), on the clock of
+its chain or interface, with the loads of ``func``. The reset pins are
+bounded by one 10 ns period.
 
 The timing models of the hand-off are of the ``func`` mode. The ``shift``
 mode is timed with the hand-off's ``LEVEL_shift.sdc``. The hand-off's SDC of

@@ -339,8 +339,14 @@ modes. Setup is timed at SS, 0.63 V and 100 C, and hold at SS and at FF, with
 mode         ``scan_en`` timed
 ============ =========== =============================================
 ``func``     0           functional paths and port budgets
-``shift``    1           scan shift paths through the chains
+``shift``    free        scan shift paths through the chains, those of
+                         the registers behind clock gates included,
+                         and the functional paths at the shift period
 ============ =========== =============================================
+
+The ``shift`` mode leaves ``scan_en`` free rather than holding it at 1:
+OpenSTA passes no rising edge through an ICG cell whose test enable is a
+constant 1, so every register behind a clock gate would go untimed.
 
 The top's clock enters at the south edge in the middle of the column channel.
 A buffer beside the pin drives a trunk up the channel, through a relay buffer,

@@ -175,12 +175,6 @@ set problems [problems_of {
   read_sdc $run_sdc
 }]
 
-# With scan_en held at 1, OpenSTA passes no rising edge through the clock
-# gates and every register behind one goes untimed, so shift is timed with
-# scan_en free: shift paths and functional paths, both at the shift period.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 foreach clock [all_clocks] {
   if {![get_property $clock is_propagated]} {
     set_propagated_clock $clock

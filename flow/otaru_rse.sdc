@@ -23,11 +23,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # test mode
-# scan_en selects the scan path of every SDFH flip-flop, so each mode holds it at its own value
+# scan_en selects the scan path of every SDFH flip-flop and forces every clock gate open. Functional timing holds it at 0,
+# so that shift paths and the forced-open gates stay out of it. The shift mode leaves it free: with scan_en held at 1,
+# OpenSTA passes no rising edge through an ICG cell, and every register behind a clock gate would go untimed.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
-} else {
-    set_case_analysis 1 [get_ports scan_en]
 }
 
 # drivers and loads
