@@ -390,8 +390,10 @@ top-route-03, ``ig_data[0]`` has a setup arc of -414 ps and a hold arc of
 450 ps.
 
 Both resets are active low, asserted asynchronously and released through
-synchronizers, two to three cycles later inside. Both clocks must run while
-their reset is asserted. No port accepts a transfer while the logic behind it
+synchronizers. Release is taken two to three cycles later inside. The
+register port serves requests from the fourth ``reg_clk`` edge after the
+first edge that samples ``reg_rst_n`` high, or the fifth with a late
+synchronizer. Both clocks must run while their reset is asserted. No port accepts a transfer while the logic behind it
 is in reset. The Otaru-RSE interface (section Resets) gives the effects in
 full.
 

@@ -27,8 +27,10 @@ port            dir    function
 ``reg_rst_n``   in     register-port reset, active low, asynchronous assertion
 =============== ====== ======================================================
 
-Both clocks must run while their reset is asserted. The minimum lengths are
-given under `Resets`_.
+Both clocks must run while their reset is asserted. Either clock may stop
+while its reset is not asserted. While ``core_clk`` is stopped, reads are
+served, and an ``APPLY`` write's handshake and the writes to registers 0 to 4
+behind it wait until it runs. The minimum lengths are given under `Resets`_.
 
 Ingress (``core_clk``, west edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -72,7 +74,8 @@ port               dir    function
 ``rp_write``       in     1 for a write, 0 for a read
 ``rp_addr[3:0]``   in     register address
 ``rp_wdata[31:0]`` in     write data
-``rp_ack``         out    acknowledge, held high until ``rp_req`` is seen low
+``rp_ack``         out    acknowledge, held high until ``rp_req`` is seen low,
+                          lowered at that edge
 ``rp_rdata[31:0]`` out    read data, valid while ``rp_ack`` is high
 ================== ====== ==================================================
 
@@ -199,8 +202,8 @@ beat every second cycle) without a gap between chunks.
 
 The chunk latency is the number of cycles from the edge that accepts a
 chunk's last flit (on whichever port it arrives last) to the edge after which
-``eg_valid`` first shows that chunk's first beat. Without back-pressure it is
-17 to 19 cycles: 17 in BF16 when the read meets the memories' read slot, one
+``eg_valid`` first shows that chunk's first beat. Without back-pressure, that
+is with ``eg_ready`` high since the core was last idle, it is 17 to 19 cycles: 17 in BF16 when the read meets the memories' read slot, one
 more when it waits for the slot, and one more in E4M3. The limit is 21.
 
 Egress back-pressure never stalls the slices once a word is read. The engine
@@ -218,7 +221,8 @@ The register port uses a four-phase handshake on ``reg_clk``. The host raises
 ``rp_req`` with ``rp_write``, ``rp_addr`` and ``rp_wdata`` stable, and holds
 them until it sees ``rp_ack`` high. The engine raises ``rp_ack`` (with
 ``rp_rdata`` for a read) no earlier than the edge that first samples
-``rp_req`` high, and holds it until it samples ``rp_req`` low. The host must
+``rp_req`` high, and holds it until it samples ``rp_req`` low, and lowers it
+at that edge. The host must
 not raise ``rp_req`` again before it has seen ``rp_ack`` low.
 
 A read is acknowledged at the first edge that samples the request, so
@@ -251,6 +255,12 @@ while a write is acknowledged. The reset column gives the value during a
 reset: ``STATUS`` bit 1 reads 1 whenever the core is out of reset and idle. Registers 0
 to 3 are shadow registers in the ``reg_clk`` domain and read back what was
 written, not the applied job.
+
+Each core status bit of ``STATUS`` (idle, the error bits and the core's
+pending bit) passes a two-flip-flop synchronizer into ``reg_clk``. A read
+acknowledged at the third ``reg_clk`` edge after the core edge at which the
+bit changes shows the change, or at the fourth with a late synchronizer; an
+earlier read may show the old value.
 
 Apply
 ~~~~~
@@ -290,7 +300,11 @@ Resets
 
 Each reset is synchronized in its own domain by two flip-flops, and the
 logic behind it is reset synchronously. Assertion may be asynchronous to the
-clock. Release is taken two to three cycles later inside.
+clock. Release is taken two to three cycles later inside. The register port
+serves requests from the fourth ``reg_clk`` edge after the first edge that
+samples ``reg_rst_n`` high, or the fifth with a late synchronizer. At
+power-up the two resets must overlap; otherwise the applied job is undefined
+until software applies one.
 
 ============== ================= ==========================================
 reset          minimum           effect when asserted alone
@@ -360,7 +374,8 @@ index i and the job key K::
 
     r = xs( clmul(i xor K[31:0], K[63:32] or 1) mod P )
 
-clmul is the carry-less product of two 32-bit words (63 bits). P is the
+K[63:32] or 1 is a bitwise OR, so the multiplier is odd. clmul is the
+carry-less product of two 32-bit words (63 bits). P is the
 irreducible polynomial x^32 + x^7 + x^3 + x^2 + 1 (0x1_0000_008D), and the
 remainder has 32 bits. xs is the 32-bit xor-shift::
 

@@ -287,10 +287,10 @@ and control at the top) and its supply pins as M4 stripes across its width.
 The kit gives only a typical timing view (218 ps clock to output, 50 ps setup
 and hold), so timing derates the macro by 10%, which gives 240 ps and 55 ps.
 Every figure that rests on this view is an estimate. The requirements take
-3.5 mW per SRAM at full load. The sign-off command adds these 3.5 mW to the
-Liberty power of each macro, so the routed slice draws 65.9 mW at the
-workload, 52.0 mW of it in the SRAMs, about 6.5 mW a macro (run
-slice-route-01, at TT, an estimate).
+3.5 mW per SRAM at full load. The macro's Liberty gives about 3.0 mW at the
+workload, and the sign-off command adds 0.5 mW to each macro's Liberty power,
+so each SRAM counts 3.5 mW: the routed slice draws 41.50 mW at the workload,
+28.0 mW of it in its eight SRAMs (make-signoff-05, at TT, an estimate).
 
 The kit's simulation model ORs each write into the old word, so the project
 simulates the macro with its own model, which has the LEF's ports and is
