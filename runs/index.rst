@@ -113,6 +113,10 @@ make-signoff-05 (both revisions from an empty ``build/`` at 6c51ca9, release 1.0
 +10.5 ps and rse_slice_b +33.6 / +10.2 ps, SIGNOFF PASS) is recorded in make-signoff-05.rst; both rows
 are the sign-off command's figures, revision B's from its sign-off run again by hand on the same layout
 after the make's was killed for memory.
+make-signoff-06 (both revisions from an empty ``build/`` at 05e7c36, the top's ``shift`` mode with
+``scan_en`` free: rse_slice +24.2 / +10.7 ps and rse_slice_b +33.6 / +10.2 ps, SIGNOFF PASS) is
+recorded in make-signoff-06.rst; its tops have no row, since their layout had not ended when the
+record was written.
 
 Records: slice-place-01.rst, slice-place-02.rst, slice-route-01.rst,
 slice-signoff-01.rst, top-place-01.rst, revision-b-place-01.rst,

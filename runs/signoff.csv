@@ -36,13 +36,13 @@ rse_slice,core_area_um2,16631
 rse_slice,die_area_um2,17522.6
 rse_slice,excepted_endpoints,0
 rse_slice,exceptions,1
-rse_slice,hold_slack_ns,0.010549
+rse_slice,hold_slack_ns,0.010651
 rse_slice,period_ns,0.943
-rse_slice,power_mw,41.4987
-rse_slice,setup_slack_ns,0.024902
+rse_slice,power_mw,41.4996
+rse_slice,setup_slack_ns,0.024234
 rse_slice,synth_cells,22223
 rse_slice,timed_endpoints,15357
-rse_slice,wire_length_um,138979
+rse_slice,wire_length_um,139011
 rse_slice_b,bench_chunk_latency_cycles,17
 rse_slice_b,bench_elements_per_kcycle,8000
 rse_slice_b,cell_area_um2,3234.09

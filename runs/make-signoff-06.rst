@@ -1,0 +1,61 @@
+make-signoff-06: both revisions from an empty build/ at 05e7c36, shift with scan_en free
+========================================================================================
+
+``make signoff`` in a fresh clone with an empty ``build/``, started at
+19:24 on 2026-12-28 at commit 05e7c36: revision A on cores 0 to 7 (route
+threads 8), revision B on cores 8 to 14 (route threads 7), every other stage
+on six threads, as in make-signoff-05. The change since make-signoff-05 is in
+the top's constraints alone: the ``shift`` mode leaves ``scan_en`` free where
+it held it at 1. With ``scan_en`` a constant 1, OpenSTA passes no rising edge
+through an ICG cell, so the egress FIFO's 23 entries of 128 registers behind
+their clock gates (chains 32 to 38) had no setup or hold check in sign-off's
+``shift`` mode, nor in the hand-off's ``otaru_rse_shift.sdc``; the slice's
+constraints already left ``scan_en`` free in ``shift``. Flat timing, which had
+lifted the case analysis itself, now reads the constraints as they are. The
+flow's own repairs were not changed: its tree stage and ECO already mend hold
+with ``scan_en`` free.
+
+The run went onto a machine of the same kind that is about 2.4 times slower
+than make-signoff-05's (a 2.0 GHz Xeon; the slice's detailed route took
+2,778 s against 1,142 s), so it could not end within this session.
+
+Slices
+------
+
+========================= ======================= =======================
+figure                    rse_slice               rse_slice_b
+========================= ======================= =======================
+route stage               3,518 s                 3,370 s
+cells, utilization        24,453, 54.11%          23,701, 55.80%
+setup at SS (sign-off)    +24.2 ps                +33.6 ps
+hold at FF (sign-off)     +10.7 ps                +10.2 ps
+power at the workload     41.50 mW                41.32 mW
+wire length               139,011 um              130,944 um
+sign-off                  SIGNOFF PASS, 28        SIGNOFF PASS, 29
+                          passed, 1,344 s         passed, 1,527 s
+========================= ======================= =======================
+
+``rse_slice_b`` gave make-signoff-05's figures. ``rse_slice`` did not
+(make-signoff-05: wire 138,979 um, +24.9 / +10.5 ps), with the same flow
+files, cores and thread counts; whether the other machine or the run causes
+it was not looked into.
+
+Tops
+----
+
+================================ ===================== =====================
+figure (flow's own)              revision A            revision B
+================================ ===================== =====================
+placement, setup                 -69.5 ps              -110.0 ps
+placement stage                  504 s                 411 s
+tree stage, delay cells          61, none left         45, none left
+tree stage, setup / hold         +7.3 / -2.2 ps        -7.5 / -3.3 ps
+tree stage, hold with scan_en    -2.2 ps               -3.3 ps
+free
+tree stage                       846 s                 911 s
+global route                     22 min 51 s           33 min 51 s
+detailed route, first iteration  40 min, 9,524         46 min, 10,684
+                                 violations            violations
+================================ ===================== =====================
+
+State when this record was written: see the end.

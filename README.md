@@ -21,6 +21,14 @@ revision B's top, `otaru_rse_b`, gives SIGNOFF OPEN (not signed off) on one item
 `eg_ready` (-9.3 ps at FF on 19 endpoints), which stands in `signoff/pending` after three
 well-founded attempts with its best figure (-2.5 ps, make-signoff-03) and its cause.**
 
+**Since commit 05e7c36 the top's `shift` mode leaves `scan_en` free. Before, it held `scan_en` at 1,
+and OpenSTA then passes no clock through an ICG cell, so the egress FIFO's gated registers (chains 32
+to 38) had no setup or hold check in `shift`, in sign-off or in the hand-off's shift SDC. Release
+1.0's top sign-offs are therefore of the older constraints, and neither top is signed off under the
+present ones (`signoff/pending`, shift_timing). make-signoff-06, a whole `make signoff` at 05e7c36
+(runs/make-signoff-06.rst), signed off both slices again; its tops were still being laid out when
+this README was written.**
+
 make-signoff-05 started at 06:01 on 2026-12-28 at commit 6c51ca9 and built both revisions side
 by side, revision A on cores 0 to 7 (eight route threads) and revision B on cores 8 to 14 (seven),
 every other stage on six threads. Revision A's levels were signed off 2 h 38 min after the start
@@ -29,17 +37,19 @@ kernel for memory, when two `--release` runs of the slices were started by hand 
 command was run again by hand on the same layout (the record says how). The flow files of the
 README's commit are those of 6c51ca9, so every stage is up to date by content here.
 
-| level | `signoff run` (make-signoff-05) | `signoff run --release` on the same layout |
-|---|---|---|
-| `rse_slice` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
-| `rse_slice_b` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
-| `otaru_rse` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
-| `otaru_rse_b` | SIGNOFF OPEN (not signed off), 29 passed; open: slack | SIGNOFF FAIL (not signed off), 30 passed; failed: slack (a release does not take the pending row) |
+| level | `signoff run`, make-signoff-06 (05e7c36, present constraints) | `signoff run`, make-signoff-05 (release 1.0) | `signoff run --release` on make-signoff-05's layout |
+|---|---|---|---|
+| `rse_slice` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
+| `rse_slice_b` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
+| `otaru_rse` | not run: layout not finished | SIGNOFF PASS, 29 passed (`shift` with `scan_en` held at 1) | SIGNOFF PASS, 30 passed |
+| `otaru_rse_b` | not run: layout not finished | SIGNOFF OPEN (not signed off), 29 passed; open: slack (`shift` with `scan_en` held at 1) | SIGNOFF FAIL (not signed off), 30 passed; failed: slack (a release does not take the pending row) |
 
 ## Targets and results
 
 Every figure is make-signoff-05's (commit 6c51ca9), from the sign-off command's reports and the
-project's own checks on the layouts of that run. RTL freeze is declared on the RTL of commit
+project's own checks on the layouts of that run; its tops' `shift` figures leave out the registers
+behind clock gates (see above). make-signoff-06 (05e7c36) gave `rse_slice_b` the same figures and
+`rse_slice` setup +24.2 ps, hold +10.7 ps and 41.50 mW. RTL freeze is declared on the RTL of commit
 79ffa1b, and no run changed it. Figures that rest on the SRAM's typical-only view are estimates.
 
 | target | specification | revision A | revision B |
@@ -65,7 +75,10 @@ project's own checks on the layouts of that run. RTL freeze is declared on the R
 
 Closed:
 
-- Revision A at both levels, from one `make signoff` from an empty `build/` (make-signoff-05).
+- Both slices under the present constraints: SIGNOFF PASS in make-signoff-06 (05e7c36), `rse_slice`
+  +24.2 / +10.7 ps, `rse_slice_b` +33.6 / +10.2 ps.
+- Revision A at both levels, from one `make signoff` from an empty `build/` (make-signoff-05), with
+  the top's `shift` mode of before 05e7c36.
   `rse_slice`: SIGNOFF PASS (setup +24.9 ps, hold +10.5 ps), and `--release` passes. `otaru_rse`:
   SIGNOFF PASS, 29 checks passed (setup +3.9 ps, hold +1.7 ps, routing and DRC clean), and
   `--release` passes (30 passed). Its own checks pass on those layouts except flat timing (below):
@@ -84,6 +97,8 @@ Closed:
 
 Open:
 
+- Neither top is signed off with `scan_en` free in `shift` (since 05e7c36): make-signoff-06's tops
+  were still in their route stages when this README was written (`signoff/pending`, shift_timing).
 - Revision B's top is not signed off: hold -9.3 ps at FF in `func` and `shift` on 19 endpoints,
   all `eg_ready` into the egress registers (TNS -67.3 ps). This is the third whole run with a
   different, well-founded remedy that misses it (make-signoff-03: -2.5 ps at `skid_valid`, the
@@ -111,7 +126,12 @@ also depends on the cores that a stage is pinned to, which `make signoff` fixes.
 make-signoff-05's tree-stage database, wrote the same extraction (its SPEF differs only in its date
 line) and the same timing reports, though its database differs in its bytes (not looked into). The
 tops' stages were not run twice on one input, so whether a whole `make signoff` repeats is not
-known.
+known. make-signoff-06 ran on another machine of the same kind (a 2.0 GHz Xeon, about 2.4 times
+slower: the slice's detailed route took 2,778 s against 1,142 s) with the same cores and thread
+counts: `rse_slice_b` signed off with make-signoff-05's figures, but `rse_slice` did not (wire
+139,011 um against 138,979 um, setup +24.2 ps against +24.9 ps), and the tops' placements differed
+(setup -69.5 and -110.0 ps against -71.8 and -115.7 ps); whether the machine or the run causes it
+was not looked into.
 
 ## Layout of the repository
 
