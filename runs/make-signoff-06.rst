@@ -17,7 +17,7 @@ with ``scan_en`` free.
 
 The run went onto a machine of the same kind that is about 2.4 times slower
 than make-signoff-05's (a 2.0 GHz Xeon; the slice's detailed route took
-2,778 s against 1,142 s), so it could not end within this session.
+2,778 s against 1,142 s), so it had not ended when this record was written.
 
 Slices
 ------
@@ -58,4 +58,43 @@ detailed route, first iteration  40 min, 9,524         46 min, 10,684
                                  violations            violations
 ================================ ===================== =====================
 
-State when this record was written: see the end.
+The route stages took 10,144 s (revision A) and 11,817 s (revision B),
+against 3,126 and 3,940 s in make-signoff-05. Both ended with no violations
+in detailed routing; their own extraction read setup -11.7 / -47.3 ps and
+hold -14.1 / -28.5 ps (TNS -839 / -4,810 ps) ahead of the ECO.
+
+What ``shift`` now times, before the ECO
+----------------------------------------
+
+A probe (``runs/make-signoff-06-shift-probe.tcl``, OpenSTA with the FF corner
+alone, the slices by their fast views) read each route stage's database and
+extraction with the ``shift`` constraints of 05e7c36:
+
+========================================= ================= =================
+figure                                    revision A        revision B
+========================================= ================= =================
+egress FIFO scan registers timed          2,944             2,944
+their worst hold (SI), FF                 +5.9 ps           +1.5 ps
+their worst setup (D)                     +9,529 ps         not read
+FIFO D and SI endpoints below 0 ps hold   0                 0
+worst hold in ``shift``, FF               -61.5 ps,         -74.5 ps,
+                                          ``scan_en`` into  ``scan_en`` into
+                                          ``u_core_reset``  ``u_egress``
+                                          SE pins           SE pins
+========================================= ================= =================
+
+With ``scan_en`` free, sign-off's ``shift`` mode now also times ``scan_en``
+into every scan flip-flop's SE pin, which a constant left out. The worst
+misses before the ECO are those paths; the ECO's passes with ``scan_en``
+free, at FF and at SS, are the ones that mend them (they did so in
+make-signoff-05, whose flat timing in ``shift`` timed them). Whether the
+ECO closes them here is not yet known.
+
+State when this record was written
+----------------------------------
+
+At 00:45 on 2026-12-29 revision A's ECO stage was running (since 23:59) and
+revision B's had just started; no top was finished or signed off. On this
+machine the ECO, finish and sign-off of a top take about three hours more.
+The stages already done stay in the clone's ``build/`` by content, so the
+make, started again there, goes on from the ECO stages.

@@ -98,7 +98,11 @@ Closed:
 Open:
 
 - Neither top is signed off with `scan_en` free in `shift` (since 05e7c36): make-signoff-06's tops
-  were still in their route stages when this README was written (`signoff/pending`, shift_timing).
+  were in their ECO stages when this README was written (`signoff/pending`, shift_timing). A probe
+  on its routed tops before the ECO timed all 2,944 of the egress FIFO's scan registers in `shift`
+  (worst hold +5.9 ps in revision A, +1.5 ps in B, at FF); the worst `shift` misses there were
+  `scan_en` into scan flip-flops' SE pins (-61.5 / -74.5 ps), which a constant `scan_en` had left
+  untimed and which the ECO's passes with `scan_en` free are there to mend.
 - Revision B's top is not signed off: hold -9.3 ps at FF in `func` and `shift` on 19 endpoints,
   all `eg_ready` into the egress registers (TNS -67.3 ps). This is the third whole run with a
   different, well-founded remedy that misses it (make-signoff-03: -2.5 ps at `skid_valid`, the
