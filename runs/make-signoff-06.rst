@@ -93,7 +93,7 @@ ECO closes them here is not yet known.
 State when this record was written
 ----------------------------------
 
-At 00:45 on 2026-12-29 revision A's ECO stage was running (since 23:59) and
+At 00:35 on 2026-12-29 revision A's ECO stage was running (since 23:59) and
 revision B's had just started; no top was finished or signed off. On this
 machine the ECO, finish and sign-off of a top take about three hours more.
 The stages already done stay in the clone's ``build/`` by content, so the
