@@ -40,8 +40,7 @@ reason = "scan flip-flops are swapped in and stitched into chains after placemen
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each synchronized by two flip-flops in its own domain"
+reason = "asynchronous reset pins, each synchronized by two flip-flops in its own domain; in shift too, where scan_en is free and the synchronizers' functional inputs are timed"
 
 [[crossing]]
 scheme = "synchroniser"
