@@ -98,3 +98,20 @@ revision B's had just started; no top was finished or signed off. On this
 machine the ECO, finish and sign-off of a top take about three hours more.
 The stages already done stay in the clone's ``build/`` by content, so the
 make, started again there, goes on from the ECO stages.
+
+Revision A's top, after the record was first written
+----------------------------------------------------
+
+Its ECO ended with its own figures setup -12.5 ps at SS and hold -2.3 ps at
+FF (three passes), and finish, views and hand-off followed. Sign-off
+(5,629 s): ``SIGNOFF FAIL otaru_rse (not signed off): 27 passed; failed:
+crossings, slack``. Crossings failed in ``shift`` on the reset pins'
+paths into their three synchronizers, since the reset entry named ``func``
+alone and ``scan_en`` free now lets those paths through; with the entry for
+every mode (c540ab9), ``signoff run --only crossings`` on the same layout
+passed 7 of 7. Slack: setup -10.7 ps at SS in ``func`` on 4 of 17,145
+endpoints (``eg_ready`` into ``u_egress.eg_data[12]``), hold -1.7 ps at FF
+in ``func`` and ``shift`` on 6 endpoints (``eg_ready`` into
+``u_egress.eg_data[7]``); ``shift`` timed 23,812 endpoints, the FIFO's
+included. Routing, DRC, electrical, IR, clocks and the rest passed. Scan
+shift of the slice and of the top passed.

@@ -1,19 +1,19 @@
 name,figure,value
 otaru_rse,bench_chunk_latency_cycles,17
 otaru_rse,bench_elements_per_kcycle,8000
-otaru_rse,cell_area_um2,6208.89
+otaru_rse,cell_area_um2,6231.96
 otaru_rse,core_area_um2,190089
 otaru_rse,die_area_um2,192809
-otaru_rse,excepted_endpoints,356
-otaru_rse,exceptions,10
-otaru_rse,hold_slack_ns,0.00166
+otaru_rse,excepted_endpoints,624
+otaru_rse,exceptions,9
+otaru_rse,hold_slack_ns,-0.001744
 otaru_rse,max_delays_ns,18.943
 otaru_rse,period_ns,0.943
-otaru_rse,power_mw,356.921
-otaru_rse,setup_slack_ns,0.003854
+otaru_rse,power_mw,357.189
+otaru_rse,setup_slack_ns,-0.010661
 otaru_rse,synth_cells,17059
-otaru_rse,timed_endpoints,34776
-otaru_rse,wire_length_um,751376
+otaru_rse,timed_endpoints,41592
+otaru_rse,wire_length_um,753480
 otaru_rse_b,bench_chunk_latency_cycles,17
 otaru_rse_b,bench_elements_per_kcycle,8000
 otaru_rse_b,cell_area_um2,6150.88

@@ -26,8 +26,8 @@ and OpenSTA then passes no clock through an ICG cell, so the egress FIFO's gated
 to 38) had no setup or hold check in `shift`, in sign-off or in the hand-off's shift SDC. Release
 1.0's top sign-offs are therefore of the older constraints, and neither top is signed off under the
 present ones (`signoff/pending`, shift_timing). make-signoff-06, a whole `make signoff` at 05e7c36
-(runs/make-signoff-06.rst), signed off both slices again; its tops were still being laid out when
-this README was written.**
+(runs/make-signoff-06.rst), signed off both slices again; its revision A top gave SIGNOFF FAIL (see Status),
+and its revision B top was not signed off when this README was written.**
 
 make-signoff-05 started at 06:01 on 2026-12-28 at commit 6c51ca9 and built both revisions side
 by side, revision A on cores 0 to 7 (eight route threads) and revision B on cores 8 to 14 (seven),
@@ -41,7 +41,7 @@ README's commit are those of 6c51ca9, so every stage is up to date by content he
 |---|---|---|---|
 | `rse_slice` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
 | `rse_slice_b` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
-| `otaru_rse` | not run: layout not finished | SIGNOFF PASS, 29 passed (`shift` with `scan_en` held at 1) | SIGNOFF PASS, 30 passed |
+| `otaru_rse` | SIGNOFF FAIL, 27 passed; failed: crossings (mended in c540ab9, then passed alone), slack (setup -10.7 ps at SS, hold -1.7 ps at FF, all on `eg_ready`) | SIGNOFF PASS, 29 passed (`shift` with `scan_en` held at 1) | SIGNOFF PASS, 30 passed |
 | `otaru_rse_b` | not run: layout not finished | SIGNOFF OPEN (not signed off), 29 passed; open: slack (`shift` with `scan_en` held at 1) | SIGNOFF FAIL (not signed off), 30 passed; failed: slack (a release does not take the pending row) |
 
 ## Targets and results
@@ -97,8 +97,14 @@ Closed:
 
 Open:
 
-- Neither top is signed off with `scan_en` free in `shift` (since 05e7c36): make-signoff-06's tops
-  were in their ECO stages when this README was written (`signoff/pending`, shift_timing). A probe
+- Neither top is signed off with `scan_en` free in `shift` (since 05e7c36). make-signoff-06's
+  revision A top gave SIGNOFF FAIL (27 passed): crossings, since the reset entry listed `func` alone
+  and shift now sees the reset paths (mended in c540ab9; crossings alone then passed on that
+  layout), and slack, setup -10.7 ps at SS on 4 endpoints and hold -1.7 ps at FF on 6, all
+  `eg_ready` into the egress registers, a layout that differs from make-signoff-05's; routing, DRC,
+  electrical and IR passed. Its shift mode timed 23,812 endpoints, the FIFO's included, and missed
+  only on `eg_ready`. Revision B's top was not signed off when this README was written
+  (`signoff/pending`, shift_timing and the otaru_rse slack rows). A probe
   on its routed tops before the ECO timed all 2,944 of the egress FIFO's scan registers in `shift`
   (worst hold +5.9 ps in revision A, +1.5 ps in B, at FF); the worst `shift` misses there were
   `scan_en` into scan flip-flops' SE pins (-61.5 / -74.5 ps), which a constant `scan_en` had left
