@@ -4,6 +4,7 @@ source flow/corners.tcl
 source flow/top/timing.tcl
 source flow/top/swap.tcl
 source flow/eco_wires.tcl
+source flow/top/eco_ports.tcl
 
 # Timing ECO on the routed top, on its extracted parasitics. Threshold-voltage
 # swaps, which need no new routing, balance the clock roots and mend setup;
@@ -20,7 +21,9 @@ source flow/eco_wires.tcl
 # (ECO_PASS, below), each standing only if it leaves setup met, and hold and
 # slew no worse; otherwise the database before it passes on. The third pass
 # also puts the loads of a large net that miss hold behind one buffer
-# (group_hold_loads).
+# (group_hold_loads); the fourth moves load pins ahead of buffers on setup
+# paths and lets delay cells onto the short branches of port fan-outs
+# (flow/top/eco_ports.tcl).
 set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
 if {$eco_pass == 1} {
   set eco_input $out/5_3_route
@@ -506,6 +509,14 @@ if {[llength $slice_scan_ports] != 32} {
 set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$slice_scan_margin}] [get_ports $slice_scan_ports]
 lappend summary "eco: [llength $slice_scan_ports] scan inputs into the slices taken $slice_scan_margin ps early for hold"
 
+set bypasses 0
+if {$eco_pass >= 4} {
+  set bypasses [bypass_setup_buffers $setup_margin $hold_margin]
+  lappend summary "eco: $bypasses load pins moved ahead of a buffer on setup paths"
+  lappend summary {*}[lmap line [corner_slacks] {string cat "after the moves, " $line}]
+  set delay_setup_margin $pass4_setup_margin
+  set delay_net_room -1e8
+}
 lassign [delay_hold_paths $eco_label $hold_margin] delays left
 lappend summary "eco: $delays delay cells on short branches, $left hold endpoints left in func"
 # Sign-off reads hold at every corner: make-signoff-04's revision B top missed
@@ -666,7 +677,7 @@ if {$eco_pass == 1 && [file exists $out/route_drc.rpt]} {
 set route_fault_nets [lsort -unique $route_fault_nets]
 
 # with nothing to mend, the routed database passes on as it is
-if {$slew_buffers + $delays + $shift_delays + [llength $route_fault_nets] == 0} {
+if {$slew_buffers + $delays + $shift_delays + $bypasses + [llength $route_fault_nets] == 0} {
   write_db $out/5_4_eco.odb
   file copy -force $eco_input.spef $out/5_4_eco.spef
   lappend summary "eco: no edit, the routed database passes on unchanged"
@@ -1047,7 +1058,7 @@ if {$eco_pass > 1} {
 # the further passes, each on a copy of the database that stands; a fault
 # in this bookkeeping leaves the database that stood before it
 if {[catch {
-  foreach pass {2 3} {
+  foreach pass {2 3 4} {
     foreach ext {odb spef} {
       file copy -force $out/5_4_eco.$ext $out/5_4_eco_input.$ext
     }
