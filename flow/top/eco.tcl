@@ -515,7 +515,14 @@ if {$eco_pass >= 4} {
   lappend summary "eco: $bypasses load pins moved ahead of a buffer on setup paths"
   lappend summary {*}[lmap line [corner_slacks] {string cat "after the moves, " $line}]
   set delay_setup_margin $pass4_setup_margin
-  set delay_net_room -1e8
+  rename net_room net_room_before_pass4
+  proc net_room {pin} {
+    set room [net_room_before_pass4 $pin]
+    if {$room > -1e9 && [net_loads $pin] <= $::pass4_net_loads} {
+      return 1e9
+    }
+    return $room
+  }
 }
 lassign [delay_hold_paths $eco_label $hold_margin] delays left
 lappend summary "eco: $delays delay cells on short branches, $left hold endpoints left in func"

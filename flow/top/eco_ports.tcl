@@ -99,8 +99,16 @@ proc bypass_setup_buffers {setup_margin hold_margin} {
 }
 
 # Hold: in this pass a delay cell needs pass4_setup_margin of setup room, not
-# the 30 ps of the earlier passes, and the net-room rule gives way, save for
-# a port's own net and the tracker's registers (flow/top/eco.tcl, net_room).
-# Routing the short branch's net again may cost its other loads some setup;
-# the pass stands only on its routed figures.
+# the 30 ps of the earlier passes, and the net-room rule (flow/top/eco.tcl,
+# net_room) gives way on a net of at most pass4_net_loads loads, save for a
+# port's own net and the tracker's registers. The rule stands on larger
+# nets: on make-signoff-06's revision B, this pass without the bound put
+# six delay cells on the 94-load net of eg_ready's fan-out buffer, routing
+# that net again cost its loads about 55 ps, and the ECO's routed setup
+# went from -5.7 to -14.7 ps (the pass did not stand); on revision A the
+# nets that took cells had 6 to 18 loads and setup held.
 set pass4_setup_margin 12
+set pass4_net_loads 32
+proc net_loads {pin} {
+  return [llength [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==input"]]
+}
