@@ -1010,9 +1010,9 @@ top-route-08, revision B's top missed hold by 12.0 ps at ``ig_valid[7]``, a
 path that had met hold when the edits were chosen, and wires behind the
 ECO's own slew buffers stayed at up to 458 ps.
 
-Two further passes therefore run the same edits on the routed and extracted
-result, each in its own session, and each stands only if setup stays met and
-hold and slew are no worse; otherwise the database before it passes on. The
+Three further passes therefore run on the routed and extracted result,
+each in its own session, the second and third with the same edits, and
+each stands only if setup stays met and hold and slew are no worse; otherwise the database before it passes on. The
 third also puts the loads of a large net that miss hold behind one buffer.
 The ``eg_ready`` misses are of this kind: their paths share the input
 buffer, an OR2 and the fan-out buffers with the enable branch, which keeps
@@ -1032,6 +1032,26 @@ cell goes in: in make-signoff-04's revision B, 105 of the 110 endpoints
 that missed hold after the first pass had no pin on their path with the
 room that a covering cell needs, and revision B's top stays open on
 ``eg_ready`` hold (the sign-off pending list).
+
+A fourth pass works on that window from both sides. On setup, a load pin
+on the worst path of an endpoint that misses the 5 ps setup margin at SS
+moves from a buffer's output net to the buffer's input net, one buffer at a
+time from the endpoint back, and stays only where the endpoint gains at
+least 1 ps, the total negative setup slack does not grow, and neither the
+endpoint's hold nor the design's worst hold at FF falls below the 4 ps
+margin or its earlier figure. On hold, a delay cell there needs 12 ps of
+setup room besides its own delay, not 30, and the net-room rule gives way
+on nets of at most 32 loads. In make-signoff-06's revision A, after three
+passes the four setup misses ran from the fan-out's BUFx24 through two
+split buffers and two buffers of the tree stage's setup repair to the AND
+gate ahead of each register, every cell already SLVT, and the short
+branch's 10-load net took no delay cell for the net-room rule; the fourth
+pass moved 25 pins, added 17 delay cells on nets of 6 to 18 loads, and took
+the ECO's routed figures from setup -12.5 to +2.6 ps and hold -2.3 to
+-2.0 ps. The bound on the nets comes from revision B of the same run,
+where without it six delay cells went on the 94-load net of ``eg_ready``'s
+fan-out buffer; routing it again cost its loads about 55 ps, and the pass
+did not stand.
 
 The routing rounds stop early where they do not move: three rounds whose
 check finds the same violations count as the six after which new cells on

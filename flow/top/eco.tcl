@@ -659,8 +659,12 @@ proc group_hold_slack {endpoints} {
   }
   return $worst
 }
+# Only the third pass groups loads: in make-signoff-06's revision B the
+# fourth put a buffer before three loads of eg_ready's 92-load fan-out net,
+# routing that net again cost them about 50 ps, and the ECO's setup went
+# from -5.7 to -9.0 ps.
 set groups 0
-if {$eco_pass >= 3} {
+if {$eco_pass == 3} {
   set groups [group_hold_loads $eco_label $hold_margin]
   incr delays $groups
   lappend summary "eco: $groups buffers each before the missing loads of one large net"
@@ -1062,6 +1066,7 @@ if {$eco_pass > 1} {
   exit
 }
 
+set slew_hold_tolerance 1.0
 # the further passes, each on a copy of the database that stands; a fault
 # in this bookkeeping leaves the database that stood before it
 if {[catch {
@@ -1085,7 +1090,13 @@ if {[catch {
       if {[dict get $second setup] < min(0.0, [dict get $figures setup])} {
         lappend reasons "setup [dict get $second setup] ps"
       }
-      if {[dict get $second hold_total] < [dict get $figures hold_total]} {
+      # A pass that mends slew misses may leave the hold total up to
+      # slew_hold_tolerance worse: in make-signoff-06, revision B's third pass
+      # mended its one slew miss (wire26520/A) and read a hold total of
+      # -29.6 ps against -29.5, so it did not stand, and sign-off then failed
+      # the electrical check on that pin at 438 ps against 320.
+      set tolerance [expr {[dict get $second slew] < [dict get $figures slew] ? $slew_hold_tolerance : 0.0}]
+      if {[dict get $second hold_total] < [dict get $figures hold_total] - $tolerance} {
         lappend reasons "hold total [dict get $second hold_total] ps"
       }
       if {[dict get $second slew] > [dict get $figures slew]} {
