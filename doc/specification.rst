@@ -1012,8 +1012,9 @@ ECO's own slew buffers stayed at up to 458 ps.
 
 Three further passes therefore run on the routed and extracted result,
 each in its own session, the second and third with the same edits, and
-each stands only if setup stays met and hold and slew are no worse; otherwise the database before it passes on. The
-third also puts the loads of a large net that miss hold behind one buffer.
+each stands only if setup stays met and hold and slew are no worse (a pass that mends slew misses may leave the
+hold total up to 1 ps worse); otherwise the database before it passes on.
+The third also puts the loads of a large net that miss hold behind one buffer.
 The ``eg_ready`` misses are of this kind: their paths share the input
 buffer, an OR2 and the fan-out buffers with the enable branch, which keeps
 about 15 ps of setup slack at SS, and part only at the AND-OR gate in front
@@ -1039,9 +1040,11 @@ moves from a buffer's output net to the buffer's input net, one buffer at a
 time from the endpoint back, and stays only where the endpoint gains at
 least 1 ps, the total negative setup slack does not grow, and neither the
 endpoint's hold nor the design's worst hold at FF falls below the 4 ps
-margin or its earlier figure. On hold, a delay cell there needs 12 ps of
+margin or its earlier figure. On hold, a delay cell there needs 5 ps of
 setup room besides its own delay, not 30, and the net-room rule gives way
-on nets of at most 32 loads. In make-signoff-06's revision A, after three
+on nets of at most 32 loads; on revision A of make-signoff-06 the
+short-branch pins that took an HB1xp67 lost no more setup once routed than
+the cell's own delay. In make-signoff-06's revision A, after three
 passes the four setup misses ran from the fan-out's BUFx24 through two
 split buffers and two buffers of the tree stage's setup repair to the AND
 gate ahead of each register, every cell already SLVT, and the short

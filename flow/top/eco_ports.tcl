@@ -98,16 +98,22 @@ proc bypass_setup_buffers {setup_margin hold_margin} {
   return $moved
 }
 
-# Hold: in this pass a delay cell needs pass4_setup_margin of setup room, not
-# the 30 ps of the earlier passes, and the net-room rule (flow/top/eco.tcl,
+# Hold: in this pass a delay cell needs pass4_setup_margin of setup room
+# besides its own delay, the ECO's setup margin, not the 30 ps of the
+# earlier passes, and the net-room rule (flow/top/eco.tcl,
 # net_room) gives way on a net of at most pass4_net_loads loads, save for a
 # port's own net and the tracker's registers. The rule stands on larger
 # nets: on make-signoff-06's revision B, this pass without the bound put
 # six delay cells on the 94-load net of eg_ready's fan-out buffer, routing
 # that net again cost its loads about 55 ps, and the ECO's routed setup
 # went from -5.7 to -14.7 ps (the pass did not stand); on revision A the
-# nets that took cells had 6 to 18 loads and setup held.
-set pass4_setup_margin 12
+# nets that took cells had 6 to 18 loads and setup held. There, with 12 ps
+# asked, the four AND-OR pins on the short branch that took an HB1xp67 lost
+# 16.0 to 18.8 ps of setup slack at SS once routed and extracted, no more
+# than the cell's own delay (about 19 ps with the late derate), while the
+# last two hold misses (-2.0 ps, eg_data[23] and [48]) kept their pins
+# without a cell at 29.4 and 30.0 ps of room.
+set pass4_setup_margin 5
 set pass4_net_loads 32
 proc net_loads {pin} {
   return [llength [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==input"]]
