@@ -1042,19 +1042,20 @@ least 1 ps, the total negative setup slack does not grow, and neither the
 endpoint's hold nor the design's worst hold at FF falls below the 4 ps
 margin or its earlier figure. On hold, a delay cell there needs 5 ps of
 setup room besides its own delay, not 30, and the net-room rule gives way
-on nets of at most 32 loads; on revision A of make-signoff-06 the
-short-branch pins that took an HB1xp67 lost no more setup once routed than
-the cell's own delay. In make-signoff-06's revision A, after three
+on nets of at most 32 loads; in a first run of the pass on revision A of
+make-signoff-06 with 12 ps asked, the short-branch pins that took an
+HB1xp67 lost no more setup once routed than the cell's own delay. In make-signoff-06's revision A, after three
 passes the four setup misses ran from the fan-out's BUFx24 through two
 split buffers and two buffers of the tree stage's setup repair to the AND
 gate ahead of each register, every cell already SLVT, and the short
 branch's 10-load net took no delay cell for the net-room rule; the fourth
-pass moved 25 pins, added 17 delay cells on nets of 6 to 18 loads, and took
-the ECO's routed figures from setup -12.5 to +2.6 ps and hold -2.3 to
--2.0 ps. The bound on the nets comes from revision B of the same run,
+pass moved 25 pins, added 25 delay cells, and took the ECO's routed figures from setup -12.5 to +2.5 ps and hold -2.3 to
++1.3 ps. The bound on the nets comes from revision B of the same run,
 where without it six delay cells went on the 94-load net of ``eg_ready``'s
 fan-out buffer; routing it again cost its loads about 55 ps, and the pass
-did not stand.
+did not stand. With the bound, revision B's fourth pass put its cells
+behind the tree stage's hold buffers on that net, whose wire to them then
+read about 75 ps (not looked into), and again did not stand.
 
 The routing rounds stop early where they do not move: three rounds whose
 check finds the same violations count as the six after which new cells on

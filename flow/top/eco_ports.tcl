@@ -14,10 +14,14 @@
 # earlier passes kept off the short branch's 10-load net, whose driver has
 # 5 ps of setup slack, for the net-room rule; the AND-OR gates' own pins on
 # it had 29 to 52 ps.
-# Run on that layout's standing ECO result, this pass moved 25 load pins
-# and added 17 delay cells, and the ECO's routed figures went from setup
-# -12.5 to +2.6 ps at SS and hold -2.3 to -2.0 ps at FF (total -8.1 to
-# -4.3 ps).
+# Run on that layout's standing ECO result (by hand, as the stage runs a
+# pass), this pass moved 25 load pins and added 25 delay cells, and the
+# ECO's routed figures went from setup -12.5 to +2.5 ps at SS and hold -2.3
+# to +1.3 ps at FF (total -8.1 to 0 ps). On revision B of the same run it
+# moved no pin; its seven delay cells went behind the tree stage's hold
+# buffers on eg_ready's 94-load net, whose wire to those buffers read about
+# 75 ps once routed (cause not looked into), setup went from -5.7 to -22.6 ps,
+# and the pass did not stand.
 
 # Setup: a load pin on the worst path of each endpoint that misses the setup
 # margin at the slow corner moves from a buffer's output net to that buffer's input
