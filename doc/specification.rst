@@ -1049,8 +1049,8 @@ passes the four setup misses ran from the fan-out's BUFx24 through two
 split buffers and two buffers of the tree stage's setup repair to the AND
 gate ahead of each register, every cell already SLVT, and the short
 branch's 10-load net took no delay cell for the net-room rule; the fourth
-pass moved 25 pins, added 25 delay cells, and took the ECO's routed figures from setup -12.5 to +2.5 ps and hold -2.3 to
-+1.3 ps. The bound on the nets comes from revision B of the same run,
+pass moved 25 pins, added 25 delay cells, and took the ECO's routed
+figures from setup -12.5 to +2.5 ps and hold -2.3 to +1.3 ps. The bound on the nets comes from revision B of the same run,
 where without it six delay cells went on the 94-load net of ``eg_ready``'s
 fan-out buffer; routing it again cost its loads about 55 ps, and the pass
 did not stand. With the bound, revision B's fourth pass put its cells

@@ -115,8 +115,10 @@ are the sign-off command's figures, revision B's from its sign-off run again by 
 after the make's was killed for memory.
 make-signoff-06 (both revisions from an empty ``build/`` at 05e7c36, the top's ``shift`` mode with
 ``scan_en`` free: rse_slice +24.2 / +10.7 ps and rse_slice_b +33.6 / +10.2 ps, SIGNOFF PASS) is
-recorded in make-signoff-06.rst; its tops have no row, since their layout had not ended when the
-record was written.
+recorded in make-signoff-06.rst; its tops have no row: as the ECO stage of 05e7c36 left them
+both gave SIGNOFF FAIL (revision A setup -10.7 / hold -1.7 ps, revision B -5.1 / -7.0 ps and one
+slew pin, all ``eg_ready``), and the sign-offs of their layouts after the ECO passes of 526bdb5,
+run by hand, had not ended when the record was written.
 
 Records: slice-place-01.rst, slice-place-02.rst, slice-route-01.rst,
 slice-signoff-01.rst, top-place-01.rst, revision-b-place-01.rst,

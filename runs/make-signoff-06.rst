@@ -115,3 +115,98 @@ in ``func`` and ``shift`` on 6 endpoints (``eg_ready`` into
 ``u_egress.eg_data[7]``); ``shift`` timed 23,812 endpoints, the FIFO's
 included. Routing, DRC, electrical, IR, clocks and the rest passed. Scan
 shift of the slice and of the top passed.
+
+Revision B's top as its ECO stage left it
+-----------------------------------------
+
+Its ECO stage's first pass stood (setup -5.7 ps, hold -6.5 ps, one pin over
+the slew limit by the ECO's own count); passes 2 and 3 each mended that pin
+with one slew buffer and read a hold total of -29.6 against -29.5 ps, so by
+the stage's rule of that commit neither stood. Sign-off of that layout,
+with the pending file of 05e7c36 (started by hand on cores 8 to 14 at 03:17
+on 2026-12-29, since the make had been stopped): ``SIGNOFF FAIL otaru_rse_b
+(not signed off): 28 passed; failed: slack, electrical``. Electrical: slew
+at ``wire26520/A`` 438.7 ps at SS (420 at FF) against 320 ps, in both
+modes. Slack: setup -5.1 ps at SS on 3 of 17,145 endpoints (``eg_ready``
+into ``u_egress.eg_data[84]``, TNS -13.3 ps), and hold -7.0 ps at FF on 18
+endpoints in ``func`` and ``shift`` (``eg_ready`` into
+``u_egress.eg_index[0]``), which the narrowed pending key
+``otaru_rse_b:slack:hold/*/FF`` held as open while the setup miss failed,
+as the key was meant to do. Crossings (7 of 7), frozen, routing, DRC, IR,
+clocks and the rest passed.
+
+A fourth ECO pass
+-----------------
+
+The misses left at both tops were ``eg_ready`` into the egress output
+registers. On revision A the four setup misses ran from the fan-out's
+BUFx24 through two split buffers and two buffers of the tree stage's setup
+repair to the AND gate ahead of each register, every cell SLVT already; the
+hold misses sat on the short branch (OR2, a 10-load BUFx3), whose AND-OR
+pins had 29 to 52 ps of setup slack, but whose driver had 5 ps, so the
+net-room rule kept delay cells off it. A probe of revision A's final
+database (OpenSTA, both corners) gave these figures. The flow gained a
+fourth pass (``flow/top/eco_ports.tcl``; commits d08936b, 5cd5466, fe80b26,
+526bdb5): load pins on setup-missing paths move ahead of buffers where the
+endpoint gains and neither total setup nor hold suffers, and delay cells
+may go on short-branch nets of at most 32 loads with the ECO's 5 ps setup
+margin. The stage's rule for a pass to stand now lets a pass that mends
+slew misses leave the hold total up to 1 ps worse, and only the third pass
+groups loads.
+
+Each pass was run by hand on this run's ECO results, the way the stage
+runs a further pass (``ECO_PASS``, a copy of the standing database as
+input), and judged by the stage's rule; the finish stage then ran as make
+runs it. A whole ECO stage of the new flow, passes 1 to 4 in one, was not
+run.
+
+============================================ ===================== =====================
+run of the fourth pass                       revision A            revision B
+============================================ ===================== =====================
+d08936b (12 ps margin, no load bound)        +2.6 / -2.0 ps,       -14.7 / -4.1 ps, did
+                                             stands                not stand
+5cd5466 (loads bounded at 32)                not run               -9.0 / -6.4 ps, did
+                                                                   not stand
+526bdb5 (5 ps margin), A from its pass 3,    +2.5 / +1.3 ps (hold  passes 2 and 3 stand
+B passes 2 to 4 from its pass 1              total 0), stands      (-5.7 / -6.5 ps, no
+                                                                   slew pin); pass 4
+                                                                   -22.6 / -6.4 ps, did
+                                                                   not stand
+============================================ ===================== =====================
+
+Figures are the ECO's own, setup at SS and hold at FF after routing,
+extraction and swaps. On revision A the pass moved 25 pins and added 25
+delay cells (39 nets routed, 1,823 s on four cores). In the first run, with
+12 ps asked, the four short-branch pins that took an HB1xp67 lost 16.0 to
+18.8 ps of setup slack once routed (a probe on both databases), no more
+than the cell's own delay, which is what the 5 ps margin rests on. On
+revision B no pin moved: its setup misses do not run through a chain of
+buffers. Without the load bound six delay cells went on the 94-load net of
+``eg_ready``'s fan-out buffer, and routing that net again cost its loads
+about 55 ps; with it, the fourth pass's group buffer (before fe80b26) and
+then its delay cells sat behind the tree stage's hold buffers on that net,
+whose wire to them read 70 to 80 ps once routed; why was not looked into.
+
+A sign-off of revision A's layout from the first fourth pass (12 ps) was
+started and stopped by hand during its DRC check, once the second layout
+stood. Slack failed on two items: setup met, so that the pending row for it
+had nothing under it ("remove the row"), and hold -1.4 ps at FF in
+``func`` and ``shift`` on 2 endpoints (``eg_data[23]`` and ``[48]``, the two
+that the second run covers). Every other check that had run passed:
+crossings (7 of 7), electrical, LVS, IR, clocks, SDC, routing and the rest;
+DRC had not ended. Revision B's layout for sign-off is
+its pass 3 of the new rule: the slew pin mended, setup -5.7 and hold
+-6.5 ps by the ECO's figures.
+
+.. image:: make-signoff-06.png
+   :alt: revision A's top after the fourth ECO pass, finished (make-signoff-06)
+
+Sign-off of the new layouts
+---------------------------
+
+Both sign-offs were started by hand, as make starts them (``signoff run
+... --record``), with the pending file of dadd6da, in which the otaru_rse
+slack rows are gone and revision B's setup miss has a row of its own:
+revision A's top at 07:33 on cores 0 to 7, revision B's after its finish
+stage at about 07:39 on cores 8 to 14. Neither had ended when this record
+was written.

@@ -24,25 +24,31 @@ well-founded attempts with its best figure (-2.5 ps, make-signoff-03) and its ca
 **Since commit 05e7c36 the top's `shift` mode leaves `scan_en` free. Before, it held `scan_en` at 1,
 and OpenSTA then passes no clock through an ICG cell, so the egress FIFO's gated registers (chains 32
 to 38) had no setup or hold check in `shift`, in sign-off or in the hand-off's shift SDC. Release
-1.0's top sign-offs are therefore of the older constraints, and neither top is signed off under the
-present ones (`signoff/pending`, shift_timing). make-signoff-06, a whole `make signoff` at 05e7c36
-(runs/make-signoff-06.rst), signed off both slices again; its revision A top gave SIGNOFF FAIL (see Status),
-and its revision B top was not signed off when this README was written.**
+1.0's top sign-offs are therefore of the older constraints, and neither top is yet signed off under
+the present ones (`signoff/pending`, shift_timing). make-signoff-06, a whole `make signoff` at 05e7c36
+(runs/make-signoff-06.rst), signed off both slices again. Its tops, as that commit's ECO stage left
+them, gave SIGNOFF FAIL: revision A on crossings (mended in c540ab9) and slack on `eg_ready`,
+revision B on electrical (one slew pin) and slack on `eg_ready`. A fourth ECO pass (526bdb5), run by
+hand on those ECO results, read revision A at setup +2.5 ps and hold +1.3 ps, and mended revision B's
+slew pin with setup -5.7 ps and hold -6.5 ps left; both layouts were in sign-off when this README was
+written. The make-signoff-06 figures come from layouts of 05e7c36, with the ECO passes of 526bdb5 run
+by hand on the tops (the record says how).**
 
 make-signoff-05 started at 06:01 on 2026-12-28 at commit 6c51ca9 and built both revisions side
 by side, revision A on cores 0 to 7 (eight route threads) and revision B on cores 8 to 14 (seven),
 every other stage on six threads. Revision A's levels were signed off 2 h 38 min after the start
 and the make ended after 2 h 53 min. Revision B's top's sign-off in the make was killed by the
 kernel for memory, when two `--release` runs of the slices were started by hand beside it; the same
-command was run again by hand on the same layout (the record says how). The flow files of the
-README's commit are those of 6c51ca9, so every stage is up to date by content here.
+command was run again by hand on the same layout (the record says how). The flow files have changed
+since 6c51ca9 (the top's constraints at 05e7c36, the top's ECO at 526bdb5), so `make` here builds the
+tops' stages again.
 
 | level | `signoff run`, make-signoff-06 (05e7c36, present constraints) | `signoff run`, make-signoff-05 (release 1.0) | `signoff run --release` on make-signoff-05's layout |
 |---|---|---|---|
 | `rse_slice` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
 | `rse_slice_b` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
-| `otaru_rse` | SIGNOFF FAIL, 27 passed; failed: crossings (mended in c540ab9, then passed alone), slack (setup -10.7 ps at SS, hold -1.7 ps at FF, all on `eg_ready`) | SIGNOFF PASS, 29 passed (`shift` with `scan_en` held at 1) | SIGNOFF PASS, 30 passed |
-| `otaru_rse_b` | not run: layout not finished | SIGNOFF OPEN (not signed off), 29 passed; open: slack (`shift` with `scan_en` held at 1) | SIGNOFF FAIL (not signed off), 30 passed; failed: slack (a release does not take the pending row) |
+| `otaru_rse` | ECO stage's layout: SIGNOFF FAIL, 27 passed; failed: crossings (mended in c540ab9, then passed alone), slack (setup -10.7 ps at SS, hold -1.7 ps at FF, all on `eg_ready`). After the fourth ECO pass: sign-off running | SIGNOFF PASS, 29 passed (`shift` with `scan_en` held at 1) | SIGNOFF PASS, 30 passed |
+| `otaru_rse_b` | ECO stage's layout: SIGNOFF FAIL, 28 passed; failed: electrical (slew 438.7 ps at `wire26520/A`), slack (setup -5.1 ps at SS; hold -7.0 ps at FF, open by its row). After the ECO's passes of 526bdb5: sign-off running | SIGNOFF OPEN (not signed off), 29 passed; open: slack (`shift` with `scan_en` held at 1) | SIGNOFF FAIL (not signed off), 30 passed; failed: slack (a release does not take the pending row) |
 
 ## Targets and results
 
@@ -97,26 +103,32 @@ Closed:
 
 Open:
 
-- Neither top is signed off with `scan_en` free in `shift` (since 05e7c36). make-signoff-06's
-  revision A top gave SIGNOFF FAIL (27 passed): crossings, since the reset entry listed `func` alone
-  and shift now sees the reset paths (mended in c540ab9; crossings alone then passed on that
-  layout), and slack, setup -10.7 ps at SS on 4 endpoints and hold -1.7 ps at FF on 6, all
-  `eg_ready` into the egress registers, a layout that differs from make-signoff-05's; routing, DRC,
-  electrical and IR passed. Its shift mode timed 23,812 endpoints, the FIFO's included, and missed
-  only on `eg_ready`. Revision B's top was not signed off when this README was written
-  (`signoff/pending`, shift_timing and the otaru_rse slack rows). A probe
-  on its routed tops before the ECO timed all 2,944 of the egress FIFO's scan registers in `shift`
-  (worst hold +5.9 ps in revision A, +1.5 ps in B, at FF); the worst `shift` misses there were
-  `scan_en` into scan flip-flops' SE pins (-61.5 / -74.5 ps), which a constant `scan_en` had left
-  untimed and which the ECO's passes with `scan_en` free are there to mend.
-- Revision B's top is not signed off: hold -9.3 ps at FF in `func` and `shift` on 19 endpoints,
-  all `eg_ready` into the egress registers (TNS -67.3 ps). This is the third whole run with a
-  different, well-founded remedy that misses it (make-signoff-03: -2.5 ps at `skid_valid`, the
-  best figure; make-signoff-04: -13.2 ps on 97 endpoints). The port delay counts from the register
-  nearest the mean clock arrival, whose clock shares only the trunk with the egress registers', so
-  the 5% derates of the rest and the spread of the clock roots between corners leave most missing
-  endpoints less setup room at SS than any delay cell needs; a tree balanced at each corner on its
-  own is not built (`signoff/pending`, otaru_rse_b:slack).
+- Neither top is signed off with `scan_en` free in `shift` (since 05e7c36; `signoff/pending`,
+  shift_timing). make-signoff-06's tops, as the ECO stage of 05e7c36 left them: revision A SIGNOFF
+  FAIL (27 passed) on crossings, since the reset entry listed `func` alone and shift now sees the
+  reset paths (mended in c540ab9; crossings alone then passed on that layout), and on slack, setup
+  -10.7 ps at SS on 4 endpoints and hold -1.7 ps at FF on 6, all `eg_ready` into the egress
+  registers; revision B SIGNOFF FAIL (28 passed) on electrical, slew 438.7 ps at `wire26520/A`
+  against 320 ps, a pin that the ECO's second and third passes had mended and then discarded for
+  0.1 ps of hold total, and on slack, setup -5.1 ps at SS on 3 endpoints and hold -7.0 ps at FF on
+  18, all `eg_ready`. Routing, DRC, IR and the rest passed at both. Shift timed 23,812 endpoints, the
+  FIFO's included, and missed only on `eg_ready`; a probe on the routed tops before the ECO timed
+  all 2,944 of the FIFO's scan registers (worst hold +5.9 / +1.5 ps at FF).
+- The ECO's fourth pass and its two rule changes (526bdb5 and before; runs/make-signoff-06.rst), run
+  by hand on those ECO results: revision A setup +2.5 ps and hold +1.3 ps (from -12.5 and -2.3 ps),
+  revision B setup -5.7 ps and hold -6.5 ps with its slew pin mended (its fourth pass did not stand:
+  -22.6 ps of setup once routed). Both layouts were in sign-off when this README was written. A whole
+  ECO stage of the present flow, passes 1 to 4 in one make, has not run.
+- Revision B's top is not signed off. Hold at FF on `eg_ready` (make-signoff-05: -9.3 ps on 19
+  endpoints; make-signoff-06: -7.0 ps on 18) is missed after three well-founded attempts in whole runs
+  (make-signoff-03: -2.5 ps at `skid_valid`, the best figure; make-signoff-04: -13.2 ps on 97
+  endpoints) and the fourth pass. The port delay counts from the register nearest the mean clock
+  arrival, whose clock shares only the trunk with the egress registers', so the 5% derates of the
+  rest and the spread of the clock roots between corners leave most missing endpoints less setup
+  room at SS than any delay cell needs, and revision B's short branch is `eg_ready`'s 94-load fan-out
+  net, which any delay cell makes the router lay again at a cost of 50 to 80 ps; a tree balanced at
+  each corner on its own is not built (`signoff/pending`, otaru_rse_b:slack:hold/*/FF). Its setup
+  miss at SS (-5.1 ps, make-signoff-06) has its own row, otaru_rse_b:slack:setup/func/SS.
 - Flat timing: revision A misses one `func` setup line by 7.4 ps (a slice's last scan register to
   `scan_out[5]`, whose `func` output delay is the 100 ps scan budget: sign-off, which times the
   slice by its view, meets it; flat timing reads the slice's clock-to-output 7.4 ps longer), and
