@@ -72,6 +72,8 @@ make-signoff-04 A           sign-off  +11.3 ps  0          +2.6 ps   0        0 
 make-signoff-04 B           sign-off  +4.8 ps   0          -13.2 ps  0        0   6,149 um2 (79.24% with the slices)
 make-signoff-05 A           sign-off  +3.9 ps   0          +1.7 ps   0        0   6,209 um2 (77.20% with the slices)
 make-signoff-05 B           sign-off  +3.3 ps   0          -9.3 ps   0        0   6,151 um2 (79.24% with the slices)
+make-signoff-06 A           sign-off  +4.3 ps   0          +1.7 ps   0        0   6,233 um2 (77.22% with the slices)
+make-signoff-06 B           sign-off  -5.1 ps   -13 ps     -7.0 ps   0        0   6,138 um2 (79.23% with the slices)
 =========================== ========= ========= ========== ========= ======== === =============================
 
 Hold marked * is at the slow corner with ideal clocks. top-eco-01's figures are the ECO stage's own extraction after its routing, with the constraints read after it; revision-b-top-route-01 stands for both of revision B's route stages, which crashed before detailed routing (see its record). top-route-04's figures are the route stage's own
@@ -115,10 +117,11 @@ are the sign-off command's figures, revision B's from its sign-off run again by 
 after the make's was killed for memory.
 make-signoff-06 (both revisions from an empty ``build/`` at 05e7c36, the top's ``shift`` mode with
 ``scan_en`` free: rse_slice +24.2 / +10.7 ps and rse_slice_b +33.6 / +10.2 ps, SIGNOFF PASS) is
-recorded in make-signoff-06.rst; its tops have no row: as the ECO stage of 05e7c36 left them
-both gave SIGNOFF FAIL (revision A setup -10.7 / hold -1.7 ps, revision B -5.1 / -7.0 ps and one
-slew pin, all ``eg_ready``), and the sign-offs of their layouts after the ECO passes of 526bdb5,
-run by hand, had not ended when the record was written.
+recorded in make-signoff-06.rst; its tops' rows are the sign-off command's figures on the layouts
+after the ECO passes of 526bdb5, run by hand on that run's ECO results (revision A SIGNOFF PASS,
+revision B SIGNOFF OPEN on slack); as the ECO stage of 05e7c36 left them both had given SIGNOFF FAIL
+(revision A setup -10.7 / hold -1.7 ps, revision B -5.1 / -7.0 ps and one slew pin, all
+``eg_ready``).
 
 Records: slice-place-01.rst, slice-place-02.rst, slice-route-01.rst,
 slice-signoff-01.rst, top-place-01.rst, revision-b-place-01.rst,

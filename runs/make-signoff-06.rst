@@ -207,6 +207,55 @@ Sign-off of the new layouts
 Both sign-offs were started by hand, as make starts them (``signoff run
 ... --record``), with the pending file of dadd6da, in which the otaru_rse
 slack rows are gone and revision B's setup miss has a row of its own:
-revision A's top at 07:33 on cores 0 to 7, revision B's after its finish
-stage at about 07:39 on cores 8 to 14. Neither had ended when this record
-was written.
+revision A's top at 07:33 on 2026-12-29 on cores 0 to 7, revision B's
+after its finish stage at about 07:39 on cores 8 to 14. Their figures are
+in ``runs/signoff.csv``.
+
+================================ ======================= =======================
+figure (sign-off's)              revision A              revision B
+================================ ======================= =======================
+verdict                          SIGNOFF PASS, 29        SIGNOFF OPEN (not
+                                 passed                  signed off), 29
+                                                         passed; open: slack
+run time                         6,289 s                 6,657 s
+setup at SS, ``func``            +4.3 ps                 -5.1 ps on 3 of 17,145
+                                                         endpoints (TNS -13.3
+                                                         ps)
+hold at FF, ``func`` and         +1.7 ps                 -7.0 ps on 18
+``shift``                                                endpoints (-37.7 ps in
+                                                         all)
+hold at SS / TT                  +4.0 / +8.5 ps          +9.2 / +2.4 ps
+``shift`` endpoints timed        23,812                  23,812
+cells placed, cell area          41,087, 6,233 um2       40,733, 6,138 um2
+utilization with the slices      77.22%                  79.23%
+wire length                      753,554 um              764,480 um
+power at the workload            357.2 mW                355.7 mW
+IR drop, the top's own           1.363%                  1.528%
+================================ ======================= =======================
+
+Revision A passed every check: slack 30 of 30, crossings 7 of 7,
+electrical 13 of 13, routing, DRC, LVS, IR and the rest. Revision B passed
+every check but slack (27 of 30), electrical included: its slew pin
+``wire26520/A`` is mended. Its three open items are the ones its pending
+rows name, ``eg_ready`` into the egress output registers (excerpt of the
+sign-off's reports):
+
+::
+
+  setup/func/SS  eg_ready -> u_egress.eg_data[84]$_DFFE_PP_/D  -5.1 ps
+                 eg_ready -> u_egress.eg_data[80]$_DFFE_PP_/D  -4.1 ps
+                 eg_ready -> u_egress.eg_data[81]$_DFFE_PP_/D  -4.0 ps
+  hold/func/FF   eg_ready -> u_egress.eg_index[0]$_DFFE_PP_/D  -7.0 ps
+                 eg_ready -> u_egress.eg_data[55]$_DFFE_PP_/D  -4.8 ps
+                 eg_ready -> u_egress.eg_data[10]$_DFFE_PP_/D  -3.3 ps
+  hold/shift/FF  18 endpoints, the same worst and total as in func
+
+These layouts were not made by the present flow's ECO stage as make runs it:
+revision A's came from the ECO stage of 05e7c36 (passes 1 to 3 by that
+commit's rules) and a fourth pass by hand on four cores; revision B's from
+that stage's first pass and passes 2 to 4 by hand by the rules of 526bdb5
+on cores 8 to 14, as make pins them (pass 4 did not stand). Make runs all
+four passes in one stage.
+
+.. image:: make-signoff-06-b.png
+   :alt: revision B's top after the ECO's passes 2 and 3 of 526bdb5, finished (make-signoff-06)

@@ -24,15 +24,15 @@ well-founded attempts with its best figure (-2.5 ps, make-signoff-03) and its ca
 **Since commit 05e7c36 the top's `shift` mode leaves `scan_en` free. Before, it held `scan_en` at 1,
 and OpenSTA then passes no clock through an ICG cell, so the egress FIFO's gated registers (chains 32
 to 38) had no setup or hold check in `shift`, in sign-off or in the hand-off's shift SDC. Release
-1.0's top sign-offs are therefore of the older constraints, and neither top is yet signed off under
-the present ones (`signoff/pending`, shift_timing). make-signoff-06, a whole `make signoff` at 05e7c36
-(runs/make-signoff-06.rst), signed off both slices again. Its tops, as that commit's ECO stage left
-them, gave SIGNOFF FAIL: revision A on crossings (mended in c540ab9) and slack on `eg_ready`,
-revision B on electrical (one slew pin) and slack on `eg_ready`. A fourth ECO pass (526bdb5), run by
-hand on those ECO results, read revision A at setup +2.5 ps and hold +1.3 ps, and mended revision B's
-slew pin with setup -5.7 ps and hold -6.5 ps left; both layouts were in sign-off when this README was
-written. The make-signoff-06 figures come from layouts of 05e7c36, with the ECO passes of 526bdb5 run
-by hand on the tops (the record says how).**
+1.0's top sign-offs are therefore of the older constraints. Under the present ones, make-signoff-06
+(runs/make-signoff-06.rst) signed off revision A at both levels: `rse_slice` SIGNOFF PASS (setup
++24.2 ps, hold +10.7 ps) and `otaru_rse` SIGNOFF PASS, 29 passed (setup +4.3 ps, hold +1.7 ps, 23,812
+`shift` endpoints timed, the FIFO's included). Revision B's `rse_slice_b` gives SIGNOFF PASS; its top
+gives SIGNOFF OPEN (not signed off) on slack alone, setup -5.1 ps at SS on 3 endpoints and hold
+-7.0 ps at FF on 18 in `func` and `shift`, all `eg_ready` into the egress registers, each under its
+row in `signoff/pending`. The tops' layouts come from the route stages of 05e7c36 and ECO passes of
+526bdb5 run by hand (the record says how); whether the ECO stage as make runs it gives the same
+layouts is not yet known.**
 
 make-signoff-05 started at 06:01 on 2026-12-28 at commit 6c51ca9 and built both revisions side
 by side, revision A on cores 0 to 7 (eight route threads) and revision B on cores 8 to 14 (seven),
@@ -47,21 +47,25 @@ tops' stages again.
 |---|---|---|---|
 | `rse_slice` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
 | `rse_slice_b` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
-| `otaru_rse` | ECO stage's layout: SIGNOFF FAIL, 27 passed; failed: crossings (mended in c540ab9, then passed alone), slack (setup -10.7 ps at SS, hold -1.7 ps at FF, all on `eg_ready`). After the fourth ECO pass: sign-off running | SIGNOFF PASS, 29 passed (`shift` with `scan_en` held at 1) | SIGNOFF PASS, 30 passed |
-| `otaru_rse_b` | ECO stage's layout: SIGNOFF FAIL, 28 passed; failed: electrical (slew 438.7 ps at `wire26520/A`), slack (setup -5.1 ps at SS; hold -7.0 ps at FF, open by its row). After the ECO's passes of 526bdb5: sign-off running | SIGNOFF OPEN (not signed off), 29 passed; open: slack (`shift` with `scan_en` held at 1) | SIGNOFF FAIL (not signed off), 30 passed; failed: slack (a release does not take the pending row) |
+| `otaru_rse` | SIGNOFF PASS, 29 passed (setup +4.3 ps, hold +1.7 ps), after the fourth ECO pass by hand. As the ECO stage of 05e7c36 left it: SIGNOFF FAIL, 27 passed; failed: crossings (mended in c540ab9), slack (setup -10.7 ps at SS, hold -1.7 ps at FF, all on `eg_ready`) | SIGNOFF PASS, 29 passed (`shift` with `scan_en` held at 1) | SIGNOFF PASS, 30 passed |
+| `otaru_rse_b` | SIGNOFF OPEN (not signed off), 29 passed; open: slack (setup -5.1 ps at SS, hold -7.0 ps at FF), after the ECO's passes 2 and 3 by hand. As the ECO stage of 05e7c36 left it: SIGNOFF FAIL, 28 passed; failed: electrical (slew 438.7 ps at `wire26520/A`), slack (setup -5.1 ps at SS) | SIGNOFF OPEN (not signed off), 29 passed; open: slack (`shift` with `scan_en` held at 1) | SIGNOFF FAIL (not signed off), 30 passed; failed: slack (a release does not take the pending row) |
 
 ## Targets and results
 
-Every figure is make-signoff-05's (commit 6c51ca9), from the sign-off command's reports and the
-project's own checks on the layouts of that run; its tops' `shift` figures leave out the registers
-behind clock gates (see above). make-signoff-06 (05e7c36) gave `rse_slice_b` the same figures and
-`rse_slice` setup +24.2 ps, hold +10.7 ps and 41.50 mW. RTL freeze is declared on the RTL of commit
-79ffa1b, and no run changed it. Figures that rest on the SRAM's typical-only view are estimates.
+The timing rows give make-signoff-06's sign-off figures (layouts of 05e7c36 with the ECO passes of
+526bdb5 by hand on the tops; present constraints) and, after them, make-signoff-05's (commit 6c51ca9,
+release 1.0, whose tops' `shift` figures leave out the registers behind clock gates). Every other
+figure is make-signoff-05's, from the sign-off command's reports and the project's own checks on the
+layouts of that run; make-signoff-06 gave `rse_slice_b` the same figures, `rse_slice` the same cells and power, and
+its tops 41,087 and 40,733 placed cells, 357.2 and 355.7 mW and a top's own IR drop of 1.363% and
+1.528% (sign-off's figure; `make ir-sum` was not run on those layouts). RTL freeze is declared on
+the RTL of commit 79ffa1b, and no run changed it. Figures that rest on the SRAM's typical-only view
+are estimates.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | slice +24.9 ps; top +3.9 ps | slice +33.6 ps; top +3.3 ps |
-| hold, 8 ps uncertainty | slack >= 0 at every corner | slice +10.5 ps; top +1.7 ps | slice +10.2 ps; top -9.3 ps at FF (19 endpoints, all `eg_ready` into the egress registers; met at SS and TT) |
+| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | slice +24.2 ps; top +4.3 ps (make-signoff-05: +24.9 and +3.9 ps) | slice +33.6 ps; top -5.1 ps on 3 endpoints, `eg_ready` into the egress registers (make-signoff-05: +33.6 and +3.3 ps) |
+| hold, 8 ps uncertainty | slack >= 0 at every corner | slice +10.7 ps; top +1.7 ps (make-signoff-05: +10.5 and +1.7 ps) | slice +10.2 ps; top -7.0 ps at FF (18 endpoints, all `eg_ready` into the egress registers, in `func` and `shift`; met at SS and TT) (make-signoff-05: +10.2 ps and -9.3 ps on 19) |
 | slew | <= 320 ps | slice and top pass | slice and top pass |
 | routing and DRC | no fault | slice and top pass | slice and top pass |
 | throughput | >= 7,950 elements per 1,000 cycles | 8,000 | 8,000 |
@@ -83,6 +87,16 @@ Closed:
 
 - Both slices under the present constraints: SIGNOFF PASS in make-signoff-06 (05e7c36), `rse_slice`
   +24.2 / +10.7 ps, `rse_slice_b` +33.6 / +10.2 ps.
+- Revision A's top under the present constraints, `scan_en` free in `shift`: SIGNOFF PASS, 29
+  passed, in make-signoff-06 (route stage of 05e7c36, the ECO stage of 05e7c36 and its fourth pass of
+  526bdb5 run by hand): setup +4.3 ps at SS, hold +1.7 ps at FF, 23,812 `shift` endpoints timed, the
+  egress FIFO's 2,944 gated registers included; crossings 7 of 7 with the reset entry for every mode
+  (c540ab9). A probe on the routed tops before the ECO timed all 2,944 of the FIFO's scan registers in
+  `shift` (worst hold +5.9 ps on revision A, +1.5 ps on revision B, at FF).
+- Revision B's top's slew pin (`wire26520/A`, 438.7 ps against 320 ps when the ECO stage of 05e7c36
+  discarded the pass that mended it for 0.1 ps of hold total): a pass that mends slew may now leave
+  the hold total up to 1 ps worse (fe80b26), and its sign-off after the passes of 526bdb5 passes
+  electrical.
 - Revision A at both levels, from one `make signoff` from an empty `build/` (make-signoff-05), with
   the top's `shift` mode of before 05e7c36.
   `rse_slice`: SIGNOFF PASS (setup +24.9 ps, hold +10.5 ps), and `--release` passes. `otaru_rse`:
@@ -103,22 +117,11 @@ Closed:
 
 Open:
 
-- Neither top is signed off with `scan_en` free in `shift` (since 05e7c36; `signoff/pending`,
-  shift_timing). make-signoff-06's tops, as the ECO stage of 05e7c36 left them: revision A SIGNOFF
-  FAIL (27 passed) on crossings, since the reset entry listed `func` alone and shift now sees the
-  reset paths (mended in c540ab9; crossings alone then passed on that layout), and on slack, setup
-  -10.7 ps at SS on 4 endpoints and hold -1.7 ps at FF on 6, all `eg_ready` into the egress
-  registers; revision B SIGNOFF FAIL (28 passed) on electrical, slew 438.7 ps at `wire26520/A`
-  against 320 ps, a pin that the ECO's second and third passes had mended and then discarded for
-  0.1 ps of hold total, and on slack, setup -5.1 ps at SS on 3 endpoints and hold -7.0 ps at FF on
-  18, all `eg_ready`. Routing, DRC, IR and the rest passed at both. Shift timed 23,812 endpoints, the
-  FIFO's included, and missed only on `eg_ready`; a probe on the routed tops before the ECO timed
-  all 2,944 of the FIFO's scan registers (worst hold +5.9 / +1.5 ps at FF).
-- The ECO's fourth pass and its two rule changes (526bdb5 and before; runs/make-signoff-06.rst), run
-  by hand on those ECO results: revision A setup +2.5 ps and hold +1.3 ps (from -12.5 and -2.3 ps),
-  revision B setup -5.7 ps and hold -6.5 ps with its slew pin mended (its fourth pass did not stand:
-  -22.6 ps of setup once routed). Both layouts were in sign-off when this README was written. A whole
-  ECO stage of the present flow, passes 1 to 4 in one make, has not run.
+- The signed-off top layouts of make-signoff-06 are not the present flow's ECO stage as make runs
+  it: revision A's fourth pass ran by hand on four cores on the result of the ECO stage of 05e7c36
+  (passes 1 to 3 by that commit's rules), revision B's passes 2 to 4 by hand by the rules of 526bdb5
+  on the cores that make pins (runs/make-signoff-06.rst). A whole ECO stage of the present flow,
+  passes 1 to 4 in one make, has not run (`signoff/pending`, make_signoff).
 - Revision B's top is not signed off. Hold at FF on `eg_ready` (make-signoff-05: -9.3 ps on 19
   endpoints; make-signoff-06: -7.0 ps on 18) is missed after three well-founded attempts in whole runs
   (make-signoff-03: -2.5 ps at `skid_valid`, the best figure; make-signoff-04: -13.2 ps on 97
@@ -128,7 +131,8 @@ Open:
   room at SS than any delay cell needs, and revision B's short branch is `eg_ready`'s 94-load fan-out
   net, which any delay cell makes the router lay again at a cost of 50 to 80 ps; a tree balanced at
   each corner on its own is not built (`signoff/pending`, otaru_rse_b:slack:hold/*/FF). Its setup
-  miss at SS (-5.1 ps, make-signoff-06) has its own row, otaru_rse_b:slack:setup/func/SS.
+  miss at SS (-5.1 ps on 3 endpoints, make-signoff-06, met by +3.3 ps in make-signoff-05) has its
+  own row, otaru_rse_b:slack:setup/func/SS, after one attempt (the fourth pass, -22.6 ps once routed).
 - Flat timing: revision A misses one `func` setup line by 7.4 ps (a slice's last scan register to
   `scan_out[5]`, whose `func` output delay is the 100 ps scan budget: sign-off, which times the
   slice by its view, meets it; flat timing reads the slice's clock-to-output 7.4 ps longer), and
