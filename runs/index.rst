@@ -121,7 +121,8 @@ recorded in make-signoff-06.rst; its tops' rows are the sign-off command's figur
 after the ECO passes of 526bdb5, run by hand on that run's ECO results (revision A SIGNOFF PASS,
 revision B SIGNOFF OPEN on slack); as the ECO stage of 05e7c36 left them both had given SIGNOFF FAIL
 (revision A setup -10.7 / hold -1.7 ps, revision B -5.1 / -7.0 ps and one slew pin, all
-``eg_ready``).
+``eg_ready``). ``make top-eco top-finish`` at e615a27 on that run's routed tops wrote the same
+databases bit for bit as the layouts of these rows.
 
 Records: slice-place-01.rst, slice-place-02.rst, slice-route-01.rst,
 slice-signoff-01.rst, top-place-01.rst, revision-b-place-01.rst,

@@ -157,8 +157,8 @@ groups loads.
 Each pass was run by hand on this run's ECO results, the way the stage
 runs a further pass (``ECO_PASS``, a copy of the standing database as
 input), and judged by the stage's rule; the finish stage then ran as make
-runs it. A whole ECO stage of the new flow, passes 1 to 4 in one, was not
-run.
+runs it. A whole ECO stage of the new flow, passes 1 to 4 in one, was run
+by make afterwards on the same routed tops (see below).
 
 ============================================ ===================== =====================
 run of the fourth pass                       revision A            revision B
@@ -250,12 +250,45 @@ sign-off's reports):
                  eg_ready -> u_egress.eg_data[10]$_DFFE_PP_/D  -3.3 ps
   hold/shift/FF  18 endpoints, the same worst and total as in func
 
-These layouts were not made by the present flow's ECO stage as make runs it:
-revision A's came from the ECO stage of 05e7c36 (passes 1 to 3 by that
-commit's rules) and a fourth pass by hand on four cores; revision B's from
-that stage's first pass and passes 2 to 4 by hand by the rules of 526bdb5
-on cores 8 to 14, as make pins them (pass 4 did not stand). Make runs all
-four passes in one stage.
+These layouts were made by hand: revision A's from the ECO stage of
+05e7c36 (passes 1 to 3 by that commit's rules) and a fourth pass by hand on
+four cores; revision B's from that stage's first pass and passes 2 to 4 by
+hand by the rules of 526bdb5 on cores 8 to 14, as make pins them (pass 4
+did not stand).
+
+The ECO and finish stages as make runs them
+-------------------------------------------
+
+In a fresh clone at e615a27 (whose flow files are those of 526bdb5), with
+the slices' and tops' results of this run up to the route stages copied in
+(every stage before the ECO read "up to date" by content), ``make top-eco
+top-finish`` ran for both revisions side by side on the cores and thread
+counts of ``make signoff`` (revision A on cores 0 to 7, revision B on 8 to
+14), from 14:43 on 2026-12-29. The ECO stages took 3,693 s and 3,663 s,
+finish 249 s and 228 s.
+
+=================== ============================== ==============================
+ECO pass (own       revision A                     revision B
+figures: setup,
+hold total)
+=================== ============================== ==============================
+2                   -12.5 / -15.8 ps, stands       -5.7 / -29.6 ps, no slew pin,
+                                                   stands
+3                   -12.5 / -8.1 ps, stands        -5.7 / -29.6 ps, stands
+4                   +2.5 / 0.0 ps (hold +1.3 ps),  -22.6 / -19.6 ps, does not
+                    stands                         stand
+=================== ============================== ==============================
+
+Each stage's ECO database (``5_4_eco.odb``) and finished database, DEF and
+netlist (``6_final.odb``, ``.def``, ``.v``) are the same bit for bit as
+those of the layouts signed off above (sha256 compared); the extractions
+differ only in their date line and the GDS files only in their structures'
+time stamps (``cmp``: 1,458 and 1,422 bytes, all in the date fields). The
+sign-offs above therefore stand for the layouts that the present flow's
+ECO and finish stages make from this run's routed tops. The stages before
+the ECO ran in this run's ``make signoff`` at 05e7c36, whose flow files for
+them are those of e615a27.
+
 
 .. image:: make-signoff-06-b.png
    :alt: revision B's top after the ECO's passes 2 and 3 of 526bdb5, finished (make-signoff-06)

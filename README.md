@@ -31,8 +31,10 @@ to 38) had no setup or hold check in `shift`, in sign-off or in the hand-off's s
 gives SIGNOFF OPEN (not signed off) on slack alone, setup -5.1 ps at SS on 3 endpoints and hold
 -7.0 ps at FF on 18 in `func` and `shift`, all `eg_ready` into the egress registers, each under its
 row in `signoff/pending`. The tops' layouts come from the route stages of 05e7c36 and ECO passes of
-526bdb5 run by hand (the record says how); whether the ECO stage as make runs it gives the same
-layouts is not yet known.**
+526bdb5 run by hand; `make top-eco top-finish` at e615a27 on the same routed tops, on the cores
+that `make signoff` pins, then gave the same databases, DEF and netlists bit for bit (the record says
+how). make-signoff-06's stages before the ECO ran at 05e7c36, whose flow files for them are the
+present ones.**
 
 make-signoff-05 started at 06:01 on 2026-12-28 at commit 6c51ca9 and built both revisions side
 by side, revision A on cores 0 to 7 (eight route threads) and revision B on cores 8 to 14 (seven),
@@ -93,6 +95,11 @@ Closed:
   egress FIFO's 2,944 gated registers included; crossings 7 of 7 with the reset entry for every mode
   (c540ab9). A probe on the routed tops before the ECO timed all 2,944 of the FIFO's scan registers in
   `shift` (worst hold +5.9 ps on revision A, +1.5 ps on revision B, at FF).
+- The present flow's ECO and finish stages make the signed-off tops: `make top-eco top-finish` at
+  e615a27 on make-signoff-06's routed tops (cores and threads of `make signoff`) ran all four ECO
+  passes in one stage (revision A's fourth stood at +2.5 / +1.3 ps; revision B's did not) and wrote
+  the same `5_4_eco.odb`, `6_final.odb`, DEF and netlist as the layouts signed off, sha256 for sha256
+  (extraction and GDS differ only in date fields).
 - Revision B's top's slew pin (`wire26520/A`, 438.7 ps against 320 ps when the ECO stage of 05e7c36
   discarded the pass that mended it for 0.1 ps of hold total): a pass that mends slew may now leave
   the hold total up to 1 ps worse (fe80b26), and its sign-off after the passes of 526bdb5 passes
@@ -117,11 +124,6 @@ Closed:
 
 Open:
 
-- The signed-off top layouts of make-signoff-06 are not the present flow's ECO stage as make runs
-  it: revision A's fourth pass ran by hand on four cores on the result of the ECO stage of 05e7c36
-  (passes 1 to 3 by that commit's rules), revision B's passes 2 to 4 by hand by the rules of 526bdb5
-  on the cores that make pins (runs/make-signoff-06.rst). A whole ECO stage of the present flow,
-  passes 1 to 4 in one make, has not run (`signoff/pending`, make_signoff).
 - Revision B's top is not signed off. Hold at FF on `eg_ready` (make-signoff-05: -9.3 ps on 19
   endpoints; make-signoff-06: -7.0 ps on 18) is missed after three well-founded attempts in whole runs
   (make-signoff-03: -2.5 ps at `skid_valid`, the best figure; make-signoff-04: -13.2 ps on 97
