@@ -292,3 +292,45 @@ them are those of e615a27.
 
 .. image:: make-signoff-06-b.png
    :alt: revision B's top after the ECO's passes 2 and 3 of 526bdb5, finished (make-signoff-06)
+
+The project's own checks on the signed-off layouts
+--------------------------------------------------
+
+In the same clone, on the make-built layouts above and the sign-off reports
+of the sign-offs above, the steps that ``make signoff`` runs after a top's
+sign-off, from 16:49 on 2026-12-29, revision A on cores 0 and 1, revision B
+on 8 and 9:
+
+======================== ================================ ================================
+step                     revision A                       revision B
+======================== ================================ ================================
+scan-shift (slice)       pass, 92 s                       pass, 102 s
+scan-shift-top           pass, 83 of 83, 425 s            pass, 83 of 83, 433 s
+check-targets            pass, channels up to 11.040 um   pass, channels up to 11.916 um
+ir-sum, VDD / VSS        1.908% / 1.792%                  2.043% / 2.012%
+flat-timing              fail, 42 of 48                   fail, 45 of 48
+four-state, compare-pins pass (8 of 8), pass (7 of 7)
+======================== ================================ ================================
+
+Flat timing's misses (``make flat-timing``, about 17 minutes for each
+revision):
+
+::
+
+  A  func/shift slow/fast parasitics: 1 drivers without annotation, rebuffer37850/Y
+  A  func slow setup: worst slack -3.1 ps, 2 violating endpoints
+  A  func slow setup out of the slices: -3.1 ps, u_slice_1/lane[0].u_write.pos_q[2] to scan_out[5]
+  B  func slow setup: worst slack -5.1 ps, total negative slack -13.3 ps, 3 violating endpoints
+  B  func fast hold: worst slack -7.0 ps, total negative slack -37.7 ps, 18 violating endpoints
+  B  shift fast hold: worst slack -7.0 ps, total negative slack -37.7 ps, 18 violating endpoints
+
+``rebuffer37850`` is a buffer of the flow's earlier setup repair whose four
+loads (``_15575_/B``, ``_15582_/B``, ``_15522_/B``, ``_15483_/B``) the
+ECO's fourth pass moved ahead of it, one by one; the pass does not remove a
+buffer that it leaves without loads, so its output net ``net37849`` has
+no load and no wire, and the flow's extraction, which ``make handoff``
+carries, has no parasitics for it. It loads its input net with one
+BUFx12f's pin. Sign-off's own extraction, design and LVS checks pass on
+this layout. The scan-out miss is that of make-signoff-05 (-7.4 ps there),
+which sign-off meets with the slice's view. Revision B's misses are
+sign-off's, and make-signoff-05's ``shift`` hold miss of -3.1 ps is gone.

@@ -59,8 +59,10 @@ The timing rows give make-signoff-06's sign-off figures (layouts of 05e7c36 with
 release 1.0, whose tops' `shift` figures leave out the registers behind clock gates). Every other
 figure is make-signoff-05's, from the sign-off command's reports and the project's own checks on the
 layouts of that run; make-signoff-06 gave `rse_slice_b` the same figures, `rse_slice` the same cells and power, and
-its tops 41,087 and 40,733 placed cells, 357.2 and 355.7 mW and a top's own IR drop of 1.363% and
-1.528% (sign-off's figure; `make ir-sum` was not run on those layouts). RTL freeze is declared on
+its tops 41,087 and 40,733 placed cells and 357.2 and 355.7 mW, and `make ir-sum` on its layouts
+1.908% / 1.792% (revision A) and 2.043% / 2.012% (revision B) on VDD / VSS. On make-signoff-06's
+signed-off layouts the project's own checks pass (scan shift of the slice and of all forty chains,
+targets, IR sum, four-state reset, pin comparison) except flat timing (see Status). RTL freeze is declared on
 the RTL of commit 79ffa1b, and no run changed it. Figures that rest on the SRAM's typical-only view
 are estimates.
 
@@ -80,7 +82,7 @@ are estimates.
 | pins of revision B | west and east at A's place, south in order, none north | | 2,320 west and 163 east at A's position and layer, 156 south in order, none north (`make compare-pins` on the final layouts of make-signoff-05) |
 | cells | plan 27,000 a slice, 18,000 the top's own; ceilings twice that | 22,223 a slice and 17,059 own at synthesis; 24,453 a slice and 40,892 the top's own routed | 23,701 a slice and 40,625 own routed |
 | power at the workload | | slice 41.50 mW; top 356.9 mW (estimates) | slice 41.32 mW; top 355.5 mW (estimates) |
-| flat timing (`make flat-timing`) | every line | 46 of 48: func setup -7.4 ps at `scan_out[5]` | 46 of 48: the hold miss above, shift hold -3.1 ps |
+| flat timing (`make flat-timing`) | every line | make-signoff-06: 42 of 48: func setup -3.1 ps at `scan_out[5]`, parasitics of one unloaded buffer's net (make-signoff-05: 46 of 48, -7.4 ps) | make-signoff-06: 45 of 48, sign-off's setup and hold misses (make-signoff-05: 46 of 48, with a shift hold miss of -3.1 ps) |
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; mutants pass at both levels | the same |
 
 ## Status
@@ -135,10 +137,16 @@ Open:
   each corner on its own is not built (`signoff/pending`, otaru_rse_b:slack:hold/*/FF). Its setup
   miss at SS (-5.1 ps on 3 endpoints, make-signoff-06, met by +3.3 ps in make-signoff-05) has its
   own row, otaru_rse_b:slack:setup/func/SS, after one attempt (the fourth pass, -22.6 ps once routed).
-- Flat timing: revision A misses one `func` setup line by 7.4 ps (a slice's last scan register to
-  `scan_out[5]`, whose `func` output delay is the 100 ps scan budget: sign-off, which times the
-  slice by its view, meets it; flat timing reads the slice's clock-to-output 7.4 ps longer), and
-  revision B the sign-off's hold miss and a shift hold miss of -3.1 ps on 3 endpoints
+- Flat timing on make-signoff-06's layouts: revision A passes 42 of 48 lines. Its parasitics line
+  fails in all four sessions on one driver without annotation, `rebuffer37850/Y`: the ECO's fourth
+  pass moved all four loads of that buffer ahead of it and left the buffer in place with an output
+  net that has no load and no wire, so the flow's extraction, which the hand-off carries, has no
+  parasitics for it (a weakness of the pass, not mended; sign-off's own extraction and checks pass).
+  Its `func` setup at SS misses by 3.1 ps on 2 endpoints, a slice's last scan register to
+  `scan_out[5]`, whose `func` output delay is the 100 ps scan budget: sign-off, which times the slice
+  by its view, meets it; flat timing reads the slice's clock-to-output longer (by 7.4 ps in
+  make-signoff-05). Revision B passes 45 of 48, its misses those of sign-off (setup -5.1 ps at SS,
+  hold -7.0 ps at FF in `func` and `shift`); make-signoff-05's `shift` hold miss of -3.1 ps is gone
   (`signoff/pending`, flat_timing). In make-signoff-04 revision A's layout passed all 48 lines.
 
 Known weaknesses, not in the pending list: until commit 6c51ca9 a stage did not always repeat its
@@ -153,8 +161,10 @@ that run's when pinned to the same cores (0 to 7), but another one on a single c
 also depends on the cores that a stage is pinned to, which `make signoff` fixes. The slice's route stage, run again on cores 0 to 7 from
 make-signoff-05's tree-stage database, wrote the same extraction (its SPEF differs only in its date
 line) and the same timing reports, though its database differs in its bytes (not looked into). The
-tops' stages were not run twice on one input, so whether a whole `make signoff` repeats is not
-known. make-signoff-06 ran on another machine of the same kind (a 2.0 GHz Xeon, about 2.4 times
+tops' ECO and finish stages, run by make on make-signoff-06's routed tops, wrote the same databases
+as the layouts signed off, which the ECO stage of 05e7c36 and passes by hand had made (revision A's
+fourth pass ran by hand on four cores, by make on eight); the tops' earlier stages were not run twice on one input, so whether a whole `make
+signoff` repeats is not known. make-signoff-06 ran on another machine of the same kind (a 2.0 GHz Xeon, about 2.4 times
 slower: the slice's detailed route took 2,778 s against 1,142 s) with the same cores and thread
 counts: `rse_slice_b` signed off with make-signoff-05's figures, but `rse_slice` did not (wire
 139,011 um against 138,979 um, setup +24.2 ps against +24.9 ps), and the tops' placements differed
