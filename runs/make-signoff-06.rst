@@ -334,3 +334,27 @@ BUFx12f's pin. Sign-off's own extraction, design and LVS checks pass on
 this layout. The scan-out miss is that of make-signoff-05 (-7.4 ps there),
 which sign-off meets with the slice's view. Revision B's misses are
 sign-off's, and make-signoff-05's ``shift`` hold miss of -3.1 ps is gone.
+
+Release runs and hand-off of the signed-off layouts
+---------------------------------------------------
+
+In the same clone at e615a27, on the same layouts, ``signoff run
+signoff/NAME.toml --release`` with an ``--out`` of its own: revision A's
+top on cores 2 to 7 (``-j 6``, from 16:50 on 2026-12-29, 7,137 s to the end
+of DRC), the two slices one after the other on cores 10 to 14 (``-j 5``).
+
+============= ====================================================
+level         ``--release``
+============= ====================================================
+rse_slice     SIGNOFF PASS, 29 passed
+rse_slice_b   SIGNOFF PASS, 30 passed
+otaru_rse     SIGNOFF PASS, 30 passed
+otaru_rse_b   not run: a release takes no pending row, so it fails
+              on its open slack items
+============= ====================================================
+
+``make handoff-outline`` for each revision (cores 0 and 1, and 8 and 9)
+wrote the tops' final views (one session a corner) and both outlines'
+hand-off, 18 files each, from 17:38; the hand-off's netlists are the
+finished netlists above (sha256), and none of its ``shift`` constraints
+holds ``scan_en`` by case analysis.

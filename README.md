@@ -34,7 +34,8 @@ row in `signoff/pending`. The tops' layouts come from the route stages of 05e7c3
 526bdb5 run by hand; `make top-eco top-finish` at e615a27 on the same routed tops, on the cores
 that `make signoff` pins, then gave the same databases, DEF and netlists bit for bit (the record says
 how). make-signoff-06's stages before the ECO ran at 05e7c36, whose flow files for them are the
-present ones.**
+present ones. On these layouts `rse_slice`, `rse_slice_b` and `otaru_rse` also pass `signoff run
+--release`; no release tag has been made of them.**
 
 make-signoff-05 started at 06:01 on 2026-12-28 at commit 6c51ca9 and built both revisions side
 by side, revision A on cores 0 to 7 (eight route threads) and revision B on cores 8 to 14 (seven),
@@ -45,12 +46,12 @@ command was run again by hand on the same layout (the record says how). The flow
 since 6c51ca9 (the top's constraints at 05e7c36, the top's ECO at 526bdb5), so `make` here builds the
 tops' stages again.
 
-| level | `signoff run`, make-signoff-06 (05e7c36, present constraints) | `signoff run`, make-signoff-05 (release 1.0) | `signoff run --release` on make-signoff-05's layout |
+| level | `signoff run`, make-signoff-06 (05e7c36, present constraints) | `signoff run`, make-signoff-05 (release 1.0) | `signoff run --release`, make-signoff-06's layout; make-signoff-05's |
 |---|---|---|---|
-| `rse_slice` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
-| `rse_slice_b` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
-| `otaru_rse` | SIGNOFF PASS, 29 passed (setup +4.3 ps, hold +1.7 ps), after the fourth ECO pass by hand. As the ECO stage of 05e7c36 left it: SIGNOFF FAIL, 27 passed; failed: crossings (mended in c540ab9), slack (setup -10.7 ps at SS, hold -1.7 ps at FF, all on `eg_ready`) | SIGNOFF PASS, 29 passed (`shift` with `scan_en` held at 1) | SIGNOFF PASS, 30 passed |
-| `otaru_rse_b` | SIGNOFF OPEN (not signed off), 29 passed; open: slack (setup -5.1 ps at SS, hold -7.0 ps at FF), after the ECO's passes 2 and 3 by hand. As the ECO stage of 05e7c36 left it: SIGNOFF FAIL, 28 passed; failed: electrical (slew 438.7 ps at `wire26520/A`), slack (setup -5.1 ps at SS) | SIGNOFF OPEN (not signed off), 29 passed; open: slack (`shift` with `scan_en` held at 1) | SIGNOFF FAIL (not signed off), 30 passed; failed: slack (a release does not take the pending row) |
+| `rse_slice` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed; SIGNOFF PASS, 29 passed |
+| `rse_slice_b` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed; SIGNOFF PASS, 30 passed |
+| `otaru_rse` | SIGNOFF PASS, 29 passed (setup +4.3 ps, hold +1.7 ps), after the fourth ECO pass by hand. As the ECO stage of 05e7c36 left it: SIGNOFF FAIL, 27 passed; failed: crossings (mended in c540ab9), slack (setup -10.7 ps at SS, hold -1.7 ps at FF, all on `eg_ready`) | SIGNOFF PASS, 29 passed (`shift` with `scan_en` held at 1) | SIGNOFF PASS, 30 passed; SIGNOFF PASS, 30 passed |
+| `otaru_rse_b` | SIGNOFF OPEN (not signed off), 29 passed; open: slack (setup -5.1 ps at SS, hold -7.0 ps at FF), after the ECO's passes 2 and 3 by hand. As the ECO stage of 05e7c36 left it: SIGNOFF FAIL, 28 passed; failed: electrical (slew 438.7 ps at `wire26520/A`), slack (setup -5.1 ps at SS) | SIGNOFF OPEN (not signed off), 29 passed; open: slack (`shift` with `scan_en` held at 1) | not run on make-signoff-06's layout (a release takes no pending row); make-signoff-05's: SIGNOFF FAIL (not signed off), 30 passed; failed: slack |
 
 ## Targets and results
 
@@ -95,7 +96,8 @@ Closed:
   passed, in make-signoff-06 (route stage of 05e7c36, the ECO stage of 05e7c36 and its fourth pass of
   526bdb5 run by hand): setup +4.3 ps at SS, hold +1.7 ps at FF, 23,812 `shift` endpoints timed, the
   egress FIFO's 2,944 gated registers included; crossings 7 of 7 with the reset entry for every mode
-  (c540ab9). A probe on the routed tops before the ECO timed all 2,944 of the FIFO's scan registers in
+  (c540ab9); `--release` passes (30 passed), as it does for both slices on their make-signoff-06
+  layouts. A probe on the routed tops before the ECO timed all 2,944 of the FIFO's scan registers in
   `shift` (worst hold +5.9 ps on revision A, +1.5 ps on revision B, at FF).
 - The present flow's ECO and finish stages make the signed-off tops: `make top-eco top-finish` at
   e615a27 on make-signoff-06's routed tops (cores and threads of `make signoff`) ran all four ECO
