@@ -9,18 +9,22 @@ west, east and south edges, one supply pair on M9 straps and two asynchronous
 clocks. What is seen at the pins is specified in the Otaru-RSE interface, and
 the floorplan and clocking in the Otaru-RSE specification.
 
-Two outlines are delivered, both routed to GDS with their ECO by one
-``make signoff`` from an empty ``build/`` (run make-signoff-05, release
-1.0): revision A, and revision B, which gives up a strip at the south edge
-to the packet buffer next to the block. The slices of both revisions and
-revision A's top are signed off (SIGNOFF PASS in make-signoff-05, and
-``signoff run --release`` passes on each). Revision B's top is not: its
-sign-off leaves hold on ``eg_ready`` open by 9.3 ps at FF on 19 endpoints,
-every other check passed; see `Open items`_.
+Two outlines are delivered, both routed to GDS: revision A, and revision
+B, which gives up a strip at the south edge to the packet buffer next to the
+block. The hand-off that ``make handoff`` builds from the committed flow
+carries the layouts of run make-signoff-06. Under the present constraints,
+in which the ``shift`` mode leaves ``scan_en`` free, both slices and
+revision A's top are signed off (SIGNOFF PASS, and ``signoff run
+--release`` passes on each). Revision B's top is not: its sign-off is open on
+slack alone, setup -5.1 ps at SS on 3 endpoints and hold -7.0 ps at FF on 18
+endpoints in ``func`` and ``shift``, all on ``eg_ready`` into the egress
+registers; every other check passed. See `Open items`_ for what a chip must
+do about it. Release 1.0 is an earlier hand-off under older constraints; see
+`Release 1.0`_.
 
-Each figure names the run that made it. Pin positions were read from the
-final database of run top-route-03 and are the same in top-route-05 (``make
-compare-pins`` holds both revisions to them). Figures that rest on the
+Each figure names the run that made it. Pin positions and supply straps were
+read from the hand-off abstracts of make-signoff-06 (``make compare-pins``
+holds revision B's pins to revision A's). Figures that rest on the
 typical-only SRAM view, on a placed abstract or on a placement estimate of the
 wires are marked as estimates. Coordinates are in micrometres, in revision
 A's chip coordinates with the origin at its south-west corner.
@@ -44,28 +48,41 @@ height over width             1.500                             1.410
 south strip                   27.280 um                         12.290 um
 slice die                     150.228 x 116.640 um              150.228 x 112.320 um
 row south edges, row 0 first  410.112, 282.624, 154.944, 27.264 414.528, 291.264, 167.808, 44.544
-state                         routed to GDS (make-signoff-05)   routed to GDS (make-signoff-05)
+state                         routed to GDS (make-signoff-06)   routed to GDS (make-signoff-06)
 ============================= ================================= =================================
 
 The outlines of both revisions are printed by the top's floorplan stage (runs
-top-place-01 and revision-b-place-01). Revision A's die area is 192,809 um2
-(run top-signoff-01), within the specification's outline limit of
-192,810 um2.
+top-place-01 and revision-b-place-01); the table's die and slice positions
+are those of make-signoff-06's final layouts. Revision A's die area is 192,809 um2
+and revision B's 181,241 um2 (sign-off of make-signoff-06), revision A's
+within the specification's outline limit of 192,810 um2.
 
 Revision B keeps the chip coordinates. Its die is revision A's die less a
 full-width strip of 6% of revision A's height at the south edge
 (0.06 x 537.840 = 32.270 um). The west, east and north edges stay where they
 are. Each slice gives up two height steps of 2.160 um, and the south strip
 gives up the other 14.990 um. Revision B's slice is at 54.35% utilization as
-placed and 55.80% routed, against the specification's limit of 56% (run
-revision-b-slice-route-05). Both revisions' slices carry the same scan chains
+placed and 55.80% routed, against the specification's limit of 56%
+(``make check-targets`` on make-signoff-06's layouts). Both revisions' slices carry the same scan chains
 (the Otaru-RSE specification, section Scan and clock gating), so one test
 program shifts the slices of either.
 
 The hand-off abstract of revision A obstructs every layer from M1 to M9 over
 the die up to y = 535.703 um, so the chip routes no wire across the block.
 The obstruction ends 2.137 um short of the north edge, and that strip holds
-no pins or supply straps of the block.
+no pins or supply straps of the block. Revision B's abstract obstructs the
+same layers from its south edge, y = 32.270 um, to y = 535.703 um.
+
+Revision B's abstract keeps revision A's chip coordinates: its origin is
+revision A's south-west corner, and its ``SIZE`` is 358.488 by 537.840 um,
+revision A's, so the placement box that a chip tool reads from it takes in
+the south strip that the block gives up. No pin, obstruction or shape of the
+block lies in the strip (the GDS of revision B spans y = 32.270 to
+537.840 um), but a chip tool that keeps macro boxes apart sees the strip as
+taken by the block. The flow writes the
+abstract with OpenROAD's ``write_abstract_lef``, which sets ``SIZE`` to the
+die's north-east corner; this is open (see `Open items`_).
+
 Inside, the top routes signals on M2 to M7 and the slices on M1 to M6, and M8
 and M9 carry the block's supply mesh over the whole die.
 
@@ -246,21 +263,20 @@ Revision B's pins follow three rules:
   revision A. The lowest is ``ig_data[767]`` at y = 34.524 um, above the
   edge of revision B at 32.270 um.
 * South pins keep their order and move up with the edge. Their shapes start
-  at revision B's south edge, y = 32.270 um.
+  at revision B's south edge, y = 32.270 um. Their x positions are not
+  revision A's throughout; the table below gives them.
 * The north edge has no pins.
 
 The platform counts track offsets from the die's south edge, and 32.270 um is
 not a multiple of the M4 and M6 pitches. Revision B's floorplan therefore
 takes every track offset back onto revision A's grid, so that tracks and pins
-keep their chip coordinates. In revision B the clock pin has 3.07 um of free
-M7 north of it before the nearest strap, against 24.5 um in revision A (run
-revision-b-place-01).
+keep their chip coordinates. In revision A the nearest M7 strap on the clock
+pin's track lies 24.5 um north of the pin; in revision B no M7 strap lies on
+that track (final layouts of make-signoff-06).
 
 ``make compare-pins`` holds every west and east pin of revision B to revision
 A's position and layer, and the south pins to revision A's order. On the
-final layouts of both revisions it passed in every run since (top-route-05 and
-revision-b-top-route-04 first; top-eco-02 and revision-b-top-eco-02
-last), with the same table:
+final layouts of make-signoff-06 it passed with this table:
 
 =================================== ================================================
 item                                result
@@ -278,6 +294,26 @@ pins of A on no single edge         none
 The comparison writes the table of all 2,639 pins of revision B beside the
 layout (``pins.txt``).
 
+South pins of revision B, read from its hand-off abstract of make-signoff-06.
+Each pin lies between -0.432 um and +1.440 um in x from its position in
+revision A, and 76 of the 156 are at revision A's x:
+
+================================================ ===========================
+pins                                             x in revision B
+================================================ ===========================
+``rp_req``, ``rp_write``, ``rp_addr[3:0]``,      41.484 to 59.436 um
+``rp_wdata[31:0]``
+``rp_ack``, ``rp_rdata[31:0]``                   59.868 to 75.132 um
+``scan_in`` and ``scan_out`` of slices 0, 2, 4   125.964 to 140.892 um
+and 6
+``reg_clk``, ``reg_rst_n``                       175.068, 175.548 um
+``core_clk`` (M7)                                176.720 um
+``core_rst_n``, ``scan_en``                      177.948, 178.428 um
+``scan_in`` and ``scan_out`` of slices 1, 3, 5   250.524 to 265.452 um
+and 7
+``scan_in[39:32]``, ``scan_out[39:32]``          338.316 to 345.564 um
+================================================ ===========================
+
 Supply
 ------
 
@@ -285,43 +321,47 @@ The block has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal and 0.63 V at
 the slow corner. Its supply pins are the M9 straps and nothing else, so the
 chip's grid connects to the block at these straps.
 
-====================== ==================================================
-figure                 value
-====================== ==================================================
-layer and direction    M9, vertical
-straps                 33 on ``VSS`` and 33 on ``VDD``, in pairs with
-                       ``VSS`` to the west
-width                  1.6 um
-spacing in a pair      0.8 um
-pitch of the pairs     10.8 um, each pair over an M7 pair
-first pair, centres    x = 7.818 (``VSS``) and 10.218 um (``VDD``)
-last pair, centres     x = 353.418 (``VSS``) and 355.818 um (``VDD``)
-====================== ==================================================
+====================== ============================== ==============================
+figure                 revision A                     revision B
+====================== ============================== ==============================
+layer and direction    M9, vertical                   M9, vertical
+straps                 33 on ``VSS`` and 33 on        the same
+                       ``VDD``, in pairs with ``VSS``
+                       to the west
+width                  1.6 um                         1.6 um
+spacing in a pair      0.8 um                         0.8 um
+pitch of the pairs     10.8 um, each pair over an M7  10.8 um
+                       pair
+first pair, centres    x = 7.818 (``VSS``) and        x = 8.322 (``VSS``) and
+                       10.218 um (``VDD``)            10.722 um (``VDD``)
+last pair, centres     x = 353.418 (``VSS``) and      x = 353.922 (``VSS``) and
+                       355.818 um (``VDD``)           356.322 um (``VDD``)
+span                   y = 2.151 to 535.689 um        y = 34.551 to 535.689 um
+====================== ============================== ==============================
 
-These are the straps of the grid that runs top-route-04 and top-route-05
-carry (read from their grid stage); run top-route-03, from which the signal
-pin tables come, had 17 pairs at 21.6 um.
+These are the straps of the hand-off abstracts of make-signoff-06. Revision
+B's straps lie 0.504 um east of revision A's: each grid is phased from the
+middle of its column channel, which is wider in revision B. A chip that takes
+both revisions connects to each at its own positions.
 
 Below them, M8 straps of the same width, spacing and pitch run east to west.
 M7 pairs, 0.544 um wide at a pitch of 10.8 um, cross the slices' M6 supply
-pins, and M5 and M6 straps feed the top's own rows. The straps are phased from
-the core's west edge and the column channel, which revision B keeps, and
-revision B's grid is built the same way. ``make compare-pins`` does not
-compare supply pins.
+pins, and M5 and M6 straps feed the top's own rows. ``make compare-pins`` does
+not compare supply pins.
 
 Power
 ~~~~~
 
-=============================================== ===================== ===================
-figure                                          value                 run
-=============================================== ===================== ===================
-the block with its slices, at the workload      356.9 mW (estimate)   make-signoff-05
-                                                355.5 mW in B         make-signoff-05
-supply current at 0.7 V                         about 0.51 A          from the above
-one slice at the workload, at TT                41.50 mW (estimate)   make-signoff-05
-the eight SRAMs of one slice                    28.0 mW (estimate)    make-signoff-05
-=============================================== ===================== ===================
+============================================ ==================== ==================== ===============
+figure                                       revision A           revision B           run
+============================================ ==================== ==================== ===============
+the block with its slices, at the workload   357.2 mW             355.7 mW             make-signoff-06
+supply current at 0.7 V                      about 0.51 A         about 0.51 A         from the above
+one slice at the workload, at TT             41.50 mW             41.32 mW             make-signoff-06
+the eight SRAMs of one slice                 28.0 mW              28.0 mW              make-signoff-06
+============================================ ==================== ==================== ===============
 
+All are estimates, at TT, from the sign-off command's power analysis.
 The workload is the testbench's sustained run, in which every contributor
 sends one flit a cycle and ``eg_ready`` stays high. It also gives the
 switching activity. The SRAMs' share rests on the requirement of 3.5 mW a
@@ -337,16 +377,18 @@ because the drops of the two levels add and the top's long straps carry the
 current of all eight slices. The chip's grid up to the M9 pins is outside this
 share and is budgeted by the chip.
 
-========== ============== ======================== ======================== ==================
+========== ============== ======================== ======================== ===================
 level      share          ``VDD``                  ``VSS``                  run
-========== ============== ======================== ======================== ==================
-slice      1% (7 mV)      0.545%                   0.578%                   make-signoff-05
-top        2% (14 mV)     1.380%                   1.213%                   make-signoff-05
-sum        3% (21 mV)     1.925%                   1.792%                   ``make ir-sum``
-B, slice   1% (7 mV)      0.516%                   0.549%                   make-signoff-05
-B, top     2% (14 mV)     1.392%                   1.465%                   make-signoff-05
-B, sum     3% (21 mV)     1.908%                   2.014%                   ``make ir-sum``
-========== ============== ======================== ======================== ==================
+========== ============== ======================== ======================== ===================
+slice      1% (7 mV)      0.545%                   0.579%                   make-signoff-06
+top        2% (14 mV)     1.363%                   1.213%                   make-signoff-06
+sum        3% (21 mV)     1.908%                   1.792%                   ``make ir-sum`` on
+                                                                            make-signoff-06
+B, slice   1% (7 mV)      0.516%                   0.549%                   make-signoff-06
+B, top     2% (14 mV)     1.528%                   1.463%                   make-signoff-06
+B, sum     3% (21 mV)     2.043%                   2.012%                   ``make ir-sum`` on
+                                                                            make-signoff-06
+========== ============== ======================== ======================== ===================
 
 In both revisions both levels are within their shares, and the chip may
 take the rest of the drop that it budgets, up to the block's M9 pins, from
@@ -377,17 +419,17 @@ hold check, so the chip needs no phase relation between them.
 M7 to a split between the second and third rows, and a branch under each row
 feeds the clock pins of its two slices and the roots of the top's registers
 of that row. Delay buffers balance the top's port registers against the
-slices' own insertion delay. The mean register latency is 620.8 ps at SS and
-410.7 ps at FF in revision A and 650.7 ps and 426.5 ps in revision B (runs
-top-route-05 and revision-b-top-route-03, estimates from placement).
+slices' own insertion delay. The mean clock arrival at the ``core_clk``
+registers, as the sign-off command gives it, is 619.0 ps at SS and 411.6 ps at
+FF in revision A and 592.2 ps and 389.6 ps in revision B (make-signoff-06).
 
 The port budgets are counted from the mean clock arrival at the port
 registers, not from the clock pin. For them to hold as given, ``core_clk``
 must reach the pin earlier than the clock of the neighbouring logic by the
 block's insertion delay. The timing models include that delay in their arcs,
-which are given against the ``core_clk`` pin. In the slow model of run
-top-route-03, ``ig_data[0]`` has a setup arc of -414 ps and a hold arc of
-450 ps.
+which are given against the ``core_clk`` pin. In revision A's slow model of
+the hand-off (make-signoff-06), ``ig_data[0]`` has setup arcs of -365 ps
+(rise) and -327 ps (fall) and hold arcs of 405 ps and 370 ps.
 
 Both resets are active low, asserted asynchronously and released through
 synchronizers. Release is taken two to three cycles later inside. The
@@ -490,22 +532,24 @@ shift every clock gate is held open, because its test enable is tied to
 chain needs a lockup latch. No chain ends on the first stage of a
 synchronizer.
 
-=========== ========================== ============ ===================== ============================ ============================
-chains      ``scan_in``, ``scan_out``  clock        registers             flip-flops, revision A       flip-flops, revision B
-=========== ========================== ============ ===================== ============================ ============================
-4s to 4s+3  bits 4s+3:4s               ``core_clk`` slice s               704 in each chain            the same chains as A
-32 to 34    bits 34:32                 ``core_clk`` top, core domain      1,012, 1,012 and 1,013       1,017, 1,018 and 1,018
-35 to 38    bits 38:35                 ``core_clk`` top, core domain      905, 906, 905 and 906        901, 902, 901 and 902
-39          bit 39                     ``reg_clk``  top, register domain  134                          134
-=========== ========================== ============ ===================== ============================ ============================
+=========== ========================== ============ ===================== ===========================
+chains      ``scan_in``, ``scan_out``  clock        registers             flip-flops in each chain
+=========== ========================== ============ ===================== ===========================
+4s to 4s+3  bits 4s+3:4s               ``core_clk`` slice s               704
+32 to 34    bits 34:32                 ``core_clk`` top, core domain      1,012, 1,012 and 1,013
+35 to 38    bits 38:35                 ``core_clk`` top, core domain      905, 906, 905 and 906
+39          bit 39                     ``reg_clk``  top, register domain  134
+=========== ========================== ============ ===================== ===========================
 
-The slices hold 22,528 scan flip-flops and the top 6,793. Both revisions'
-slices carry the same chains, in the same order. The top's chains are
-stitched by each revision's own placement (runs top-route-05 and
-revision-b-top-route-04), so the core domain's chains differ in length and
-order between the revisions, and each revision needs its own test program for
-chains 32 to 38; ``build/otaru_rse/scan_chains.txt`` and its revision B
-counterpart list every chain's flip-flops in order.
+The slices hold 22,528 scan flip-flops and the top 6,793. Both revisions
+carry the same chains in the same order at both levels: revision B's slice
+stitches and orders the slices' chains by its own placement and revision A's
+slice takes them, and revision B's top takes the chains that revision A's top
+stitches by its placement (the Otaru-RSE specification, section Scan and
+clock gating). One test program therefore shifts either revision. The
+lengths above are those of make-signoff-06's layouts, whose chain lists
+(``build/otaru_rse/scan_chains.txt`` and its revision B counterpart) are the
+same file in both revisions and list every chain's flip-flops in order.
 
 To shift the chains:
 
@@ -515,14 +559,15 @@ To shift the chains:
    no phase relation.
 #. Drive ``scan_in`` and sample ``scan_out`` within the 3 ns that the
    ``shift`` budgets leave outside the block on each side of the edge.
-#. Shift 1,013 cycles in revision A and 1,018 in revision B for a full load
-   of the longest chain, which is about 10.2 us at 10 ns.
+#. Shift 1,013 cycles in either revision for a full load of the longest
+   chain, which is about 10.1 us at 10 ns.
 
 ASAP7's SDFH cells have only an inverted output, so a bit is inverted once
 for each flip-flop that it passes through. The expected ``scan_out`` pattern
 of a chain of odd length is therefore the complement of what was shifted in.
-``make scan-shift-top`` passed on the final netlists of run top-route-05,
-with 83 checks through all forty chains at the block's pins.
+``make scan-shift-top`` passed on the final netlists of make-signoff-06,
+revision A and revision B each with 83 checks through all forty chains at the
+block's pins.
 
 Hand-off files
 --------------
@@ -532,7 +577,8 @@ by side, and collects them in ``build/handoff/revision_a`` and
 ``build/handoff/revision_b``, each with one folder for each level and a
 ``manifest.sha256`` of every file (18 files an outline). It rebuilds any stage
 whose inputs have changed, back to synthesis if need be. The files of the
-present hand-off come from the layouts of make-signoff-05, both outlines.
+present hand-off come from the layouts of make-signoff-06, both outlines,
+with the ``shift`` constraints that leave ``scan_en`` free.
 
 .. list-table::
    :header-rows: 1
@@ -557,8 +603,10 @@ present hand-off come from the layouts of make-signoff-05, both outlines.
    * - ``LEVEL.spef``
      - parasitics of the level's own nets. The kit has one set of extraction
        rules for every corner, so one SPEF serves SS, TT and FF (the sign-off
-       command reads the same wire capacitance, 22.06 pF in the slice, at all
-       three).
+       command reads the same wire capacitance, 22.09 pF in revision A's
+       slice in make-signoff-06, at all three). Revision A's top SPEF has no
+       parasitics for one net, the output of ``rebuffer37850``, a buffer
+       without loads (see `Open items`_).
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the constraints of each mode written out whole, reading no other file
 
@@ -570,10 +618,10 @@ section Slice port budgets), which the top's repairs and sign-off hold it to.
 Open items
 ----------
 
-Revision B's top is not signed off. Each item below stands in the sign-off
-pending list with its figure, unless the table says otherwise. The figures
-are those of make-signoff-05: its sign-off runs and ``make flat-timing`` on
-its layouts. Both slices and revision A's top are signed off.
+Revision B's top is not signed off. The items below are open in the
+hand-off of make-signoff-06; each stands in the sign-off pending list with
+its figure, unless the table says otherwise. Both slices and revision A's top
+are signed off.
 
 .. list-table::
    :header-rows: 1
@@ -582,32 +630,57 @@ its layouts. Both slices and revision A's top are signed off.
    * - item
      - figure
      - run
-   * - setup and hold
-     - Revision A meets both (setup +3.9 ps, hold +1.7 ps).
-       Revision B: setup +3.3 ps; hold -9.3 ps at FF in ``func`` and
-       ``shift`` at 19 endpoints, all ``eg_ready`` into the egress
-       registers (``eg_index[3]`` the worst), met at SS and TT. The two
-       runs before missed it too (-2.5 ps in make-signoff-03, the best
-       figure; -13.2 ps in make-signoff-04). ``eg_ready``'s window for the
-       chip's outside delay has only a few picoseconds: the port's delays
-       count from the register nearest the mean clock arrival, whose clock
-       shares only the trunk with the egress registers', and the 5% derates
-       of the rest and the clock roots' spread between corners take most of
-       it. A chip that drives ``eg_ready`` from a register whose clock
-       arrives 10 ps after the block's mean, or with 10 ps more of its own
-       minimum delay, clears revision B's miss; this is an estimate from the
-       sign-off's figures, not a run.
-     - make-signoff-05, make-signoff-03, make-signoff-04
+   * - setup and hold on ``eg_ready``, revision B
+     - Revision B's sign-off misses setup by 5.1 ps at SS in ``func`` on 3
+       endpoints (``u_egress.eg_data[84]`` the worst) and hold by 7.0 ps at
+       FF in ``func`` and ``shift`` on 18 endpoints (``u_egress.eg_index[0]``
+       the worst), all ``eg_ready`` into the egress registers; hold is met at
+       SS and TT. Revision A meets both (setup +4.3 ps, hold +1.7 ps).
+       ``eg_ready``'s window has only a few picoseconds: its delays count from
+       the register nearest the mean clock arrival, whose clock shares only
+       the trunk with the egress registers', and the 5% derates of the rest
+       and the clock roots' spread between corners take most of it. For
+       revision B, the chip's delay on ``eg_ready``, counted like the budget
+       from the block's mean clock arrival (a later clock at the chip's
+       driving register adds to it), must stay at most 607.9 ps at SS
+       (613 ps less 5.1 ps) and at least 7.0 ps at FF (0 ps plus 7.0 ps), in
+       ``shift`` too for the minimum. These two bounds are estimates from the
+       sign-off's slacks, which move one for one with the port's delay; no
+       run timed them.
+     - make-signoff-06
    * - flat timing
-     - Revision A: 46 of 48 lines; ``func`` setup -7.4 ps at SS at
-       ``scan_out[5]`` from a slice's last scan register (sign-off, which
-       times the slice by its view, meets it; make-signoff-04's layout
-       passed all 48 lines). Revision B: 46 of 48 lines, the hold miss
-       above and ``shift`` hold -3.1 ps on 3 endpoints.
-     - ``make flat-timing`` on both layouts
+     - Revision A: 42 of 48 lines. ``func`` setup misses by 3.1 ps at SS on
+       2 endpoints, a slice's last scan register to ``scan_out[5]``, whose
+       budget is the scan pins' 100 ps (sign-off, which times the slice by
+       its view, meets it). The parasitics line fails in all four sessions on
+       one driver: ``rebuffer37850``, a buffer that the ECO left without
+       loads. Its output net ``net37849`` has no wire, so the hand-off's SPEF
+       of revision A's top names it and has no ``*D_NET`` for it, and a
+       timer that reads that SPEF reports it unannotated. The buffer drives
+       nothing, so no path runs through the net. Revision B: 45 of 48 lines,
+       its misses those of sign-off above.
+     - ``make flat-timing`` on make-signoff-06's layouts
    * - DRC coverage
      - The tops' DRC runs on part of their windows (389 of 1,944 in
        revision A, 368 of 1,836 in revision B); beyond the rules that stock
        blocks break it found nothing in either; the other windows are not
        checked. This item is not in the pending list.
-     - make-signoff-05
+     - make-signoff-06
+   * - abstract of revision B
+     - The abstract's ``SIZE`` takes in the south strip that revision B gives
+       up (see Outline). This item is not in the pending list.
+     - hand-off of make-signoff-06
+
+Release 1.0
+-----------
+
+Release 1.0 (the tag ``release-1.0``) is an earlier hand-off: the layouts
+that run make-signoff-05 built from commit 6c51ca9, with the constraints of
+that commit, in which the top's ``shift`` mode held ``scan_en`` at 1. With
+``scan_en`` held at 1, OpenSTA passes no clock through the clock gates, so
+neither its sign-off nor its ``shift`` SDC timed the egress FIFO's gated
+registers in ``shift``. In that release both slices and revision A's top give
+SIGNOFF PASS (revision A's top setup +3.9 ps, hold +1.7 ps); revision B's top
+is open on hold at FF on ``eg_ready``, -9.3 ps on 19 endpoints, with setup
+met by +3.3 ps. Its other figures are in the integration notes of the tagged
+commit. The hand-off that the present flow builds is not release 1.0.

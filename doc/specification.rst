@@ -290,7 +290,7 @@ Every figure that rests on this view is an estimate. The requirements take
 3.5 mW per SRAM at full load. The macro's Liberty gives about 3.0 mW at the
 workload, and the sign-off command adds 0.5 mW to each macro's Liberty power,
 so each SRAM counts 3.5 mW: the routed slice draws 41.50 mW at the workload,
-28.0 mW of it in its eight SRAMs (make-signoff-05, at TT, an estimate).
+28.0 mW of it in its eight SRAMs (make-signoff-06, at TT, an estimate).
 
 The kit's simulation model ORs each write into the old word, so the project
 simulates the macro with its own model, which has the LEF's ports and is
@@ -567,8 +567,8 @@ comes to 1.4 to 2.8% (estimate), so an even split of 1.5% each would leave
 the top short. The drop is computed at the workload's power, with the SRAMs
 at the power given under Memories.
 
-The routed slice drops 0.54% on ``VDD`` and 0.58% on ``VSS`` (4.1 mV at
-41.5 mW, static, fed at its M6 pin shapes, run slice-signoff-04), inside its
+The routed slice drops 0.545% on ``VDD`` and 0.579% on ``VSS`` (4.05 mV at
+41.5 mW, static, fed at its M6 pin shapes, make-signoff-06), inside its
 1% share. The
 slice's figure rests on the SRAMs' power and is an estimate.
 
@@ -602,9 +602,10 @@ at the halo itself, they ended 28 nm short of a via on the last rail under a
 row of slices, and in revision B's top that VSS rail, fed only from the spine
 and the east strip 162 um away, dropped 136 mV (19.49%, run
 revision-b-top-signoff-01). The grid stage fails on any rail that reaches no
-strap over three M5 pitches (32.4 um). Revision A's top drops 1.51% on
-``VDD`` and 1.64% on ``VSS`` (run top-signoff-04), with the slice's 0.54% and
-0.58% 2.06% and 2.22% in all, within 3%.
+strap over three M5 pitches (32.4 um). Revision A's top drops 1.363% on
+``VDD`` and 1.213% on ``VSS``, 1.908% and 1.792% in all with the slice's, and
+revision B's top 1.528% and 1.463%, 2.043% and 2.012% in all, within 3%
+(make-signoff-06).
 
 Floorplan
 ---------
@@ -835,8 +836,7 @@ Routing adds 1.5 to 1.8 points to a slice, most of it hold cells. Revision
 B's slice came to 55.80% routed against 56% (run revision-b-slice-route-05),
 after three changes: the SRAMs clocked ahead of their registers, the chains
 reordered after the tree by the fuller slice, and the kit's delay cells for
-hold. Both slices pass their sign-off (slice-signoff-04 and
-revision-b-slice-signoff-03).
+hold. Both slices pass their sign-off (make-signoff-06).
 
 Slice port budgets
 ------------------
