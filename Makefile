@@ -95,7 +95,7 @@ $(1)-views-final: $(1)-finish
 endef
 
 final_views := $(slice)/final_views
-final_views_inputs := flow/final_views.tcl flow/corners.tcl flow/rse_slice.sdc $(tcl_inputs)
+final_views_inputs := flow/final_views.tcl flow/abstract.tcl flow/corners.tcl flow/rse_slice.sdc $(tcl_inputs)
 # Both outlines share one set of scan chains, so that revision B keeps
 # revision A's logic. Revision B's slice, the fuller one, stitches and
 # reorders them by its own placement and tree; revision A's takes them as

@@ -4,10 +4,11 @@ set view $::env(VIEW)
 set views $out/final_views
 file mkdir $views
 
-# abstract
+# abstract, its box the die's
 if {$view eq "lef"} {
+  source flow/abstract.tcl
   read_db $out/6_final.odb
-  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  write_abstract [ord::get_db_block] $views/$level.lef
   exit
 }
 

@@ -88,7 +88,7 @@ top-finish: top-eco
 
 # hand-off views of the top, each corner in a session of its own
 top_views := $(top_layout)/final_views
-top_views_inputs := flow/top/final_views.tcl flow/corners.tcl flow/otaru_rse.sdc $(top_inputs) $(final_slice_views) $(top_layout)/6_final.sha256
+top_views_inputs := flow/top/final_views.tcl flow/abstract.tcl flow/corners.tcl flow/otaru_rse.sdc $(top_inputs) $(final_slice_views) $(top_layout)/6_final.sha256
 
 top-views-final: top-finish
 	@$(pinned) $(stage) $(top_views) otaru_rse_lef "" $(top_views)/otaru_rse.lef \
