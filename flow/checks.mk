@@ -56,3 +56,19 @@ compare-pins-bad:
 	env TOP_A_FLOORPLAN=$(TOP_A_FLOORPLAN) tests/pins/bad_input.sh
 
 .PHONY: compare-pins compare-pins-bad
+
+# each level's hand-off abstract against its layout's die and its hand-off
+# GDS: the box from ORIGIN and SIZE is the die, every pin and obstruction lies
+# in it, and FOREIGN places the GDS structure inside it
+abstract_python := $(or $(PYTHON_EXE),python3)
+check-abstract:
+	@failed=0; for level in rse_slice otaru_rse; do \
+	  folder=$$( [ $$level = rse_slice ] && echo $(slice_layout) || echo $(top_layout) ); \
+	  $(abstract_python) flow/check_abstract.py $$level $(handoff_outline)/$$level/$$level.lef \
+	    $$folder/6_final.def $(handoff_outline)/$$level/$$level.gds || failed=1; \
+	done; [ $$failed -eq 0 ]
+
+check-abstract-bad:
+	env PYTHON=$(abstract_python) tests/abstract/bad_input.sh
+
+.PHONY: check-abstract check-abstract-bad

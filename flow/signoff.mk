@@ -5,7 +5,7 @@
 # B's make waits on revision A's slice stages that it reads (flow/stage.sh
 # locks each stage). Every step runs, and the summary lists those that failed.
 signoff_out := build/signoff
-outline_checks := scan-shift scan-shift-top flat-timing check-targets ir-sum
+outline_checks := scan-shift scan-shift-top flat-timing check-targets ir-sum check-abstract
 SIGNOFF_A := REVISION=A TOP_CPUS=0-7 SLICE_CPUS=0-7 FLAT_CPUS=6-7 TOP_ROUTE_THREADS=8
 SIGNOFF_B := REVISION=B TOP_CPUS=8-14 SLICE_CPUS=8-14 FLAT_CPUS=13-14 TOP_ROUTE_THREADS=7
 
