@@ -11,8 +11,12 @@ the floorplan and clocking in the Otaru-RSE specification.
 
 Two outlines are delivered, both routed to GDS: revision A, and revision
 B, which gives up a strip at the south edge to the packet buffer next to the
-block. The hand-off that ``make handoff`` builds from the committed flow
-carries the layouts of run make-signoff-06. Under the present constraints,
+block. The layouts signed off are those of run make-signoff-06, which the
+figures in these notes describe unless they name another run. Those layouts
+are not kept in the repository, and ``make handoff`` run again from an empty
+``build/`` on a newly laid machine (run make-handoff-01, commit 127da7b)
+made other layouts of both tops and of revision A's slice, whose tops are
+not signed off (see `Open items`_). Under the present constraints,
 in which the ``shift`` mode leaves ``scan_en`` free, both slices and
 revision A's top are signed off (SIGNOFF PASS, and ``signoff run
 --release`` passes on each). Revision B's top is not: its sign-off is open on
@@ -73,15 +77,24 @@ The obstruction ends 2.137 um short of the north edge, and that strip holds
 no pins or supply straps of the block. Revision B's abstract obstructs the
 same layers from its south edge, y = 32.270 um, to y = 535.703 um.
 
-Revision B's abstract keeps revision A's chip coordinates: its origin is
-revision A's south-west corner, and its ``SIZE`` is 358.488 by 537.840 um,
-revision A's, so the placement box that a chip tool reads from it takes in
-the south strip that the block gives up. No pin, obstruction or shape of the
-block lies in the strip (the GDS of revision B spans y = 32.270 to
-537.840 um), but a chip tool that keeps macro boxes apart sees the strip as
-taken by the block. The flow writes the
-abstract with OpenROAD's ``write_abstract_lef``, which sets ``SIZE`` to the
-die's north-east corner; this is open (see `Open items`_).
+Revision B's abstract describes revision B's die. Its shapes keep revision
+A's chip coordinates, and its ``ORIGIN 0 -32.27`` and ``SIZE 358.488 BY
+505.57`` make its placement box the die, from y = 32.270 to 537.840 um, so the
+box does not take in the strip that the block gives up. ``FOREIGN otaru_rse 0
+32.27`` names the point of the GDS structure that lies at the abstract's
+origin: the structure keeps revision A's coordinates too, so a chip places it
+with its own origin 32.270 um below the block's placement point, as KLayout's
+LEF reader does. A chip that would place revision A's abstract at (X, Y)
+places revision B's at (X, Y + 32.270 um); revision B's west, east and north
+edges and its west and east pins are then where revision A's are. Revision A's
+abstract and both slices' abstracts, whose dies start at (0, 0), have no
+``ORIGIN`` and ``FOREIGN`` at 0 0, and their boxes are their dies.
+``make check-abstract`` holds each level's hand-off abstract to the die of its
+layout: the box from ``ORIGIN`` and ``SIZE`` must equal the die, every pin and
+obstruction must lie inside it, and the GDS structure placed by ``FOREIGN``
+must lie inside it too. On the hand-off of make-handoff-01 it passed on both
+levels of both outlines, and it failed on revision B's abstract written from
+the same layout as ``write_abstract_lef`` alone writes it (box from (0, 0)).
 
 Inside, the top routes signals on M2 to M7 and the slices on M1 to M6, and M8
 and M9 carry the block's supply mesh over the whole die.
@@ -577,8 +590,10 @@ by side, and collects them in ``build/handoff/revision_a`` and
 ``build/handoff/revision_b``, each with one folder for each level and a
 ``manifest.sha256`` of every file (18 files an outline). It rebuilds any stage
 whose inputs have changed, back to synthesis if need be. The files of the
-present hand-off come from the layouts of make-signoff-06, both outlines,
-with the ``shift`` constraints that leave ``scan_en`` free.
+hand-off described here come from the layouts of make-signoff-06, both
+outlines, with the ``shift`` constraints that leave ``scan_en`` free; the
+hand-off that make-handoff-01 built has the same files of other layouts (see
+`Open items`_).
 
 .. list-table::
    :header-rows: 1
@@ -593,7 +608,9 @@ with the ``shift`` constraints that leave ``scan_en`` free.
    * - ``LEVEL.lef``
      - abstract with the signal pins and the supply pins (M9 straps for the
        top, M6 straps for the slice), obstructed on every routing layer that
-       the level uses (M1 to M9 for the top, M1 to M6 for the slice)
+       the level uses (M1 to M9 for the top, M1 to M6 for the slice). Its
+       placement box is the level's die (for revision B's top by ``ORIGIN``
+       and ``SIZE``; see `Outline`_)
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - timing model of the ``func`` mode at each corner, from the routed
        layout and its parasitics
@@ -619,9 +636,10 @@ Open items
 ----------
 
 Revision B's top is not signed off. The items below are open in the
-hand-off of make-signoff-06; each stands in the sign-off pending list with
-its figure, unless the table says otherwise. Both slices and revision A's top
-are signed off.
+hand-off of make-signoff-06, except the first, which is of make-handoff-01;
+each stands in the sign-off pending list with its figure, unless the table
+says otherwise. Both slices and revision A's top of make-signoff-06 are
+signed off.
 
 .. list-table::
    :header-rows: 1
@@ -630,6 +648,20 @@ are signed off.
    * - item
      - figure
      - run
+   * - layouts that the flow builds now
+     - ``make handoff`` from an empty ``build/`` at 127da7b did not make
+       make-signoff-06's layouts again: revision A's slice routed with
+       138,979 um of wire against 139,011 um, and both tops placed
+       otherwise (setup -63.6 and -77.9 ps at placement, against -69.5 and
+       -110.0 ps). Its slices give SIGNOFF PASS (``rse_slice`` setup
+       +24.9 ps, hold +10.5 ps; ``rse_slice_b`` +33.6 / +10.2 ps, the figures
+       of make-signoff-06). Its tops were not signed off; the flow's own
+       timing after the ECO gives revision A setup +5.0 ps and hold +0.9 ps,
+       revision B setup +5.4 ps and hold -11.5 ps at FF on 35 endpoints
+       (TNS -141.5 ps). Which of the flow's stages gives another result on
+       this machine was not looked into. The row make_signoff of the pending
+       list states it.
+     - make-handoff-01
    * - setup and hold on ``eg_ready``, revision B
      - Revision B's sign-off misses setup by 5.1 ps at SS in ``func`` on 3
        endpoints (``u_egress.eg_data[84]`` the worst) and hold by 7.0 ps at
@@ -666,10 +698,6 @@ are signed off.
        blocks break it found nothing in either; the other windows are not
        checked. This item is not in the pending list.
      - make-signoff-06
-   * - abstract of revision B
-     - The abstract's ``SIZE`` takes in the south strip that revision B gives
-       up (see Outline). This item is not in the pending list.
-     - hand-off of make-signoff-06
 
 Release 1.0
 -----------

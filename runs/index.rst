@@ -123,6 +123,11 @@ revision B SIGNOFF OPEN on slack); as the ECO stage of 05e7c36 left them both ha
 (revision A setup -10.7 / hold -1.7 ps, revision B -5.1 / -7.0 ps and one slew pin, all
 ``eg_ready``). ``make top-eco top-finish`` at e615a27 on that run's routed tops wrote the same
 databases bit for bit as the layouts of these rows.
+make-handoff-01 (``make handoff`` from an empty ``build/`` at 127da7b on a newly laid machine) is
+recorded in make-handoff-01.rst and has no row: its tops were not signed off (their flow's own
+figures after the ECO: revision A setup +5.0 / hold +0.9 ps, revision B +5.4 / -11.5 ps); its slices
+gave SIGNOFF PASS (rse_slice +24.9 / +10.5 ps, rse_slice_b +33.6 / +10.2 ps); it did not make
+make-signoff-06's layouts again.
 
 Records: slice-place-01.rst, slice-place-02.rst, slice-route-01.rst,
 slice-signoff-01.rst, top-place-01.rst, revision-b-place-01.rst,

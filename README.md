@@ -34,6 +34,14 @@ ECO stages at a session's end; the ECO and finish stages, the sign-offs, the pro
 the `--release` runs and the hand-off were then run with make's own commands, and the record says
 when and on which cores. No release tag has been made of these layouts.
 
+make-signoff-06's layouts are not kept in the repository, and the flow does not make them again on
+the present machine: `make handoff` from an empty `build/` at commit 127da7b (run make-handoff-01,
+runs/make-handoff-01.rst) made other layouts of revision A's slice (wire 138,979 um against
+139,011 um) and of both tops. Its slices give SIGNOFF PASS (`rse_slice` +24.9 / +10.5 ps,
+`rse_slice_b` +33.6 / +10.2 ps); its tops were not signed off, and the flow's own timing reads
+revision B's top's hold at FF -11.5 ps on 35 endpoints. The last layouts signed off are therefore
+make-signoff-06's, of the flow of commit e615a27 (stages to routing at 05e7c36, ECO of 526bdb5).
+
 ### Release 1.0
 
 Release 1.0 is the tag `release-1.0`: the layouts that make-signoff-05 built from commit 6c51ca9 in
@@ -91,7 +99,15 @@ Closed:
 - The project's own checks on both revisions' layouts pass except flat timing: scan shift of the
   slice's chains and of all forty chains at the top's pins (83 checks each revision), the targets,
   the IR sum, the four-state reset simulation and the pin comparison of revision B with revision A.
-- `make handoff` builds both outlines' hand-off from these layouts (18 files an outline, with
+- Each hand-off abstract's placement box is its level's die: revision B's top's has `ORIGIN 0
+  -32.27`, `SIZE 358.488 BY 505.57` and `FOREIGN otaru_rse 0 32.27`, its shapes in revision A's
+  chip coordinates, so it no longer takes in the south strip that revision B gives up (Otaru-RSE
+  integration, section Outline). `make check-abstract` holds each abstract's box to its layout's
+  die, with every pin and obstruction and the GDS structure placed by `FOREIGN` inside it; its
+  bad-input test (`make check-abstract-bad`) fails each of nine faults. On make-handoff-01's
+  hand-off it passed on both levels of both outlines, and failed on revision B's abstract written
+  from the same layout by `write_abstract_lef` alone (box from (0, 0) to (358.488, 537.840) um).
+- `make handoff` built both outlines' hand-off from make-signoff-06's layouts (18 files an outline, with
   `shift` constraints that leave `scan_en` free), as Otaru-RSE integration describes.
 
 Open:
@@ -122,11 +138,10 @@ Open:
   top-finish` afterwards. With revision B's top open it cannot end with SIGNOFF PASS on every
   level. make-signoff-05 ran the flow of 6c51ca9 in one piece in 2 h 53 min.
 - Revision B (row revision_b): its top is not signed off (the two slack rows above).
+- The layouts that the flow builds on the present machine (make-handoff-01) are not make-signoff-06's,
+  and their tops are not signed off (row make_signoff); which stage differs was not looked into.
 - Not in the pending list: the tops' DRC runs on part of their windows (389 of 1,944 in revision A,
   368 of 1,836 in revision B), the sign-off command's draw; the other windows are not checked.
-- Not in the pending list: revision B's hand-off abstract has revision A's `SIZE` (358.488 by
-  537.840 um from revision A's origin), since `write_abstract_lef` sets it to the die's north-east
-  corner, so its placement box takes in the south strip that revision B gives up; not mended.
 
 Known weaknesses, not in the pending list. A stage repeats its result at fixed thread counts and
 cores as far as checked: since commit 6c51ca9 the scan stitching removes the tie nets that it frees
@@ -160,7 +175,8 @@ was not looked into.
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off), Yosys with `read_slang`,
-OpenROAD with OpenSTA, Verilator 5, Icarus Verilog (the four-state and scan shift simulations), KLayout, ImageMagick `convert` (layout pictures), Python 3 with
+OpenROAD with OpenSTA, Verilator 5, Icarus Verilog (the four-state and scan shift simulations), KLayout
+and its Python module (`$PYTHON_EXE`, for `make check-abstract`), ImageMagick `convert` (layout pictures), Python 3 with
 pytest, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, which the
 flow reads where it lies.
 
