@@ -76,12 +76,12 @@ top-route: top-cts
 # timing ECO on the routed database
 top-eco: top-route
 	@$(pinned) $(stage) $(top_layout) 5_4_eco 5_3_route $(top_layout)/5_4_eco.odb \
-	  "flow/top/eco.tcl flow/top/eco_ports.tcl flow/top/swap.tcl flow/top/eco_swap.tcl flow/top/eco_route.tcl flow/top/eco_check.tcl flow/top/eco_extract.tcl flow/eco_wires.tcl flow/top/timing.tcl flow/corners.tcl flow/otaru_rse.sdc $(top_inputs) $(final_slice_views)" \
+	  "flow/top/eco.tcl flow/top/port_reference.tcl flow/top/eco_ports.tcl flow/top/swap.tcl flow/top/eco_swap.tcl flow/top/eco_route.tcl flow/top/eco_check.tcl flow/top/eco_extract.tcl flow/eco_wires.tcl flow/top/timing.tcl flow/corners.tcl flow/otaru_rse.sdc $(top_inputs) $(final_slice_views)" \
 	  $(top_final_run) $(openroad) flow/top/eco.tcl
 
 top-finish: top-eco
 	@$(pinned) $(stage) $(top_layout) 6_final 5_4_eco $(top_layout)/6_final.gds \
-	  "flow/top/finish.tcl flow/top/keepout.tcl flow/top/timing.tcl flow/corners.tcl flow/otaru_rse.sdc $(top_inputs) $(final_slice_views) $(slice_layout)/6_final.sha256" \
+	  "flow/top/finish.tcl flow/top/port_reference.tcl flow/top/keepout.tcl flow/top/timing.tcl flow/corners.tcl flow/otaru_rse.sdc $(top_inputs) $(final_slice_views) $(slice_layout)/6_final.sha256" \
 	  $(top_final_run) SLICE_DIR=$(slice_layout) $(openroad) flow/top/finish.tcl
 
 .PHONY: top-stitch top-cts top-route top-eco top-finish

@@ -2,6 +2,7 @@ source flow/open.tcl
 source flow/top/settings.tcl
 source flow/corners.tcl
 source flow/top/timing.tcl
+source flow/top/port_reference.tcl
 source flow/top/swap.tcl
 source flow/eco_wires.tcl
 source flow/top/eco_ports.tcl
@@ -73,7 +74,8 @@ foreach corner {slow fast} {
 # which the constraints pick when they are read: they are read again on
 # each new set of parasitics, as sign-off reads them after its extraction.
 read_constraints
-set summary [lmap line [corner_slacks] {string cat [expr {$eco_pass == 1 ? "routed, " : "before this pass, "}] $line}]
+set summary $::port_reference::notes
+lappend summary {*}[lmap line [corner_slacks] {string cat [expr {$eco_pass == 1 ? "routed, " : "before this pass, "}] $line}]
 
 set block [ord::get_db_block]
 set hold_margin 4
@@ -954,6 +956,7 @@ foreach corner {slow fast} {
   read_spef_checked $corner $out/5_4_eco.spef
 }
 read_constraints
+lappend summary {*}[lmap line $::port_reference::notes {string cat "after eco, " $line}]
 lappend summary {*}[lmap line [corner_slacks] {string cat "after eco, " $line}]
 unset_case_analysis [get_ports scan_en]
 lappend summary "after eco, slew: [llength [slew_violators]] pins over the limit with scan_en free"

@@ -13,6 +13,7 @@ foreach corner {slow fast} {
 read_db $out/5_4_eco.odb
 
 source flow/top/timing.tcl
+source flow/top/port_reference.tcl
 set ::clock_tree_built 1
 read_constraints
 
@@ -75,7 +76,7 @@ foreach corner {slow fast} {
 # which the constraints pick when they are read: they are read again on
 # each new set of parasitics, as sign-off reads them after its extraction.
 read_constraints
-set summary [corner_slacks]
+set summary [concat $::port_reference::notes [corner_slacks]]
 unset_case_analysis [get_ports scan_en]
 lappend summary {*}[lmap line [corner_slacks] {string cat "scan_en free, " $line}]
 set_case_analysis 0 [get_ports scan_en]
