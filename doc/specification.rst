@@ -1124,10 +1124,28 @@ flow's passes, and flat timing in ``shift`` found them missing hold by up to
 slices' scan inputs 19 to 22 ps worse at FF than the top does through the
 slice's fast view (``u_slice_7``'s first scan input: +12.9 ps in the view
 and -6.4 ps flat in revision A, +9.6 and -11.9 ps in revision B), from the
-other choice of port reference register in a one-corner session and the
-model that stands for the slice's input cells; the ECO's hold passes take
-the 32 scan inputs that lead to a slice 24 ps earlier than the constraints
-do.
+other choice of port reference register in a one-corner session (which the
+ECO now reads as sign-off does, below) and the model that stands for the
+slice's input cells; the ECO's hold passes take the 32 scan inputs that
+lead to a slice 24 ps earlier than the constraints do.
+
+The ECO and finish stages read the port delays as sign-off does. The
+constraints count each port delay from the register nearest the mean clock
+arrival. With both corners loaded, as in the flow's sessions, that is the
+register nearest the mean at both corners at once; sign-off loads one
+corner a session and takes the register nearest that corner's own mean,
+which can be another one. A port delay counts from its reference's early
+clock arrival in a hold check and from its late one in a setup check, with
+no reconvergence credit, so each delay that has a reference pin is moved,
+where the constraints set it, by the difference between the two registers'
+arrivals: minimum delays by the early arrivals at FF, maximum delays by the
+late arrivals at SS (``flow/top/port_reference.tcl``). Hold at SS and
+setup at FF keep the difference between those two corners' own choices.
+On revision A's slice at its tree stage in run make-signoff-07 (estimated
+parasitics), a two-corner session read the 932 port slacks up to 1.4 ps
+off the one-corner sessions' with the constraints as written, and within
+0.001 ps with the delays moved. The tree and route stages, and the
+hand-off constraints, read the constraints as written.
 
 The ECO routes its nets in rounds. Faults that the route stage left, and
 faults that six rounds of its own (twelve after it has taken new cells

@@ -484,9 +484,10 @@ proc net_room {pin} {
 # top does through the slice's fast view: in make-signoff-01, u_slice_7's
 # scan input from scan_in[28] met hold by 12.9 ps here and missed by 6.4 ps
 # flat in revision A, and scan_in[30]'s by 9.6 ps here and -11.9 ps flat in
-# revision B; the port reference register that the two-corner session
-# picks differs from the one-corner choice, and the view's model stands in
-# for the slice's own input cells. For the hold passes below, the scan input
+# revision B; the view's model stands in for the slice's own input cells,
+# and the port reference register that a two-corner session picks differed
+# from the one-corner choice, which flow/top/port_reference.tcl now makes
+# good. For the hold passes below, the scan input
 # ports that lead to a slice are therefore taken slice_scan_margin earlier
 # than the constraints give; the constraints are read again after routing.
 set slice_scan_margin 24
