@@ -7,7 +7,7 @@
 # corner's own mean, which can be another one. A port delay counts from its
 # reference's early clock arrival in a hold check and from its late arrival
 # in a setup check, with no reconvergence credit (OpenSTA, on a netlist of
-# four registers behind a chain of clock buffers), so the two sessions' port
+# three registers behind a chain of clock buffers), so the two sessions' port
 # paths differ by the difference between the two registers' arrivals.
 #
 # Here each delay that has a reference pin is moved by that difference,
