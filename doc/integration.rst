@@ -11,20 +11,17 @@ the floorplan and clocking in the Otaru-RSE specification.
 
 Two outlines are delivered, both routed to GDS: revision A, and revision
 B, which gives up a strip at the south edge to the packet buffer next to the
-block. The layouts signed off are those of run make-signoff-06, which the
-figures in these notes describe unless they name another run. Those layouts
-are not kept in the repository, and ``make handoff`` run again from an empty
-``build/`` on a newly laid machine (run make-handoff-01, commit 127da7b)
-made other layouts of both tops and of revision A's slice, whose tops are
-not signed off (see `Open items`_). Under the present constraints,
-in which the ``shift`` mode leaves ``scan_en`` free, both slices and
-revision A's top are signed off (SIGNOFF PASS, and ``signoff run
---release`` passes on each). Revision B's top is not: its sign-off is open on
-slack alone, setup -5.1 ps at SS on 3 endpoints and hold -7.0 ps at FF on 18
+block. The layouts that the flow makes now, and that the hand-off carries,
+are those of run make-signoff-07 (``make signoff`` from an empty ``build/``
+at commit dd1ca88). Both slices and revision A's top are signed off
+(SIGNOFF PASS; ``signoff run --release`` was not run on these layouts).
+Revision B's top is not: its sign-off misses hold by 4.4 ps at FF on 11
 endpoints in ``func`` and ``shift``, all on ``eg_ready`` into the egress
-registers; every other check passed. See `Open items`_ for what a chip must
-do about it. Release 1.0 is an earlier hand-off under older constraints; see
-`Release 1.0`_.
+registers; its setup is met and every other check passed. See `Open items`_
+for what a chip must do about it. Figures of the earlier layouts of run
+make-signoff-06, which the flow no longer makes, are marked with that run;
+they were not read again from make-signoff-07's. Release 1.0 is an earlier
+hand-off under older constraints; see `Release 1.0`_.
 
 Each figure names the run that made it. Pin positions and supply straps were
 read from the hand-off abstracts of make-signoff-06 (``make compare-pins``
@@ -52,7 +49,7 @@ height over width             1.500                             1.410
 south strip                   27.280 um                         12.290 um
 slice die                     150.228 x 116.640 um              150.228 x 112.320 um
 row south edges, row 0 first  410.112, 282.624, 154.944, 27.264 414.528, 291.264, 167.808, 44.544
-state                         routed to GDS (make-signoff-06)   routed to GDS (make-signoff-06)
+state                         routed to GDS (make-signoff-07)   routed to GDS (make-signoff-07)
 ============================= ================================= =================================
 
 The outlines of both revisions are printed by the top's floorplan stage (runs
@@ -590,10 +587,8 @@ by side, and collects them in ``build/handoff/revision_a`` and
 ``build/handoff/revision_b``, each with one folder for each level and a
 ``manifest.sha256`` of every file (18 files an outline). It rebuilds any stage
 whose inputs have changed, back to synthesis if need be. The files of the
-hand-off described here come from the layouts of make-signoff-06, both
-outlines, with the ``shift`` constraints that leave ``scan_en`` free; the
-hand-off that make-handoff-01 built has the same files of other layouts (see
-`Open items`_).
+hand-off described here come from the layouts of make-signoff-07, both
+outlines, with the ``shift`` constraints that leave ``scan_en`` free.
 
 .. list-table::
    :header-rows: 1
@@ -621,9 +616,9 @@ hand-off that make-handoff-01 built has the same files of other layouts (see
      - parasitics of the level's own nets. The kit has one set of extraction
        rules for every corner, so one SPEF serves SS, TT and FF (the sign-off
        command reads the same wire capacitance, 22.09 pF in revision A's
-       slice in make-signoff-06, at all three). Revision A's top SPEF has no
-       parasitics for one net, the output of ``rebuffer37850``, a buffer
-       without loads (see `Open items`_).
+       slice in make-signoff-06, at all three). In make-signoff-07 every
+       driver of both tops' netlists has parasitics in its level's SPEF
+       (``make flat-timing``).
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the constraints of each mode written out whole, reading no other file
 
@@ -636,10 +631,9 @@ Open items
 ----------
 
 Revision B's top is not signed off. The items below are open in the
-hand-off of make-signoff-06, except the first, which is of make-handoff-01;
-each stands in the sign-off pending list with its figure, unless the table
-says otherwise. Both slices and revision A's top of make-signoff-06 are
-signed off.
+hand-off of make-signoff-07; each stands in the sign-off pending list with
+its figure, unless the table says otherwise. Both slices and revision A's
+top of make-signoff-07 are signed off.
 
 .. list-table::
    :header-rows: 1
@@ -648,56 +642,37 @@ signed off.
    * - item
      - figure
      - run
-   * - layouts that the flow builds now
-     - ``make handoff`` from an empty ``build/`` at 127da7b did not make
-       make-signoff-06's layouts again: revision A's slice routed with
-       138,979 um of wire against 139,011 um, and both tops placed
-       otherwise (setup -63.6 and -77.9 ps at placement, against -69.5 and
-       -110.0 ps). Its slices give SIGNOFF PASS (``rse_slice`` setup
-       +24.9 ps, hold +10.5 ps; ``rse_slice_b`` +33.6 / +10.2 ps, the figures
-       of make-signoff-06). Its tops were not signed off; the flow's own
-       timing after the ECO gives revision A setup +5.0 ps and hold +0.9 ps,
-       revision B setup +5.4 ps and hold -11.5 ps at FF on 35 endpoints
-       (TNS -141.5 ps). Which of the flow's stages gives another result on
-       this machine was not looked into. The row make_signoff of the pending
-       list states it.
-     - make-handoff-01
-   * - setup and hold on ``eg_ready``, revision B
-     - Revision B's sign-off misses setup by 5.1 ps at SS in ``func`` on 3
-       endpoints (``u_egress.eg_data[84]`` the worst) and hold by 7.0 ps at
-       FF in ``func`` and ``shift`` on 18 endpoints (``u_egress.eg_index[0]``
-       the worst), all ``eg_ready`` into the egress registers; hold is met at
-       SS and TT. Revision A meets both (setup +4.3 ps, hold +1.7 ps).
-       ``eg_ready``'s window has only a few picoseconds: its delays count from
-       the register nearest the mean clock arrival, whose clock shares only
-       the trunk with the egress registers', and the 5% derates of the rest
-       and the clock roots' spread between corners take most of it. For
-       revision B, the chip's delay on ``eg_ready``, counted like the budget
-       from the block's mean clock arrival (a later clock at the chip's
-       driving register adds to it), must stay at most 607.9 ps at SS
-       (613 ps less 5.1 ps) and at least 7.0 ps at FF (0 ps plus 7.0 ps), in
-       ``shift`` too for the minimum. These two bounds are estimates from the
-       sign-off's slacks, which move one for one with the port's delay; no
-       run timed them.
-     - make-signoff-06
+   * - hold on ``eg_ready``, revision B
+     - Revision B's sign-off misses hold by 4.4 ps at FF in ``func`` and
+       ``shift`` on 11 endpoints (``u_egress.eg_index[18]`` the worst, -21.7 ps
+       in all), all ``eg_ready`` into the egress registers; hold is met at SS
+       (+1.0 ps) and TT (+5.6 ps), and setup at SS by +5.1 ps. Revision A
+       meets both (setup +5.3 ps, hold +3.0 ps). ``eg_ready``'s window has
+       only a few picoseconds: its delays count from the register nearest the
+       mean clock arrival, whose clock shares only the trunk with the egress
+       registers', and the 5% derates of the rest and the clock roots' spread
+       between corners take most of it. For revision B, the chip's delay on
+       ``eg_ready``, counted like the budget from the block's mean clock
+       arrival (a later clock at the chip's driving register adds to it), must
+       stay at least 4.4 ps at FF (0 ps plus 4.4 ps), in ``shift`` too, and at
+       most 618.1 ps at SS (613 ps plus the 5.1 ps of setup slack). These two
+       bounds are estimates from the sign-off's slacks, which move one for one
+       with the port's delay; no run timed them.
+     - make-signoff-07
    * - flat timing
-     - Revision A: 42 of 48 lines. ``func`` setup misses by 3.1 ps at SS on
-       2 endpoints, a slice's last scan register to ``scan_out[5]``, whose
+     - Revision A: 46 of 48 lines. ``func`` setup misses by 1.4 ps at SS on
+       1 endpoint, a slice's last scan register to ``scan_out[1]``, whose
        budget is the scan pins' 100 ps (sign-off, which times the slice by
-       its view, meets it). The parasitics line fails in all four sessions on
-       one driver: ``rebuffer37850``, a buffer that the ECO left without
-       loads. Its output net ``net37849`` has no wire, so the hand-off's SPEF
-       of revision A's top names it and has no ``*D_NET`` for it, and a
-       timer that reads that SPEF reports it unannotated. The buffer drives
-       nothing, so no path runs through the net. Revision B: 45 of 48 lines,
-       its misses those of sign-off above.
-     - ``make flat-timing`` on make-signoff-06's layouts
+       its view, meets it). Revision B: 46 of 48 lines, its misses those of
+       sign-off above.
+     - ``make flat-timing`` on make-signoff-07's layouts
    * - DRC coverage
      - The tops' DRC runs on part of their windows (389 of 1,944 in
        revision A, 368 of 1,836 in revision B); beyond the rules that stock
        blocks break it found nothing in either; the other windows are not
-       checked. This item is not in the pending list.
-     - make-signoff-06
+       checked. This item is not in the pending
+       list.
+     - make-signoff-07
 
 Release 1.0
 -----------

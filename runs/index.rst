@@ -74,6 +74,8 @@ make-signoff-05 A           sign-off  +3.9 ps   0          +1.7 ps   0        0 
 make-signoff-05 B           sign-off  +3.3 ps   0          -9.3 ps   0        0   6,151 um2 (79.24% with the slices)
 make-signoff-06 A           sign-off  +4.3 ps   0          +1.7 ps   0        0   6,233 um2 (77.22% with the slices)
 make-signoff-06 B           sign-off  -5.1 ps   -13 ps     -7.0 ps   0        0   6,138 um2 (79.23% with the slices)
+make-signoff-07 A           sign-off  +5.3 ps   0          +3.0 ps   0        0   6,217 um2 (77.21% with the slices)
+make-signoff-07 B           sign-off  +5.1 ps   0          -4.4 ps   0        0   6,123 um2 (79.22% with the slices)
 =========================== ========= ========= ========== ========= ======== === =============================
 
 Hold marked * is at the slow corner with ideal clocks. top-eco-01's figures are the ECO stage's own extraction after its routing, with the constraints read after it; revision-b-top-route-01 stands for both of revision B's route stages, which crashed before detailed routing (see its record). top-route-04's figures are the route stage's own
@@ -123,6 +125,12 @@ revision B SIGNOFF OPEN on slack); as the ECO stage of 05e7c36 left them both ha
 (revision A setup -10.7 / hold -1.7 ps, revision B -5.1 / -7.0 ps and one slew pin, all
 ``eg_ready``). ``make top-eco top-finish`` at e615a27 on that run's routed tops wrote the same
 databases bit for bit as the layouts of these rows.
+make-signoff-07 (``make signoff`` in one piece from an empty ``build/`` at dd1ca88, whose tops' ECO
+and finish stages read the port delays as sign-off does: rse_slice +24.9 / +10.5 ps and rse_slice_b
++33.6 / +10.2 ps, SIGNOFF PASS) is recorded in make-signoff-07.rst; its tops' rows are the sign-off
+command's figures (revision A SIGNOFF PASS; revision B SIGNOFF FAIL on slack, its hold miss under its
+pending row and the pending row for setup, which it met). Its step summary is
+signoff-steps-s19.txt.
 make-handoff-01 (``make handoff`` from an empty ``build/`` at 127da7b on a newly laid machine) is
 recorded in make-handoff-01.rst and has no row: its tops were not signed off (their flow's own
 figures after the ECO: revision A setup +5.0 / hold +0.9 ps, revision B +5.4 / -11.5 ps); its slices
