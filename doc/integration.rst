@@ -11,24 +11,27 @@ the floorplan and clocking in the Otaru-RSE specification.
 
 Two outlines are delivered, both routed to GDS: revision A, and revision
 B, which gives up a strip at the south edge to the packet buffer next to the
-block. The layouts that the flow makes now, and that the hand-off carries,
-are those of run make-signoff-07 (``make signoff`` from an empty ``build/``
-at commit dd1ca88). Both slices and revision A's top are signed off
-(SIGNOFF PASS; ``signoff run --release`` was not run on these layouts).
+block. The hand-off described here carries the layouts of run
+make-signoff-07 (``make signoff`` from an empty ``build/`` at commit dd1ca88,
+on a 15-core AMD EPYC machine). Its files are not kept in the repository:
+``make handoff`` builds them again from the committed files. On a 2.0 GHz
+Xeon machine the same flow files gave the same slices and other tops (run
+make-handoff-01), so a hand-off built on another machine carries tops that
+are signed off only once the sign-off command has run on them. Both slices
+and revision A's top of make-signoff-07 are signed off (SIGNOFF PASS;
+``signoff run --release`` was not run on these layouts).
 Revision B's top is not: its sign-off misses hold by 4.4 ps at FF on 11
 endpoints in ``func`` and ``shift``, all on ``eg_ready`` into the egress
 registers; its setup is met and every other check passed. See `Open items`_
-for what a chip must do about it. Figures of the earlier layouts of run
-make-signoff-06, which the flow no longer makes, are marked with that run;
-they were not read again from make-signoff-07's. Release 1.0 is an earlier
-hand-off under older constraints; see `Release 1.0`_.
+for what a chip must do about it. Release 1.0 is an earlier hand-off under
+older constraints; see `Release 1.0`_.
 
-Each figure names the run that made it. Pin positions and supply straps were
-read from the hand-off abstracts of make-signoff-06 (``make compare-pins``
-holds revision B's pins to revision A's). Figures that rest on the
-typical-only SRAM view, on a placed abstract or on a placement estimate of the
-wires are marked as estimates. Coordinates are in micrometres, in revision
-A's chip coordinates with the origin at its south-west corner.
+Each figure names the run that made it, and estimates are marked as such.
+The exact shapes of the pins and supply straps, the clock's insertion delay,
+the timing arcs and the scan chains' lengths are not given here: the
+hand-off's abstracts, timing models and netlists and the flow's chain list
+carry them. Coordinates are in micrometres, in revision A's chip coordinates
+with the origin at its south-west corner.
 
 Outline
 -------
@@ -52,11 +55,11 @@ row south edges, row 0 first  410.112, 282.624, 154.944, 27.264 414.528, 291.264
 state                         routed to GDS (make-signoff-07)   routed to GDS (make-signoff-07)
 ============================= ================================= =================================
 
-The outlines of both revisions are printed by the top's floorplan stage (runs
-top-place-01 and revision-b-place-01); the table's die and slice positions
-are those of make-signoff-06's final layouts. Revision A's die area is 192,809 um2
-and revision B's 181,241 um2 (sign-off of make-signoff-06), revision A's
-within the specification's outline limit of 192,810 um2.
+The table gives the floorplan that the Otaru-RSE specification (section
+Floorplan) derives and the floorplan stage sets. The sign-off of
+make-signoff-07 gives die areas of 192,809 um2 for revision A's top and
+181,241 um2 for revision B's, and 17,522.6 and 16,873.6 um2 for their slices;
+revision A's top is within the specification's outline limit of 192,810 um2.
 
 Revision B keeps the chip coordinates. Its die is revision A's die less a
 full-width strip of 6% of revision A's height at the south edge
@@ -64,15 +67,13 @@ full-width strip of 6% of revision A's height at the south edge
 are. Each slice gives up two height steps of 2.160 um, and the south strip
 gives up the other 14.990 um. Revision B's slice is at 54.35% utilization as
 placed and 55.80% routed, against the specification's limit of 56%
-(``make check-targets`` on make-signoff-06's layouts). Both revisions' slices carry the same scan chains
-(the Otaru-RSE specification, section Scan and clock gating), so one test
-program shifts the slices of either.
+(``make check-targets`` on make-signoff-07's layouts). Both revisions'
+slices carry the same scan chains (the Otaru-RSE specification, section Scan
+and clock gating), so one test program shifts the slices of either.
 
-The hand-off abstract of revision A obstructs every layer from M1 to M9 over
-the die up to y = 535.703 um, so the chip routes no wire across the block.
-The obstruction ends 2.137 um short of the north edge, and that strip holds
-no pins or supply straps of the block. Revision B's abstract obstructs the
-same layers from its south edge, y = 32.270 um, to y = 535.703 um.
+The hand-off abstracts obstruct every layer from M1 to M9 over the block, so
+the chip routes no wire across it; each abstract gives the obstructions'
+exact extent.
 
 Revision B's abstract describes revision B's die. Its shapes keep revision
 A's chip coordinates, and its ``ORIGIN 0 -32.27`` and ``SIZE 358.488 BY
@@ -89,9 +90,8 @@ abstract and both slices' abstracts, whose dies start at (0, 0), have no
 ``make check-abstract`` holds each level's hand-off abstract to the die of its
 layout: the box from ``ORIGIN`` and ``SIZE`` must equal the die, every pin and
 obstruction must lie inside it, and the GDS structure placed by ``FOREIGN``
-must lie inside it too. On the hand-off of make-handoff-01 it passed on both
-levels of both outlines, and it failed on revision B's abstract written from
-the same layout as ``write_abstract_lef`` alone writes it (box from (0, 0)).
+must lie inside it too. On the hand-off of make-signoff-07 it passed on both
+levels of both outlines.
 
 Inside, the top routes signals on M2 to M7 and the slices on M1 to M6, and M8
 and M9 carry the block's supply mesh over the whole die.
@@ -106,9 +106,10 @@ Signal pins
 -----------
 
 Every signal pin is a rectangle 0.4 um deep from its edge and as wide as the
-minimum width of its layer, centred on a track of that layer. Pins leave out
-the tracks next to the top's own straps on their layer, so neighbouring pins
-are often more than one pitch apart.
+minimum width of its layer, centred on a track of that layer, on the
+platform's track grid below. Pins leave out the tracks next to the top's own
+straps on their layer, so neighbouring pins are often more than one pitch
+apart.
 
 ======= ============ ======== ============= ========= =============================
 layer   direction    pitch    first track   pin width used for
@@ -119,138 +120,99 @@ M6      horizontal   0.064 um y = 0.016 um  0.032 um  west and east pins
 M7      vertical     0.064 um x = 0.016 um  0.032 um  ``core_clk``
 ======= ============ ======== ============= ========= =============================
 
-===== ===== ============================= ==================================
-edge  pins  layers                        span
-===== ===== ============================= ==================================
-west  2,320 1,328 on M4, 992 on M6        y = 34.524 to 526.620 um
-east  163   95 on M4, 68 on M6            y = 258.640 to 295.568 um
-south 156   155 on M5, ``core_clk`` on M7 x = 41.484 to 345.084 um
+===== ===== ==================================
+edge  pins  layers
+===== ===== ==================================
+west  2,320 M4 and M6
+east  163   M4 and M6
+south 156   M5, and M7 for ``core_clk``
 north none
-===== ===== ============================= ==================================
+===== ===== ==================================
 
 The table below groups the pins by bus, from south to north on the west and
-east edges and from west to east on the south edge. The spacing is the mean
-distance between neighbouring pins of the group. Lane k of port p is
+east edges and from west to east on the south edge. Lane k of port p is
 ``ig_data[256p+32k+31:256p+32k]``, which slice k sums.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 6 8 8 24 18
+   :widths: 60 12 14 14
 
    * - pins
      - dir
      - count
      - edge
-     - position
-     - spacing
    * - ``ig_data``, lanes 6 and 7 of every port (row 3)
      - in
      - 512
      - west
-     - y = 34.524 to 143.724
-     - 0.214 um
    * - ``ig_data``, lanes 4 and 5 (row 2)
      - in
      - 512
      - west
-     - y = 155.024 to 246.032
-     - 0.178 um
    * - ``ig_index[255:0]``, ``ig_valid[7:0]``, ``ig_credit[7:0]``
      - in, out
      - 272
      - west
-     - y = 246.252 to 307.980
-     - 0.228 um
    * - ``ig_data``, lanes 2 and 3 (row 1)
      - in
      - 512
      - west
-     - y = 308.176 to 399.180
-     - 0.178 um
    * - ``ig_data``, lanes 0 and 1 (row 0)
      - in
      - 512
      - west
-     - y = 410.220 to 526.620
-     - 0.228 um
    * - ``eg_data[63:0]``
      - out
      - 64
      - east
-     - y = 258.640 to 272.796
-     - 0.23 um
    * - ``eg_index[15:0]``
      - out
      - 16
      - east
-     - y = 273.180 to 276.684
-     - 0.23 um
    * - ``eg_last``, ``eg_ready``, ``eg_valid``
      - out, in, out
      - 3
      - east
-     - y = 276.880, 277.116, 277.328
-     -
    * - ``eg_index[31:16]``
      - out
      - 16
      - east
-     - y = 277.548 to 280.848
-     - 0.23 um
    * - ``eg_data[127:64]``
      - out
      - 64
      - east
-     - y = 281.052 to 295.568
-     - 0.23 um
    * - ``rp_req``, ``rp_write``, ``rp_addr[3:0]``, ``rp_wdata[31:0]``
      - in
      - 38
      - south
-     - x = 41.484 to 59.436
-     - 0.48 um
    * - ``rp_ack``, ``rp_rdata[31:0]``
      - out
      - 33
      - south
-     - x = 59.916 to 75.132
-     - 0.48 um
    * - ``scan_in`` and ``scan_out`` of slices 0, 2, 4 and 6
      - in, out
      - 32
      - south
-     - x = 125.964 to 140.892
-     - 0.48 um
    * - ``reg_clk``, ``reg_rst_n``
      - in
      - 2
      - south
-     - x = 174.540, 175.020
-     -
    * - ``core_clk`` (M7)
      - in
      - 1
      - south
-     - x = 176.208
-     -
    * - ``core_rst_n``, ``scan_en``
      - in
      - 2
      - south
-     - x = 177.420, 177.900
-     -
    * - ``scan_in`` and ``scan_out`` of slices 1, 3, 5 and 7
      - in, out
      - 32
      - south
-     - x = 249.516 to 264.444
-     - 0.48 um
    * - ``scan_in[39:32]``, ``scan_out[39:32]``
      - in, out
      - 16
      - south
-     - x = 337.788 to 345.084
-     - 0.48 um
 
 Each row's lane pins lie at the height of the slices that use them, so the
 2,048 data bits of a flit cross the spine sideways. Within a row band the
@@ -258,10 +220,11 @@ bits follow the order of the slice's ``in_data`` pins, and each bit for the
 east slice of the row lies next to the same bit for the west slice. In the
 group at the middle of the west edge, port 0 is at the north end and port 7
 at the south end, each port's ``ig_valid`` and ``ig_credit`` beside its 32
-index bits. The egress pins are grouped round ``eg_ready`` at y = 277.116 um,
-next to the egress output flip-flops. Each slice's scan group holds its four
-``scan_in`` bits and then its four ``scan_out`` bits, from bit 4s+3 down.
-The hand-off abstract gives the exact shape of every pin.
+index bits. The egress pins are grouped round ``eg_ready``, next to the
+egress output flip-flops. Each slice's scan group holds its four ``scan_in``
+bits and then its four ``scan_out`` bits, from bit 4s+3 down. The Otaru-RSE
+specification (section Floorplan) gives the bands of the edges that each
+group takes, and the hand-off abstract the exact shape of every pin.
 
 Pins of revision B
 ~~~~~~~~~~~~~~~~~~
@@ -270,59 +233,25 @@ Revision B's pins follow three rules:
 
 * West and east pins keep revision A's positions and layers, so the table
   above holds for them unchanged. No west or east pin lies in the south 6% of
-  revision A. The lowest is ``ig_data[767]`` at y = 34.524 um, above the
-  edge of revision B at 32.270 um.
+  revision A.
 * South pins keep their order and move up with the edge. Their shapes start
   at revision B's south edge, y = 32.270 um. Their x positions are not
-  revision A's throughout; the table below gives them.
+  revision A's throughout; revision B's abstract gives them.
 * The north edge has no pins.
 
 The platform counts track offsets from the die's south edge, and 32.270 um is
 not a multiple of the M4 and M6 pitches. Revision B's floorplan therefore
 takes every track offset back onto revision A's grid, so that tracks and pins
-keep their chip coordinates. In revision A the nearest M7 strap on the clock
-pin's track lies 24.5 um north of the pin; in revision B no M7 strap lies on
-that track (final layouts of make-signoff-06).
+keep their chip coordinates.
 
-``make compare-pins`` holds every west and east pin of revision B to revision
-A's position and layer, and the south pins to revision A's order. On the
-final layouts of make-signoff-06 it passed with this table:
-
-=================================== ================================================
-item                                result
-=================================== ================================================
-outline                             A from (0.000, 0.000) to (358.488, 537.840) um,
-                                    B from (0.000, 32.270) to (358.488, 537.840) um
-pin set                             2,639 pins in A, 2,639 in B
-west                                2,320 pins, all at A's position and layer
-east                                163 pins, all at A's position and layer
-north                               none in either revision
-south                               156 pins, order kept, all on B's south edge
-pins of A on no single edge         none
-=================================== ================================================
-
-The comparison writes the table of all 2,639 pins of revision B beside the
-layout (``pins.txt``).
-
-South pins of revision B, read from its hand-off abstract of make-signoff-06.
-Each pin lies between -0.432 um and +1.440 um in x from its position in
-revision A, and 76 of the 156 are at revision A's x:
-
-================================================ ===========================
-pins                                             x in revision B
-================================================ ===========================
-``rp_req``, ``rp_write``, ``rp_addr[3:0]``,      41.484 to 59.436 um
-``rp_wdata[31:0]``
-``rp_ack``, ``rp_rdata[31:0]``                   59.868 to 75.132 um
-``scan_in`` and ``scan_out`` of slices 0, 2, 4   125.964 to 140.892 um
-and 6
-``reg_clk``, ``reg_rst_n``                       175.068, 175.548 um
-``core_clk`` (M7)                                176.720 um
-``core_rst_n``, ``scan_en``                      177.948, 178.428 um
-``scan_in`` and ``scan_out`` of slices 1, 3, 5   250.524 to 265.452 um
-and 7
-``scan_in[39:32]``, ``scan_out[39:32]``          338.316 to 345.564 um
-================================================ ===========================
+``make compare-pins`` holds revision B's west, east and north edges to
+revision A's, the two revisions to the same set of pins, every west, east and
+north pin of revision B to revision A's position and layer, and the south
+pins to revision A's order on revision B's south edge, and it fails on any
+pin of revision A that lies on no single edge. On make-signoff-07's layouts
+it passed all seven checks, and ``make check-abstract`` found every pin of
+revision B's abstract inside its die. The comparison writes the table of
+every pin of revision B beside the layout (``pins.txt``).
 
 Supply
 ------
@@ -331,28 +260,23 @@ The block has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal and 0.63 V at
 the slow corner. Its supply pins are the M9 straps and nothing else, so the
 chip's grid connects to the block at these straps.
 
-====================== ============================== ==============================
-figure                 revision A                     revision B
-====================== ============================== ==============================
-layer and direction    M9, vertical                   M9, vertical
-straps                 33 on ``VSS`` and 33 on        the same
-                       ``VDD``, in pairs with ``VSS``
-                       to the west
-width                  1.6 um                         1.6 um
-spacing in a pair      0.8 um                         0.8 um
-pitch of the pairs     10.8 um, each pair over an M7  10.8 um
-                       pair
-first pair, centres    x = 7.818 (``VSS``) and        x = 8.322 (``VSS``) and
-                       10.218 um (``VDD``)            10.722 um (``VDD``)
-last pair, centres     x = 353.418 (``VSS``) and      x = 353.922 (``VSS``) and
-                       355.818 um (``VDD``)           356.322 um (``VDD``)
-span                   y = 2.151 to 535.689 um        y = 34.551 to 535.689 um
-====================== ============================== ==============================
+The straps are set by the grid's settings (the Otaru-RSE specification,
+section Power), the same in both revisions:
 
-These are the straps of the hand-off abstracts of make-signoff-06. Revision
-B's straps lie 0.504 um east of revision A's: each grid is phased from the
-middle of its column channel, which is wider in revision B. A chip that takes
-both revisions connects to each at its own positions.
+====================== ==============================================
+figure                 both revisions
+====================== ==============================================
+layer and direction    M9, vertical
+straps                 pairs of one ``VSS`` and one ``VDD`` strap
+width                  1.6 um
+spacing in a pair      0.8 um
+pitch of the pairs     10.8 um, each pair over an M7 pair
+====================== ==============================================
+
+Each grid is phased from the middle of its column channel, which is wider in
+revision B, so revision B's straps do not lie at revision A's positions. A
+chip that takes both revisions connects to each at the straps of its own
+hand-off abstract, which gives their exact shapes.
 
 Below them, M8 straps of the same width, spacing and pitch run east to west.
 M7 pairs, 0.544 um wide at a pitch of 10.8 um, cross the slices' M6 supply
@@ -365,10 +289,9 @@ Power
 ============================================ ==================== ==================== ===============
 figure                                       revision A           revision B           run
 ============================================ ==================== ==================== ===============
-the block with its slices, at the workload   357.2 mW             355.7 mW             make-signoff-06
+the block with its slices, at the workload   356.9 mW             355.4 mW             make-signoff-07
 supply current at 0.7 V                      about 0.51 A         about 0.51 A         from the above
-one slice at the workload, at TT             41.50 mW             41.32 mW             make-signoff-06
-the eight SRAMs of one slice                 28.0 mW              28.0 mW              make-signoff-06
+one slice at the workload, at TT             41.50 mW             41.32 mW             make-signoff-07
 ============================================ ==================== ==================== ===============
 
 All are estimates, at TT, from the sign-off command's power analysis.
@@ -390,20 +313,20 @@ share and is budgeted by the chip.
 ========== ============== ======================== ======================== ===================
 level      share          ``VDD``                  ``VSS``                  run
 ========== ============== ======================== ======================== ===================
-slice      1% (7 mV)      0.545%                   0.579%                   make-signoff-06
-top        2% (14 mV)     1.363%                   1.213%                   make-signoff-06
-sum        3% (21 mV)     1.908%                   1.792%                   ``make ir-sum`` on
-                                                                            make-signoff-06
-B, slice   1% (7 mV)      0.516%                   0.549%                   make-signoff-06
-B, top     2% (14 mV)     1.528%                   1.463%                   make-signoff-06
-B, sum     3% (21 mV)     2.043%                   2.012%                   ``make ir-sum`` on
-                                                                            make-signoff-06
+slice      1% (7 mV)      0.545%                   0.578%                   make-signoff-07
+top        2% (14 mV)     1.445%                   1.414%                   make-signoff-07
+sum        3% (21 mV)     1.989%                   1.992%                   ``make ir-sum`` on
+                                                                            make-signoff-07
+B, slice   1% (7 mV)      0.516%                   0.549%                   make-signoff-07
+B, top     2% (14 mV)     1.427%                   1.625%                   make-signoff-07
+B, sum     3% (21 mV)     1.943%                   2.174%                   ``make ir-sum`` on
+                                                                            make-signoff-07
 ========== ============== ======================== ======================== ===================
 
 In both revisions both levels are within their shares, and the chip may
 take the rest of the drop that it budgets, up to the block's M9 pins, from
 its own share. The top's figure is the sign-off command's static analysis
-with the supply taken at the 33 M9 pin shapes of each rail; the slice's is
+with the supply taken at the M9 pin shapes of each rail; the slice's is
 the slice's own run at its M6 pins.
 
 Clocks and resets
@@ -412,11 +335,11 @@ Clocks and resets
 =============== ================ ========== ========= ============================
 clock           pin              ``func``   ``shift`` registers
 =============== ================ ========== ========= ============================
-``core_clk``    south, M7,       943 ps     10 ns     slices, spine, east strip,
-                x = 176.208                           core side of the register
+``core_clk``    south, M7        943 ps     10 ns     slices, spine, east strip,
+                                                      core side of the register
                                                       port, chains 0 to 38
-``reg_clk``     south, M5,       8 ns       10 ns     register port,
-                x = 174.540                           chain 39
+``reg_clk``     south, M5        8 ns       10 ns     register port,
+                                                      chain 39
 =============== ================ ========== ========= ============================
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps for both clocks in both
@@ -429,17 +352,14 @@ hold check, so the chip needs no phase relation between them.
 M7 to a split between the second and third rows, and a branch under each row
 feeds the clock pins of its two slices and the roots of the top's registers
 of that row. Delay buffers balance the top's port registers against the
-slices' own insertion delay. The mean clock arrival at the ``core_clk``
-registers, as the sign-off command gives it, is 619.0 ps at SS and 411.6 ps at
-FF in revision A and 592.2 ps and 389.6 ps in revision B (make-signoff-06).
+slices' own insertion delay.
 
 The port budgets are counted from the mean clock arrival at the port
 registers, not from the clock pin. For them to hold as given, ``core_clk``
 must reach the pin earlier than the clock of the neighbouring logic by the
 block's insertion delay. The timing models include that delay in their arcs,
-which are given against the ``core_clk`` pin. In revision A's slow model of
-the hand-off (make-signoff-06), ``ig_data[0]`` has setup arcs of -365 ps
-(rise) and -327 ps (fall) and hold arcs of 405 ps and 370 ps.
+which are given against the ``core_clk`` pin, so a chip that times the block
+by its models takes the delay in there.
 
 Both resets are active low, asserted asynchronously and released through
 synchronizers. Release is taken two to three cycles later inside. The
@@ -459,14 +379,14 @@ full.
      - minimum
      - effect when asserted alone
    * - ``core_rst_n``
-     - south, M5, x = 177.420
+     - south, M5
      - ``rse_reset_sync`` of two flip-flops in ``core_clk``, then one
        register in front of each slice
      - 8 ``core_clk`` cycles
      - traffic, chunks, credits, the staged job and results in flight are
        discarded, and the applied job returns to BF16, mask 0xFF and key 0
    * - ``reg_rst_n``
-     - south, M5, x = 175.020
+     - south, M5
      - ``rse_reset_sync`` in ``reg_clk``, and a second one in ``core_clk``
        that holds the core's acknowledge in reset
      - 4 ``reg_clk`` cycles
@@ -531,7 +451,12 @@ mode is timed with the hand-off's ``LEVEL_shift.sdc``. The hand-off's SDC of
 each mode is written out whole, with the port delays already counted from the
 mean clock arrival of the final layout, and reads no other file; the flow's
 own SDC computes that reference with the procedure ``at_mean_arrival`` of the
-sign-off command's SDC library.
+sign-off command's SDC library. The hand-off SDC names the reference register
+that this procedure picks with the slow and fast corners loaded together,
+while sign-off picks one at each corner alone (the Otaru-RSE specification,
+section Timing ECO). In the summary of revision A's ECO stage in
+make-signoff-07 the two picks' ``core_clk`` arrivals differed by 0.2 ps
+(early, at FF) and 1.7 ps (late, at SS); revision B's were not recorded.
 
 Scan
 ----
@@ -542,24 +467,25 @@ shift every clock gate is held open, because its test enable is tied to
 chain needs a lockup latch. No chain ends on the first stage of a
 synchronizer.
 
-=========== ========================== ============ ===================== ===========================
-chains      ``scan_in``, ``scan_out``  clock        registers             flip-flops in each chain
-=========== ========================== ============ ===================== ===========================
-4s to 4s+3  bits 4s+3:4s               ``core_clk`` slice s               704
-32 to 34    bits 34:32                 ``core_clk`` top, core domain      1,012, 1,012 and 1,013
-35 to 38    bits 38:35                 ``core_clk`` top, core domain      905, 906, 905 and 906
-39          bit 39                     ``reg_clk``  top, register domain  134
-=========== ========================== ============ ===================== ===========================
+=========== ========================== ============ =====================
+chains      ``scan_in``, ``scan_out``  clock        registers
+=========== ========================== ============ =====================
+4s to 4s+3  bits 4s+3:4s               ``core_clk`` slice s
+32 to 38    bits 38:32                 ``core_clk`` top, core domain
+39          bit 39                     ``reg_clk``  top, register domain
+=========== ========================== ============ =====================
 
-The slices hold 22,528 scan flip-flops and the top 6,793. Both revisions
-carry the same chains in the same order at both levels: revision B's slice
-stitches and orders the slices' chains by its own placement and revision A's
-slice takes them, and revision B's top takes the chains that revision A's top
-stitches by its placement (the Otaru-RSE specification, section Scan and
-clock gating). One test program therefore shifts either revision. The
-lengths above are those of make-signoff-06's layouts, whose chain lists
-(``build/otaru_rse/scan_chains.txt`` and its revision B counterpart) are the
-same file in both revisions and list every chain's flip-flops in order.
+Both revisions carry the same chains in the same order at both levels:
+revision B's slice stitches and orders the slices' chains by its own
+placement and revision A's slice takes them, and revision B's top takes the
+chains that revision A's top stitches by its placement (the Otaru-RSE
+specification, section Scan and clock gating). One test program therefore
+shifts either revision. The flow's chain lists, ``scan_chains.txt`` in
+``build/rse_slice`` for a slice's four chains and in ``build/otaru_rse`` for
+the top's eight (revision B's in the ``revision_b`` folder of each, the same
+in content), list every chain's flip-flops in order, and so give each
+chain's length. The hand-off does not
+carry them; its netlists hold the same chains.
 
 To shift the chains:
 
@@ -569,13 +495,13 @@ To shift the chains:
    no phase relation.
 #. Drive ``scan_in`` and sample ``scan_out`` within the 3 ns that the
    ``shift`` budgets leave outside the block on each side of the edge.
-#. Shift 1,013 cycles in either revision for a full load of the longest
-   chain, which is about 10.1 us at 10 ns.
+#. Shift as many cycles as the longest chain of the chain list has
+   flip-flops for a full load.
 
 ASAP7's SDFH cells have only an inverted output, so a bit is inverted once
 for each flip-flop that it passes through. The expected ``scan_out`` pattern
 of a chain of odd length is therefore the complement of what was shifted in.
-``make scan-shift-top`` passed on the final netlists of make-signoff-06,
+``make scan-shift-top`` passed on the final netlists of make-signoff-07,
 revision A and revision B each with 83 checks through all forty chains at the
 block's pins.
 
@@ -615,8 +541,7 @@ outlines, with the ``shift`` constraints that leave ``scan_en`` free.
    * - ``LEVEL.spef``
      - parasitics of the level's own nets. The kit has one set of extraction
        rules for every corner, so one SPEF serves SS, TT and FF (the sign-off
-       command reads the same wire capacitance, 22.09 pF in revision A's
-       slice in make-signoff-06, at all three). In make-signoff-07 every
+       command reads the same wire capacitance at all three). In make-signoff-07 every
        driver of both tops' netlists has parasitics in its level's SPEF
        (``make flat-timing``).
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
